@@ -1,0 +1,426 @@
+Potosi-ZRU specification
+========================
+
+Potosi-ZRU resolves depth for shadow-map passes of a tile-based GPU core. It
+tests coverage records from the rasterizer against the depth of a 32x32-sample
+screen tile, keeps each 8x8 block either as up to four planes with a 2-bit
+index per sample or as 64 raw 16-bit samples, and writes every block back once
+per screen tile. It is built in ASAP7 at 1.125 GHz as one top level, ``zru``,
+with eight copies of one hardened partition, ``zru_tile``, and ten SRAM macros.
+
+This document refines the architecture plan. The port-level behaviour that a
+testbench checks is in :doc:`interface`, and the review findings with the tests
+that cover them are in :doc:`design_review`.
+
+Numbers and formats
+-------------------
+
+Depth is 16-bit unsigned normalized. Plane coefficients are fixed point with
+16 fraction bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - format
+   * - ``z0``
+     - 32
+     - unsigned, depth at the screen-tile origin, 16 fraction bits
+   * - ``dzdx``, ``dzdy``
+     - 32
+     - two's complement, depth per sample, 16 fraction bits
+   * - corner depth
+     - 38
+     - two's complement, 22 integer and 16 fraction bits
+   * - compare function
+     - 3
+     - see below
+   * - clear value
+     - 16
+     - depth of every sample at the start of a screen tile
+
+A screen tile holds 16 blocks in four rows of four. Block ``b`` has its corner
+at ``cx = 8*(b % 4)``, ``cy = 8*(b / 4)``. Sample ``s`` of a block (0 to 63,
+row-major) lies at ``x = cx + s % 8``, ``y = cy + s / 8``. A plane's depth at a
+sample is::
+
+   acc   = z0 + dzdx*x + dzdy*y + 0x8000        (signed, 40 bits)
+   depth = clamp(acc >>> 16, 0, 65535)
+
+The shift is arithmetic, so the result is rounded to nearest, ties up. No
+intermediate value overflows 40 bits.
+
+Compare functions follow the usual encoding. A sample passes when it is
+covered and ``new op stored`` holds, with ``new`` the incoming plane's depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - function
+     - code
+     - function
+   * - 0
+     - never
+     - 4
+     - greater
+   * - 1
+     - less
+     - 5
+     - not equal
+   * - 2
+     - equal
+     - 6
+     - greater or equal
+   * - 3
+     - less or equal
+     - 7
+     - always
+
+Block state
+-----------
+
+Every block has, for the screen tile in progress, either four plane slots and a
+2-bit index for each sample (compressed), or 64 raw samples (raw). A slot holds
+``z0``, ``dzdx``, ``dzdy`` as they arrived, a 7-bit plane ID with a valid bit,
+and a live count from 0 to 64. A slot is free when its live count is zero.
+
+At the first record of a screen tile the block is compressed, slot 0 holds the
+clear value as a flat plane (``z0 = clear << 16``, slopes zero, no plane ID,
+live count 64), slots 1 to 3 are free, and every index is 0. The clear value is
+the one that this first record carries.
+
+Each record steps through all 64 samples of its block and evaluates two planes
+at each covered sample: the record's own plane and the stored one, which is the
+slot that the sample's index selects or, in a raw block, the raw sample. A
+winning sample takes the record's plane.
+
+Record processing
+~~~~~~~~~~~~~~~~~
+
+For a compressed block the record's slot is chosen once, at the compare of its
+first step, from the state that all earlier records to the block have left:
+
+1. If a slot that is not free has a valid ID equal to the record's, the record
+   uses it.
+2. Otherwise the lowest-numbered free slot is allocated. It takes the record's
+   ID and coefficients, with live count 0.
+3. Otherwise the record is a fifth plane. Every sample is evaluated and the
+   resulting depth (the new depth where the sample wins, the stored depth
+   elsewhere) is written to the block's half of its raw RAM bank. If the
+   record wins at least one sample, the block becomes raw at the record's last
+   step. If it wins none, the block is unchanged.
+
+In cases 1 and 2, each winning sample's index is set to the record's slot, and
+at every step the live counts move by that step's wins: the record's slot gains
+one for each winning sample that pointed elsewhere, and the slot that sample
+left loses one. A slot that reaches zero is free for the next record.
+
+In a raw block each covered sample is compared with its raw sample and
+overwritten where the record wins. The block stays raw until the end of the
+screen tile.
+
+Plane-ID reuse
+~~~~~~~~~~~~~~
+
+Slots match by plane ID, so a rasterizer must not set up an ID again within a
+screen tile once a record of that screen tile has named it. If it does, a later
+record with that ID still matches the slot allocated under the old setup. Its
+own samples are tested with the new coefficients that it carries, but the
+samples that it wins point to the slot, whose coefficients stay the old ones,
+so they read back and leave the unit with the old plane's depth. The unit
+neither detects nor reports this case.
+
+Throughput and step schedule
+----------------------------
+
+``LANES`` sets the samples that a tile tests per cycle. ``LANES`` is 4. A
+record takes a fixed number of steps, and a tile issues one step per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - steps, compressed block
+     - steps, raw block or fifth plane
+     - ceiling
+   * - 3
+     - 22
+     - 32 (three and one samples of each RAM word)
+     - 97.0%
+   * - 4
+     - 16
+     - 16
+     - 100%
+   * - 5
+     - 13
+     - 16 (four lanes, one RAM word a step)
+     - 98.5%
+
+A compressed block steps row-major, ``LANES`` samples at a time. A raw block and
+a fifth-plane record step one RAM word (four samples) at a time, since the
+RAM's write enables cover one word.
+
+Peak throughput is ``8*LANES`` samples per cycle over the unit. Cycles are lost
+only where a tile waits: for a fifth-plane decision (three cycles), for a bank
+that is still draining, for a credit, or for input. The sustained workload of
+the testbench, with about one block in eight going raw, must reach 95% of peak.
+
+Writeback rate
+~~~~~~~~~~~~~~
+
+The writeback port carries one 256-bit beat a cycle. A compressed block takes
+three beats and a raw one four, so a screen tile with one record per block
+needs at least 48 cycles (all compressed) to 64 cycles (all raw) on the port,
+against 32 cycles of tile work. For sparse screen tiles the writeback port, not
+the tiles, sets the rate.
+
+Units
+-----
+
+Top level, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - reset synchronizers
+     - ``zru_reset_sync``
+     - assert asynchronously, release after two clock edges in each domain
+   * - ring node
+     - ``zru_ring_node``
+     - ring registers in ``ring_clk``; settings crossing into ``clk``; status
+       crossing back
+   * - link input
+     - ``zru_link_in``
+     - accepts setups and records; plane-table access; settings per screen
+       tile; credits per tile; dispatch west to east
+   * - plane table
+     - ``zru_plane_table``
+     - two ``fakeregfile_128x64`` macros behind ``zru_plane_ram`` wrappers
+   * - broadcast feeders
+     - ``zru_feeder``
+     - one register stage per column, carrying the record to both tiles of the
+       column and the next column
+   * - raw RAMs
+     - ``zru_raw_ram``
+     - wrapper of each ``fakeregfile_64x64``, wired to its tile's ``ram_`` port
+   * - writeback stages
+     - ``zru_wb_stage``
+     - per column: two drain buffers that pack words into beats, and a merge of
+       the column's beats into the stream from the west
+   * - writeback output
+     - ``zru_wb_out``
+     - output buffer at the east edge; screen-tile order
+   * - tile
+     - ``zru_tile``
+     - two blocks, ``LANES`` lanes, slot and index stores, raw path, drain
+
+Tile ``t`` owns blocks ``t`` and ``t + 8``. Column ``c`` (0 to 3, west to east)
+holds tile ``c`` in the north row and tile ``c + 4`` in the south row, so a
+column serves the blocks with ``b % 4 == c`` and a record's tile is
+``b % 8``.
+
+Link input and plane table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted setup is registered and written to both plane-table macros in the
+next cycle: ``z0`` and ``dzdx`` to the first (``{dzdx, z0}``), ``dzdy`` to the
+low half of the second. A record presents its plane ID to both macros in the
+cycle that it is accepted, and takes the read data in the next cycle. If a
+setup write to the same ID happens in that cycle, the macros are not read and
+the registered setup is forwarded instead. A record therefore sees every setup
+accepted in an earlier cycle, and not one accepted in its own cycle, and the
+macros never read and write one address in the same cycle.
+
+The link input counts end-of-tile records. The first record after reset, and
+the record after every sixteenth end-of-tile record, starts a screen tile and
+latches the compare function and clear value in force. Every record of the
+screen tile carries that pair.
+
+Accepted records wait in a two-entry buffer. The head is dispatched when its
+tile has a credit. Each tile starts with four credits, one for each entry of
+its record queue, and returns one for each record that leaves the queue.
+Dispatch is in order, so a record that waits for a credit holds those behind
+it.
+
+``rs_cv_ready`` is registered. It is high when the buffer can take a record in
+the next cycle, the core domain is out of reset, and the settings are valid
+(see resets).
+
+Broadcast feeders
+~~~~~~~~~~~~~~~~~
+
+A dispatched record passes one register stage per column, west to east. The
+stage of column ``c`` drives the ``rec_`` ports of tiles ``c`` and ``c + 4``,
+with ``rec_valid`` set for the owning tile alone. Returned credits travel back
+west through one register per column. The stages load only on a valid record.
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+Every ``zru_tile`` port is registered at its edge. A record enters a four-entry
+queue. A sequencer issues one step a cycle through five stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - Q
+     - head of queue; fifth-plane flag; waits
+   * - R
+     - index and slot read, or raw RAM read address; lane enables
+   * - E1, E2
+     - two evaluator stages per lane (Booth-recoded products and 4:2
+       compression, then the final add and clamp)
+   * - C
+     - compare, slot update, index or raw write
+
+The raw RAM read crosses the tile edge twice: the address leaves the tile's
+output register at the end of R, the RAM samples it one cycle later, and the
+read data is registered at the tile's input at the end of E2, in time for C.
+The write leaves from C through the output register and is written in the
+RAM one cycle later. Two steps of one record never touch one RAM word, and the
+next record to the block reads a word at least 13 cycles after it was
+written, so there is no forwarding.
+
+The head record is flagged as a possible fifth plane when it issues if its ID
+matches no live slot and no slot is free. At its first compare the slots are
+checked again, with every earlier record to the block settled, and the rule
+above decides. A flagged record that then finds a match or a free slot carries
+on as an ordinary record. The next record to the same block issues only after
+a flagged record's last compare, when the block's form is known. Records to
+the other block of the tile are not held.
+
+A record issues in the cycle after the previous one's last step, so the next
+record to the same block reaches its first compare one cycle after the last
+step of the record before it, and reads settled slots.
+
+Lane clock gates are enabled by the step's coverage, registered one stage
+ahead of use. A step with no covered sample reads nothing and evaluates
+nothing, and the record and read stages are gated in such steps. A fifth-plane
+record steps with every lane enabled.
+
+Banks and drain
+~~~~~~~~~~~~~~~
+
+Slot, index and raw stores are double-banked. The RAM address is
+``{bank, block, word}``. A block's record with end of tile set hands its bank
+to the drain after its last step, and the block's next record starts the other
+bank with the fresh state above. That record waits if the other bank is still
+being drained.
+
+The drain sends each handed-over block on the ``dr_`` port, in the order the
+blocks ended. A compressed block is nine 64-bit words of a 576-bit record,
+low bits first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``102*i +: 38``
+     - slot ``i`` corner depth, ``z0 + dzdx*cx + dzdy*cy``
+   * - ``102*i + 38 +: 32``
+     - slot ``i`` ``dzdx``
+   * - ``102*i + 70 +: 32``
+     - slot ``i`` ``dzdy``
+   * - ``408 + 2*s +: 2``
+     - index of sample ``s``
+   * - ``536 +: 40``
+     - zero
+
+A free slot is sent as zeros. A raw block is sixteen words, word ``w`` holding
+samples ``4w`` to ``4w+3``, sample ``4w+j`` in bits ``16j +: 16``. The drain
+reads the RAM only in cycles when the pipeline does not, so raw steps keep
+their rate and the drain takes the free read cycles.
+
+A reader rebuilds a compressed sample's depth from its slot as
+``clamp((corner + dzdx*(s%8) + dzdy*(s/8) + 0x8000) >>> 16, 0, 65535)``, which
+equals the tile's own result.
+
+Writeback
+~~~~~~~~~
+
+The writeback stage of each column holds an eight-word buffer for each of its
+two tiles and returns a ``dr_credit`` pulse for each word that leaves it. Each
+tile starts with eight drain credits. A buffer forms a beat from four words,
+word ``4k+i`` of a block in bits ``64i +: 64`` of beat ``k``, and from fewer
+words at a block's last word, with the unused bits zero. The column's stage
+merges its beats into the stream from the west and keeps each block's beats
+together. The output stage at the east edge presents the stream on ``wb_``.
+
+Blocks leave in screen-tile order. The output stage counts blocks and allows
+a block of the next screen tile into the stream only once all sixteen blocks
+of the current one have left. Within a screen tile the order is free.
+
+Clocks, resets and settings
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 888 ps
+     - everything but the ring node
+   * - ``ring_clk``
+     - 5 ns
+     - ring node, asynchronous to ``clk``
+
+In scan shift both clocks run at 10 ns and ``scan_en`` is 1.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a two-stage synchronizer in its
+own domain. Every flop behind it has a synchronous reset. The tile takes the
+synchronized core reset on its ``rst_n``.
+
+The ring node holds the compare function and clear value. A write toggles a
+request, which a two-stage synchronizer carries into ``clk``. Each change of
+the synchronized request captures both values into the core, and the captured
+pair is then sent back as a toggle through a synchronizer into ``ring_clk``,
+where it clears the busy bit of the status register. In its first cycle after
+reset the ring node toggles the request by itself, so the core picks up the
+reset values.
+
+After a core reset the core captures the ring values once its request
+synchronizer has filled, and again whenever the synchronized request changes.
+The settings count as valid once the synchronized request has been unchanged
+for three cycles after the last capture. ``rs_cv_ready`` stays low until they
+are valid, so the first screen tile after a core reset uses the ring's values,
+and a capture that overlapped a ring write is always repeated before a record
+is accepted.
+
+The core keeps the settings of screen tiles already started when the ring
+node is reset alone. The defaults then reach the core through the request that
+the node raises after its reset, and apply from the next screen tile.
+
+Clock gating
+------------
+
+Clock gates are ``zru_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``, with
+the test enable on ``scan_en``. They stand on:
+
+* every lane, enabled by the registered coverage of its next step;
+* every slot of every bank, enabled on a write to it;
+* the tile's record pipeline and read stage, closed on steps with no covered
+  sample;
+* the whole tile core, enabled by the registered ``rec_valid``, a queue that is
+  not empty, any valid stage, a drain in progress, or reset. The tile's edge
+  registers, credit return and this enable run on the free clock;
+* at the top, each feeder stage, drain buffer and writeback stage, enabled by
+  the valid that loads it.
+
+Samples that a step does not cover are isolated at the evaluator inputs, so
+their operands hold still.
+
+Floorplan and clocking
+----------------------
+
+See :doc:`floorplan`.

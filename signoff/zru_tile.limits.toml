@@ -1,0 +1,23 @@
+# Potosi-ZRU tile partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 52000                      # twice the planned 26,000 cells of one tile
+
+[limits]
+ir_drop_pct = 1.0                  # the tile's share of the 3% per rail; the top has the other 2%
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.888                  # 1.125 GHz, rounded down to the picosecond
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]

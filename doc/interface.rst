@@ -170,8 +170,9 @@ A write packet (``ring_in_write`` 1) to ``ZCFG`` updates the register and sets
 busy. A read packet (``ring_in_write`` 0) to either register leaves with its
 data replaced by the register's value. Writes to ``ZSTAT`` are ignored. Busy
 clears once the core has captured the new value and the acknowledgement has
-crossed back, which takes about three ``ring_clk`` cycles. New values apply
-from the next screen tile that starts after busy clears.
+crossed back, which takes about three ``ring_clk`` cycles. A screen tile that
+starts after busy clears uses the new values. One that starts while busy is
+set uses either the old pair or the new one, never a mix.
 
 Plane setups and records
 ------------------------
@@ -188,8 +189,9 @@ Writeback
 ---------
 
 Each block of each screen tile leaves once, as three beats (compressed) or
-four (raw), consecutive on ``wb_``, with ``wb_block`` and ``wb_raw`` constant
-and ``wb_last`` on the final beat. Beat ``k`` carries words ``4k`` to ``4k+3``
+four (raw), in order, with ``wb_block`` and ``wb_raw`` on every beat and
+``wb_last`` on the final one. Beats of different blocks of one screen tile may
+interleave, so a consumer collects them by ``wb_block``. Beat ``k`` carries words ``4k`` to ``4k+3``
 of the block record, word ``4k+i`` in bits ``64i +: 64``. Unused bits are 0.
 
 All blocks of one screen tile leave before any block of the next. Within a
@@ -227,8 +229,11 @@ Where requests meet
        coefficients
    * - two ring writes in quick succession
      - the last value written is applied; an earlier one may be skipped
+   * - transfer at the first edge after ``rst_n`` falls
+     - lost with everything else in flight, since a ready may still be high at
+       that edge
    * - transfer in the first cycle after ``rst_n`` rises
-     - held: every ready is low until the reset has left both synchronizer
+     - held: ``rs_pl_ready`` is low until the reset has left both synchronizer
        stages, and ``rs_cv_ready`` until the settings are valid. It is then
        accepted normally
    * - ring packet in the first cycle after ``ring_rst_n`` rises
@@ -240,9 +245,10 @@ Resets
 
 A core reset (``rst_n`` low) empties every queue, buffer and block store of
 the core domain. Records and blocks in flight are lost, ``rs_pl_ready``,
-``rs_cv_ready`` and ``wb_valid`` are low from the cycle after the reset
-reaches the synchronizer output until two cycles after ``rst_n`` rises, and a
-beat in progress on ``wb_`` is dropped. The ring registers keep their values.
+``rs_cv_ready`` and ``wb_valid`` are low from the first edge after ``rst_n``
+falls until the reset has left the synchronizer, two edges after ``rst_n``
+rises (``rs_cv_ready`` longer, until the settings are valid), and a beat in
+progress on ``wb_`` is dropped. The ring registers keep their values.
 After the reset the next record starts a screen tile, with the ring's values,
 and plane setups must be sent again.
 

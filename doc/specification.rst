@@ -124,8 +124,10 @@ screen tile.
 Plane-ID reuse
 ~~~~~~~~~~~~~~
 
-Slots match by plane ID, so a rasterizer must not set up an ID again within a
-screen tile once a record of that screen tile has named it. If it does, a later
+Slots match by plane ID within a block, so a rasterizer must not set up an ID
+again while a block that a record with that ID has named is still in the same
+screen tile. IDs can be reused freely across blocks that are done, so a screen
+tile may use more than 128 planes. If the rule is broken, a later
 record with that ID still matches the slot allocated under the old setup. Its
 own samples are tested with the new coefficients that it carries, but the
 samples that it wins point to the slot, whose coefficients stay the old ones,
@@ -162,6 +164,9 @@ A compressed block steps row-major, ``LANES`` samples at a time. A raw block and
 a fifth-plane record step one RAM word (four samples) at a time, since the
 RAM's write enables cover one word.
 
+With ``LANES`` of 3, the two steps of one RAM word both read it before either
+writes it back, and their write masks do not overlap, so no sample is lost.
+
 Peak throughput is ``8*LANES`` samples per cycle over the unit. Cycles are lost
 only where a tile waits: for a fifth-plane decision (three cycles), for a bank
 that is still draining, for a credit, or for input. The sustained workload of
@@ -171,10 +176,12 @@ Writeback rate
 ~~~~~~~~~~~~~~
 
 The writeback port carries one 256-bit beat a cycle. A compressed block takes
-three beats and a raw one four, so a screen tile with one record per block
-needs at least 48 cycles (all compressed) to 64 cycles (all raw) on the port,
-against 32 cycles of tile work. For sparse screen tiles the writeback port, not
-the tiles, sets the rate.
+three beats and a raw one four. A screen tile with one record per block leaves
+every block compressed, so it needs 48 cycles on the port against 32 cycles of
+tile work. For sparse screen tiles the writeback port, not the tiles, sets the
+rate, which is one screen tile per 48 cycles with ``wb_ready`` held high. The
+beats of different blocks may interleave on the port, so a tile's drain rate
+of one word a cycle does not hold the port for other tiles.
 
 Units
 -----
@@ -296,6 +303,10 @@ on as an ordinary record. The next record to the same block issues only after
 a flagged record's last compare, when the block's form is known. Records to
 the other block of the tile are not held.
 
+The queue issues records strictly in order. A record that waits holds every
+record behind it, so blocks end, and drain, in the order their end-of-tile
+records arrived.
+
 A record issues in the cycle after the previous one's last step, so the next
 record to the same block reaches its first compare one cycle after the last
 step of the record before it, and reads settled slots.
@@ -303,14 +314,16 @@ step of the record before it, and reads settled slots.
 Lane clock gates are enabled by the step's coverage, registered one stage
 ahead of use. A step with no covered sample reads nothing and evaluates
 nothing, and the record and read stages are gated in such steps. A fifth-plane
-record steps with every lane enabled.
+record counts as covering every sample for gating, so every step reads the
+indices and slots and both evaluators of every lane run, because its raw write
+needs the stored depth of every sample.
 
 Banks and drain
 ~~~~~~~~~~~~~~~
 
 Slot, index and raw stores are double-banked. The RAM address is
 ``{bank, block, word}``. A block's record with end of tile set hands its bank
-to the drain after its last step, and the block's next record starts the other
+to the drain after its last compare, when its form is known, and the block's next record starts the other
 bank with the fresh state above. That record waits if the other bank is still
 being drained.
 
@@ -354,9 +367,13 @@ words at a block's last word, with the unused bits zero. The column's stage
 merges its beats into the stream from the west and keeps each block's beats
 together. The output stage at the east edge presents the stream on ``wb_``.
 
-Blocks leave in screen-tile order. The output stage counts blocks and allows
-a block of the next screen tile into the stream only once all sixteen blocks
-of the current one have left. Within a screen tile the order is free.
+Blocks leave in screen-tile order. The output stage counts the blocks that
+have left and sends the number of the current screen tile west, one register
+per column. A drain buffer holds a block of the next screen tile at its own
+input to the stream until that number shows that every block of the current
+screen tile has left. Holding it at the source, and not in the stream, keeps a
+finished tile from blocking the stream that a late tile still needs. Within a
+screen tile the order of blocks, and the interleaving of their beats, is free.
 
 Clocks, resets and settings
 ---------------------------
@@ -385,7 +402,9 @@ The ring node holds the compare function and clear value. A write toggles a
 request, which a two-stage synchronizer carries into ``clk``. Each change of
 the synchronized request captures both values into the core, and the captured
 pair is then sent back as a toggle through a synchronizer into ``ring_clk``,
-where it clears the busy bit of the status register. In its first cycle after
+where it clears the busy bit of the status register. The acknowledgement is
+the level of the synchronized request at the core's last capture, so busy
+clears also when a write was made while the core was in reset. In its first cycle after
 reset the ring node toggles the request by itself, so the core picks up the
 reset values.
 
@@ -396,6 +415,10 @@ for three cycles after the last capture. ``rs_cv_ready`` stays low until they
 are valid, so the first screen tile after a core reset uses the ring's values,
 and a capture that overlapped a ring write is always repeated before a record
 is accepted.
+
+Both clocks must run while their resets are asserted, because every flop
+behind a reset synchronizer has a synchronous reset. Release ``ring_rst_n``
+before, or together with, ``rst_n`` at power-on.
 
 The core keeps the settings of screen tiles already started when the ring
 node is reset alone. The defaults then reach the core through the request that
@@ -413,9 +436,11 @@ the test enable on ``scan_en``. They stand on:
   sample;
 * the whole tile core, enabled by the registered ``rec_valid``, a queue that is
   not empty, any valid stage, a drain in progress, or reset. The tile's edge
-  registers, credit return and this enable run on the free clock;
-* at the top, each feeder stage, drain buffer and writeback stage, enabled by
-  the valid that loads it.
+  registers, credit return, drain credit counter and this enable run on the
+  free clock, so no credit is lost while the core is gated;
+* at the top, each feeder stage, drain buffer and writeback stage, on its
+  payload registers, enabled by the valid that loads them. Valid bits,
+  pointers and counters run on the free clock.
 
 Samples that a step does not cover are isolated at the evaluator inputs, so
 their operands hold still.

@@ -1,0 +1,325 @@
+Design review
+=============
+
+The depth-resolve unit was reviewed before design work, first as the
+architecture plan that preceded the specification and then as the
+specification and interface themselves. Each review worked from the
+requirements and the document under review, took concrete cases through it
+step by step, recomputed its budgets and reported only faults that could be
+shown with a failing case.
+
+Rows R1 to R13 come from the review of the plan and rows S1 to S3 from a second
+reading of it. The specification carries their fixes. Rows F1 to F13 come from
+the review of the specification and the interface, and the fix column gives
+the change that the specification takes for each. Work that changes the
+architecture later is reviewed the same way and its findings are added here.
+
+Severity is high for wrong data, a deadlock or a missed target, medium for a
+wrong figure or an outcome that was left undefined, and low for a statement
+that verification could read two ways. Testbench runs are named by their
+``+test`` argument and layout runs by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Record A covers the whole block and wins everywhere, but if live counts
+       are settled once from its first step, the clear slot keeps 60. Record
+       B then wins samples 0 to 3, A's slot drops to zero and is taken as
+       free while 60 indices still point to it, and record C allocates it
+       over the plane behind those samples.
+     - high
+     - The slot is matched or allocated once, at the first step's compare.
+       Live counts move by the wins of every step, and the raw decision is
+       made at the last step.
+     - ``+test=hazards`` (three records to one block back to back),
+       ``+test=random``
+   * - R2
+     - A block holds four live planes and a fifth plane covers only sample
+       63, which it wins at the last step. Steps 0 to 14 were gated, so 63 of
+       the drained raw samples are left over from an earlier screen tile.
+     - high
+     - A record that matches no slot and finds none free is flagged at
+       issue. It steps with every lane on and writes all 64 depths to the
+       block's raw half, and the block turns raw at the last step only if the
+       record won a sample. The next record to the block waits for that
+       decision.
+     - ``+test=hazards`` (fifth plane covering sample 63 only)
+   * - R3
+     - An idle, gated tile misses a one-cycle ``rec_valid`` and its credit is
+       lost for good. The gate can also close while the last end-of-tile
+       record is still in the pipeline, so the block never drains, and a core
+       reset during gating leaves old state.
+     - high
+     - The edge registers, the credit return and the gate's enable run on the
+       free clock. The enable is the registered ``rec_valid``, a non-empty
+       queue, any valid stage, a drain in progress or reset.
+     - ``+test=idle`` (single records after long gaps), ``+test=core_reset``
+   * - R4
+     - With a valid/ready drain link registered at both ends, ``dr_ready``
+       falls for one cycle and the tile learns it a cycle late, so a word is
+       lost or taken twice.
+     - medium
+     - ``dr_`` is credit-based, with an eight-word buffer per tile in the
+       writeback stage that covers the round trip.
+     - ``+test=backpressure``
+   * - R5
+     - Block 0 latches LESS at cycle 116, a ring write of GREATER lands at
+       cycle 250 and block 11 of the same screen tile latches GREATER at cycle
+       400. Software also cannot tell when a write is in force.
+     - medium
+     - The link input latches the settings at each screen-tile boundary of
+       the record stream and every record carries them. ``ZSTAT`` shows
+       whether a write is still pending.
+     - ``+test=hazards`` (ring write in mid screen tile, ``ZSTAT`` polled)
+   * - R6
+     - A record for block 5 reaches tile 5 with a 1-bit block select, so
+       sample (8,8) is evaluated as if it stood at the origin.
+     - medium
+     - ``rec_`` carries the 4-bit block number.
+     - ``+test=workload`` (every block checked against the reference model)
+   * - R7
+     - Record R (ID 9, end of tile) waits for a credit while the next screen
+       tile sets ID 9 up again. R then reads the new plane.
+     - medium
+     - A record reads the plane table in the cycle it is accepted and carries
+       its coefficients from then on.
+     - ``+test=hazards`` (setup of a waiting record's ID)
+   * - R8
+     - A plane with ``z0`` = 65000.0 and ``dzdx`` = +40.0 has depth 65960.0 at
+       the corner (24,0) of block 3. In a 16.16 field this wraps to 424, so a
+       reader rebuilds the block's first row as 424 to 704 instead of the
+       clamped 65535.
+     - medium
+     - The corner depth has 38 bits (22 integer, 16 fraction). A compressed
+       block is then 536 bits, nine drain words and three beats, and the
+       sparse writeback rate is stated.
+     - ``+test=hazards`` (this plane in block 3)
+   * - R9
+     - Two ring writes leave the request toggle at 0. A ring reset then
+       restores the defaults without a toggle and the core keeps the old
+       values. A core reset after the same writes sees no edge either.
+     - medium
+     - The ring node raises a request in its first cycle after reset, and the
+       core captures the ring values once its synchronizer has filled after
+       its own reset, with its ports not ready meanwhile.
+     - ``+test=ring_reset``, ``+test=core_reset``
+   * - R10
+     - Three lanes need 22 cycles for 64 samples (97.0% ceiling) and five
+       need 13 (98.5%). Five lanes are held to four samples a cycle in raw
+       mode, so a workload with one block in eight raw tops out near 95.7%.
+     - medium
+     - The specification gives the schedule and ceiling for each value of
+       ``LANES``. The value is still chosen by cell count.
+     - ``+test=workload`` (throughput figure)
+   * - R11
+     - With the tile at 94.6 x 63.1 um and a 32 um spine set by the 28 um
+       macros, about 2,650 um² of top cells share about 16,900 um² of free top
+       area, which is about 16% against the 53% target.
+     - high
+     - None meets the target. Turning the macros R90 would lower the spine,
+       but FinFET macros keep their poly direction. Channels are kept to what
+       routing needs and the plane table stands in a west column. The figure
+       is derived, measured and listed as a miss while it stays below 53%.
+     - top placement run (utilization)
+   * - R12
+     - A tile sized at 58% before scan insertion grows by 0.073 um² for each
+       of about 4,300 flops and reaches about 64%.
+     - medium
+     - Both levels are sized from the cell area with scan flops counted.
+     - tile placement run (utilization)
+   * - R13
+     - About 12,800 ungated flops, index reads and leakage give about 42% of
+       full-load power that does not scale with coverage, so quarter coverage
+       lands near 57% and idle near 19% (estimate).
+     - high
+     - Clock gates are added on the top's feeders, buffers and writeback
+       stages and on the tile's record and read stages for steps with no
+       covered sample, and steps run row by row. The part that does not scale
+       is budgeted under about 20% of full load and measured on the first
+       netlist.
+     - power figures of ``+test=workload``, ``+test=quarter`` and
+       ``+test=idle`` on the routed netlist
+   * - S1
+     - After a core reset alone, the first screen tile could run with the
+       core's reset settings instead of the ring's. An unqualified capture
+       that overlapped a ring write could also latch some bits of the old
+       value and some of the new.
+     - medium
+     - ``rs_cv_ready`` stays low after a core reset until the settings have
+       been captured and the synchronized request has been steady for three
+       cycles after the last capture. A change of the request recaptures.
+     - ``+test=core_reset`` (ring write during the release, record in the
+       first cycle after)
+   * - S2
+     - A block has three live planes and a free slot. Record D of a new plane
+       wins nothing and record E of another new plane wins ten samples. Back
+       to back, E was flagged because D counted as a possible allocation, and
+       the block went raw. Spaced apart it stayed compressed, so the output
+       form depended on link timing.
+     - medium
+     - The flag is checked again at the flagged record's first compare, when
+       the state is settled, and a match or a free slot cancels it.
+     - ``+test=hazards`` (D and E back to back and spaced, same output)
+   * - S3
+     - A setup and a record for one plane ID in the same cycle relied on the
+       plane-table macros' undefined behaviour for a read during a write.
+     - medium
+     - Setups are registered and written one cycle later. A record accepted
+       in that write cycle with the same ID skips the macro read and takes
+       the registered setup.
+     - ``+test=hazards`` (setup and record of one ID in the same and in the
+       next cycle)
+   * - F1
+     - Tile 3 holds four full records for block 3 when screen tile N ends,
+       and tile 0 finishes block 0 of screen tile N+1 while block 3 of N is
+       still in tile 3's queue. The only screen-tile rule sits in the output
+       stage, so block 0's beats pass the column merges and wait at the east
+       end in the single stream that block 3 needs. The writeback deadlocks.
+     - high
+     - Each drain buffer keeps a bit per block that has left in the current
+       screen tile and holds a block whose bit is set. The output stage
+       counts sixteen blocks and sends a pulse west, one register per column,
+       that clears the bits.
+     - ``+test=hazards`` (one tile loaded at the end of a screen tile),
+       ``+test=random``
+   * - F2
+     - Tile 0 queues a flagged record for block 0, block 0's end-of-tile
+       record of screen tile N and block 8's end-of-tile record of N+1. Block
+       0's record waits for the fifth-plane decision, block 8's is not held
+       and ends first, and the drain follows completion order. Block 8 of N+1
+       then stands ahead of block 0 of N in one buffer, so the order is
+       broken or, with the hold of F1, the stream deadlocks.
+     - high
+     - The drain sends a tile's blocks in the order in which their
+       end-of-tile records reached the tile.
+     - ``+test=hazards`` (this sequence)
+   * - F3
+     - The case of R2 again. The record and read stages close on steps with no
+       covered sample and uncovered samples are isolated at the evaluator
+       inputs, with no exception for a flagged record. Samples 0 to 62 are
+       written to the raw RAM from stale operands.
+     - high
+     - On every step of a flagged record the index and slots are read and the
+       stored plane is evaluated at all four samples. Gating and isolation
+       then apply only to the incoming plane's evaluator.
+     - ``+test=hazards`` (fifth plane covering sample 63 only, raw samples
+       checked)
+   * - F4
+     - ``wb_ready`` is held low while a tile sends the last eight words before
+       an idle period. The drain ends, the queue is empty and no stage is
+       valid, so the whole-tile gate closes. When ``wb_ready`` rises, eight
+       ``dr_credit`` pulses reach a counter with no clock, and the tile never
+       drains again.
+     - high
+     - The drain's credit counter runs on the free clock.
+     - ``+test=backpressure`` (``wb_ready`` low at the end of traffic, then
+       idle and a new screen tile)
+   * - F5
+     - A single record passes feeder stage 0 and none follows. The stage's
+       gate opens only on an incoming valid, so its valid bit stays set and
+       tile 0 takes the record again on every cycle. A drain buffer likewise
+       misses a cycle in which a beat leaves and no word arrives.
+     - medium
+     - Valid bits, buffer pointers and credit counters at the top run on the
+       free clock. Only the payload registers are gated by the valid that
+       loads them.
+     - ``+test=idle`` (single records with gaps), ``+test=backpressure``
+   * - F6
+     - In a sparse screen tile each tile drains one 64-bit word a cycle into
+       an eight-word buffer. Since a block's beats stay together, the third
+       beat of a compressed block waits for a returned credit and its ninth
+       word, and the stream carries a block about every six cycles. The
+       screen tile takes about 96 cycles on ``wb_`` instead of the 48 stated,
+       against 32 cycles of tile work.
+     - medium
+     - Beats of different blocks of one screen tile may interleave on
+       ``wb_``. Each beat names its block, a block's beats stay in order, and
+       ``wb_valid`` may drop between them.
+     - open: a sparse case in ``+test=workload`` that prints the cycles per
+       screen tile on ``wb_``
+   * - F7
+     - A screen tile crossed by 200 small triangles needs 200 plane setups.
+       With 7-bit IDs and no setup again within a screen tile once a record
+       has named the ID, the rasterizer has no legal way to send the 129th
+       plane.
+     - medium
+     - The rule is stated per block. An ID may be set up again if no record
+       of the new setup goes to a block that a record of the old one named in
+       the same screen tile. Slots are per block, so the hardware is
+       unchanged.
+     - ``+test=hazards`` (ID set up again for another block),
+       ``+test=random``
+   * - F8
+     - After one earlier write the request level is 1. With ``rst_n`` low,
+       software writes ``ZCFG``, the request returns to 0 and busy is set.
+       The core leaves reset, sees no change and captures unconditionally,
+       which sends no acknowledgement, so busy stays 1 with the value in
+       force.
+     - medium
+     - The acknowledgement returns the request level of the core's last
+       capture, including the capture after a core reset. Busy reads 1 from
+       a write until the core has captured the current request level, and it
+       may read 1 while the core is in reset.
+     - ``+test=core_reset`` (``ZCFG`` written while ``rst_n`` is low,
+       ``ZSTAT`` polled after)
+   * - F9
+     - At power-on both resets are low and ``clk`` runs, but ``ring_clk``
+       starts only after ``rst_n`` rises. The ring flops reset synchronously
+       and have seen no edge, so the core's first capture takes unknown
+       values and the first screen tiles run with an arbitrary compare
+       function.
+     - medium
+     - The specification states the power-on order. Both clocks run while
+       the resets are low, and ``ring_clk`` runs for at least two cycles with
+       ``ring_rst_n`` low before ``rst_n`` rises.
+     - open: a four-state reset simulation that starts ``ring_clk`` after
+       ``rst_n`` rises
+   * - F10
+     - The storage placed at the top counts about 6,800 flops (4,096 in drain
+       buffers, 1,310 in beat registers, 768 in feeders, 584 in the link
+       input) against 7,200 places in 24 chains of 300. A skid beat per
+       writeback stage, which keeps ``wb_ready`` off a path through four
+       columns, adds about 1,300 and overflows a port count that is already
+       fixed.
+     - medium
+     - ``CORE_CHAINS`` is set from the flop count of the first top netlist
+       with at least 10% spare (30 chains for 8,100 flops) before the port
+       list is frozen.
+     - top placement run (chain count and longest chain)
+   * - F11
+     - An end-of-tile record is a fifth plane that wins sample 63 only. Its
+       form is decided at its last compare, three cycles after its last step
+       issues. A drain started when the last step issues sends three
+       compressed beats for a block that has just turned raw.
+     - low
+     - The bank passes to the drain after the end-of-tile record's last
+       compare.
+     - ``+test=hazards`` (fifth plane as an end-of-tile record)
+   * - F12
+     - The core captures a ``ZCFG`` write about three ``clk`` cycles after it,
+       but busy clears about three ``ring_clk`` cycles (17 ``clk`` cycles)
+       after the write. A screen tile that
+       starts in between already uses the new value, while the interface says
+       that new values apply from the next screen tile after busy clears.
+     - low
+     - A screen tile that starts while busy is set uses either pair, never a
+       mix. One that starts after busy clears uses the new pair.
+     - ``+test=hazards`` (screen tile started while busy is set)
+   * - F13
+     - The interface's reset section releases ``rs_cv_ready`` two cycles after
+       ``rst_n`` rises, while the specification holds it until the settings
+       are valid. It also leaves open the first edge after ``rst_n`` falls,
+       where the registered ready is still high and a record is transferred
+       and then dropped by the reset.
+     - low
+     - The interface gives one release rule for each ready, and states that a
+       transfer at the first edge after ``rst_n`` falls is lost with the rest
+       of the traffic in flight.
+     - ``+test=core_reset`` (``rst_n`` falling mid-cycle with valid held)

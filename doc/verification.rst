@@ -1,0 +1,284 @@
+Verification
+============
+
+The testbench ``zru_tb`` drives ``zru`` through its ports alone and checks
+every writeback beat against a reference model written from :doc:`specification`
+and :doc:`interface`. Each tile is tested where it stands, as ``dut.u_tile_0``
+to ``dut.u_tile_7``, so the tile's sign-off uses the same bench. The bench
+overrides no parameter, reads no internal signal and writes no file. It runs
+in Verilator and in the four-state simulator (see ``tools/``), and it prints
+the same lines in both.
+
+Reference model
+---------------
+
+The model (``model/zru_model.sv``) is transaction level. It takes the setups
+and records in the cycle in which the links accept them, and in one cycle it
+takes the record before the setup, so a record never sees a setup of its own
+cycle. It holds the plane table, counts end-of-tile records to find the start
+of each screen tile, and keeps for every block the state of the specification:
+four slots with plane, ID and live count, 64 indices, the raw flag and 64 raw
+samples. Records to a block are applied in order, so the fifth-plane rule is
+decided from the settled state of every earlier record, as the specification
+requires. At each end-of-tile record the model gives the block record, 576 bits
+compressed or 1024 bits raw, and the block starts afresh in the next screen
+tile.
+
+The ring part of the model holds ``ZCFG`` and the list of settings that the
+core may have taken. Where the interface lets the core use either of two
+settings, the model opens the screen tile with every setting still possible
+and gives one block record for each.
+
+Checks
+------
+
+The drivers hold each setup and record on its link until it is accepted. A
+record is presented only after the setup of its plane has been accepted in an
+earlier cycle, and a setup of an ID only after every earlier record with that
+ID, unless a case asks for them together. The ``wb_ready`` pattern is always
+high, always low, high one cycle in N, or random. One ring packet goes out per
+``ring_clk`` cycle: ``ZCFG`` writes and reads, ``ZSTAT`` reads, and packets to
+other addresses with random data.
+
+Outputs are sampled on the falling edge of ``clk`` and inputs change 0.2 of a
+period after the rising edge, so both simulators see the same transfers. The
+ring is sampled on the falling edge of ``ring_clk`` and driven 0.5 ns after the
+rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - block records
+     - Every bit of every beat (``wb_data``, ``wb_block``, ``wb_raw``,
+       ``wb_last``) equals the model's block record. A compressed block has
+       three beats and a raw block four, with ``wb_last`` on the final one.
+       Beats of different blocks may interleave and are collected by
+       ``wb_block``.
+   * - screen-tile order
+     - Each block of a screen tile leaves exactly once, and no beat of the next
+       screen tile appears before all sixteen blocks of the current one have
+       left. The order of blocks within a screen tile is free.
+   * - settings
+     - All sixteen blocks of a screen tile agree on one setting, and a later
+       screen tile never uses an older one.
+   * - handshakes
+     - ``wb_valid`` stays high and the beat stays unchanged while ``wb_ready``
+       is low. The bench checks its own links the same way.
+   * - resets
+     - ``rs_pl_ready``, ``rs_cv_ready`` and ``wb_valid`` are low from the
+       second falling edge after ``rst_n`` falls and in the first two cycles
+       after it rises. ``ring_out_valid`` is low while the ring is in reset and
+       for the two packets after the release, which are dropped.
+   * - unknown values
+     - ``rs_pl_ready``, ``rs_cv_ready``, ``wb_valid`` and ``ring_out_valid``
+       are never unknown after the first edge in reset, nor are ``wb_block``,
+       ``wb_raw`` and ``wb_last`` while ``wb_valid`` is high. Only the
+       four-state simulator can fail this check.
+   * - ring
+     - Every packet leaves one cycle later, unchanged, except a read of
+       ``ZCFG`` or ``ZSTAT``, which carries the register. A ``ZCFG`` read
+       returns bits [31:16] and [2:0] of the last write and zeros elsewhere.
+   * - plane setups
+     - No record is accepted before a setup of its ID since the last core
+       reset.
+
+A run stops at the first fault with ``BENCH FAIL`` and ``$error``. The message
+gives the cycle, the screen tile and block, and the words or slots that differ.
+Add ``+max_errors=N`` (and ``+verilator+error+limit+N`` in Verilator) to
+collect more than one. A watchdog ends a run that has no verdict after
+60,000 ns, and a run also fails when blocks are still outstanding 40,000
+cycles after its traffic, when no block was checked at all, or when
+``wb_valid`` rises with nothing outstanding.
+
+Runs
+----
+
+The review IDs are those of :doc:`design_review`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - run
+     - what it does
+     - review findings
+   * - ``+test=workload``
+     - Twenty full-coverage screen tiles of six records a block, sent in
+       rounds over blocks 0 to 15 so that every tile gets an even share. Two
+       blocks in sixteen go raw through five planes and the others keep four.
+       Ten sparse screen tiles (one record a block) follow.
+     - R6, R10, R13, F6
+   * - ``+test=quarter``
+     - Twelve screen tiles of the same traffic with each record covering one
+       quadrant of its block.
+     - R13
+   * - ``+test=idle``
+     - Three screen tiles, 600 idle cycles, single records 150 cycles apart,
+       then two more screen tiles.
+     - R3, F5, R13
+   * - ``+test=core_reset``
+     - ``rst_n`` alone, asserted between edges in mid-traffic with the ring
+       set to greater and clear 0, then while blocks are half sent with a
+       ``ZCFG`` write during the reset, then with a ``ZCFG`` write as
+       ``rst_n`` rises. Each time a setup and a record wait on the links for
+       the first cycle after the release, and the first screen tile must run
+       with the ring's values. ``ZSTAT`` is polled until busy clears.
+     - R9, S1, F8, F13
+   * - ``+test=ring_reset``
+     - ``ring_rst_n`` alone for four ring cycles during a full workload that
+       never stops. A ``ZCFG`` write in the first ring cycle after the release
+       must be dropped, and the reads after it return the defaults. The
+       defaults must reach a later screen tile, and a new write then works.
+     - R9
+   * - ``+test=backpressure``
+     - ``wb_ready`` high one cycle in three, low for 600 cycles with records
+       arriving, random at 30%, and one cycle in seven. Then ``wb_ready`` falls
+       as the last words of a screen tile reach the writeback buffers, stays
+       low for 400 cycles and the unit idles before new screen tiles.
+     - R4, F4, F5
+   * - ``+test=hazards``
+     - The directed cases of ``tests/cases/hazards.txt`` (next section).
+     - R1, R2, R5, R7, R8, S2, S3, F1, F2, F3, F7, F11, F12
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - Twelve screen tiles of one to six records a block in random order, with
+       random planes (steep ones that clamp at both ends, flat ones at the
+       clear value), random masks, IDs matched and set up again, random gaps
+       on the links, random ``wb_ready``, and ``ZCFG`` writes of all eight
+       functions, half of them without waiting for busy.
+     - R1, F1, F7
+
+Directed cases
+--------------
+
+``tests/cases/hazards.txt`` holds one command per line, and ``#`` starts a
+comment. The bench reads it from the project root, or from ``+case=FILE``.
+Each case states the outcome that it needs with ``check``, ``live`` and
+``leaves``, so a case that no longer reaches its condition fails instead of
+passing quietly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - command
+     - meaning
+   * - ``setup ID Z0 DZDX DZDY``
+     - plane setup, hexadecimal 16.16 coefficients
+   * - ``flat ID DEPTH``
+     - flat plane at a hexadecimal depth
+   * - ``tangent ID BLOCK T BASE``
+     - plane nearest around column T/10 of the block
+   * - ``record ID BLOCK MASK EOT [loose]``
+     - record after the latest setup of its ID, or with no wait (``loose``)
+   * - ``fill ID [BLOCK]``
+     - end-of-tile records with empty masks for every open block but BLOCK
+   * - ``wait N``, ``ready``
+     - links idle and N more cycles; links idle and both readies high
+   * - ``ring VALUE [VALUE]``, ``settle``
+     - one ``ZCFG`` write or two back to back; read ``ZSTAT`` until busy clears
+   * - ``wbready on|off|every N|random P``
+     - ``wb_ready`` pattern
+   * - ``same``, ``adjacent``
+     - the last setup and record were accepted in one cycle, or in adjacent
+       cycles
+   * - ``check BLOCK OUTCOME WINS``
+     - the model's outcome of the block's last record (``matched``,
+       ``allocated``, ``fifth``, ``raw``; ``none``, ``some``)
+   * - ``live BLOCK N``, ``leaves BLOCK FORM``
+     - live slots now; form of the block's next record
+   * - ``drain``, ``note TEXT``
+     - wait for every expected block; print a line
+
+The tangent planes follow ``depth = BASE + 0.4*T*T - 8*T*u``, with ``u`` the
+column from the block corner. Planes of different ``T`` are each nearest in
+their own band of columns, so a case controls exactly which planes win where.
+
+Throughput and power windows
+----------------------------
+
+The workload's throughput is measured over a window in steady state, from the
+acceptance of record 288 (the start of the fourth screen tile) to record 1632
+(the end of the seventeenth):
+
+.. math::
+
+   \text{throughput\_pct} = \frac{100 \cdot 64 \cdot \text{records in the window}}
+   {8 \cdot \text{LANES} \cdot \text{cycles in the window}}
+
+with ``LANES`` = 4. The run fails below the specification's 95%. The window's
+start and end are printed in ns as ``full_start_ns`` and ``full_end_ns`` and
+give the full-load power window. ``+test=quarter`` prints ``quarter_start_ns``
+and ``quarter_end_ns`` over records 288 to 960, and ``+test=idle`` prints
+``idle_start_ns`` and ``idle_end_ns`` around its 600 idle cycles, which start
+20 cycles after the last block has left.
+
+The workload also prints ``sparse_tile_cycles``, the mean number of cycles per
+sparse screen tile on ``wb_`` with ``wb_ready`` high, taken over six screen
+tiles after two to settle.
+
+Where the bench accepts more than one outcome
+---------------------------------------------
+
+The bench is tolerant only where the documents leave the outcome open.
+
+* A screen tile that starts while busy is set may use the old or the new
+  settings. After the bench reads busy clear, screen tiles use the new ones.
+* ``ZSTAT`` must read busy in the ring cycle right after a ``ZCFG`` write, may
+  read either way for the next 12 ring cycles, and must read clear after that.
+  While ``rst_n`` is low, and for 12 ring cycles after, busy may stay set.
+* After a ring reset the core may take the defaults from the assertion on. The
+  bench requires them from 12 ring cycles after the release, since the
+  documents give the request that the node raises but no time for it.
+* A ring packet handled at the edge before ``ring_rst_n`` falls between edges
+  may be dropped, and a transfer at the first edge after ``rst_n`` falls is
+  lost.
+* Blocks of a screen tile may leave in any order, and their beats may
+  interleave.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench in Verilator and runs all nine entries
+from ``design.json``::
+
+   signoff run signoff/zru.toml --only design,bench
+
+The tile's configuration runs the same bench through ``designs/zru_tile.json``.
+Its ``[[macro]]`` entries must name the models of both RAMs, since the bench
+instantiates the whole top. To run the bench in the four-state simulator, use
+the make target that ``tools/`` provides. A single run can be repeated with
+its plusargs, for example ``+test=random +seed=2``.
+
+Results
+-------
+
+On the RTL at the time of writing, eight runs pass in Verilator and in the
+four-state simulator, and the nine runs take about 2 s of simulation in
+Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run or figure
+     - result
+     - required
+   * - ``throughput_pct``
+     - 100.00
+     - at least 95
+   * - ``sparse_tile_cycles``
+     - 124.0
+     - 48 (writeback rate in the specification)
+   * - ``+test=core_reset``
+     - fails at its third reset
+     - pass
+
+The third core reset of ``+test=core_reset`` has a ``ZCFG`` write reach the
+ring node in the ``ring_clk`` edge before ``rst_n`` rises. In the first screen
+tile after it, blocks leave as if some rounds of records had won no sample,
+while the bench expects the ring's new values (less, clear 0xFFFF) for the
+whole screen tile. The same run with no write at the release passes. The
+sparse writeback rate is printed without failing the run. Gate-level runs,
+coverage and mutants have not been run on this bench yet.

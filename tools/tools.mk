@@ -1,0 +1,19 @@
+# Tool command lines
+
+THREADS ?= 8
+
+# Synthesis: tools/synth.tcl reads its inputs from the SYNTH_* variables
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_REF = gatesyn ref --threads $(THREADS)
+
+# Place and route: one OpenROAD Tcl script a stage
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# Equivalence: a job file written from tools/equiv.yaml.in
+EQUIV = eqcheck --config
+
+# Simulation
+SIM = poppy sim
+
+# Price of the leakiest threshold in synthesis, which holds the SLVT share
+LEAK_PRICE ?= 0.1

@@ -20,7 +20,7 @@ Both fit in 222 ps, a quarter of the cycle, and the SDC sets the outside
 delay to 666 ps on every data port, in and out.
 
 ``scan_en`` has no edge register. It reaches every scan flop and clock gate of
-the tile, some 4,400 pins, through a buffer tree of three or four levels, and
+the tile, some 5,100 pins, through a buffer tree of three or four levels, and
 its setup at a scan flop is about 65 ps. The tile therefore keeps 388 ps for
 it, and its outside delay is 500 ps. That leaves the top 144 ps after its own
 356 ps port budget to carry the enable to the tiles.

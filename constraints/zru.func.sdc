@@ -1,0 +1,74 @@
+# Top level, functional mode
+
+# Core clock
+create_clock -name clk -period 888 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register-ring clock
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# The ring settings enter the core domain as qualified data behind a
+# two-stage synchronizer, and the acknowledgement returns the same way. Bound
+# each crossing to one core cycle and leave hold to the synchronizers.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so the macros carry a 10% derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Resets are asserted asynchronously and released through a synchronizer in
+# their own domain. Bound the wire to the synchronizer to one core cycle and
+# leave hold to the synchronizer.
+set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Rasterizer links on the west edge
+set raster_in [get_ports -filter "direction == input" {rs_pl_* rs_cv_*}]
+set raster_out [get_ports -filter "direction == output" {rs_pl_* rs_cv_*}]
+set_input_delay {*}$core -max 356 $raster_in
+set_input_delay {*}$core -min 0 $raster_in
+set_output_delay {*}$core -max 444 $raster_out
+set_output_delay {*}$core -min 0 $raster_out
+
+# Writeback on the east edge
+set writeback_in [get_ports -filter "direction == input" wb_*]
+set writeback_out [get_ports -filter "direction == output" wb_*]
+set_input_delay {*}$core -max 356 $writeback_in
+set_input_delay {*}$core -min 0 $writeback_in
+set_output_delay {*}$core -max 444 $writeback_out
+set_output_delay {*}$core -min 0 $writeback_out
+
+# Register ring on the south edge
+set_input_delay {*}$ring -max 2250 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 2250 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Scan on the south edge
+set_input_delay {*}$core -max 356 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max 444 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

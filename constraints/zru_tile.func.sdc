@@ -1,0 +1,62 @@
+# Tile partition, functional mode
+
+# Core clock
+create_clock -name clk -period 888 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every data port is registered at the tile edge, so the top's channel takes
+# 666 ps of the cycle and the tile keeps 222 ps, uncertainty included.
+set channel 666
+
+# Scan enable is a broadcast without an edge register, so the tile keeps the
+# larger share for its buffer tree.
+set broadcast 500
+
+# Synchronized reset
+set_input_delay {*}$outside -max $channel [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Record link from the column feeder
+set record_in [get_ports -filter "direction == input" rec_*]
+set_input_delay {*}$outside -max $channel $record_in
+set_input_delay {*}$outside -min 0 $record_in
+set_output_delay {*}$outside -max $channel [get_ports rec_credit]
+set_output_delay {*}$outside -min 0 [get_ports rec_credit]
+
+# Raw RAM in the spine
+set ram_out [get_ports -filter "direction == output" ram_*]
+set_input_delay {*}$outside -max $channel [get_ports ram_rdata*]
+set_input_delay {*}$outside -min 0 [get_ports ram_rdata*]
+set_output_delay {*}$outside -max $channel $ram_out
+set_output_delay {*}$outside -min 0 $ram_out
+
+# Drain link to the writeback stage
+set drain_out [get_ports -filter "direction == output" dr_*]
+set_input_delay {*}$outside -max $channel [get_ports dr_credit]
+set_input_delay {*}$outside -min 0 [get_ports dr_credit]
+set_output_delay {*}$outside -max $channel $drain_out
+set_output_delay {*}$outside -min 0 $drain_out
+
+# Scan
+set_input_delay {*}$outside -max $broadcast [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max $channel [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $channel [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,50 @@
+# Tile flow settings
+
+set design zru_tile
+set results $::env(FLOW_RESULTS)
+set sdc $::env(FLOW_SDC)
+
+# Floorplan
+set utilization 0.58
+set aspect 1.5
+set core_margin 0.54
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M5
+set clock_layers M2-M5
+set top_layer M5
+
+# Scan flops and their plain twins, by cell name
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
+    DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+    DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+}
+set scan_enable scan_en
+set scan_chain_limit 300
+set scan_sync_first {}
+
+# Pins on the north edge, west to east, with each group's share of the edge
+set pin_edge top
+set pin_layers_across {M3 M5}
+set pin_layers_along {M4}
+set pin_groups {
+    record {rec_*} 0.42
+    control {clk rst_n scan_*} 0.10
+    ram {ram_*} 0.32
+    drain {dr_*} 0.16
+}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# Placement
+set place_density 0.65
+set setup_margin 0

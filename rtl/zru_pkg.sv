@@ -7,7 +7,7 @@ package zru_pkg;
 
   // scan chains
   localparam int TILE_CHAINS = 20;
-  localparam int CORE_CHAINS = 24;
+  localparam int CORE_CHAINS = 30;
   localparam int RING_CHAINS = 1;
   localparam int ZRU_CHAINS = 8 * TILE_CHAINS + CORE_CHAINS + RING_CHAINS;
 

@@ -1,0 +1,157 @@
+// Writeback drain buffer
+module zru_drain_buffer
+  import zru_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         screen_parity,
+  input  logic         dr_valid,
+  input  logic [63:0]  dr_data,
+  input  logic [3:0]   dr_block,
+  input  logic         dr_raw,
+  input  logic         dr_last,
+  output logic         dr_credit,
+  output logic         head_valid,
+  output logic         head_start,
+  output logic [255:0] head_data,
+  output logic [3:0]   head_block,
+  output logic         head_raw,
+  output logic         head_last,
+  output logic [1:0]   head_words,
+  input  logic         head_take
+);
+
+  // A compressed block record is nine words, so its last beat holds one word
+  // and leaves three lanes of its slot empty.
+  localparam int COMPRESSED_WORDS = 9;
+  localparam int EMPTY_LANES = 3;
+
+  logic [255:0] slot_data [2];
+  logic [3:0]   slot_block [2];
+  logic [1:0]   slot_raw;
+  logic [1:0]   slot_last;
+  logic [1:0]   slot_words [2];
+  logic [1:0]   slot_complete;
+  logic [1:0]   next_complete;
+  logic         write_slot;
+  logic [1:0]   write_lane;
+  logic         read_slot;
+  logic         close_beat;
+  logic [3:0]   block_word;
+  logic         block_raw;
+  logic [3:0]   tile_credits;
+  logic [3:0]   free_lanes;
+  logic         short_ahead;
+  logic [4:0]   lanes_needed;
+  logic         give_credit;
+  logic [1:0]   block_parity;
+
+  // write each word into its lane
+  assign close_beat = dr_valid & (dr_last | (write_lane == 2'd3));
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic        lane_clk;
+      logic [63:0] lane_data;
+
+      zru_clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (dr_valid & (write_slot == slot[0]) & (write_lane == lane[1:0])),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        lane_data <= dr_data;
+      end
+
+      assign slot_data[slot][64*lane +: 64] = lane_data;
+    end
+
+    // keep the beat's block, form and length
+    always_ff @(posedge clk) begin
+      if (dr_valid & (write_slot == slot[0])) begin
+        slot_block[slot] <= dr_block;
+        slot_raw[slot] <= dr_raw;
+        slot_last[slot] <= dr_last;
+        slot_words[slot] <= write_lane;
+      end
+    end
+
+    assign next_complete[slot] = (slot_complete[slot] & ~(head_take & (read_slot == slot[0])))
+                               | (close_beat & (write_slot == slot[0]));
+  end
+
+  // advance the slot pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_complete <= 2'b00;
+      write_slot <= 1'b0;
+      write_lane <= 2'd0;
+      read_slot <= 1'b0;
+      block_word <= 4'd0;
+      block_raw <= 1'b0;
+    end else begin
+      slot_complete <= next_complete;
+      write_slot <= write_slot ^ close_beat;
+      read_slot <= read_slot ^ head_take;
+      if (dr_valid) begin
+        write_lane <= close_beat ? 2'd0 : write_lane + 2'd1;
+        block_word <= dr_last ? 4'd0 : block_word + 4'd1;
+        block_raw <= dr_raw;
+      end
+    end
+  end
+
+  // count lanes not yet spoken for
+  always_comb begin
+    case (slot_complete)
+      2'b00: free_lanes = 4'(DRAIN_WORDS) - {2'b0, write_lane};
+      2'b11: free_lanes = 4'd0;
+      default: free_lanes = 4'(DRAIN_WORDS / 2) - {2'b0, write_lane};
+    endcase
+  end
+
+  // Return a credit only if every word that the tile may then send still has
+  // a lane. The tile counts words, but a compressed block's one-word last beat
+  // takes a whole slot, so those three lanes are held back while that word is
+  // still within the tile's credits.
+  assign short_ahead = ~block_raw & ({1'b0, tile_credits} + {1'b0, block_word} >= 5'(COMPRESSED_WORDS - 1));
+  assign lanes_needed = {1'b0, tile_credits} + 5'd1 + (short_ahead ? 5'(EMPTY_LANES) : 5'd0);
+  assign give_credit = lanes_needed <= {1'b0, free_lanes};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_credits <= 4'(DRAIN_WORDS);
+      dr_credit <= 1'b0;
+    end else begin
+      tile_credits <= tile_credits + {3'b0, give_credit} - {3'b0, dr_valid};
+      dr_credit <= give_credit;
+    end
+  end
+
+  // offer the oldest complete beat
+  assign head_valid = slot_complete[read_slot];
+  assign head_data = slot_data[read_slot];
+  assign head_block = slot_block[read_slot];
+  assign head_raw = slot_raw[read_slot];
+  assign head_last = slot_last[read_slot];
+  assign head_words = slot_words[read_slot];
+
+  // Start a block only when two beats are ready or it ends here, and only in
+  // the screen tile that the output is passing.
+  assign head_start = head_valid
+                    & (head_last | slot_complete[~read_slot])
+                    & (block_parity[head_block[3]] == screen_parity);
+
+  // flip a block's screen-tile parity as it leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_parity <= 2'b00;
+    end else if (head_take & head_last) begin
+      block_parity[head_block[3]] <= ~block_parity[head_block[3]];
+    end
+  end
+
+endmodule

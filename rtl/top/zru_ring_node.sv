@@ -1,0 +1,168 @@
+// Register ring node
+module zru_ring_node
+  import zru_pkg::*;
+(
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        ring_in_valid,
+  input  logic        ring_in_write,
+  input  logic [7:0]  ring_in_addr,
+  input  logic [31:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic        ring_out_write,
+  output logic [7:0]  ring_out_addr,
+  output logic [31:0] ring_out_data,
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [2:0]  func,
+  output logic [15:0] clear,
+  output logic        settings_valid
+);
+
+  logic [2:0]  zcfg_func;
+  logic [15:0] zcfg_clear;
+  logic [2:0]  next_func;
+  logic [15:0] next_clear;
+  logic [2:0]  offer_func;
+  logic [15:0] offer_clear;
+  logic        request;
+  logic        repost;
+  logic        busy;
+  logic        ack;
+  logic        ack_sync;
+  logic        core_ready;
+  logic        idle;
+  logic        toggle;
+  logic        hit_zcfg;
+  logic        hit_zstat;
+  logic        write_zcfg;
+  logic        request_sync;
+  logic        request_seen;
+  logic [1:0]  filled;
+  logic [1:0]  quiet;
+  logic        capture;
+
+  // decode packets for this node
+  assign hit_zcfg = ring_in_valid & (ring_in_addr == ADDR_ZCFG);
+  assign hit_zstat = ring_in_valid & (ring_in_addr == ADDR_ZSTAT);
+  assign write_zcfg = hit_zcfg & ring_in_write;
+
+  assign next_func = write_zcfg ? ring_in_data[2:0] : zcfg_func;
+  assign next_clear = write_zcfg ? ring_in_data[31:16] : zcfg_clear;
+
+  // Raise the request only when the last one has been acknowledged, and hold
+  // a write that arrives meanwhile for later. Two requests in flight could make
+  // the acknowledgement match too early and clear busy before the core has the
+  // value. The offered pair changes only with the request, so the core never
+  // samples it while it moves.
+  assign idle = core_ready & (request == ack_sync);
+  assign toggle = idle & (repost | write_zcfg);
+
+  // update the ring registers and request
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      zcfg_func <= FUNC_LESS;
+      zcfg_clear <= 16'hffff;
+      offer_func <= FUNC_LESS;
+      offer_clear <= 16'hffff;
+      request <= 1'b0;
+      repost <= 1'b1;
+      busy <= 1'b0;
+    end else begin
+      zcfg_func <= next_func;
+      zcfg_clear <= next_clear;
+      if (toggle) begin
+        offer_func <= next_func;
+        offer_clear <= next_clear;
+      end
+      request <= request ^ toggle;
+      repost <= (repost | write_zcfg) & ~toggle;
+      busy <= write_zcfg | (busy & (repost | ~idle));
+    end
+  end
+
+  // pass packets on
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_out_valid <= 1'b0;
+    end else begin
+      ring_out_valid <= ring_in_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_out_write <= ring_in_write;
+    ring_out_addr <= ring_in_addr;
+    if (hit_zcfg & ~ring_in_write) begin
+      ring_out_data <= {zcfg_clear, 13'b0, zcfg_func};
+    end else if (hit_zstat & ~ring_in_write) begin
+      ring_out_data <= {31'b0, busy};
+    end else begin
+      ring_out_data <= ring_in_data;
+    end
+  end
+
+  zru_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  zru_sync u_ack_sync (
+    .clk (ring_clk),
+    .d   (ack),
+    .q   (ack_sync)
+  );
+
+  zru_sync u_ready_sync (
+    .clk (ring_clk),
+    .d   (filled[1]),
+    .q   (core_ready)
+  );
+
+  // capture once after reset, then on each request change
+  always_ff @(posedge clk) begin
+    request_seen <= request_sync;
+  end
+
+  assign capture = (filled == 2'b01) | (filled[1] & (request_sync != request_seen));
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      func <= offer_func;
+      clear <= offer_clear;
+    end
+  end
+
+  // The acknowledgement is not reset, so that a core reset never changes it
+  // without a request. The ring node ignores it until the core reports a
+  // capture after its reset, which also keeps an unknown power-up value out
+  // of the request.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      ack <= request_sync;
+    end
+  end
+
+  // qualify the settings
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= 2'b00;
+      quiet <= 2'd0;
+      settings_valid <= 1'b0;
+    end else begin
+      filled <= {filled[0], 1'b1};
+      if (capture) begin
+        quiet <= 2'd0;
+        settings_valid <= 1'b0;
+      end else if (filled[1] & ~settings_valid) begin
+        if (quiet == 2'd2) begin
+          settings_valid <= 1'b1;
+        end else begin
+          quiet <= quiet + 2'd1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,109 @@
+// Writeback output stage
+module zru_wb_out (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [255:0] in_data,
+  input  logic [3:0]   in_block,
+  input  logic         in_raw,
+  input  logic         in_last,
+  input  logic [1:0]   in_words,
+  output logic         wb_valid,
+  input  logic         wb_ready,
+  output logic [255:0] wb_data,
+  output logic [3:0]   wb_block,
+  output logic         wb_raw,
+  output logic         wb_last,
+  output logic         screen_parity
+);
+
+  logic [255:0] beat_data;
+  logic         take;
+  logic         send;
+  logic         head_load;
+  logic         skid_load;
+  logic         head_clk;
+  logic         skid_clk;
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic [3:0]   skid_block;
+  logic         skid_raw;
+  logic         skid_last;
+  logic [3:0]   block_count;
+
+  // zero the lanes past the beat's last word
+  assign beat_data[63:0] = in_data[63:0];
+
+  for (genvar lane = 1; lane < 4; lane++) begin : g_lane
+    assign beat_data[64*lane +: 64] = (in_words >= lane[1:0]) ? in_data[64*lane +: 64] : 64'd0;
+  end
+
+  // The port registers hold the head, and a skid entry takes a beat that
+  // arrives while the head waits, so wb_ready reaches flop enables only.
+  assign in_ready = ~skid_valid;
+  assign take = in_valid & ~skid_valid;
+  assign send = wb_valid & wb_ready;
+  assign head_load = (send | ~wb_valid) & (skid_valid | take);
+  assign skid_load = take & wb_valid & ~send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      wb_valid <= (wb_valid & ~send) | skid_valid | take;
+      skid_valid <= skid_valid ? ~send : skid_load;
+    end
+  end
+
+  zru_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  zru_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      wb_data <= skid_data;
+      wb_block <= skid_block;
+      wb_raw <= skid_raw;
+      wb_last <= skid_last;
+    end else begin
+      wb_data <= beat_data;
+      wb_block <= in_block;
+      wb_raw <= in_raw;
+      wb_last <= in_last;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat_data;
+    skid_block <= in_block;
+    skid_raw <= in_raw;
+    skid_last <= in_last;
+  end
+
+  // count blocks out and open the next screen tile after sixteen
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_count <= 4'd0;
+      screen_parity <= 1'b0;
+    end else if (send & wb_last) begin
+      block_count <= block_count + 4'd1;
+      if (block_count == 4'd15) begin
+        screen_parity <= ~screen_parity;
+      end
+    end
+  end
+
+endmodule

@@ -17,3 +17,6 @@ SIM = poppy sim
 
 # Price of the leakiest threshold in synthesis, which holds the SLVT share
 LEAK_PRICE ?= 0.1
+
+# Clock tree skew bound, passed to the tile and top clock stages
+CTS_OPTIONS = -max_skew 25

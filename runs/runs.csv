@@ -8,3 +8,15 @@ tile-place-1,place,2.1,0.0,,,,4139
 tile-place-2,place,11.4,0.0,,,,4142
 tile-place-3,place,-35.5,-176.6,,,,4143
 tile-place-4,place,29.2,0.0,,,,4150
+tile-route-1,route,-6.4,-73.6,-2.7,2,0,4347
+tile-route-2,route,9.8,0.0,6.0,3,0,4329
+tile-route-3,route,-0.1,-0.2,8.7,2,0,4327
+tile-signoff-1,signoff,12.8,0.0,4.6,3,0,4300
+top-macros-1,floorplan,,,,,,
+top-gplace-1,gplace,,,,,,
+top-place-1,place,13.5,0.0,,1090,,4816
+top-place-2,place,19.3,0.0,,1381,,4886
+top-place-3,place,27.5,0.0,,1023,,4827
+top-cts-1,cts,-202.4,-74602.5,-152.7,,,5571
+top-place-4,place,18.5,0.0,,,,4860
+top-cts-2,cts,-146.9,-91887.7,-100.3,,,5414

@@ -3,7 +3,8 @@ design = "designs/zru_tile.json"
 
 [files]
 synth = "build/synth/zru_tile/zru_tile.v"
-def = "build/zru_tile/place.def"
+def = "build/zru_tile/final.def"
+gds = "build/zru_tile/views/zru_tile.gds"
 
 [[mode]]
 name = "func"
@@ -42,3 +43,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and scan_out is tied low in the RTL"
+
+# The bench runs the tile where it stands in the top, beside the top's SRAMs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+# Power over the steady window of the full-coverage workload
+[power]
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"

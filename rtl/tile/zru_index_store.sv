@@ -1,0 +1,71 @@
+// Sample index stores of both blocks and banks
+module zru_index_store #(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+
+  // setup of a fresh store
+  input  logic                  init_valid,
+  input  logic [1:0]            init_store,
+
+  // winning samples at the compare stage
+  input  logic                  write_valid,
+  input  logic [1:0]            write_store,
+  input  logic [5:0]            write_base,
+  input  logic [LANES-1:0]      write_win,
+  input  logic [1:0]            write_slot,
+
+  // read stage
+  input  logic [1:0]            read_store,
+  input  logic [5:0]            read_base,
+  output logic [LANES-1:0][1:0] read_slot,
+
+  // drain
+  input  logic [1:0]            drain_store,
+  output logic [127:0]          drain_index
+);
+
+  logic [3:0][63:0][1:0] index;
+
+  // decode the samples that the winning lanes write
+  logic [63:0] write_hit;
+
+  always_comb begin
+    write_hit = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [6:0] position;
+      position = {1'b0, write_base} + 7'(lane);
+      if (!position[6]) begin
+        write_hit[position[5:0]] = write_hit[position[5:0]] | write_win[lane];
+      end
+    end
+  end
+
+  // every index of a fresh store points to the clear plane in slot 0
+  always_ff @(posedge clk) begin
+    for (int store = 0; store < 4; store++) begin
+      for (int sample = 0; sample < 64; sample++) begin
+        if (init_valid && init_store == 2'(store)) begin
+          index[store][sample] <= 2'd0;
+        end else if (write_valid && write_store == 2'(store) && write_hit[sample]) begin
+          index[store][sample] <= write_slot;
+        end
+      end
+    end
+  end
+
+  // read the indices of the step's samples
+  logic [63:0][1:0] read_indices;
+
+  assign read_indices = index[read_store];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_read
+    logic [5:0] position;
+
+    assign position = read_base + 6'(lane);
+    assign read_slot[lane] = read_indices[position];
+  end
+
+  assign drain_index = index[drain_store];
+
+endmodule

@@ -1,0 +1,90 @@
+// Record queue
+module zru_record_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        push,
+  input  logic [3:0]  push_block,
+  input  logic [6:0]  push_id,
+  input  logic [63:0] push_mask,
+  input  logic        push_eot,
+  input  logic [2:0]  push_func,
+  input  logic [15:0] push_clear,
+  input  logic [31:0] push_z0,
+  input  logic [31:0] push_dzdx,
+  input  logic [31:0] push_dzdy,
+
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [3:0]  head_block,
+  output logic [6:0]  head_id,
+  output logic [63:0] head_mask,
+  output logic        head_eot,
+  output logic [2:0]  head_func,
+  output logic [15:0] head_clear,
+  output logic [31:0] head_z0,
+  output logic [31:0] head_dzdx,
+  output logic [31:0] head_dzdy
+);
+
+  localparam int DEPTH = zru_pkg::QUEUE_DEPTH;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][3:0]  entry_block;
+  logic [DEPTH-1:0][6:0]  entry_id;
+  logic [DEPTH-1:0][63:0] entry_mask;
+  logic [DEPTH-1:0]       entry_eot;
+  logic [DEPTH-1:0][2:0]  entry_func;
+  logic [DEPTH-1:0][15:0] entry_clear;
+  logic [DEPTH-1:0][31:0] entry_z0;
+  logic [DEPTH-1:0][31:0] entry_dzdx;
+  logic [DEPTH-1:0][31:0] entry_dzdy;
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+
+  // pointers and fill level
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  // store pushed records, credits keep the queue from overflowing
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_block[write_pointer] <= push_block;
+      entry_id[write_pointer] <= push_id;
+      entry_mask[write_pointer] <= push_mask;
+      entry_eot[write_pointer] <= push_eot;
+      entry_func[write_pointer] <= push_func;
+      entry_clear[write_pointer] <= push_clear;
+      entry_z0[write_pointer] <= push_z0;
+      entry_dzdx[write_pointer] <= push_dzdx;
+      entry_dzdy[write_pointer] <= push_dzdy;
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_block = entry_block[read_pointer];
+  assign head_id = entry_id[read_pointer];
+  assign head_mask = entry_mask[read_pointer];
+  assign head_eot = entry_eot[read_pointer];
+  assign head_func = entry_func[read_pointer];
+  assign head_clear = entry_clear[read_pointer];
+  assign head_z0 = entry_z0[read_pointer];
+  assign head_dzdx = entry_dzdx[read_pointer];
+  assign head_dzdy = entry_dzdy[read_pointer];
+
+endmodule

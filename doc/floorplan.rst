@@ -1,6 +1,257 @@
 Potosi-ZRU floorplan and clocking
 =================================
 
+Top level
+---------
+
+The top level ``zru`` is two rows of four tiles that face each other across
+a spine. The spine holds the raw RAMs, the feeders and the writeback stages of
+each column, and a column at the west end holds the plane table and the link
+input. Records enter at the west edge, move east along the spine, and leave
+as writeback beats at the east edge. The register ring, the clock, the resets
+and scan use the south edge.
+
+Every size below is taken from the views by the flow (``flow/top``), so a
+larger tile moves the whole floorplan with it. The figures are those of the
+four-lane tile, whose placement-grade abstract is 102.492 x 68.310 um.
+
+Rows of tiles
+~~~~~~~~~~~~~
+
+The north row holds ``u_tile_0`` to ``u_tile_3`` from west to east, placed
+MX so that their pins face south. The south row holds ``u_tile_4`` to
+``u_tile_7`` in R0, pins facing north. Tile ``t`` and tile ``t + 4`` make
+column ``t``, so both tiles of a column have their pin groups at the same x.
+
+Every tile pin faces the spine, so nothing routes between the tiles of a row.
+The tile pitch is the tile width rounded up to 0.144 um, the grid on which
+the M3 and M5 tracks of the top and of the tile coincide. Every tile pin then
+lies on a track of the top, and the channel between neighbouring tiles is
+0.036 um. The specification allows up to 12 um.
+
+Spine
+~~~~~
+
+The spine is as tall as a raw RAM (``fakeregfile_64x64``, 8.36 x 28.0 um)
+with a halo of 2.16 um above and below, rounded up to whole rows:
+28.0 + 2 x 2.16 = 32.32 um, or 120 rows of 0.27 um, 32.40 um. The halo is
+eight rows and 45 M4 tracks, so that a RAM placed on a multiple of 2.16 um
+keeps its M4 pins on tracks. Rows are cut 2.16 um from every macro, which
+leaves a routing strip along the tiles' pin edges. The tile's 64
+``ram_wdata`` pins lie above the west RAM of its column and 51 of its
+``ram_rdata`` pins above the east RAM, and these nets turn in the strip, on
+its 45 M4 tracks and on M6 over the RAM.
+
+In each column the two raw RAMs stand under the tiles' ``ram_`` pin group,
+which spans 53.35 to 86.06 um of the tile. The north tile's RAM is placed MY
+at the west end of the group and the south tile's RAM R0 at its east end, so
+their pins face each other across a gap of about 16 um. The gap carries the
+RAM nets to the tile pins above and below it, and leaves about 11.6 um of
+rows for the hold buffers on the RAM inputs. The placer puts the column's
+feeder under the tiles' ``rec_`` pins at the west end of the column and its
+writeback stage under the ``dr_`` pins at the east end.
+
+The macros stay upright. A RAM turned R90 would lower the spine, but FinFET
+macros keep their poly direction.
+
+West column and east end
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west column is a link strip of 14.04 um, the plane-table RAMs
+(``fakeregfile_128x64``, 8.36 x 33.6 um) and a halo of 2.16 um before the
+tiles. The two plane RAMs stand R0 one above the other on the spine's axis,
+with their pins facing west into the strip, so that the plane ID of an
+accepted record reaches both address inputs in the cycle that it arrives. The
+strip holds the link input, 342 um2 of cells after placement, and the wires
+from the 183 rasterizer pins and to the 2 x 207 pins of the plane RAMs, all
+of which enter it on M4. It is kept at 14 um because row pieces narrower than
+that beside a macro can lose their well taps. The link input drives the first
+feeder over the plane RAMs on M6.
+
+The writeback output needs no column of its own. It is placed at the east
+end of the spine, beside the ``wb_`` pins, and the east tiles end at the core
+edge.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - size
+   * - core height
+     - two tile rows of 253 rows each and the spine of 120 rows
+     - 169.020 um
+   * - west column
+     - 14.04 + 8.36 + 2.16 um, rounded up to the 0.144 um grid
+     - 24.660 um
+   * - core width
+     - west column, three tile pitches of 102.528 um and one tile, rounded
+       up to a site
+     - 434.754 um
+   * - die
+     - core and a margin of 0.54 um (two rows) on every side
+     - 435.834 x 170.100 um
+
+The outline is 2.56:1, where the specification asks for about 2.7:1. The
+difference comes from the tiles, which came out 8% wider and taller than
+first estimated, and from channels that routing does not need. The floorplan
+check holds the ratio to within 10% of 2.7.
+
+Keep-out
+~~~~~~~~
+
+The thermal and process monitor of the SoC takes a 15 x 15 um keep-out on
+the spine's axis, with its centre at 60% of the core width from the core's
+west edge. With the sizes above that is (261.392, 85.050) um, which falls in
+column 2, 23.6 to 38.6 um from its west edge, under the tiles' ``rec_`` pins
+and clear of the RAMs. A hard placement blockage keeps cells out, the rows
+under it are cut before the taps go in, and routing obstructions close M1 to
+M5. The feeders route over it on M6 and M7. The flow stops if a macro would
+overlap the keep-out.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layers
+     - place
+   * - ``rs_pl_*``, ``rs_cv_*`` (183)
+     - west
+     - M4, M6
+     - along the plane table, 49.68 to 120.00 um
+   * - ``wb_*`` (264)
+     - east
+     - M4, M6
+     - along the spine, 68.85 to 101.25 um
+   * - ``ring_*`` with ``ring_clk`` and ``ring_rst_n`` (86)
+     - south
+     - M7
+     - under the west column, where the ring node has rows
+   * - ``clk``
+     - south
+     - M7
+     - centre of the edge
+   * - ``rst_n``, ``scan_en``
+     - south
+     - M7
+     - beside ``clk``
+   * - tile chains of column ``t`` (80)
+     - south
+     - M7
+     - a 20.5 um stretch centred under the tiles' scan pins
+   * - the top's own chains (62)
+     - south
+     - M7
+     - anywhere on the edge
+
+The south row of tiles covers the south edge up to M5, so the south pins are
+on M7 and route over the tiles into the spine. Pins are placed after the
+power grid, so that none lands on a strap.
+
+Power grid
+~~~~~~~~~~
+
+The tiles' supply pins are their M5 straps. The top joins them from its M6
+straps, runs M6 and M7 over the whole core, and adds the M8 and M9 straps of
+the SoC grid, whose M9 straps are the top's supply pins. The top's own cells
+have M1 and M2 rails and M5 straps, and the RAMs' M4 supply stripes are
+joined by M5 straps across each RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - spacing
+     - pitch
+     - where
+   * - M1, M2
+     - 0.018 um
+     -
+     - 0.54 um
+     - rails in the top's rows
+   * - M5
+     - 0.12 um
+     - 0.072 um
+     - 5.4 um, 2.7 um over RAMs
+     - spine and west column
+   * - M6
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+     - whole core
+   * - M7
+     - 0.544 um
+     - 0.128 um
+     - 10.8 um
+     - whole core
+   * - M8, M9
+     - 1.6 um
+     - 1.0 um
+     - 21.6 um
+     - whole core, the SoC grid
+
+The generated via arrays between M6 and M7 and between M8 and M9 break the
+kit's cut spacing, so the cuts are spaced at 0.08 um and 0.114 um. The M8
+and M9 straps are spaced 1.0 um, which their length requires. The top's
+share of the static IR drop is 2%, and the tile's 1%.
+
+Clock
+~~~~~
+
+``clk`` enters at the centre of the south edge and rises on M7 over
+``u_tile_5`` to the spine's centre. From there a trunk runs east and west
+along the spine, with one tap per column. Each tap drives the clock pins of
+both tiles of its column and the column's registers, whose tree also takes
+the RAM clock pins. The tile's clock pin is 46.56 um from its west edge. The
+RAMs get no tree of their own, so that they are clocked with the registers
+that drive and take their data. ``ring_clk`` has its own small tree at the
+ring node, under the west column. This structure has been built, but it does
+not close yet, because the tiles' registers are clocked 100 to 380 ps before
+the top's.
+
+Utilization
+~~~~~~~~~~~
+
+The specification asks for a starting top-logic utilization of 53%, counted as
+the top's standard cells, with every flop a scan flop and taps aside, over the
+core less the macros and the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - um2
+   * - core
+     - 73,482
+   * - eight tiles
+     - 56,010
+   * - ten RAMs
+     - 2,434
+   * - keep-out
+     - 225
+   * - free area
+     - 14,813
+   * - top cells at the floorplan (17,423 cells, 8,244 flops)
+     - 3,857
+   * - top cells after placement repair
+     - 4,721
+
+The starting utilization is 26.0%, and 31.9% after placement repair. The
+spine alone, 32.40 um tall and 410 um long, has 11,190 um2 free beside its
+RAMs and the keep-out, about three times what the top's cells need, because its
+height is set by the upright RAMs and not by the cells. At 53% the top's
+cells would need only 7,280 um2. This floorplan misses the specification's
+target, and the floorplan check fails on it until the miss is listed among
+the open items of sign-off under ``zru_floorplan_utilization``.
+
 Timing budgets
 --------------
 

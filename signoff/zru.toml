@@ -1,8 +1,14 @@
 include = "signoff/zru.limits.toml"
-design = "designs/zru.json"
+design = "design.json"
+
+# The tile's views: the routed tile's own, or the placement-grade ones of
+# the top's flow with -D tile_views=build/zru/tile_views
+[vars]
+tile_views = "build/zru_tile/views"
 
 [files]
 synth = "build/synth/zru/zru.v"
+def = "build/zru/place.def"
 
 [[mode]]
 name = "func"
@@ -15,6 +21,9 @@ sdc = ["constraints/zru.shift.sdc"]
 # The tile is hardened apart; its views come from its own layout
 [[macro]]
 name = "zru_tile"
+lef = "$tile_views/zru_tile.lef"
+gds = "$tile_views/zru_tile.gds"
+lib = { slow = "$tile_views/zru_tile_SS.lib", typical = "$tile_views/zru_tile_TT.lib", fast = "$tile_views/zru_tile_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,7 +1,20 @@
 # Scan chain stitch by location
 
 set block [ord::get_db_block]
-set scan_chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+
+# Take the scan_in ports that drive nothing yet, since a hardened block's
+# chains already have theirs
+set scan_ports {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+            lappend scan_ports $index
+        }
+    }
+}
+set scan_ports [lsort -integer $scan_ports]
+set scan_chains [llength $scan_ports]
 
 # Find the clock port and edge behind a clock pin, through clock gates,
 # buffers and inverters
@@ -55,15 +68,19 @@ if {$total == 0} {
     error "stitch: no scan flops"
 }
 
-# Share the chains among the domains by size
+# Share the chains among the domains by size, the largest first, keeping
+# one chain for each domain still to come
+if {[dict size $domains] > $scan_chains} {
+    error "stitch: [dict size $domains] clock domains for $scan_chains chains"
+}
+set domains [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $domains]
 set chains {}
 set left $scan_chains
 set remaining $total
+set later [dict size $domains]
 dict for {domain flops} $domains {
-    set count [expr {max(1, round(double($left) * [llength $flops] / $remaining))}]
-    if {$count > $left} {
-        error "stitch: more clock domains than the $scan_chains chains"
-    }
+    incr later -1
+    set count [expr {max(1, min($left - $later, round(double($left) * [llength $flops] / $remaining)))}]
     set left [expr {$left - $count}]
     set remaining [expr {$remaining - [llength $flops]}]
 
@@ -132,9 +149,10 @@ proc scan_remove_dead {inst} {
 
 # Wire each chain from its scan_in port to its scan_out port
 set report [open $results/scan_chains.txt w]
-set index 0
+set position 0
 foreach chain $chains {
     lassign $chain domain flops
+    set index [lindex $scan_ports $position]
 
     # End the chain at whichever end lies nearer its output pin
     set input [$block findBTerm "scan_in\[$index\]"]
@@ -193,7 +211,7 @@ foreach chain $chains {
 
     puts $report [format "%d %d %s %s %s" $index [llength $flops] [lindex $domain 0] \
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-    incr index
+    incr position
 }
 close $report
-puts "stitch: $total flops in $index chains of at most [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 1]}]]"
+puts "stitch: $total flops in $position chains of at most [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 1]}]]"

@@ -1,0 +1,92 @@
+# Design queries of the top
+
+# Tile instances of a row, west to east
+proc tile_row {row} {
+    global tile_rows
+    foreach {name orient tiles} $tile_rows {
+        if {$name eq $row} {
+            return [lmap tile $tiles {[ord::get_db_block] findInst $tile}]
+        }
+    }
+    error "query: no tile row $row"
+}
+
+# Orientation of a tile row
+proc tile_row_orient {row} {
+    global tile_rows
+    foreach {name orient tiles} $tile_rows {
+        if {$name eq $row} {
+            return $orient
+        }
+    }
+    error "query: no tile row $row"
+}
+
+# Macro on the nets of a tile's ram_ pins
+proc tile_ram {tile} {
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match ram_* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $tile && [[$inst getMaster] isBlock]} {
+                return $inst
+            }
+        }
+    }
+    error "query: no macro on the ram_ pins of [$tile getName]"
+}
+
+# Macros that are neither tiles nor a tile's RAM, by name
+proc plane_rams {} {
+    global tile_cell
+    set owned {}
+    foreach row {north south} {
+        foreach tile [tile_row $row] {
+            lappend owned [[tile_ram $tile] getName]
+        }
+    }
+    set rams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] ne $tile_cell && [$inst getName] ni $owned} {
+            lappend rams $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rams]
+}
+
+# Span in microns of a master's pins whose names match a pattern, along its width
+proc pin_span {master pattern} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set low {}
+    set high {}
+    foreach mterm [$master getMTerms] {
+        if {![string match $pattern [$mterm getName]]} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+                set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+            }
+        }
+    }
+    if {$low eq ""} {
+        error "query: no pin of [$master getName] matches $pattern"
+    }
+    return [list [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+}
+
+# Size of a master in microns
+proc master_size {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Round up to a grid
+proc round_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}

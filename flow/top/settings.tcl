@@ -1,0 +1,81 @@
+# Top flow settings
+
+set design zru
+set results $::env(FLOW_RESULTS)
+set sdc $::env(FLOW_SDC)
+
+# Floorplan
+set core_margin 0.54
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+# Tiles in two rows facing the spine, column by column from the west
+set tile_cell zru_tile
+set tile_rows {
+    north MX {u_tile_0 u_tile_1 u_tile_2 u_tile_3}
+    south R0 {u_tile_4 u_tile_5 u_tile_6 u_tile_7}
+}
+
+# Tile pitch along a row is rounded up to the grid on which the M3 and M5
+# tracks of the top and the tile coincide, so that every tile pin stays on a
+# track of the top.
+set pin_track_grid 0.144
+
+# Rows and cells stay this far from every macro, which leaves a routing
+# strip along the tiles' pin edges and around the RAMs. It is eight rows and
+# 45 M4 tracks, so that RAM positions on it keep their pins on M4 tracks.
+set macro_halo 2.16
+
+# The link input fills a strip between the west edge and the plane table
+set link_width 14.04
+
+# Keep-out of the thermal and process monitor on the spine's axis
+set keepout_size 15.0
+set keepout_position 0.6
+set keepout_layers {M1 M2 M3 M4 M5}
+
+# Scan flops and their plain twins, by cell name
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
+    DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+    DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+}
+set scan_enable scan_en
+set scan_chain_limit 300
+set scan_sync_first {*_sync.meta*}
+
+# Pins by edge
+set pin_layers_along {M4 M6}
+set pin_layers_across {M7}
+set pin_west {rs_*}
+set pin_east {wb_*}
+set pin_south_centre {clk rst_n scan_en}
+set pin_south_ring {ring_*}
+
+# Power grid: rails and M5 straps for the top's cells, M6 and M7 over the
+# whole core, and the M8 and M9 straps of the SoC grid, each strap as width,
+# spacing, pitch and offset
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {0.12 0.072 5.4 0.3}
+set strap_m6 {0.288 0.096 5.4 1.2}
+set strap_m7 {0.544 0.128 10.8 2.0}
+set strap_m8 {1.6 1.0 21.6 4.0}
+set strap_m9 {1.6 1.0 21.6 4.0}
+set cut_pitch_m6_m7 0.08
+set cut_pitch_m8_m9 0.114
+
+# Placement
+set async_resets {rst_n ring_rst_n}
+set place_density 0.6
+set setup_margin 0
+
+# Clock tree: an own trunk of strong LVT buffers, trees below it priced as M5
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set hold_margin 5

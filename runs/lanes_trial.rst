@@ -41,3 +41,15 @@ them.
 The RTL still defaults to four lanes, and the layout runs so far use that
 default. The counts are those of synthesis alone; the scan swap, port buffers
 and repair add about 1,600 cells at placement (run ``tile-place-4``).
+
+Decision
+--------
+
+The requirements count the tile's 26,000 cells as placed cells, and the
+routed four-lane tile (run ``tile-route-2``) holds 25,813 placed cells, 0.7%
+under that figure. Placement and routing added 14% to the synthesized count
+of that build, so a five-lane tile would place at about 25,085 x 1.14, or
+28,600 cells, 10% over. ``LANES`` therefore stays at 4, and the cell count
+is met without padding or cutting. With four lanes both schedules take 16
+steps, so the throughput ceiling is 100% (see the specification's step
+schedule).

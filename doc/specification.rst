@@ -137,7 +137,10 @@ neither detects nor reports this case.
 Throughput and step schedule
 ----------------------------
 
-``LANES`` sets the samples that a tile tests per cycle. ``LANES`` is 4. A
+``LANES`` sets the samples that a tile tests per cycle. ``LANES`` is 4,
+chosen from a trial at 3, 4 and 5 lanes: the routed four-lane tile holds
+25,813 placed cells against the planned 26,000, and a five-lane tile would
+place about 10% over. A
 record takes a fixed number of steps, and a tile issues one step per cycle.
 
 .. list-table::
@@ -183,6 +186,14 @@ rate, which is one screen tile per 48 cycles with ``wb_ready`` held high. The
 beats of different blocks may interleave on the port, so a tile's drain rate
 of one word a cycle does not hold the port for other tiles.
 
+The rate was measured on the RTL with ``wb_ready`` held high. The workload run
+of the testbench gives 48.0 cycles per sparse screen tile
+(``sparse_tile_cycles``). With behavioural tiles that drain one word a cycle
+through the tile's own credit round trip (credit input register, three drain
+stages and the output register), 40 sparse screen tiles in random block order
+also took 48.0 cycles each in steady state, so the port carried a beat in
+every cycle.
+
 Units
 -----
 
@@ -218,10 +229,11 @@ Top level, west to east:
    * - writeback stages
      - ``zru_wb_stage``
      - per column: two drain buffers that pack words into beats, and a merge of
-       the column's beats into the stream from the west
+       the column's beats into the stream from the west; screen-tile order at
+       the last column
    * - writeback output
      - ``zru_wb_out``
-     - output buffer at the east edge; screen-tile order
+     - output buffer at the east edge
    * - tile
      - ``zru_tile``
      - two blocks, ``LANES`` lanes, slot and index stores, raw path, drain
@@ -256,7 +268,10 @@ it.
 
 ``rs_cv_ready`` is registered. It is high when the buffer can take a record in
 the next cycle, the core domain is out of reset, and the settings are valid
-(see resets).
+(see resets). The dispatch is registered too. Both are decided one cycle ahead
+from the buffer count, the tiles of the two buffered records and of the record
+being accepted, and the tiles' credits. A record accepted into an empty buffer
+is therefore dispatched in the next cycle if its tile has a credit.
 
 Broadcast feeders
 ~~~~~~~~~~~~~~~~~
@@ -364,16 +379,28 @@ two tiles and returns a ``dr_credit`` pulse for each word that leaves it. Each
 tile starts with eight drain credits. A buffer forms a beat from four words,
 word ``4k+i`` of a block in bits ``64i +: 64`` of beat ``k``, and from fewer
 words at a block's last word, with the unused bits zero. The column's stage
-merges its beats into the stream from the west and keeps each block's beats
-together. The output stage at the east edge presents the stream on ``wb_``.
+merges one beat a cycle from its two buffers and the stream from the west. The
+output stage at the east edge presents the stream on ``wb_``.
 
-Blocks leave in screen-tile order. The output stage counts the blocks that
-have left and sends the number of the current screen tile west, one register
-per column. A drain buffer holds a block of the next screen tile at its own
-input to the stream until that number shows that every block of the current
-screen tile has left. Holding it at the source, and not in the stream, keeps a
-finished tile from blocking the stream that a late tile still needs. Within a
-screen tile the order of blocks, and the interleaving of their beats, is free.
+Beats of different blocks interleave in the stream, and each source competes
+for every beat. The stream from the west carries the beats of ``2*c`` tiles
+into column ``c``, so the stage prefers it for ``c`` beats in a row and then
+gives one beat to its own buffers, which take turns. When every tile has beats
+waiting, each gets an even share of the port, and no column is left to finish
+a screen tile alone at the drain rate of its own tiles.
+
+Blocks leave in screen-tile order. The stage of the last column counts the
+blocks whose last beat it merges and moves to the next screen tile after
+sixteen. The number of the current screen tile (its parity is enough) goes
+west one register per column. A drain buffer tags each beat with the screen
+tile of its block when the words are written, and offers the beat to the
+stream only when the tag matches its column's number. A block of the next
+screen tile therefore waits at its own buffer. No beat can pass another after
+the last merge, so a block of the next screen tile may enter there in the
+cycle after the count ends, and the port sees no gap at the boundary. Holding
+blocks at the source, and not in the stream, keeps a finished tile from
+blocking the stream that a late tile still needs. Within a screen tile the
+order of blocks, and the interleaving of their beats, is free.
 
 Clocks, resets and settings
 ---------------------------
@@ -395,29 +422,56 @@ In scan shift both clocks run at 10 ns and ``scan_en`` is 1.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through a two-stage synchronizer in its
-own domain. Every flop behind it has a synchronous reset. The tile takes the
-synchronized core reset on its ``rst_n``.
+own domain. Behind it every control flop has a synchronous reset. Flops without
+one hold data that a valid, a tag or a capture qualifies, or belong to a
+synchronizer or to the acknowledgement below, so no control output is unknown
+once both resets have acted. The tile takes the synchronized core reset on its
+``rst_n``.
 
-The ring node holds the compare function and clear value. A write toggles a
-request, which a two-stage synchronizer carries into ``clk``. Each change of
-the synchronized request captures both values into the core, and the captured
-pair is then sent back as a toggle through a synchronizer into ``ring_clk``,
-where it clears the busy bit of the status register. The acknowledgement is
-the level of the synchronized request at the core's last capture, so busy
-clears also when a write was made while the core was in reset. In its first cycle after
-reset the ring node toggles the request by itself, so the core picks up the
-reset values.
+The ring node holds the compare function and clear value in ``ZCFG`` and offers
+a copy of them to the core. To apply a write, the node copies ``ZCFG`` into the
+offered pair and toggles a request in the same cycle, and a two-stage
+synchronizer carries the request into ``clk``. Each change of the synchronized
+request captures the offered pair into the core. The core returns the level of
+the synchronized request at its last capture as the acknowledgement, through a
+synchronizer into ``ring_clk``. Busy in ``ZSTAT`` is set by the write and clears
+once the acknowledgement equals the request.
 
-After a core reset the core captures the ring values once its request
+The node toggles the request only when the acknowledgement equals it, so one
+request at most is in flight. With two in flight, the acknowledgement of the
+first could equal the second and clear busy before the core holds the value.
+A write that arrives while a request is in flight updates ``ZCFG`` and waits,
+and the next request carries the latest value. The offered pair changes only
+in the cycle that toggles the request, so it is stable whenever the core
+samples it.
+
+The node also waits for the core to be ready. Ready rises 16 ``clk`` cycles
+after the core reset leaves its synchronizer and is carried into ``ring_clk``
+through a synchronizer, so the node raises no request while the core is in
+reset or before the core has captured after it. Because of that delay ready
+stays low for more than two ``ring_clk`` periods even after the shortest core
+reset, and the node never misses one. Each time ready rises the node raises a
+request, so a write that waited through a core reset reaches the core. The
+acknowledgement has no reset, because a core reset must not change it without a
+capture. The core's first capture after its reset sets the acknowledgement 15
+cycles before ready rises, so the node never compares a new ready with an old
+acknowledgement. After its own reset the node raises one request as soon as
+these conditions allow, so the core picks up the reset values.
+
+After a core reset the core captures the offered pair once its request
 synchronizer has filled, and again whenever the synchronized request changes.
-The settings count as valid once the synchronized request has been unchanged
-for three cycles after the last capture. ``rs_cv_ready`` stays low until they
-are valid, so the first screen tile after a core reset uses the ring's values,
-and a capture that overlapped a ring write is always repeated before a record
-is accepted.
+The pair from the first capture is never used, because it can be older than
+``ZCFG`` while a write waits. That capture serves to set the acknowledgement to
+the request. The settings count as valid after a capture caused by a request
+change, once the synchronized request has then been unchanged for three cycles.
+``rs_cv_ready`` stays low until they are valid, 35 to 45 ``clk`` cycles after
+the core reset leaves its synchronizer. The first screen tile after a core
+reset therefore uses the value in ``ZCFG`` when the core became ready, or a
+later one, and a capture that overlapped a ring write is always repeated before
+a record is accepted.
 
-Both clocks must run while their resets are asserted, because every flop
-behind a reset synchronizer has a synchronous reset. Release ``ring_rst_n``
+Both clocks must run while their resets are asserted, because the flops
+behind a reset synchronizer have synchronous resets. Release ``ring_rst_n``
 before, or together with, ``rst_n`` at power-on.
 
 The core keeps the settings of screen tiles already started when the ring

@@ -99,7 +99,8 @@ module zru
   logic         stream_last [4];
   logic [1:0]   stream_words [4];
   logic         unused_west_ready;
-  logic         screen_parity;
+  logic [3:1]   screen_parity;
+  logic         unused_west_parity;
 
   // synchronize both resets
   zru_reset_sync u_core_reset_sync (
@@ -687,11 +688,12 @@ module zru
   );
 
   // merge column 0 into the writeback stream
-  zru_wb_stage u_wb_stage_0 (
+  zru_wb_stage #(.COLUMN(0)) u_wb_stage_0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .screen_parity   (screen_parity),
+    .east_parity     (screen_parity[1]),
+    .screen_parity   (unused_west_parity),
     .west_valid      (1'b0),
     .west_ready      (unused_west_ready),
     .west_data       (256'd0),
@@ -721,11 +723,12 @@ module zru
   );
 
   // merge column 1 into the writeback stream
-  zru_wb_stage u_wb_stage_1 (
+  zru_wb_stage #(.COLUMN(1)) u_wb_stage_1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .screen_parity   (screen_parity),
+    .east_parity     (screen_parity[2]),
+    .screen_parity   (screen_parity[1]),
     .west_valid      (stream_valid[0]),
     .west_ready      (stream_ready[0]),
     .west_data       (stream_data[0]),
@@ -755,11 +758,12 @@ module zru
   );
 
   // merge column 2 into the writeback stream
-  zru_wb_stage u_wb_stage_2 (
+  zru_wb_stage #(.COLUMN(2)) u_wb_stage_2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .screen_parity   (screen_parity),
+    .east_parity     (screen_parity[3]),
+    .screen_parity   (screen_parity[2]),
     .west_valid      (stream_valid[1]),
     .west_ready      (stream_ready[1]),
     .west_data       (stream_data[1]),
@@ -789,11 +793,12 @@ module zru
   );
 
   // merge column 3 into the writeback stream
-  zru_wb_stage #(.SKID(1'b0)) u_wb_stage_3 (
+  zru_wb_stage #(.COLUMN(3)) u_wb_stage_3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .screen_parity   (screen_parity),
+    .east_parity     (1'b0),
+    .screen_parity   (screen_parity[3]),
     .west_valid      (stream_valid[2]),
     .west_ready      (stream_ready[2]),
     .west_data       (stream_data[2]),
@@ -838,11 +843,11 @@ module zru
     .wb_data       (wb_data),
     .wb_block      (wb_block),
     .wb_raw        (wb_raw),
-    .wb_last       (wb_last),
-    .screen_parity (screen_parity)
+    .wb_last       (wb_last)
   );
 
-  // tie off the chains stitched later
-  assign scan_out[ZRU_CHAINS-1:8*TILE_CHAINS] = '0;
+  // tie off the core and ring chains
+  assign scan_out[8*TILE_CHAINS +: CORE_CHAINS] = '0;
+  assign scan_out[8*TILE_CHAINS+CORE_CHAINS +: RING_CHAINS] = '0;
 
 endmodule

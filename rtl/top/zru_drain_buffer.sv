@@ -13,7 +13,6 @@ module zru_drain_buffer
   input  logic         dr_last,
   output logic         dr_credit,
   output logic         head_valid,
-  output logic         head_start,
   output logic [255:0] head_data,
   output logic [3:0]   head_block,
   output logic         head_raw,
@@ -32,6 +31,7 @@ module zru_drain_buffer
   logic [1:0]   slot_raw;
   logic [1:0]   slot_last;
   logic [1:0]   slot_words [2];
+  logic [1:0]   slot_parity;
   logic [1:0]   slot_complete;
   logic [1:0]   next_complete;
   logic         write_slot;
@@ -76,6 +76,7 @@ module zru_drain_buffer
         slot_raw[slot] <= dr_raw;
         slot_last[slot] <= dr_last;
         slot_words[slot] <= write_lane;
+        slot_parity[slot] <= block_parity[dr_block[3]];
       end
     end
 
@@ -131,26 +132,23 @@ module zru_drain_buffer
     end
   end
 
-  // offer the oldest complete beat
-  assign head_valid = slot_complete[read_slot];
+  // Offer the oldest complete beat, but only in the screen tile that the
+  // column is passing. A block of the next one waits here, so that it never
+  // blocks the stream that a late block of this one still needs.
+  assign head_valid = slot_complete[read_slot] & (slot_parity[read_slot] == screen_parity);
   assign head_data = slot_data[read_slot];
   assign head_block = slot_block[read_slot];
   assign head_raw = slot_raw[read_slot];
   assign head_last = slot_last[read_slot];
   assign head_words = slot_words[read_slot];
 
-  // Start a block only when two beats are ready or it ends here, and only in
-  // the screen tile that the output is passing.
-  assign head_start = head_valid
-                    & (head_last | slot_complete[~read_slot])
-                    & (block_parity[head_block[3]] == screen_parity);
-
-  // flip a block's screen-tile parity as it leaves
+  // Flip a block's parity at its last word. Each beat keeps the parity that
+  // its block had when it was written, so the head needs no lookup.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_parity <= 2'b00;
-    end else if (head_take & head_last) begin
-      block_parity[head_block[3]] <= ~block_parity[head_block[3]];
+    end else if (dr_valid & dr_last) begin
+      block_parity[dr_block[3]] <= ~block_parity[dr_block[3]];
     end
   end
 

@@ -53,18 +53,26 @@ module zru_link_in
   logic [2:0]  start_func;
   logic [15:0] start_clear;
   logic [1:0]  entry_count;
+  logic [1:0]  remaining;
   logic [1:0]  next_count;
   logic        write_entry;
   logic        read_entry;
   logic [1:0]  entry_load;
   logic [1:0]  coeff_load;
   logic [1:0]  coeff_on_ram;
-  logic [94:0] entry_record [2];
+  logic [91:0] entry_record [2];
   logic [95:0] entry_coeff [2];
-  logic [94:0] head_record;
+  logic [91:0] head_record;
   logic [2:0]  credits [8];
   logic [7:0]  credit_taken;
+  logic [7:0]  credit_left;
   logic [2:0]  head_tile;
+  logic [2:0]  tail_tile;
+  logic [2:0]  held_tile;
+  logic [2:0]  next_tile;
+  logic        held_go;
+  logic        port_go;
+  logic        next_dispatch;
   logic [95:0] head_coeff;
   logic        dispatch;
 
@@ -128,25 +136,41 @@ module zru_link_in
     end
   end
 
-  // dispatch the head when its tile has a credit
+  // Decide the next cycle's dispatch and ready from this cycle's state, so
+  // that neither waits for the head entry, its tile and that tile's credits.
+  // The tiles of the head and of the last record accepted are kept apart
+  // from the entries for the same reason. A record on the port can only
+  // become the head of an empty buffer, so its tile is looked up beside the
+  // held one and the port's valid picks between them last.
   assign head_record = entry_record[read_entry];
-  assign head_tile = head_record[2:0];
-  assign dispatch = (entry_count != 2'd0) & (credits[head_tile] != 3'd0);
+  assign remaining = entry_count - {1'b0, dispatch};
+  assign next_count = remaining + {1'b0, record_accept};
+  assign held_tile = (dispatch & entry_count[1]) ? tail_tile : head_tile;
+  assign held_go = credit_left[held_tile];
+  assign port_go = credit_left[rs_cv_block[2:0]];
+  assign next_tile = ((remaining == 2'd0) & record_accept) ? rs_cv_block[2:0] : held_tile;
+  assign next_dispatch = (remaining == 2'd0) ? (record_accept & port_go) : held_go;
 
   // track the two-entry buffer
-  assign next_count = entry_count + {1'b0, record_accept} - {1'b0, dispatch};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_count <= 2'd0;
       write_entry <= 1'b0;
       read_entry <= 1'b0;
+      head_tile <= 3'd0;
+      tail_tile <= 3'd0;
+      dispatch <= 1'b0;
       rs_cv_ready <= 1'b0;
       coeff_on_ram <= 2'b00;
     end else begin
       entry_count <= next_count;
       write_entry <= write_entry ^ record_accept;
       read_entry <= read_entry ^ dispatch;
+      head_tile <= next_tile;
+      if (record_accept) begin
+        tail_tile <= rs_cv_block[2:0];
+      end
+      dispatch <= next_dispatch;
       rs_cv_ready <= settings_valid & (next_count != 2'd2);
       coeff_on_ram <= entry_load & {2{~forward}};
     end
@@ -178,11 +202,11 @@ module zru_link_in
       .gated_clk   (coeff_clk)
     );
 
-    logic [94:0] record;
+    logic [91:0] record;
     logic [95:0] coeff;
 
     always_ff @(posedge entry_clk) begin
-      record <= {start_clear, start_func, rs_cv_eot, rs_cv_mask, rs_cv_id, rs_cv_block};
+      record <= {start_clear, start_func, rs_cv_eot, rs_cv_mask, rs_cv_id, rs_cv_block[3]};
     end
 
     always_ff @(posedge coeff_clk) begin
@@ -195,13 +219,17 @@ module zru_link_in
 
   // count credits per tile
   for (genvar tile = 0; tile < 8; tile++) begin : g_credit
+    logic [2:0] next_credits;
+
     assign credit_taken[tile] = dispatch & (head_tile == tile[2:0]);
+    assign next_credits = credits[tile] + {2'b0, credit_return[tile]} - {2'b0, credit_taken[tile]};
+    assign credit_left[tile] = next_credits != 3'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credits[tile] <= 3'(QUEUE_DEPTH);
       end else begin
-        credits[tile] <= credits[tile] + {2'b0, credit_return[tile]} - {2'b0, credit_taken[tile]};
+        credits[tile] <= next_credits;
       end
     end
   end
@@ -210,12 +238,13 @@ module zru_link_in
   assign head_coeff = coeff_on_ram[read_entry] ? plane_rdata : entry_coeff[read_entry];
 
   assign rec_valid = dispatch;
-  assign rec_block = head_record[3:0];
-  assign rec_id = head_record[10:4];
-  assign rec_mask = head_record[74:11];
-  assign rec_eot = head_record[75];
-  assign rec_func = head_record[78:76];
-  assign rec_clear = head_record[94:79];
+  // The tile comes from its own register, which the feeders decode at once.
+  assign rec_block = {head_record[0], head_tile};
+  assign rec_id = head_record[7:1];
+  assign rec_mask = head_record[71:8];
+  assign rec_eot = head_record[72];
+  assign rec_func = head_record[75:73];
+  assign rec_clear = head_record[91:76];
   assign rec_z0 = head_coeff[31:0];
   assign rec_dzdx = head_coeff[63:32];
   assign rec_dzdy = head_coeff[95:64];

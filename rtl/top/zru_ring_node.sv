@@ -31,6 +31,7 @@ module zru_ring_node
   logic        ack;
   logic        ack_sync;
   logic        core_ready;
+  logic        ready_seen;
   logic        idle;
   logic        toggle;
   logic        hit_zcfg;
@@ -39,7 +40,10 @@ module zru_ring_node
   logic        request_sync;
   logic        request_seen;
   logic [1:0]  filled;
+  logic [3:0]  wake;
+  logic        awake;
   logic [1:0]  quiet;
+  logic        refreshed;
   logic        capture;
 
   // decode packets for this node
@@ -57,6 +61,16 @@ module zru_ring_node
   // samples it while it moves.
   assign idle = core_ready & (request == ack_sync);
   assign toggle = idle & (repost | write_zcfg);
+
+  // Raise a request each time the core becomes ready, because a write that
+  // waited through a core reset is not in the pair that the core took first.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= core_ready;
+    end
+  end
 
   // update the ring registers and request
   always_ff @(posedge ring_clk) begin
@@ -76,7 +90,7 @@ module zru_ring_node
         offer_clear <= next_clear;
       end
       request <= request ^ toggle;
-      repost <= (repost | write_zcfg) & ~toggle;
+      repost <= (repost | write_zcfg | (core_ready & ~ready_seen)) & ~toggle;
       busy <= write_zcfg | (busy & (repost | ~idle));
     end
   end
@@ -116,13 +130,17 @@ module zru_ring_node
 
   zru_sync u_ready_sync (
     .clk (ring_clk),
-    .d   (filled[1]),
+    .d   (awake),
     .q   (core_ready)
   );
 
   // capture once after reset, then on each request change
   always_ff @(posedge clk) begin
-    request_seen <= request_sync;
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_sync;
+    end
   end
 
   assign capture = (filled == 2'b01) | (filled[1] & (request_sync != request_seen));
@@ -144,18 +162,36 @@ module zru_ring_node
     end
   end
 
-  // qualify the settings
+  // Hold ready low for 16 cycles after a reset, longer than two ring_clk
+  // periods, so that the node sees even the shortest core reset and raises
+  // the request that the settings wait for.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake <= 4'd0;
+      awake <= 1'b0;
+    end else begin
+      if (!awake) begin
+        wake <= wake + 4'd1;
+      end
+      awake <= awake | (wake == 4'd15);
+    end
+  end
+
+  // Qualify the settings only after a request that the node raised once
+  // this core was ready, so that they hold the latest write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= 2'b00;
       quiet <= 2'd0;
+      refreshed <= 1'b0;
       settings_valid <= 1'b0;
     end else begin
       filled <= {filled[0], 1'b1};
       if (capture) begin
         quiet <= 2'd0;
+        refreshed <= refreshed | filled[1];
         settings_valid <= 1'b0;
-      end else if (filled[1] & ~settings_valid) begin
+      end else if (refreshed & ~settings_valid) begin
         if (quiet == 2'd2) begin
           settings_valid <= 1'b1;
         end else begin

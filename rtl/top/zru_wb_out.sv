@@ -15,8 +15,7 @@ module zru_wb_out (
   output logic [255:0] wb_data,
   output logic [3:0]   wb_block,
   output logic         wb_raw,
-  output logic         wb_last,
-  output logic         screen_parity
+  output logic         wb_last
 );
 
   logic [255:0] beat_data;
@@ -27,11 +26,11 @@ module zru_wb_out (
   logic         head_clk;
   logic         skid_clk;
   logic         skid_valid;
+  logic         skid_select;
   logic [255:0] skid_data;
   logic [3:0]   skid_block;
   logic         skid_raw;
   logic         skid_last;
-  logic [3:0]   block_count;
 
   // zero the lanes past the beat's last word
   assign beat_data[63:0] = in_data[63:0];
@@ -48,13 +47,17 @@ module zru_wb_out (
   assign head_load = (send | ~wb_valid) & (skid_valid | take);
   assign skid_load = take & wb_valid & ~send;
 
+  // A copy of skid_valid steers the wide head mux, so that the ready sent
+  // west never waits for the buffers of that fanout.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_select <= 1'b0;
     end else begin
       wb_valid <= (wb_valid & ~send) | skid_valid | take;
       skid_valid <= skid_valid ? ~send : skid_load;
+      skid_select <= skid_valid ? ~send : skid_load;
     end
   end
 
@@ -73,7 +76,7 @@ module zru_wb_out (
   );
 
   always_ff @(posedge head_clk) begin
-    if (skid_valid) begin
+    if (skid_select) begin
       wb_data <= skid_data;
       wb_block <= skid_block;
       wb_raw <= skid_raw;
@@ -91,19 +94,6 @@ module zru_wb_out (
     skid_block <= in_block;
     skid_raw <= in_raw;
     skid_last <= in_last;
-  end
-
-  // count blocks out and open the next screen tile after sixteen
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      block_count <= 4'd0;
-      screen_parity <= 1'b0;
-    end else if (send & wb_last) begin
-      block_count <= block_count + 4'd1;
-      if (block_count == 4'd15) begin
-        screen_parity <= ~screen_parity;
-      end
-    end
   end
 
 endmodule

@@ -1,11 +1,12 @@
 // Writeback column stage
 module zru_wb_stage #(
-  parameter bit SKID = 1'b1
+  parameter int COLUMN = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         screen_parity,
+  input  logic         east_parity,
+  output logic         screen_parity,
   input  logic         west_valid,
   output logic         west_ready,
   input  logic [255:0] west_data,
@@ -35,23 +36,24 @@ module zru_wb_stage #(
 );
 
   logic         north_valid;
-  logic         north_start;
   logic [255:0] north_data;
   logic [3:0]   north_block;
   logic         north_raw;
   logic         north_last;
   logic [1:0]   north_words;
   logic         south_valid;
-  logic         south_start;
   logic [255:0] south_data;
   logic [3:0]   south_block;
   logic         south_raw;
   logic         south_last;
   logic [1:0]   south_words;
-  logic         locked;
-  logic [2:0]   lock_source;
-  logic [2:0]   last_grant;
-  logic [2:0]   request;
+  localparam bit LAST_COLUMN = COLUMN == 3;
+
+  logic [1:0]   west_count;
+  logic         north_first;
+  logic         prefer_west;
+  logic         pick_north;
+  logic         take_west;
   logic [2:0]   grant;
   logic         push;
   logic         out_load;
@@ -76,7 +78,6 @@ module zru_wb_stage #(
     .dr_last       (north_dr_last),
     .dr_credit     (north_dr_credit),
     .head_valid    (north_valid),
-    .head_start    (north_start),
     .head_data     (north_data),
     .head_block    (north_block),
     .head_raw      (north_raw),
@@ -97,7 +98,6 @@ module zru_wb_stage #(
     .dr_last       (south_dr_last),
     .dr_credit     (south_dr_credit),
     .head_valid    (south_valid),
-    .head_start    (south_start),
     .head_data     (south_data),
     .head_block    (south_block),
     .head_raw      (south_raw),
@@ -106,33 +106,30 @@ module zru_wb_stage #(
     .head_take     (grant[2] & push)
   );
 
-  // Hold a started block's source until its last beat, so that every block
-  // stays contiguous in the stream. A west beat seen while unlocked always
-  // starts a block that an earlier column has already let in.
-  assign request[0] = west_valid & (~locked | lock_source[0]);
-  assign request[1] = locked ? (lock_source[1] & north_valid) : north_start;
-  assign request[2] = locked ? (lock_source[2] & south_valid) : south_start;
+  // Share the port evenly between tiles. The west stream carries 2*COLUMN
+  // tiles against this column's two, so it wins COLUMN beats in a row before
+  // the column's own buffers, in turn, get one. Plain rotation would leave the
+  // western tiles to end each screen tile at their own drain rate.
+  assign prefer_west = west_count != 2'(COLUMN);
+  assign pick_north = north_valid & (north_first | ~south_valid);
+  assign take_west = west_valid & (prefer_west | ~(north_valid | south_valid));
+  assign grant[0] = take_west;
+  assign grant[1] = ~take_west & pick_north;
+  assign grant[2] = ~take_west & south_valid & ~pick_north;
 
-  // rotate priority after each block start
-  always_comb begin
-    grant = 3'b000;
-    case (last_grant)
-      3'b001: begin
-        if (request[1]) grant = 3'b010;
-        else if (request[2]) grant = 3'b100;
-        else if (request[0]) grant = 3'b001;
+  // count the west stream's turns
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_count <= 2'd0;
+      north_first <= 1'b1;
+    end else if (push) begin
+      if (take_west) begin
+        west_count <= west_count + {1'b0, prefer_west};
+      end else begin
+        west_count <= 2'd0;
+        north_first <= grant[2];
       end
-      3'b010: begin
-        if (request[2]) grant = 3'b100;
-        else if (request[0]) grant = 3'b001;
-        else if (request[1]) grant = 3'b010;
-      end
-      default: begin
-        if (request[0]) grant = 3'b001;
-        else if (request[1]) grant = 3'b010;
-        else if (request[2]) grant = 3'b100;
-      end
-    endcase
+    end
   end
 
   // select the granted beat
@@ -148,32 +145,18 @@ module zru_wb_stage #(
                       | ({2{grant[1]}} & north_words)
                       | ({2{grant[2]}} & south_words);
 
-  // lock on a block's first beat, release on its last
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      locked <= 1'b0;
-      lock_source <= 3'b000;
-      last_grant <= 3'b100;
-    end else if (push) begin
-      locked <= ~select_last;
-      lock_source <= grant;
-      if (!locked) begin
-        last_grant <= grant;
-      end
-    end
-  end
-
   assign select_beat = {select_words, select_last, select_raw, select_block, select_data};
 
   // Take a beat whenever the skid entry is free. The ready sent west then
   // depends on this column's own flops alone, so it never chains through the
   // columns to the east. The last column goes without, since the output
   // stage's skid entry already registers the ready that it sees.
-  if (SKID) begin : g_skid
+  if (!LAST_COLUMN) begin : g_skid
     logic         send;
     logic         skid_load;
     logic         skid_clk;
     logic         skid_valid;
+    logic         skid_select;
     logic [263:0] skid_beat;
 
     assign push = ~skid_valid & (grant != 3'b000);
@@ -183,15 +166,19 @@ module zru_wb_stage #(
     assign send = east_valid & east_ready;
     assign out_load = (send | ~east_valid) & (skid_valid | push);
     assign skid_load = push & east_valid & ~send;
-    assign out_beat = skid_valid ? skid_beat : select_beat;
+    assign out_beat = skid_select ? skid_beat : select_beat;
 
+    // A copy of skid_valid steers the wide beat mux, so that the push and the
+    // buffer pointers never wait for the buffers of that fanout.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         east_valid <= 1'b0;
         skid_valid <= 1'b0;
+        skid_select <= 1'b0;
       end else begin
         east_valid <= (east_valid & ~send) | skid_valid | push;
         skid_valid <= skid_valid ? ~send : skid_load;
+        skid_select <= skid_valid ? ~send : skid_load;
       end
     end
 
@@ -234,6 +221,37 @@ module zru_wb_stage #(
 
   always_ff @(posedge out_clk) begin
     {east_words, east_last, east_raw, east_block, east_data} <= out_beat;
+  end
+
+  // Count blocks out of the last merge and open the next screen tile after
+  // sixteen. No beat can pass another beyond that merge, so the next screen
+  // tile may enter there at once. Each column to the west sees the change one
+  // register later, which only delays it.
+  if (LAST_COLUMN) begin : g_count
+    logic [3:0] block_count;
+    logic       unused_east_parity;
+
+    assign unused_east_parity = east_parity;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        block_count <= 4'd0;
+        screen_parity <= 1'b0;
+      end else if (push & select_last) begin
+        block_count <= block_count + 4'd1;
+        if (block_count == 4'd15) begin
+          screen_parity <= ~screen_parity;
+        end
+      end
+    end
+  end else begin : g_follow
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        screen_parity <= 1'b0;
+      end else begin
+        screen_parity <= east_parity;
+      end
+    end
   end
 
 endmodule

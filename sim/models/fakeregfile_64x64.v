@@ -22,25 +22,26 @@ module fakeregfile_64x64 (
   input  [63:0]     wmask_in;
 
   reg [63:0] memory [0:63];
-  integer word;
+  integer bit_index;
 
-  // read, giving X when a write hits the same word
+  // Read a word. A write to the same word in the same cycle leaves the read
+  // data unknown, as in the macro.
   always @(posedge rclk) begin
-    if (ren_in === 1'b1 && wen_in !== 1'b0 && waddr_in === raddr_in)
-      rdata_out <= {64{1'bx}};
-    else if (ren_in === 1'b1)
-      rdata_out <= memory[raddr_in];
-    else if (ren_in !== 1'b0)
-      rdata_out <= {64{1'bx}};
+    if (ren_in == 1'b1) begin
+      if (wen_in == 1'b1 && waddr_in == raddr_in)
+        rdata_out <= {64{1'bx}};
+      else
+        rdata_out <= memory[raddr_in];
+    end
   end
 
-  // write under the bit mask
+  // write the bits that the mask enables
   always @(posedge wclk) begin
-    if (wen_in === 1'b1 && ^waddr_in !== 1'bx)
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-    else if (wen_in !== 1'b0)
-      for (word = 0; word < 64; word = word + 1)
-        memory[word] <= {64{1'bx}};
+    if (wen_in == 1'b1) begin
+      for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1)
+        if (wmask_in[bit_index] == 1'b1)
+          memory[waddr_in][bit_index] <= wdata_in[bit_index];
+    end
   end
 
 endmodule

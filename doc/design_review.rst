@@ -10,7 +10,7 @@ shown with a failing case.
 
 Rows R1 to R13 come from the review of the plan and rows S1 to S3 from a second
 reading of it. The specification carries their fixes. Rows F1 to F13 come from
-the review of the specification and the interface, and the fix column gives
+the review of the specification and the interface, and F14 from a testbench run, and the fix column gives
 the change that the specification takes for each. Work that changes the
 architecture later is reviewed the same way and its findings are added here.
 
@@ -242,8 +242,8 @@ that verification could read two ways. Testbench runs are named by their
      - Beats of different blocks of one screen tile may interleave on
        ``wb_``. Each beat names its block, a block's beats stay in order, and
        ``wb_valid`` may drop between them.
-     - open: a sparse case in ``+test=workload`` that prints the cycles per
-       screen tile on ``wb_``
+     - ``+test=workload`` (sparse screen tiles, ``FIGURE sparse_tile_cycles``
+       48.0)
    * - F7
      - A screen tile crossed by 200 small triangles needs 200 plane setups.
        With 7-bit IDs and no setup again within a screen tile once a record
@@ -323,3 +323,16 @@ that verification could read two ways. Testbench runs are named by their
        transfer at the first edge after ``rst_n`` falls is lost with the rest
        of the traffic in flight.
      - ``+test=core_reset`` (``rst_n`` falling mid-cycle with valid held)
+   * - F14
+     - A ``ZCFG`` write reaches the ring node while the core is in reset. The
+       node holds it until the previous request is acknowledged, the core
+       takes the older offered pair after its reset, declares the settings
+       valid, and opens its first screen tile with compare function 6 and
+       clear value 0x2000 instead of the ring's new pair. Found by the
+       testbench, not by reading.
+     - high
+     - The node raises a request each time the core's ready rises, the core
+       declares its settings valid only after a capture that a request change
+       caused, and the core's ready is held low for 16 ``clk`` cycles after a
+       reset so that a short reset is seen in ``ring_clk``.
+     - ``+test=core_reset`` (write as ``rst_n`` rises)

@@ -10,8 +10,9 @@ shown with a failing case.
 
 Rows R1 to R13 come from the review of the plan and rows S1 to S3 from a second
 reading of it. The specification carries their fixes. Rows F1 to F13 come from
-the review of the specification and the interface, and F14 from a testbench run, and the fix column gives
-the change that the specification takes for each. Work that changes the
+the review of the specification and the interface, and row F14 from a
+testbench run. The fix column gives the change that the specification takes
+for each. Work that changes the
 architecture later is reviewed the same way and its findings are added here.
 
 Severity is high for wrong data, a deadlock or a missed target, medium for a

@@ -50,7 +50,8 @@ TILE_DIR := build/zru_tile
 
 .PHONY: all synth synth-tile synth-top lanes-trial tile-flow ci-flow equiv-tile \
 	check-floorplan early-tile early-top picture clean-tile tile-route tile-gds tile-views tile-picture signoff-tile \
-	top-views-placed top-flow top-cts check-floorplan-top picture-top clean-top
+	top-views-placed top-flow top-cts top-route top-gds flat-timing signoff-top check-floorplan-top picture-top \
+	top-picture clean-top
 
 all: tile-flow
 
@@ -248,7 +249,6 @@ endef
 
 top-flow: $(TOP_DIR)/place.odb
 
-# The clock tree stands apart until its skew is mended
 top-cts: $(TOP_DIR)/cts.odb
 
 $(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_COMMON) flow/top/floorplan.tcl
@@ -265,8 +265,65 @@ $(TOP_DIR)/gplace.odb: $(TOP_DIR)/pins.odb $(TOP_COMMON) flow/top/gplace.tcl flo
 	$(call top_stage,gplace)
 $(TOP_DIR)/place.odb: $(TOP_DIR)/gplace.odb $(TOP_COMMON) flow/top/place.tcl
 	$(call top_stage,place)
+$(TOP_DIR)/cts.odb: export FLOW_CTS_OPTIONS = $(CTS_OPTIONS)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(TOP_COMMON) $(TOP_TILE_VIEWS)/zru_tile_FF.lib flow/top/cts.tcl
 	$(call top_stage,cts)
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(TOP_COMMON) flow/top/grt.tcl
+	$(call top_stage,grt)
+$(TOP_DIR)/drt.odb: $(TOP_DIR)/grt.odb $(TOP_COMMON) flow/top/drt.tcl
+	$(call top_stage,drt)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/drt.odb $(TOP_COMMON) flow/top/eco.tcl
+	$(call top_stage,eco)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(TOP_COMMON) flow/top/finish.tcl
+	$(call top_stage,finish)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+	@test -f $@
+
+top-route: $(TOP_DIR)/final.odb
+
+# Top GDS: the kit's cell layouts and the routed tile merged into the routed
+# DEF. The fakeregfile RAMs have no layout and stay empty.
+TOP_GDS := $(TOP_DIR)/zru.gds
+
+top-gds: $(TOP_GDS)
+
+$(TOP_GDS): $(TOP_DIR)/final.def $(TILE_VIEWS)/zru_tile.gds flow/gds.py
+	@echo "gds: zru"
+	klayout -zz -r flow/gds.py -rd layout_def=$< -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE_VIEWS)/zru_tile.lef" \
+		-rd cells="$(TILE_VIEWS)/zru_tile.gds $(CELL_GDS)" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
+		> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# Flat timing of the routed top with every tile's netlist and parasitics,
+# one session for each corner and mode
+FLAT_DIR := build/flat_timing
+FLAT_RUNS := $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT_DIR)/$(corner)_$(mode).txt))
+
+flat-timing: $(FLAT_RUNS)
+
+$(FLAT_DIR)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TILE_DIR)/final.v $(TILE_VIEWS)/zru_tile.spef \
+		constraints/zru.func.sdc constraints/zru.shift.sdc scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	@echo "flat timing: $*"
+	FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) \
+	FLAT_LIBS="$(call corner_libs,$(word 1,$(subst _, ,$*))) $(MACRO_LIBS)" \
+	FLAT_TOP_NETLIST=$(TOP_DIR)/final.v FLAT_TOP_SPEF=$(TOP_DIR)/final.spef \
+	FLAT_TILE_NETLIST=$(TILE_DIR)/final.v FLAT_TILE_SPEF=$(TILE_VIEWS)/zru_tile.spef FLAT_REPORT=$@ \
+	$(PNR) -log $(FLAT_DIR)/$*.log scripts/flat_timing.tcl > /dev/null \
+		|| { tail -30 $(FLAT_DIR)/$*.log; exit 1; }
+
+# Whole sign-off of the top, on the routed tile's views
+signoff-top: $(TOP_DIR)/final.def $(TOP_GDS) $(TOP_NETLIST)
+	signoff run signoff/zru.toml --out build/signoff/zru
+
+# Picture of the routed top
+top-picture: doc/images/zru.png
+doc/images/zru.png: $(TOP_DIR)/final.def scripts/picture_top.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(TOP_DIR)/routed.png PICTURE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
+		PICTURE_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
+		openroad -no_init -no_splash -gui -exit scripts/picture_top.tcl
+	convert $(TOP_DIR)/routed.png -resize 800x $@
 
 $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb
 	@test -f $@
@@ -313,3 +370,147 @@ ci-flow: $(TILE_DIR)/gplace.odb equiv-tile check-floorplan
 
 clean-tile:
 	rm -rf $(TILE_DIR)
+
+# Own checks: the targets that sign-off does not measure. Run make -k
+# own-checks to see every verdict, since make stops at the first failure.
+
+CHECK_DIR := build/checks
+CHECK_TIMEOUT := 1800
+CLK_PERIOD_NS := 0.888
+TT_LIBS := $(call corner_libs,TT)
+CELL_MODELS := $(CHECK_DIR)/cells.v
+RAM_MODELS := sim/models/fakeregfile_128x64.v sim/models/fakeregfile_64x64.v
+OWN_CHECKS := scan-flush x-reset power-figures slvt-share size-report
+
+.PHONY: own-checks $(OWN_CHECKS) scan-flush-tile scan-flush-top x-reset-top x-reset-tile
+
+own-checks: $(OWN_CHECKS)
+	@echo "own checks: all passed"
+
+# Cell models for simulation, from the Liberty functions
+$(CELL_MODELS): scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	MODELS_OUT=$@ MODELS_LIBS="$(TT_LIBS)" yosys -q -c scripts/cell_models.tcl
+
+# Scan flush through every chain of the routed tile and of the placed top
+# with the tile's netlist in each tile
+SCAN_CYCLES := 600
+
+scan-flush: scan-flush-tile scan-flush-top
+
+scan-flush-tile: $(CELL_MODELS) $(TILE_DIR)/final.v $(TILE_DIR)/scan_chains.txt scripts/scan_flush_tb.sv \
+		scripts/scan_flush.py
+	@mkdir -p $(CHECK_DIR)
+	@echo "scan flush: zru_tile, $(TILE_DIR)/final.v"
+	timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,scan_flush_tb,$(PKG) $(CELL_MODELS) $(TILE_DIR)/final.v \
+		scripts/scan_flush_tb.sv,,+cycles=$(SCAN_CYCLES)) > $(CHECK_DIR)/scan_tile.sim.log 2>&1 \
+		|| { tail -20 $(CHECK_DIR)/scan_tile.sim.log; exit 1; }
+	set -o pipefail; python3 scripts/scan_flush.py $(CHECK_DIR)/scan_tile.sim.log \
+		--chains $(TILE_DIR)/scan_chains.txt | tee $(CHECK_DIR)/scan_tile.log
+
+scan-flush-top: $(CELL_MODELS) $(TILE_DIR)/final.v $(TILE_DIR)/scan_chains.txt $(TOP_DIR)/place.v \
+		$(TOP_DIR)/scan_chains.txt scripts/scan_flush_tb.sv scripts/scan_flush.py
+	@mkdir -p $(CHECK_DIR)
+	@echo "scan flush: zru, $(TOP_DIR)/place.v with $(TILE_DIR)/final.v in every tile"
+	timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,scan_flush_tb,$(PKG) $(CELL_MODELS) $(RAM_MODELS) \
+		$(TILE_DIR)/final.v $(TOP_DIR)/place.v scripts/scan_flush_tb.sv,SCAN_TOP,+cycles=$(SCAN_CYCLES)) \
+		> $(CHECK_DIR)/scan_top.sim.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_top.sim.log; exit 1; }
+	set -o pipefail; python3 scripts/scan_flush.py $(CHECK_DIR)/scan_top.sim.log \
+		--chains $(TOP_DIR)/scan_chains.txt --tile-chains $(TILE_DIR)/scan_chains.txt --tiles 8 \
+		| tee $(CHECK_DIR)/scan_top.log
+
+# Control outputs after both resets, from an unknown start: the RTL top and
+# the routed tile. A run passes when the simulator exits 0 and its last line
+# is XRESET PASS.
+x-reset: x-reset-top x-reset-tile
+
+# $(1) name, $(2) files, $(3) defines
+define x_reset
+	@mkdir -p $(CHECK_DIR)
+	@echo "x-reset: $(1)"
+	@set -o pipefail; timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,x_reset_tb,$(2) scripts/x_reset_tb.sv,$(3),) 2>&1 \
+		| tee $(CHECK_DIR)/x_reset_$(1).log; status=$$?; \
+		test $$status -eq 0 && test "$$(tail -n 1 $(CHECK_DIR)/x_reset_$(1).log)" = "XRESET PASS"
+endef
+
+x-reset-top: $(TOP_RTL) $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v scripts/x_reset_tb.sv
+	$(call x_reset,top,$(TOP_RTL) $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v,)
+
+x-reset-tile: $(CELL_MODELS) $(TILE_DIR)/final.v scripts/x_reset_tb.sv
+	$(call x_reset,tile,$(PKG) $(CELL_MODELS) $(TILE_DIR)/final.v,XRESET_TILE)
+
+# Power of the routed tile over the windows of three bench runs. Every tile
+# of the top runs the routed netlist, and the nets of dut.u_tile_0 are dumped
+# over the window that a first run of the same build printed.
+POWER_DIR := $(CHECK_DIR)/power
+POWER_RTL := $(PKG) $(COMMON_RTL) $(sort $(wildcard rtl/mem/*.sv) $(wildcard rtl/top/*.sv))
+POWER_FILES := $(POWER_RTL) $(CELL_MODELS) $(TILE_DIR)/final.v $(RAM_MODELS) model/zru_model.sv tb/zru_tb_pkg.sv \
+	tb/zru_tb.sv
+POWER_DEPS := $(POWER_FILES) $(wildcard model/*.svh tb/*.svh) scripts/power_activity.sv scripts/vcd_activity.py
+window_workload := full
+window_quarter := quarter
+window_idle := idle
+figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(2))
+
+power-figures: $(POWER_DIR)/workload.activity $(POWER_DIR)/quarter.activity $(POWER_DIR)/idle.activity \
+		$(TILE_DIR)/final.v $(TILE_DIR)/final.spef constraints/zru_tile.func.sdc scripts/power_figures.tcl
+	@echo "power: zru_tile, $(TILE_DIR)/final.v with $(TILE_DIR)/final.spef"
+	set -o pipefail; POWER_LIBS="$(TT_LIBS)" POWER_NETLIST=$(TILE_DIR)/final.v POWER_SPEF=$(TILE_DIR)/final.spef \
+		POWER_SDC=constraints/zru_tile.func.sdc POWER_PERIOD_NS=$(CLK_PERIOD_NS) \
+		POWER_ACTIVITY="full $(POWER_DIR)/workload.activity quarter $(POWER_DIR)/quarter.activity idle $(POWER_DIR)/idle.activity" \
+		timeout $(CHECK_TIMEOUT) $(STA) scripts/power_figures.tcl 2>&1 | tee $(POWER_DIR)/power.log
+
+$(POWER_DIR)/%.activity: $(POWER_DEPS)
+	@mkdir -p $(@D)
+	@echo "power: +test=$* on the routed tile, for its $(window_$*) window"
+	@timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,zru_tb,-Itb -Imodel $(POWER_FILES),,+test=$* +period_ns=$(CLK_PERIOD_NS)) \
+		> $(@D)/$*.window.log 2>&1; \
+		test "$$(tail -n 1 $(@D)/$*.window.log)" = "BENCH PASS" || { tail -5 $(@D)/$*.window.log; exit 1; }
+	@from=$(call figure,$(window_$*)_start_ns,$(@D)/$*.window.log); \
+		to=$(call figure,$(window_$*)_end_ns,$(@D)/$*.window.log); \
+		test -n "$$from" && test -n "$$to" || { echo "power: no $(window_$*) window in $(@D)/$*.window.log"; exit 1; }; \
+		echo "power: dumping $$from to $$to ns"; \
+		timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,power_activity,-Itb -Imodel $(POWER_FILES) scripts/power_activity.sv,,\
+			+test=$* +period_ns=$(CLK_PERIOD_NS) +activity_from_ns=$$from +activity_to_ns=$$to \
+			+activity_vcd=$(@D)/$*.vcd) > $(@D)/$*.dump.log 2>&1; \
+		test "$$(tail -n 1 $(@D)/$*.dump.log)" = "BENCH PASS" || { tail -5 $(@D)/$*.dump.log; exit 1; }; \
+		test "$(call figure,$(window_$*)_start_ns,$(@D)/$*.dump.log)" = "$$from" \
+			|| { echo "power: the window moved between the two runs"; exit 1; }; \
+		python3 scripts/vcd_activity.py $(@D)/$*.vcd --scope power_activity.bench.dut.u_tile_0 \
+			--from-ns $$from --to-ns $$to --period-ns $(CLK_PERIOD_NS) --output $@
+
+# SLVT share of each level, with the cell counts of synthesis's report
+slvt-share: $(TILE_DIR)/final.v $(TOP_DIR)/place.v scripts/check_slvt.tcl scripts/cell_report.tcl
+	REPORT_NETLIST=$(TILE_DIR)/final.v REPORT_TOP=zru_tile REPORT_LIBS= REPORT_MACROS="$(MACROS)" \
+		$(STA) scripts/check_slvt.tcl
+	REPORT_NETLIST=$(TOP_DIR)/place.v REPORT_TOP=zru REPORT_LIBS="$(MACRO_LIBS)" REPORT_MACROS="$(MACROS)" \
+		$(STA) scripts/check_slvt.tcl
+
+# Outline, utilization, channels and cell counts of both levels: the
+# floorplan checks at the floorplan and on the last layout, and the cell
+# report of each last DEF
+size-report: $(TILE_DIR)/pins.def $(TILE_DIR)/final.def $(TOP_DIR)/pins.def $(TOP_DIR)/place.def \
+		scripts/check_floorplan.tcl scripts/check_floorplan_top.tcl scripts/cell_report.tcl
+	CHECK_STAGE=floorplan CHECK_DEF=$(TILE_DIR)/pins.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(TILE_DIR)/final.def $(OPENROAD) scripts/check_floorplan.tcl
+	REPORT_DEF=$(TILE_DIR)/final.def REPORT_LIBS= REPORT_MACROS="$(MACROS)" $(OPENROAD) scripts/cell_report.tcl
+	CHECK_STAGE=floorplan CHECK_DEF=$(TOP_DIR)/pins.def CHECK_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
+		$(OPENROAD) scripts/check_floorplan_top.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(TOP_DIR)/place.def CHECK_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
+		$(OPENROAD) scripts/check_floorplan_top.tcl
+	REPORT_DEF=$(TOP_DIR)/place.def REPORT_LIBS="$(MACRO_LIBS)" REPORT_MACROS="$(MACROS)" \
+		CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" $(OPENROAD) scripts/cell_report.tcl
+
+# Continuous integration: the testbench and its mutants on the RTL, the tile
+# through placement with its equivalence and floorplan checks, and early
+# sign-off of both levels (the top on its synthesized netlist, with the
+# tile's placement-grade views)
+.PHONY: ci ci-function
+ci: ci-function ci-flow
+	$(MAKE) early-tile EARLY_TILE_DEF=$(TILE_DIR)/gplace.def
+	$(MAKE) top-views-placed synth-top
+	$(MAKE) early-top EARLY_TOP_DEF=$(TOP_NETLIST) TOP_TILE_VIEWS=$(PLACED_VIEWS)
+
+ci-function:
+	signoff run signoff/zru.toml --only lock,design,bench,mutants --out build/signoff_ci_zru
+	signoff run signoff/zru_tile.toml --only lock,design,bench --out build/signoff_ci_tile

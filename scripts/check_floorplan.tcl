@@ -172,6 +172,29 @@ foreach inst [$block getInsts] {
 }
 pass "macros: $macros checked for orientation"
 
+# Supply pins on supply nets
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            incr floating
+            if {$floating <= 5} {
+                fail "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+            }
+        }
+    }
+}
+if {$floating == 0} {
+    pass "supply: every supply pin on a supply net"
+} else {
+    fail "supply: $floating supply pins unconnected"
+}
+
 # Signal wires up to the highest layer
 set high_wires 0
 foreach net [$block getNets] {

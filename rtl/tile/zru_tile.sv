@@ -33,7 +33,9 @@ module zru_tile #(
   input  logic                           dr_credit,
 
   input  logic                           scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [zru_pkg::TILE_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [zru_pkg::TILE_CHAINS-1:0] scan_out
 );
 
@@ -41,12 +43,7 @@ module zru_tile #(
     $error("zru_tile supports 3 to 5 lanes");
   end
 
-  // Scan chains are stitched in layout.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [zru_pkg::TILE_CHAINS-1:0] scan_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign scan_unused = scan_in;
+  // Scan chains are stitched in layout, so scan_in is left open here.
   assign scan_out = '0;
 
   // input registers

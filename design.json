@@ -91,6 +91,9 @@
     {
       "name": "fakeregfile_64x64",
       "model": "sim/models/fakeregfile_64x64.v"
+    },
+    {
+      "name": "zru_tile"
     }
   ],
   "platform": "asap7",

@@ -3,6 +3,7 @@ module zru_index_store #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
 
   // setup of a fresh store
   input  logic                  init_valid,
@@ -30,24 +31,40 @@ module zru_index_store #(
   // decode the samples that the winning lanes write
   logic [63:0] write_hit;
 
+  // Each sample compares its own number with the step's lanes, so every
+  // part select is constant and every tool reads the loop alike.
   always_comb begin
     write_hit = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [6:0] position;
-      position = {1'b0, write_base} + 7'(lane);
-      if (!position[6]) begin
-        write_hit[position[5:0]] = write_hit[position[5:0]] | write_win[lane];
+    for (int sample = 0; sample < 64; sample++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane <= sample && write_base == 6'(sample - lane)) begin
+          write_hit[sample] = write_hit[sample] | write_win[lane];
+        end
       end
     end
   end
 
   // every index of a fresh store points to the clear plane in slot 0
-  always_ff @(posedge clk) begin
-    for (int store = 0; store < 4; store++) begin
+  for (genvar store = 0; store < 4; store++) begin : g_store
+    logic store_init;
+    logic store_write;
+    logic store_clk;
+
+    assign store_init = init_valid & (init_store == 2'(store));
+    assign store_write = write_valid & (write_store == 2'(store)) & (|write_hit);
+
+    zru_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (store_init | store_write),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
       for (int sample = 0; sample < 64; sample++) begin
-        if (init_valid && init_store == 2'(store)) begin
+        if (store_init) begin
           index[store][sample] <= 2'd0;
-        end else if (write_valid && write_store == 2'(store) && write_hit[sample]) begin
+        end else if (store_write && write_hit[sample]) begin
           index[store][sample] <= write_slot;
         end
       end

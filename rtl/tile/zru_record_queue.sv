@@ -2,6 +2,7 @@
 module zru_record_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [3:0]  push_block,
@@ -62,17 +63,31 @@ module zru_record_queue (
   end
 
   // store pushed records, credits keep the queue from overflowing
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_block[write_pointer] <= push_block;
-      entry_id[write_pointer] <= push_id;
-      entry_mask[write_pointer] <= push_mask;
-      entry_eot[write_pointer] <= push_eot;
-      entry_func[write_pointer] <= push_func;
-      entry_clear[write_pointer] <= push_clear;
-      entry_z0[write_pointer] <= push_z0;
-      entry_dzdx[write_pointer] <= push_dzdx;
-      entry_dzdy[write_pointer] <= push_dzdy;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = push & (write_pointer == POINTER_BITS'(entry));
+
+    zru_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        entry_block[entry] <= push_block;
+        entry_id[entry] <= push_id;
+        entry_mask[entry] <= push_mask;
+        entry_eot[entry] <= push_eot;
+        entry_func[entry] <= push_func;
+        entry_clear[entry] <= push_clear;
+        entry_z0[entry] <= push_z0;
+        entry_dzdx[entry] <= push_dzdx;
+        entry_dzdy[entry] <= push_dzdy;
+      end
     end
   end
 

@@ -122,6 +122,7 @@ module zru_tile #(
   zru_record_queue u_queue (
     .clk        (core_clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .push       (record_valid),
     .push_block (record_block),
     .push_id    (record_id),
@@ -560,6 +561,7 @@ module zru_tile #(
 
   zru_index_store #(.LANES(LANES)) u_index_store (
     .clk         (core_clk),
+    .scan_en     (scan_en),
     .init_valid  (init_valid),
     .init_store  (init_store),
     .write_valid (c_update),
@@ -582,16 +584,18 @@ module zru_tile #(
 
   assign write_word = c_valid & (c_raw | c_fifth);
 
+  // Each sample of the word takes the lane that the step's base puts there.
+  // Constant part selects keep every tool's reading of this loop the same.
   always_comb begin
     write_mask = 4'b0000;
     write_data = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0] word_position;
-      word_position = {1'b0, c_base[1:0]} + 3'(lane);
-      if (!word_position[2]) begin
-        // a fifth plane writes every sample, a raw block only its wins
-        write_mask[word_position[1:0]] = c_raw ? c_win[lane] : c_lane_enable[lane];
-        write_data[16*word_position[1:0] +: 16] = c_result[lane];
+    for (int position = 0; position < 4; position++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane <= position && c_base[1:0] == 2'(position - lane)) begin
+          // a fifth plane writes every sample, a raw block only its wins
+          write_mask[position] = c_raw ? c_win[lane] : c_lane_enable[lane];
+          write_data[16*position +: 16] = c_result[lane];
+        end
       end
     end
   end

@@ -274,6 +274,9 @@ $(TOP_DIR)/drt.odb: $(TOP_DIR)/grt.odb $(TOP_COMMON) flow/top/drt.tcl
 	$(call top_stage,drt)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/drt.odb $(TOP_COMMON) flow/top/eco.tcl
 	$(call top_stage,eco)
+# Routing markers that the finish accepts: none, but for a diagnostic run
+TOP_ACCEPTED_MARKERS ?= 0
+$(TOP_DIR)/final.odb: export FLOW_ACCEPTED_MARKERS = $(TOP_ACCEPTED_MARKERS)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(TOP_COMMON) flow/top/finish.tcl
 	$(call top_stage,finish)
 
@@ -380,6 +383,7 @@ CLK_PERIOD_NS := 0.888
 TT_LIBS := $(call corner_libs,TT)
 CELL_MODELS := $(CHECK_DIR)/cells.v
 RAM_MODELS := sim/models/fakeregfile_128x64.v sim/models/fakeregfile_64x64.v
+CHECK_INCLUDES :=
 OWN_CHECKS := scan-flush x-reset power-figures slvt-share size-report
 
 .PHONY: own-checks $(OWN_CHECKS) scan-flush-tile scan-flush-top x-reset-top x-reset-tile
@@ -406,7 +410,7 @@ scan-flush-tile: $(CELL_MODELS) $(TILE_DIR)/final.v $(TILE_DIR)/scan_chains.txt 
 		scripts/scan_flush_tb.sv,,+cycles=$(SCAN_CYCLES)) > $(CHECK_DIR)/scan_tile.sim.log 2>&1 \
 		|| { tail -20 $(CHECK_DIR)/scan_tile.sim.log; exit 1; }
 	set -o pipefail; python3 scripts/scan_flush.py $(CHECK_DIR)/scan_tile.sim.log \
-		--chains $(TILE_DIR)/scan_chains.txt | tee $(CHECK_DIR)/scan_tile.log
+		--chains $(TILE_DIR)/scan_chains.txt --netlist $(TILE_DIR)/final.v | tee $(CHECK_DIR)/scan_tile.log
 
 scan-flush-top: $(CELL_MODELS) $(TILE_DIR)/final.v $(TILE_DIR)/scan_chains.txt $(TOP_DIR)/place.v \
 		$(TOP_DIR)/scan_chains.txt scripts/scan_flush_tb.sv scripts/scan_flush.py
@@ -416,7 +420,8 @@ scan-flush-top: $(CELL_MODELS) $(TILE_DIR)/final.v $(TILE_DIR)/scan_chains.txt $
 		$(TILE_DIR)/final.v $(TOP_DIR)/place.v scripts/scan_flush_tb.sv,SCAN_TOP,+cycles=$(SCAN_CYCLES)) \
 		> $(CHECK_DIR)/scan_top.sim.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_top.sim.log; exit 1; }
 	set -o pipefail; python3 scripts/scan_flush.py $(CHECK_DIR)/scan_top.sim.log \
-		--chains $(TOP_DIR)/scan_chains.txt --tile-chains $(TILE_DIR)/scan_chains.txt --tiles 8 \
+		--chains $(TOP_DIR)/scan_chains.txt --netlist $(TOP_DIR)/place.v \
+		--tile-chains $(TILE_DIR)/scan_chains.txt --tiles 8 \
 		| tee $(CHECK_DIR)/scan_top.log
 
 # Control outputs after both resets, from an unknown start: the RTL top and
@@ -451,6 +456,8 @@ window_workload := full
 window_quarter := quarter
 window_idle := idle
 figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(2))
+power_args = +test=$* +period_ns=$(CLK_PERIOD_NS)
+dump_args = $(power_args) +activity_from_ns=$$from +activity_to_ns=$$to +activity_vcd=$(@D)/$*.vcd
 
 power-figures: $(POWER_DIR)/workload.activity $(POWER_DIR)/quarter.activity $(POWER_DIR)/idle.activity \
 		$(TILE_DIR)/final.v $(TILE_DIR)/final.spef constraints/zru_tile.func.sdc scripts/power_figures.tcl
@@ -460,19 +467,18 @@ power-figures: $(POWER_DIR)/workload.activity $(POWER_DIR)/quarter.activity $(PO
 		POWER_ACTIVITY="full $(POWER_DIR)/workload.activity quarter $(POWER_DIR)/quarter.activity idle $(POWER_DIR)/idle.activity" \
 		timeout $(CHECK_TIMEOUT) $(STA) scripts/power_figures.tcl 2>&1 | tee $(POWER_DIR)/power.log
 
+$(POWER_DIR)/%.activity: CHECK_INCLUDES := tb model
 $(POWER_DIR)/%.activity: $(POWER_DEPS)
 	@mkdir -p $(@D)
 	@echo "power: +test=$* on the routed tile, for its $(window_$*) window"
-	@timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,zru_tb,-Itb -Imodel $(POWER_FILES),,+test=$* +period_ns=$(CLK_PERIOD_NS)) \
-		> $(@D)/$*.window.log 2>&1; \
+	@timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,zru_tb,$(POWER_FILES),,$(power_args)) > $(@D)/$*.window.log 2>&1; \
 		test "$$(tail -n 1 $(@D)/$*.window.log)" = "BENCH PASS" || { tail -5 $(@D)/$*.window.log; exit 1; }
 	@from=$(call figure,$(window_$*)_start_ns,$(@D)/$*.window.log); \
 		to=$(call figure,$(window_$*)_end_ns,$(@D)/$*.window.log); \
 		test -n "$$from" && test -n "$$to" || { echo "power: no $(window_$*) window in $(@D)/$*.window.log"; exit 1; }; \
 		echo "power: dumping $$from to $$to ns"; \
-		timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,power_activity,-Itb -Imodel $(POWER_FILES) scripts/power_activity.sv,,\
-			+test=$* +period_ns=$(CLK_PERIOD_NS) +activity_from_ns=$$from +activity_to_ns=$$to \
-			+activity_vcd=$(@D)/$*.vcd) > $(@D)/$*.dump.log 2>&1; \
+		timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,power_activity,$(POWER_FILES) scripts/power_activity.sv,,$(dump_args)) \
+			> $(@D)/$*.dump.log 2>&1; \
 		test "$$(tail -n 1 $(@D)/$*.dump.log)" = "BENCH PASS" || { tail -5 $(@D)/$*.dump.log; exit 1; }; \
 		test "$(call figure,$(window_$*)_start_ns,$(@D)/$*.dump.log)" = "$$from" \
 			|| { echo "power: the window moved between the two runs"; exit 1; }; \
@@ -487,12 +493,12 @@ slvt-share: $(TILE_DIR)/final.v $(TOP_DIR)/place.v scripts/check_slvt.tcl script
 		$(STA) scripts/check_slvt.tcl
 
 # Outline, utilization, channels and cell counts of both levels: the
-# floorplan checks at the floorplan and on the last layout, and the cell
-# report of each last DEF
-size-report: $(TILE_DIR)/pins.def $(TILE_DIR)/final.def $(TOP_DIR)/pins.def $(TOP_DIR)/place.def \
-		scripts/check_floorplan.tcl scripts/check_floorplan_top.tcl scripts/cell_report.tcl
+# floorplan checks at the floorplan and after placement, and the cell report
+# of each level's last DEF
+size-report: $(TILE_DIR)/pins.def $(TILE_DIR)/place.def $(TILE_DIR)/final.def $(TOP_DIR)/pins.def \
+		$(TOP_DIR)/place.def scripts/check_floorplan.tcl scripts/check_floorplan_top.tcl scripts/cell_report.tcl
 	CHECK_STAGE=floorplan CHECK_DEF=$(TILE_DIR)/pins.def $(OPENROAD) scripts/check_floorplan.tcl
-	CHECK_STAGE=placed CHECK_DEF=$(TILE_DIR)/final.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(TILE_DIR)/place.def $(OPENROAD) scripts/check_floorplan.tcl
 	REPORT_DEF=$(TILE_DIR)/final.def REPORT_LIBS= REPORT_MACROS="$(MACROS)" $(OPENROAD) scripts/cell_report.tcl
 	CHECK_STAGE=floorplan CHECK_DEF=$(TOP_DIR)/pins.def CHECK_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
 		$(OPENROAD) scripts/check_floorplan_top.tcl

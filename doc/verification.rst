@@ -282,3 +282,161 @@ while the bench expects the ring's new values (less, clear 0xFFFF) for the
 whole screen tile. The same run with no write at the release passes. The
 sparse writeback rate is printed without failing the run. Gate-level runs,
 coverage and mutants have not been run on this bench yet.
+
+Own checks
+----------
+
+Sign-off does not flush the scan chains, look for unknown outputs after
+reset, compare the power of the three workloads or count SLVT cells, so the
+project's own checks do. Each one prints its progress and its figures
+(``FIGURE`` lines), and exits non-zero when a target is missed or when it
+cannot run. Run them all with ``make -k own-checks``, since make otherwise
+stops at the first failing check. Their outputs go to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - target
+     - what it does
+     - passes when
+   * - ``scan-flush``
+     - Shifts 600 bits of a pseudo-random sequence, a different one on each
+       chain, through every chain of the routed tile netlist and of the
+       placed top with the routed netlist in all eight tiles. The simulator
+       runs in four states with ``scan_en`` at 1, both resets inactive and
+       both clocks at 10 ns. Chain lengths come from the listings that the
+       scan stitch writes (``scan_chains.txt`` of each level).
+     - every chain gives its sequence back after exactly its listed length,
+       inverted when that length is odd, and the chains of a level hold all
+       of its scan flops
+   * - ``x-reset``
+     - Starts the RTL top and the routed tile from unknown state, holds both
+       resets for 24 ``clk`` cycles, releases ``ring_rst_n`` and then
+       ``rst_n``, and samples the control outputs for 600 cycles on the
+       falling edge of their clock.
+     - no control output is unknown after the release
+   * - ``power-figures``
+     - Takes the standard-cell power of the routed tile over the windows of
+       ``+test=workload`` (full load), ``+test=quarter`` and ``+test=idle``,
+       with the typical libraries, the functional SDC and the tile's
+       extracted parasitics.
+     - idle at most 15% and quarter coverage at most 40% of full load, with
+       activity on at least 95% of the pins
+   * - ``slvt-share``
+     - Counts the cells of the routed tile netlist and of the placed top
+       netlist with the cell report of synthesis, taps and fill aside.
+     - SLVT cells at most 32% at each level
+   * - ``size-report``
+     - Runs the floorplan checks of both levels at the floorplan and after
+       placement, and the cell report on each level's last DEF.
+     - the floorplan checks pass
+
+The control outputs of ``x-reset`` are ``rs_pl_ready``, ``rs_cv_ready``,
+``wb_valid``, ``wb_raw``, ``wb_last``, ``ring_out_valid`` and
+``ring_out_write`` at the top, and ``rec_credit``, ``ram_ren``, ``ram_wen``,
+``dr_valid``, ``dr_raw`` and ``dr_last`` at the tile.
+
+The gate-level runs use cell models that the open synthesis tool builds from
+the Liberty functions of the kit's typical libraries. Liberty gives the clock
+gates no function, so each size of ``ICG`` gets a latch model of its own.
+
+Power activity
+~~~~~~~~~~~~~~
+
+The bench runs unchanged inside a wrapper module
+(``scripts/power_activity.sv``), with every tile of the top replaced by the
+routed netlist. A first run prints the window, and a second run dumps the nets
+of ``dut.u_tile_0`` over that window. The two runs must print the same window
+and end with ``BENCH PASS``. No RTL name is mapped to a netlist name, because
+each dumped net is a net of the routed netlist. Every pin on a net takes the
+net's toggle rate and duty, clock pins included, so gated and stopped clocks
+count. The activity is that of a zero-delay simulation, so glitches are left
+out, and a net that the simulator holds unknown toggles at no time.
+
+Figures
+~~~~~~~
+
+The checks ran on the routed four-lane tile (``build/zru_tile/final.*``) and
+on the top placed around it before its clock tree (``build/zru/place.*``),
+with the RTL top of the same checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - check
+     - figure
+     - target
+     - result
+   * - scan flush, tile
+     - 20 of 20 chains of 252 or 253 flops, 5,048 flops
+     - all chains
+     - pass
+   * - scan flush, top
+     - 191 of 191 chains (160 tile chains, 30 core chains of 271 or 272
+       flops and one ring chain of 87), holding the top's 8,240 flops
+     - all chains
+     - pass
+   * - unknown outputs, RTL top
+     - ``wb_raw`` and ``wb_last`` never known (1,202 samples), the others
+       known from the first or second cycle in reset
+     - none
+     - fail
+   * - unknown outputs, tile netlist
+     - all known from the second cycle in reset
+     - none
+     - pass
+   * - power, full load
+     - 9.871 mW
+     -
+     -
+   * - power, quarter coverage
+     - 5.834 mW, 59.1% of full load
+     - at most 40%
+     - fail
+   * - power, idle
+     - 1.015 mW, 10.3% of full load
+     - at most 15%
+     - pass
+   * - pins with activity
+     - 113,481 of 113,482 (one output is on no net)
+     - at least 95%
+     - pass
+   * - SLVT share
+     - tile 7.5% (1,924 of 25,813), top 5.5% (1,407 of 25,562)
+     - at most 32%
+     - pass
+   * - tile outline
+     - 102.49 x 68.31 um, 1.500:1, 58.1% at the floorplan, 60.4% placed,
+       25,813 cells
+     - 1.5:1, 58%
+     - pass
+   * - top outline
+     - 435.83 x 170.10 um, 2.56:1, channels of 0.036 um, 25,562 cells
+     - about 2.7:1, 12 um
+     - pass
+   * - top-logic utilization
+     - 26.0% at the floorplan, 32.1% placed
+     - 53%
+     - miss, listed under ``zru_floorplan_utilization``
+
+The full-load figure is within 1% of the power that sign-off reports for the
+same window (9.775 mW).
+
+``wb_raw`` and ``wb_last`` are loaded only with a beat and have no reset, so
+they stay unknown until the first block leaves. They need a reset to pass.
+
+The quarter-coverage workload accepts records at the same rate as the full
+one, and the parts of the tile that work per record do not scale with
+coverage. Summed by unit, the record queue draws 1.02 mW at both loads and
+the index store 0.69 mW, and the clock tree falls only from 2.55 to 1.79 mW,
+while the lanes fall from 2.14 to 0.34 mW. In the quarter window 1,706 of
+27,605 nets are unknown for part of the time (2.3% of net time), mostly in
+isolated lanes that have held their operands since power-on.
+
+Not checked: the shift is simulated without delays, so the scan flush proves
+the connections and not the shift timing. The top is flushed on its placed
+netlist, before its clock tree and routing. The floorplan check cannot read a
+routed DEF yet, so the tile's utilization after placement is taken from its
+placed DEF. The top's own power is not measured.

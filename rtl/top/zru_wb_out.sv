@@ -61,9 +61,10 @@ module zru_wb_out (
     end
   end
 
+  // Open the head gate in reset too, so the port's control bits are known.
   zru_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -76,7 +77,11 @@ module zru_wb_out (
   );
 
   always_ff @(posedge head_clk) begin
-    if (skid_select) begin
+    if (!rst_n) begin
+      wb_block <= 4'd0;
+      wb_raw <= 1'b0;
+      wb_last <= 1'b0;
+    end else if (skid_select) begin
       wb_data <= skid_data;
       wb_block <= skid_block;
       wb_raw <= skid_raw;

@@ -15,6 +15,12 @@ EQUIV = eqcheck --config
 # Simulation
 SIM = poppy sim
 
+# Four-state runs of the project's own checks: $(1) top, $(2) files,
+# $(3) defines, $(4) plusargs
+CHECK_THREADS ?= 4
+CHECK_SIM = $(SIM) --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify \
+	$(addprefix -I,$(CHECK_INCLUDES)) $(addprefix +define+,$(3)) --top $(1) $(2) $(4)
+
 # Price of the leakiest threshold in synthesis, which holds the SLVT share
 LEAK_PRICE ?= 0.1
 

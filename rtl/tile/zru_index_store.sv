@@ -60,15 +60,19 @@ module zru_index_store #(
       .gated_clk   (store_clk)
     );
 
+    logic [63:0][1:0] store_index;
+
     always_ff @(posedge store_clk) begin
       for (int sample = 0; sample < 64; sample++) begin
         if (store_init) begin
-          index[store][sample] <= 2'd0;
+          store_index[sample] <= 2'd0;
         end else if (store_write && write_hit[sample]) begin
-          index[store][sample] <= write_slot;
+          store_index[sample] <= write_slot;
         end
       end
     end
+
+    assign index[store] = store_index;
   end
 
   // read the indices of the step's samples

@@ -76,19 +76,39 @@ module zru_record_queue (
       .gated_clk   (entry_clk)
     );
 
+    logic [3:0]  block;
+    logic [6:0]  id;
+    logic [63:0] mask;
+    logic        eot;
+    logic [2:0]  func;
+    logic [15:0] clear;
+    logic [31:0] z0;
+    logic [31:0] dzdx;
+    logic [31:0] dzdy;
+
     always_ff @(posedge entry_clk) begin
       if (entry_write) begin
-        entry_block[entry] <= push_block;
-        entry_id[entry] <= push_id;
-        entry_mask[entry] <= push_mask;
-        entry_eot[entry] <= push_eot;
-        entry_func[entry] <= push_func;
-        entry_clear[entry] <= push_clear;
-        entry_z0[entry] <= push_z0;
-        entry_dzdx[entry] <= push_dzdx;
-        entry_dzdy[entry] <= push_dzdy;
+        block <= push_block;
+        id <= push_id;
+        mask <= push_mask;
+        eot <= push_eot;
+        func <= push_func;
+        clear <= push_clear;
+        z0 <= push_z0;
+        dzdx <= push_dzdx;
+        dzdy <= push_dzdy;
       end
     end
+
+    assign entry_block[entry] = block;
+    assign entry_id[entry] = id;
+    assign entry_mask[entry] = mask;
+    assign entry_eot[entry] = eot;
+    assign entry_func[entry] = func;
+    assign entry_clear[entry] = clear;
+    assign entry_z0[entry] = z0;
+    assign entry_dzdx[entry] = dzdx;
+    assign entry_dzdy[entry] = dzdy;
   end
 
   assign head_valid = count != '0;

@@ -3,6 +3,7 @@ module zru_slot_update #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
 
   // setup of a fresh store
   input  logic                  init_valid,
@@ -124,14 +125,32 @@ module zru_slot_update #(
     assign next_live[slot] = slot_onehot[slot] ? current_live[slot] + 7'(gained) : current_live[slot] - 7'(lost);
   end
 
-  always_ff @(posedge clk) begin
-    for (int store = 0; store < 4; store++) begin
-      if (init_valid && init_store == 2'(store)) begin
-        live[store] <= {7'd0, 7'd0, 7'd0, 7'd64};
-      end else if (update && c_store == 2'(store)) begin
-        live[store] <= next_live;
+  // one gate per store, open on its setup or on a step with wins
+  for (genvar store = 0; store < 4; store++) begin : g_store
+    logic store_init;
+    logic store_update;
+    logic store_clk;
+    logic [3:0][6:0] store_live;
+
+    assign store_init = init_valid & (init_store == 2'(store));
+    assign store_update = update & (c_store == 2'(store)) & (|win);
+
+    zru_clock_gate u_live_gate (
+      .clk         (clk),
+      .enable      (store_init | store_update),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      if (store_init) begin
+        store_live <= {7'd0, 7'd0, 7'd0, 7'd64};
+      end else if (store_update) begin
+        store_live <= next_live;
       end
     end
+
+    assign live[store] = store_live;
   end
 
 endmodule

@@ -75,7 +75,20 @@ module zru_tile #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The edge registers stay on the free clock, each behind a gate that its
+  // own valid opens, so a waking record is never missed.
+  logic record_edge_clk;
+  logic read_return;
+  logic read_edge_clk;
+
+  zru_clock_gate u_record_edge_gate (
+    .clk         (clk),
+    .enable      (rec_valid),
+    .test_enable (scan_en),
+    .gated_clk   (record_edge_clk)
+  );
+
+  always_ff @(posedge record_edge_clk) begin
     record_block <= rec_block;
     record_id <= rec_id;
     record_mask <= rec_mask;
@@ -85,6 +98,25 @@ module zru_tile #(
     record_z0 <= rec_z0;
     record_dzdx <= rec_dzdx;
     record_dzdy <= rec_dzdy;
+  end
+
+  // read data returns two edges after the read leaves the tile
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_return <= 1'b0;
+    end else begin
+      read_return <= ram_ren;
+    end
+  end
+
+  zru_clock_gate u_read_edge_gate (
+    .clk         (clk),
+    .enable      (read_return),
+    .test_enable (scan_en),
+    .gated_clk   (read_edge_clk)
+  );
+
+  always_ff @(posedge read_edge_clk) begin
     read_data <= ram_rdata;
   end
 
@@ -506,6 +538,7 @@ module zru_tile #(
 
   zru_slot_update #(.LANES(LANES)) u_slot_update (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .init_valid     (init_valid),
     .init_store     (init_store),
     .e2_valid       (e2_valid),
@@ -681,10 +714,31 @@ module zru_tile #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // output data registers
+  logic write_edge_clk;
+  logic drain_edge_clk;
+
+  zru_clock_gate u_write_edge_gate (
+    .clk         (clk),
+    .enable      (ram_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_edge_clk)
+  );
+
+  zru_clock_gate u_drain_edge_gate (
+    .clk         (clk),
+    .enable      (drain_word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (drain_edge_clk)
+  );
+
+  always_ff @(posedge write_edge_clk) begin
     if (ram_write) begin
       ram_wdata <= write_data;
     end
+  end
+
+  always_ff @(posedge drain_edge_clk) begin
     if (drain_word_valid) begin
       dr_data <= drain_word_data;
     end

@@ -20,35 +20,44 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every data port is registered at the tile edge, so the top's channel takes
-# 666 ps of the cycle and the tile keeps 222 ps, uncertainty included.
+# Every data port is registered at the tile edge. An output leaves the top's
+# channel 666 ps of the cycle, an input 600 ps, because the tile holds its
+# own inputs against a zero minimum delay with about 80 ps of hold buffers.
 set channel 666
+set channel_in 600
 
 # Scan enable is a broadcast without an edge register, so the tile keeps the
 # larger share for its buffer tree.
 set broadcast 500
 
 # Synchronized reset
-set_input_delay {*}$outside -max $channel [get_ports rst_n]
+set_input_delay {*}$outside -max $channel_in [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Record link from the column feeder
 set record_in [get_ports -filter "direction == input" rec_*]
-set_input_delay {*}$outside -max $channel $record_in
+set_input_delay {*}$outside -max $channel_in $record_in
 set_input_delay {*}$outside -min 0 $record_in
+
+# rec_valid opens the clock gate of the record's edge registers, whose clock
+# pin sits near the root of the tile's tree, about 120 ps before the flops.
+# This later delay replaces the record link's one for that port.
+set gate_enable 560
+set_input_delay {*}$outside -max $gate_enable [get_ports rec_valid]
+set_input_delay {*}$outside -min 0 [get_ports rec_valid]
 set_output_delay {*}$outside -max $channel [get_ports rec_credit]
 set_output_delay {*}$outside -min 0 [get_ports rec_credit]
 
 # Raw RAM in the spine
 set ram_out [get_ports -filter "direction == output" ram_*]
-set_input_delay {*}$outside -max $channel [get_ports ram_rdata*]
+set_input_delay {*}$outside -max $channel_in [get_ports ram_rdata*]
 set_input_delay {*}$outside -min 0 [get_ports ram_rdata*]
 set_output_delay {*}$outside -max $channel $ram_out
 set_output_delay {*}$outside -min 0 $ram_out
 
 # Drain link to the writeback stage
 set drain_out [get_ports -filter "direction == output" dr_*]
-set_input_delay {*}$outside -max $channel [get_ports dr_credit]
+set_input_delay {*}$outside -max $channel_in [get_ports dr_credit]
 set_input_delay {*}$outside -min 0 [get_ports dr_credit]
 set_output_delay {*}$outside -max $channel $drain_out
 set_output_delay {*}$outside -min 0 $drain_out
@@ -56,7 +65,7 @@ set_output_delay {*}$outside -min 0 $drain_out
 # Scan
 set_input_delay {*}$outside -max $broadcast [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max $channel [get_ports scan_in*]
+set_input_delay {*}$outside -max $channel_in [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $channel [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

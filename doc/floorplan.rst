@@ -207,15 +207,64 @@ Clock
 ~~~~~
 
 ``clk`` enters at the centre of the south edge and rises on M7 over
-``u_tile_5`` to the spine's centre. From there a trunk runs east and west
-along the spine, with one tap per column. Each tap drives the clock pins of
-both tiles of its column and the column's registers, whose tree also takes
-the RAM clock pins. The tile's clock pin is 46.56 um from its west edge. The
-RAMs get no tree of their own, so that they are clocked with the registers
-that drive and take their data. ``ring_clk`` has its own small tree at the
-ring node, under the west column. This structure has been built, but it does
-not close yet, because the tiles' registers are clocked 100 to 380 ps before
-the top's.
+``u_tile_5`` to a buffer in the spine above the pin. That buffer drives the
+root at the spine's centre, which feeds a trunk buffer in each half of the
+spine and, from those, one tap per column on the spine's axis under the
+tiles' clock pins, which lie 46.56 um from each tile's west edge. The root,
+the trunk buffers and the taps are ``BUFx16f`` LVT cells that the flow places
+itself and keeps through repair (``flow/top/cts.tcl``).
+
+Each tap drives the clock pins of both tiles of its column and the tree of
+the column's registers. The tree below the taps is built in one pass over
+the whole clock network, so that the branches behind the 82 clock gates are
+balanced against the free ones, and every tile's clock pin counts with the
+insertion delay that its timing view states (``max_clock_tree_path``, 225
+to 257 ps at the slow corner). The tree therefore reaches the tiles' pins
+one tile insertion delay before the top's registers, and the tiles'
+registers are clocked with the top's. Trees built net by net, with the taps
+and the clock gates as separate roots, left the gated registers 150 ps behind
+the free ones and the tiles 100 to 380 ps ahead of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock arrival
+     - slow corner
+     - fast corner
+   * - tile clock pins
+     - 194 to 206 ps
+     - 114 to 124 ps
+   * - tile registers (pin and view's insertion)
+     - 419 to 451 ps
+     - 249 to 264 ps
+   * - top registers
+     - 424 to 462 ps, mean 439 ps
+     - 244 to 271 ps, mean 254 ps
+   * - raw RAM clock pins
+     - 247 to 259 ps
+     - 146 to 155 ps
+   * - plane RAM clock pins
+     - 459 to 463 ps
+     - 266 to 269 ps
+
+Each RAM has a clock buffer of its own beside its clock pins, because the
+two pins load a leaf of the tree with 50 fF. A raw RAM's buffer hangs on the
+tap of its column, so that the RAM is clocked with its tile's clock pin,
+about 180 ps ahead of the tile's registers at the slow corner. The RAM asks
+for 50 ps of hold on its write pins, which the early clock gives without
+hold buffers (91 ps of hold slack at the fast corner), and the paths across
+the channel keep 153 ps of setup slack into the RAM and 610 ps out of it. A plane RAM's read enable and address come from the
+rasterizer inputs through the plane match in the same cycle, so its buffer
+takes the place of a leaf buffer of the west column's register tree.
+
+``ring_clk`` has its own small tree at the ring node, with 15 ps of skew.
+
+The scan enable gets a branch of its own to the tiles: a buffer in the spine
+above the pin, and one beside each clock tap, routed on M6 and M7. The tiles
+ask for the enable 388 ps before their registers' clock, which leaves the
+top 144 ps from its port, and a tree shared with the top's 8,000 scan flops
+took 215 ps. The top's scan flops and clock gates hang on the same first
+buffer through a tree of their own.
 
 Utilization
 ~~~~~~~~~~~
@@ -267,8 +316,22 @@ At the slow corner with the 5% derate, the tile's input side is a port buffer
 about 100 ps, which leaves some 120 ps for a wire and a repair buffer from the
 north edge into the tile. The output side is clock to QN (about 71 ps) and a
 port buffer into 4 fF (about 53 ps), plus the uncertainty and the same wire.
-Both fit in 222 ps, a quarter of the cycle, and the SDC sets the outside
-delay to 666 ps on every data port, in and out.
+Both fit in 222 ps, a quarter of the cycle. An input, however, must also
+hold by itself against a minimum outside delay of 0, and at the fast corner
+that takes about 80 ps of hold buffers at the slow one, while the registers
+behind the edge clock gates are clocked up to 35 ps before the mean arrival.
+The first routed tile with those gates missed setup on ``ram_rdata`` by
+0.7 ps for that reason. The SDC therefore sets the outside delay to 600 ps on
+every data input, leaving the tile 288 ps, and to 666 ps on every output. The
+top's side of an input needs far less (see below).
+
+``rec_valid`` also opens the clock gate of the record's edge registers, so
+that they load only when a record arrives. That gate hangs near the root of
+the tile's clock tree, about 120 ps before the flops, and its enable must
+settle before the gate's clock rises. ``rec_valid`` therefore gets an outside
+delay of 560 ps, and the tile keeps 328 ps for it. The feeder register that
+drives it has the same 71 ps of clock to output as the other ``rec_`` bits,
+so the top's side still fits.
 
 ``scan_en`` has no edge register. It reaches every scan flop and clock gate of
 the tile, some 5,100 pins, through a buffer tree of three or four levels, and
@@ -284,11 +347,17 @@ it, and its outside delay is 500 ps. That leaves the top 144 ps after its own
      - outside delay, max
      - outside delay, min
      - inside the tile
-   * - ``rst_n``, ``rec_*``, ``ram_rdata``, ``dr_credit``, ``scan_in``
+   * - ``rst_n``, ``rec_*`` but ``rec_valid``, ``ram_rdata``, ``dr_credit``,
+       ``scan_in``
      - func
-     - 666 ps
+     - 600 ps
      - 0
-     - 222 ps
+     - 288 ps
+   * - ``rec_valid``
+     - func
+     - 560 ps
+     - 0
+     - 328 ps
    * - ``rec_credit``, ``ram_*`` outputs, ``dr_*`` outputs, ``scan_out``
      - func
      - 666 ps

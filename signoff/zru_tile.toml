@@ -23,9 +23,16 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "rec_valid"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.666]
+input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.666]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

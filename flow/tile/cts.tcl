@@ -59,7 +59,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-set hold_margin 5
+# Flat timing at the top reads hold inside a tile a few picoseconds worse
+# than the tile alone, so repair leaves 10 ps in hand.
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

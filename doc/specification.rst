@@ -502,4 +502,33 @@ their operands hold still.
 Floorplan and clocking
 ----------------------
 
-See :doc:`floorplan`.
+The floorplan, the port budgets and the clock and power structure are
+derived in :doc:`floorplan`. The outlines that the utilization targets give
+are these, with the cell areas measured on the routed tile and the placed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - derivation
+     - die area
+   * - ``zru_tile``
+     - 3,954 um2 of cells with scan flops counted at 58%, 1.5:1, rounded to
+       rows and sites, 102.492 x 68.310 um
+     - 7,001 um2
+   * - ``zru``
+     - two rows of four tiles at a 102.528 um pitch, a 32.4 um spine and a
+       24.66 um west column, 435.834 x 170.100 um
+     - 74,135 um2
+
+The top's size follows from the tiles and the upright RAMs in the spine, not
+from its own 53% target, which its logic would meet in far less area. Its
+top-logic utilization is 26% at the floorplan, and that miss stays listed
+(``zru_floorplan_utilization`` in ``signoff/pending``).
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+named in its commit, and the layout of both levels is rebuilt from it.

@@ -67,7 +67,8 @@
       "+test=backpressure",
       "+test=hazards",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

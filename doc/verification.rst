@@ -69,9 +69,11 @@ rising edge.
        is low. The bench checks its own links the same way.
    * - resets
      - ``rs_pl_ready``, ``rs_cv_ready`` and ``wb_valid`` are low from the
-       second falling edge after ``rst_n`` falls and in the first two cycles
-       after it rises. ``ring_out_valid`` is low while the ring is in reset and
-       for the two packets after the release, which are dropped.
+       second falling edge after ``rst_n`` falls and in the first three cycles
+       after it rises, because the synchronizer releases on its second edge
+       and the readies are registered behind it. ``rs_pl_ready`` is high in
+       the fourth cycle. ``ring_out_valid`` is low while the ring is in reset
+       and for the two packets after the release, which are dropped.
    * - unknown values
      - ``rs_pl_ready``, ``rs_cv_ready``, ``wb_valid`` and ``ring_out_valid``
        are never unknown after the first edge in reset, nor are ``wb_block``,
@@ -149,6 +151,21 @@ The review IDs are those of :doc:`design_review`.
        on the links, random ``wb_ready``, and ``ZCFG`` writes of all eight
        functions, half of them without waiting for busy.
      - R1, F1, F7
+   * - ``+test=rounding``
+     - Planes whose sums sit on a rounding step, one unit below it or exactly
+       on it, at a chosen row, column or every sample. Eight screen tiles with
+       the function always, in which four such planes fill each block and a
+       fifth that wins one sample makes it raw and writes every stored depth.
+       Half the blocks end there. The others take eight raw records, one on
+       each column or row with its step along it, which leave their own
+       depths. Then four screen tiles under less or equal and four under
+       greater or equal in which every record ties with the plane that it
+       meets, so that an evaluator that is off by one unit changes the wins.
+       In these, slot 2 is freed and taken again with the other three slots
+       live, by records that reach their tile back to back. Such a record
+       must not wait for a fifth-plane decision, so the tiles must step at
+       99% of peak or more.
+     - R1, R2, F3
 
 Directed cases
 --------------

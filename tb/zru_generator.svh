@@ -168,6 +168,144 @@ class zru_generator;
     tiles++;
   endfunction
 
+  // Plane with DEPTH at block column COLUMN and row ROW whose sum sits on a rounding step, one unit below it
+  // (high) or exactly on it. With whole-number slopes that holds at every sample, with a fraction in x along
+  // the column and with one in y along the row. An evaluator that is off by any amount towards the step there
+  // returns another depth.
+  function plane_t step_plane(int block, int depth, int dzdx, int dzdy, bit high, int fraction_x = 0,
+                              int fraction_y = 0, int column = 0, int row = 0);
+    plane_t plane;
+    longint dx;
+    longint dy;
+    longint z;
+
+    dx = longint'(dzdx) * 65536 + fraction_x;
+    dy = longint'(dzdy) * 65536 + fraction_y;
+    z = longint'(depth) * 65536 - dx * (8 * (block % 4) + column) - dy * (8 * (block / 4) + row);
+    plane.z0 = 32'(high ? z + 32'h7fff : z - 32'h8000);
+    plane.dzdx = dx[31:0];
+    plane.dzdy = dy[31:0];
+    return plane;
+  endfunction
+
+  // step plane on a random sample that MASK covers, with fraction bits in x for half the planes and in y for a
+  // quarter
+  function plane_t random_step_plane(int block, logic [63:0] mask);
+    int sample;
+    int kind;
+
+    if (mask == '0)
+      mask = '1;
+    sample = random.range(0, 63);
+    while (!mask[sample])
+      sample = (sample + 1) % SAMPLES;
+    kind = random.range(0, 3);
+    return step_plane(block, random.range(6000, 59000), random.range(-100, 100), random.range(-100, 100),
+                      random.chance(50), kind >= 2 ? random.range(1, 65535) : 0,
+                      kind == 1 ? random.range(1, 65535) : 0, sample % 8, sample / 8);
+  endfunction
+
+  // Four step planes per block, then a fifth that wins one sample, so that the block goes raw and every stored
+  // depth reaches the RAM. Half the blocks end there, with each plane's step on a sample that it still owns.
+  // The others take eight raw records, one on each column or row of the block with its step along it, which
+  // leave the records' own depths. Meant for the compare function always.
+  function void step_raw_tile();
+    logic [6:0] id[BLOCKS][13];
+    logic [63:0] masks[4] = '{'1, 64'hffffffff00000000, 64'h0f0f0f0f0f0f0f0f, 64'h00ff00ff00ff00ff};
+    logic [63:0] owned[4] = '{64'h00000000f000f000, 64'hf000f00000000000, 64'h0f000f000f000f00,
+                              64'h00ff00ff00ff00ff};
+    logic [63:0] fifth_mask[BLOCKS];
+    logic [63:0] line_mask[8];
+    bit ends[BLOCKS];
+    bit rows;
+
+    // lines of the raw records
+    rows = (tiles / 2) % 2 == 1;
+    for (int line = 0; line < 8; line++)
+      line_mask[line] = rows ? 64'hff << (8 * line) : 64'h0101010101010101 << line;
+
+    // The blocks that go on share the first four planes of their neighbour, so that a screen tile sets up
+    // fewer than 128 planes and no ID is set up again within it.
+    for (int b = 0; b < BLOCKS; b++) begin
+      ends[b] = (b + tiles) % 2 == 0;
+      fifth_mask[b] = 64'h1 << random.range(0, 63);
+      if (ends[b]) begin
+        for (int p = 0; p < 4; p++)
+          id[b][p] = traffic.new_plane(random_step_plane(b, owned[p] & ~fifth_mask[b]));
+      end
+    end
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (!ends[b]) begin
+        for (int p = 0; p < 4; p++)
+          id[b][p] = id[b ^ 1][p];
+      end
+      id[b][4] = traffic.new_plane(random_step_plane(b, fifth_mask[b]));
+      if (!ends[b]) begin
+        for (int line = 0; line < 8; line++)
+          id[b][5 + line] = traffic.new_plane(step_plane(b, random.range(6000, 59000), random.range(-100, 100),
+                                                         random.range(-100, 100), random.chance(50),
+                                                         rows ? 0 : random.range(1, 65535),
+                                                         rows ? random.range(1, 65535) : 0, line, line));
+      end
+    end
+
+    for (int round = 0; round < 13; round++) begin
+      for (int b = 0; b < BLOCKS; b++) begin
+        if (round < 4)
+          traffic.record(id[b][round], b, masks[round], 1'b0);
+        else if (round == 4)
+          traffic.record(id[b][round], b, fifth_mask[b], ends[b]);
+        else if (!ends[b])
+          traffic.record(id[b][round], b, line_mask[round - 5], round == 12);
+      end
+    end
+    tiles++;
+  endfunction
+
+  // Every record ties with the plane that it meets: all planes of a block give one depth at every sample, from
+  // both sides of the rounding step. After slots 0 to 3 fill, the record of A takes back the samples of C,
+  // and C, now free in slot 2 alone, is taken again twice, which must never raise the fifth-plane flag. Each
+  // tile gets these last four records of one block in a row, so that a flag would hold the next one. Meant
+  // for less or equal and greater or equal.
+  function void tie_tile();
+    logic [6:0] a[BLOCKS];
+    logic [6:0] b_id[BLOCKS];
+    logic [6:0] c[BLOCKS];
+    logic [6:0] d[BLOCKS];
+    int depth;
+    int dzdx;
+    int dzdy;
+    bit side;
+    logic [63:0] rows_2_3 = 64'h00000000ffff0000;
+
+    for (int b = 0; b < BLOCKS; b++) begin
+      depth = random.range(6000, 59000);
+      dzdx = random.range(-100, 100);
+      dzdy = random.range(-100, 100);
+      side = random.chance(50);
+      a[b] = traffic.new_plane(step_plane(b, depth, dzdx, dzdy, side));
+      b_id[b] = traffic.new_plane(step_plane(b, depth, dzdx, dzdy, side));
+      c[b] = traffic.new_plane(step_plane(b, depth, dzdx, dzdy, !side));
+      d[b] = traffic.new_plane(step_plane(b, depth, dzdx, dzdy, !side));
+    end
+
+    for (int b = 0; b < BLOCKS; b++)
+      traffic.record(a[b], b, '1, 1'b0);
+    for (int b = 0; b < BLOCKS; b++)
+      traffic.record(b_id[b], b, 64'h000000000000ffff, 1'b0);
+    for (int b = 0; b < BLOCKS; b++)
+      traffic.record(c[b], b, rows_2_3, 1'b0);
+    for (int b = 0; b < BLOCKS; b++)
+      traffic.record(d[b], b, 64'h0000ffff00000000, 1'b0);
+    for (int half = 0; half < 2; half++) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int b = 8 * half; b < 8 * half + 8; b++)
+          traffic.record(step % 2 == 0 ? a[b] : c[b], b, rows_2_3, step == 3);
+      end
+    end
+    tiles++;
+  endfunction
+
   // end-of-tile records with empty masks for the blocks still open, but one
   function void fill(logic [6:0] id, int except = -1);
     bit ended[BLOCKS];

@@ -21,6 +21,7 @@ class zru_scoreboard;
   int raw_blocks;
   int beats_seen;
   int tiles_checked;
+  int interleaved;
 
   function new();
     floor = 0;
@@ -28,6 +29,7 @@ class zru_scoreboard;
     raw_blocks = 0;
     beats_seen = 0;
     tiles_checked = 0;
+    interleaved = 0;
     drop(0);
   endfunction
 
@@ -54,6 +56,8 @@ class zru_scoreboard;
   // One accepted beat; returns a fault, or an empty string. Beats of different blocks may interleave.
   function string beat(logic [BEAT_BITS-1:0] beat_data, logic [3:0] block, bit beat_raw, bit last, int cycle);
     beats_seen++;
+    if (in_progress > int'(active[block]))
+      interleaved++;
     if (!active[block]) begin
       if (left[block])
         return $sformatf("cycle %0d: block %0d starts again after it has left screen tile %0d, of which %0d blocks have left",

@@ -13,6 +13,7 @@ module zru_tb;
   localparam real RING_HALF_NS = 2.5;
   localparam real RING_DRIVE_NS = 0.5;
   localparam logic [31:0] ZCFG_GREATER_CLEAR_0 = 32'h0000_0004;
+  localparam real TIE_RATE = 99.0;
 
   // clocks and resets
   real period_ns = 0.888;
@@ -270,8 +271,11 @@ module zru_tb;
     end else begin
       since_release++;
     end
-    if (since_release < 2)
-      check_quiet("in the first two cycles after rst_n rises");
+    // The synchronizer releases on the second edge, and the readies are registered behind it.
+    if (since_release < 3)
+      check_quiet("in the first three cycles after rst_n rises");
+    else if (since_release == 3 && rs_pl_ready !== 1'b1)
+      fail($sformatf("cycle %0d: rs_pl_ready still low in the fourth cycle after rst_n rises", cycle));
     check_known();
     check_held();
 
@@ -607,7 +611,9 @@ module zru_tb;
         0: generator.workload_tile(1'b0);
         1: generator.workload_tile(1'b1);
         2: generator.sparse_tile();
-        default: generator.random_tile(6);
+        3: generator.random_tile(6);
+        4: generator.step_raw_tile();
+        default: generator.tie_tile();
       endcase
     end
   endtask
@@ -617,21 +623,27 @@ module zru_tb;
       @(tick);
   endtask
 
-  // steady-state window between two record counts
-  task automatic window(string name, int from, int to, bit throughput);
+  // samples stepped per cycle between two record counts, as a percentage of peak
+  task automatic measure(string name, int from, int to, output real rate, output real first_ns);
     longint first;
-    real first_ns;
-    real rate;
 
     wait_records(from);
     first = last_record_cycle;
     first_ns = $realtime;
     wait_records(to);
-    $display("FIGURE %s_start_ns %.3f", name, first_ns);
-    $display("FIGURE %s_end_ns %.3f", name, $realtime);
     rate = 100.0 * (to - from) * SAMPLES / (real'(last_record_cycle - first) * 8 * LANES);
     $display("[%.3f ns] %s window: %0d records in %0d cycles, %.2f%% of peak", $realtime, name, to - from,
              last_record_cycle - first, rate);
+  endtask
+
+  // steady-state window between two record counts
+  task automatic window(string name, int from, int to, bit throughput);
+    real first_ns;
+    real rate;
+
+    measure(name, from, to, rate, first_ns);
+    $display("FIGURE %s_start_ns %.3f", name, first_ns);
+    $display("FIGURE %s_end_ns %.3f", name, $realtime);
     if (throughput) begin
       $display("FIGURE throughput_pct %.2f", rate);
       if (rate < 95.0)
@@ -651,6 +663,8 @@ module zru_tb;
     $display("[%.3f ns] %s: %0d setups, %0d records, %0d blocks checked (%0d raw) in %0d screen tiles, %0d ring packets",
              $realtime, test, setups_accepted, records_accepted, board.blocks_checked, board.raw_blocks,
              board.tiles_checked, ring_packets_checked);
+    $display("[%.3f ns] %s: %0d of %0d beats arrived while another block was half sent", $realtime, test,
+             board.interleaved, board.beats_seen);
     if (errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", test, errors);
       $finish;
@@ -895,6 +909,38 @@ module zru_tb;
     finish_run();
   endtask
 
+  // Evaluators on rounding steps under the compare function always, then ties under less or equal and greater
+  // or equal at full rate. A tie record is never held for a fifth-plane decision, so the tiles keep peak rate.
+  task automatic run_rounding();
+    logic [2:0] functions[2] = '{FUNC_LEQUAL, FUNC_GEQUAL};
+    logic [15:0] clears[2] = '{16'hffff, 16'h0000};
+    int mark;
+    real rate;
+    real first_ns;
+
+    start();
+    ring_write({16'h8000, 13'b0, FUNC_ALWAYS});
+    ring_settle();
+    feed(8, 4);
+    wait_drained();
+
+    foreach (functions[f]) begin
+      ring_write({clears[f], 13'b0, functions[f]});
+      ring_settle();
+      mark = records_accepted;
+      fork
+        feed(4, 5);
+        measure($sformatf("tie %s", settings_text(ring_model.settings_of({clears[f], 13'b0, functions[f]}))),
+                mark + 128, mark + 512, rate, first_ns);
+      join
+      if (rate < TIE_RATE)
+        fail($sformatf("tie records stepped at %.2f%% of peak, below %.1f%%, so a tile waited without a fifth plane",
+                       rate, TIE_RATE));
+      wait_drained();
+    end
+    finish_run();
+  endtask
+
   task automatic run_random();
     logic [31:0] value;
 
@@ -952,6 +998,7 @@ module zru_tb;
       "backpressure": run_backpressure();
       "hazards": run_hazards();
       "random": run_random();
+      "rounding": run_rounding();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end

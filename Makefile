@@ -322,10 +322,10 @@ signoff-top: $(TOP_DIR)/final.def $(TOP_GDS) $(TOP_NETLIST)
 
 # Picture of the routed top
 top-picture: doc/images/zru.png
-doc/images/zru.png: $(TOP_DIR)/final.def scripts/picture_top.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(TOP_DIR)/routed.png PICTURE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
+doc/images/zru.png: $(TOP_DIR)/final.def scripts/picture_routed.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(TOP_DIR)/routed.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
 		PICTURE_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
-		openroad -no_init -no_splash -gui -exit scripts/picture_top.tcl
+		openroad -no_init -no_splash -gui -exit scripts/picture_routed.tcl
 	convert $(TOP_DIR)/routed.png -resize 800x $@
 
 $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb

@@ -203,6 +203,22 @@ kit's cut spacing, so the cuts are spaced at 0.08 um and 0.114 um. The M8
 and M9 straps are spaced 1.0 um, which their length requires. The top's
 share of the static IR drop is 2%, and the tile's 1%.
 
+The SoC feeds the grid through bumps over the top, and sign-off feeds it at
+the same places (``[power]`` in ``signoff/zru.toml``). Four rows of 16 um
+pads lie 42.5 um apart, at 12.5%, 37.5%, 62.5% and 87.5% of the die's
+height. Along a row the pads sit on every other pair of M9 straps, 43.2 um
+apart for each rail, and the rails swap from row to row, so that a pad of
+the same rail lies about 48 um away in the next row. Each pad feeds its M9
+strap at three points 6 um apart.
+
+With the tiles drawing their own runs' power and the RAMs their 1.0 and
+1.4 mW, the drop at the full-coverage workload is 0.4% at the tiles' supply
+pins, up to 2.2% at the top's cells beside the raw RAMs, and 2.65% at the
+raw RAMs' own supply pins, over the top's share of 2%. A fifth row of pads
+over the spine brought the worst point only to 2.44%, so the drop lies in
+the grid over the RAMs, where M4 stripes inside the RAM reach M6 through
+the short M5 straps of the RAM grid, and not in the SoC grid.
+
 Clock
 ~~~~~
 
@@ -214,16 +230,23 @@ tiles' clock pins, which lie 46.56 um from each tile's west edge. The root,
 the trunk buffers and the taps are ``BUFx16f`` LVT cells that the flow places
 itself and keeps through repair (``flow/top/cts.tcl``).
 
-Each tap drives the clock pins of both tiles of its column and the tree of
-the column's registers. The tree below the taps is built in one pass over
-the whole clock network, so that the branches behind the 82 clock gates are
-balanced against the free ones, and every tile's clock pin counts with the
-insertion delay that its timing view states (``max_clock_tree_path``, 225
-to 257 ps at the slow corner). The tree therefore reaches the tiles' pins
-one tile insertion delay before the top's registers, and the tiles'
-registers are clocked with the top's. Trees built net by net, with the taps
-and the clock gates as separate roots, left the gated registers 150 ps behind
-the free ones and the tiles 100 to 380 ps ahead of the top.
+Each tap drives the tree of the column's registers and, through a buffer
+of its own beside each pin, the clock pins of both tiles of its column. The
+tree below the taps is built in one pass over the whole clock network, so
+that the branches behind the 82 clock gates are balanced against the free
+ones, and every tile's clock pin counts with the insertion delay that its
+timing view states (``min_clock_tree_path`` and ``max_clock_tree_path``, 205
+to 263 ps at the slow corner). The tree therefore reaches the tiles' pins
+about one tile insertion delay before the top's registers. Trees built net
+by net, with the taps and the clock gates as separate roots, left the gated
+registers 150 ps behind the free ones and the tiles 100 to 380 ps ahead of
+the top.
+
+The buffer in front of each tile's clock pin is added after the tree and
+delays the tile by about 20 ps at the slow corner. Of the paths across the
+tiles' edges, the scan enable into the tiles has the least setup slack and
+the tiles' scan outputs have some 60 ps, so the offset moves slack from the
+outputs to the enable.
 
 .. list-table::
    :header-rows: 1
@@ -232,30 +255,31 @@ the free ones and the tiles 100 to 380 ps ahead of the top.
      - slow corner
      - fast corner
    * - tile clock pins
-     - 194 to 206 ps
-     - 114 to 124 ps
+     - 218 to 223 ps
+     - 127 to 131 ps
    * - tile registers (pin and view's insertion)
-     - 419 to 451 ps
-     - 249 to 264 ps
+     - 423 to 486 ps
+     - 252 to 286 ps
    * - top registers
-     - 424 to 462 ps, mean 439 ps
-     - 244 to 271 ps, mean 254 ps
+     - 432 to 457 ps, mean 443 ps
+     - 249 to 269 ps, mean 256 ps
    * - raw RAM clock pins
-     - 247 to 259 ps
-     - 146 to 155 ps
+     - about 252 ps
+     - about 150 ps
    * - plane RAM clock pins
-     - 459 to 463 ps
-     - 266 to 269 ps
+     - 470 to 473 ps
+     - 274 to 278 ps
 
 Each RAM has a clock buffer of its own beside its clock pins, because the
 two pins load a leaf of the tree with 50 fF. A raw RAM's buffer hangs on the
 tap of its column, so that the RAM is clocked with its tile's clock pin,
-about 180 ps ahead of the tile's registers at the slow corner. The RAM asks
+about 200 ps ahead of the tile's registers at the slow corner. The RAM asks
 for 50 ps of hold on its write pins, which the early clock gives without
-hold buffers (91 ps of hold slack at the fast corner), and the paths across
-the channel keep 153 ps of setup slack into the RAM and 610 ps out of it. A plane RAM's read enable and address come from the
-rasterizer inputs through the plane match in the same cycle, so its buffer
-takes the place of a leaf buffer of the west column's register tree.
+hold buffers (103 ps of hold slack at the fast corner), and the paths across
+the channel keep 172 ps of setup slack into the RAM and 633 ps out of it.
+A plane RAM's read enable and address come from the rasterizer inputs
+through the plane match in the same cycle, so its buffer takes the place of
+a leaf buffer of the west column's register tree.
 
 ``ring_clk`` has its own small tree at the ring node, with 15 ps of skew.
 

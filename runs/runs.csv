@@ -20,3 +20,12 @@ top-place-3,place,27.5,0.0,,1023,,4827
 top-cts-1,cts,-202.4,-74602.5,-152.7,,,5571
 top-place-4,place,18.5,0.0,,,,4860
 top-cts-2,cts,-146.9,-91887.7,-100.3,,,5414
+top-cts-3,cts,-21.6,-38609.5,6.5,,,4941
+top-route-1,drt,-79.9,-45453.6,3.4,1485,357,5321
+top-route-2,final,10.2,-35657.1,7.1,770,0,5307
+top-signoff-1,signoff,14.1,,6.0,,0,5307
+tile-power-1,route,14.6,0.0,3.1,,0,4345
+tile-power-2,route,0.3,0.0,1.6,,0,4322
+tile-route-4,route,-0.7,-0.7,5.5,,0,4347
+tile-route-5,route,8.3,0.0,9.6,,0,4366
+tile-signoff-2,signoff,33.5,0.0,9.2,,0,4337

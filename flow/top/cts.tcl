@@ -31,17 +31,23 @@ set pitch [expr {[lindex $column_x 1] - [lindex $column_x 0]}]
 lassign [pin_span [$db findMaster $tile_cell] clk] clock_low clock_high
 set clock_offset [expr {round(($clock_low + $clock_high) / 2 * $dbu)}]
 
-# Insert a clock buffer at x y in microns, driven by a net, and return the
-# net that it drives
-proc clock_buffer {name driver x y} {
-    global block dbu clock_trunk_cell
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_cell] $name]
+# Insert a buffer at x y in database units, driven by a net, and return the
+# net that it drives. The net takes another name than the buffer, as a
+# Verilog module cannot hold both.
+proc add_buffer {name master driver x y} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$inst findITerm A] connect $driver
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm Y] connect $net
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
+    return $net
+}
+proc clock_buffer {name driver x y} {
+    global clock_trunk_cell
+    set net [add_buffer $name $clock_trunk_cell $driver $x $y]
+    $net setSigType CLOCK
     return $net
 }
 
@@ -52,7 +58,6 @@ set clock_net [[$block findBTerm clk] getNet]
 set sinks [lsearch -all -inline -not [$clock_net getITerms] NULL]
 set centre [expr {([lindex $column_x 0] + [lindex $column_x end] + [[[lindex [tile_row south] end] getBBox] dx]) / 2}]
 set root [clock_buffer clk_root $clock_net $centre $axis]
-set trunks {}
 foreach side {west east} first {0 2} {
     set x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2 + $clock_offset}]
     set trunk [clock_buffer clk_trunk_$side $root $x $axis]
@@ -81,20 +86,40 @@ foreach name [concat clk_root clk_trunk_west clk_trunk_east [lmap column {0 1 2 
 }
 puts "cts: trunk of [expr {3 + [dict size $taps]}] buffers, [llength $sinks] sinks on the taps, [llength $rams] RAM clock pins held back"
 
-# Build trees below the taps, below every clock gate and at the ring node
-set tree_nets [lmap column [dict keys $taps] {[dict get $taps $column] getName}]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
-lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_trunk_cell
+# Build the tree below the taps in one pass over the whole clock network,
+# so that the branches behind the clock gates are balanced against the free
+# ones and each tile's clock pin is reached earlier by the insertion delay
+# that its timing view gives. The trunk is kept as placed.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_trunk_cell {*}$::env(FLOW_CTS_OPTIONS)
 file mkdir $results/reports
 report_cts -out_file $results/reports/cts_tree.txt
 
-# Hang each RAM clock pin on the nearest net of its column's tree that
-# clocks registers directly
+# Clock each tile through a buffer of its own beside its clock pin, which
+# delays the tiles' registers by about 20 ps at the slow corner. The scan
+# enable into the tiles has the least setup slack of the paths across their
+# edge, and the tiles' outputs have some 60 ps, so the offset moves slack
+# from the one to the other.
+set tile_clock_cell BUFx6f_ASAP7_75t_L
+foreach tile [concat [tile_row north] [tile_row south]] {
+    set pin [$tile findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double($axis) / $dbu}]
+    set label clk_[$tile getName]
+    insert_buffer -buffer_cell $tile_clock_cell -load_pins [list [$tile getName]/clk] -location [list $x $y] \
+        -buffer_name $label -net_name ${label}_net
+}
+detailed_placement
+foreach tile [concat [tile_row north] [tile_row south]] {
+    foreach pin [[[$tile findITerm clk] getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            [$pin getInst] setDoNotTouch 1
+        }
+    }
+}
+
+# Nets of a clock tree below a net, reached through buffers, that clock
+# registers directly
 proc register_nets {net} {
     set found {}
     set todo [list $net]
@@ -119,27 +144,65 @@ proc register_nets {net} {
     }
     return $found
 }
-foreach ram $rams {
-    lassign $ram iterm column
-    lassign [[$iterm getInst] getLocation] x y
+
+# Net that drives the leaf buffer nearest to a point, among the register
+# nets below a tap
+proc leaf_parent {tap x y} {
     set best ""
-    foreach net [register_nets [dict get $taps $column]] {
+    foreach net [register_nets $tap] {
         foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal]} {
-                lassign [[$driver getInst] getLocation] dx dy
-                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-                if {$best eq "" || $distance < [lindex $best 1]} {
-                    set best [list $net $distance]
-                }
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list [[[$driver getInst] findITerm A] getNet] $distance]
             }
         }
     }
     if {$best eq ""} {
-        error "cts: no register net in column $column for [[$iterm getInst] getName]"
+        error "cts: no register net below [$tap getName]"
     }
-    $iterm connect [lindex $best 0]
+    return [lindex $best 0]
 }
-puts "cts: [llength $rams] RAM clock pins on the register trees"
+
+# Clock each RAM through a buffer of its own beside its clock pins. A raw
+# RAM's buffer hangs on the tap of its column, so that the RAM is clocked
+# with its tile's clock pin, about one tile insertion delay ahead of the
+# tile's registers. That meets the RAM's 50 ps of hold on the write pins
+# without hold buffers, and the read and write paths across the channel
+# keep over 100 ps of setup slack. A plane RAM's enable and address come
+# from the rasterizer inputs in the same cycle, so its buffer takes the
+# place of a leaf buffer of the west column's register tree.
+set clock_ram_cell BUFx12f_ASAP7_75t_L
+set plane_names [lmap ram [plane_rams] {$ram getName}]
+set ram_groups {}
+foreach ram $rams {
+    lassign $ram iterm column
+    dict lappend ram_groups [[$iterm getInst] getName] [list $iterm $column]
+}
+foreach name [dict keys $ram_groups] {
+    set pins [lmap pin [dict get $ram_groups $name] {lindex $pin 0}]
+    set column [lindex [dict get $ram_groups $name] 0 1]
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$name in $plane_names} {
+        set source [leaf_parent [dict get $taps $column] $x $y]
+    } else {
+        set source [dict get $taps $column]
+    }
+    foreach pin $pins {
+        $pin connect $source
+    }
+    set label clk_ram_[lindex [split $name .] 0]
+    insert_buffer -buffer_cell $clock_ram_cell -load_pins [lmap pin $pins {string cat $name / [[$pin getMTerm] getName]}] \
+        -load_pins_on_diff_nets -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $label -net_name ${label}_net
+}
+detailed_placement
+puts "cts: [llength $rams] RAM clock pins on [dict size $ram_groups] buffers of their own"
 
 # Constrain again with propagated clocks, so that the port budgets count
 # from the built tree
@@ -147,8 +210,80 @@ set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement
 
-# Repair slew and load, then setup, then hold at both corners
-repair_design
+# Give the tiles' scan enable a branch of its own: a root in the spine above
+# the port, which also drives the tree of the top's scan flops, and a buffer
+# beside the clock tap of each column. The branch is routed on M6 and M7 and
+# kept out of repair, which would merge it into the top's tree again. The
+# tiles ask for the enable 388 ps before their registers' clock, which leaves
+# the top 144 ps from its port.
+set enable_root_cell BUFx24_ASAP7_75t_SL
+set enable_tap_cell BUFx12f_ASAP7_75t_SL
+set enable_layers M6-M7
+set enable_port [$block findBTerm $scan_enable]
+set enable_net [$enable_port getNet]
+set port_box [$enable_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set enable_loads [lsearch -all -inline -not [$enable_net getITerms] NULL]
+set enable_trunk [add_buffer ${scan_enable}_tiles $enable_root_cell $enable_net $port_x $axis]
+foreach pin $enable_loads {
+    $pin disconnect
+    $pin connect $enable_trunk
+}
+lassign [pin_span [$db findMaster $tile_cell] $scan_enable] enable_low enable_high
+set enable_offset [expr {round(($enable_low + $enable_high) / 2 * $dbu)}]
+set old_nets {}
+set enable_nets [list [$enable_net getName] [$enable_trunk getName]]
+foreach north [tile_row north] south [tile_row south] column {0 1 2 3} {
+    set x [expr {[lindex $column_x $column] + $enable_offset}]
+    set tap [add_buffer ${scan_enable}_tap_$column $enable_tap_cell $enable_trunk $x $axis]
+    lappend enable_nets [$tap getName]
+    foreach tile [list $north $south] {
+        set pin [$tile findITerm $scan_enable]
+        lappend old_nets [[$pin getNet] getName]
+        $pin disconnect
+        $pin connect $tap
+    }
+}
+set_net_routing -layers $enable_layers [get_nets $enable_nets]
+
+# Remove the buffers that drove only the tiles before
+proc remove_unloaded {net} {
+    set loads [lsearch -all -inline -not [lmap pin [$net getITerms] {$pin isInputSignal}] 0]
+    if {[llength $loads] > 0 || [$net getBTerms] ne ""} {
+        return 0
+    }
+    set driver [lindex [$net getITerms] 0]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return [expr {1 + [remove_unloaded $input]}]
+}
+set removed 0
+foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        incr removed [remove_unloaded $net]
+    }
+}
+detailed_placement
+set_dont_touch [get_cells ${scan_enable}_t*]
+set_dont_touch [get_nets $enable_nets]
+puts "cts: $scan_enable reaches the tiles through [expr {1 + [llength $column_x]}] buffers of its own, $removed buffers removed"
+
+# Leave the scan ports' paths into the ring node out of setup repair. The
+# bound on the crossing from clk counts them from the core clock's mean
+# arrival, about 450 ps, which no layout meets, and repair stops short on
+# every other path while they fail. They are reported again below.
+set_false_path -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
+
+# Repair slew and load with a margin for the routes, then setup, then hold
+# at both corners. Slew and load are not repaired again on the routes.
+set limit_margin 15
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
@@ -156,22 +291,83 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# Buffer each input port that meets logic directly, as repair takes out a
+# port buffer that gains no time, such as that of a reset whose synchronizer
+# stands beside its pin. Keep every port's first buffer from now on.
+set port_cell BUFx4f_ASAP7_75t_R
+foreach port [get_ports -filter "direction == input" *] {
+    set name [get_name $port]
+    set net [[$block findBTerm $name] getNet]
+    set bare 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && ![regexp {^BUF} [[[$pin getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell $port_cell -net $name -buffer_name ${name}_port -net_name ${name}_port_net
+        puts "cts: buffered input port $name"
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            [$pin getInst] setDoNotTouch 1
+        }
+    }
+}
+detailed_placement
+
 # Join the new cells to the supplies
 connect_supplies
 
-# Report timing with the tree at both corners
+# Fail if the scan enable reaches the top's scan flops without a buffer tree
+set tree_nets [list $enable_trunk]
+set levels 1
+set widest 0
+while {[llength $tree_nets] > 0} {
+    incr levels
+    set next {}
+    foreach net $tree_nets {
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$pin getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend next [$out getNet]
+                }
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    set tree_nets [lsearch -all -inline -not $next NULL]
+}
+puts "cts: $scan_enable reaches its pins through $levels levels, at most $widest loads a net"
+set enable_fanout_limit 128
+if {$levels < 3 || $widest > $enable_fanout_limit} {
+    error "cts: $scan_enable has no buffer tree"
+}
+
+# Report timing with the tree at both corners, on the constraints alone
+unset_path_exceptions -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
 estimate_parasitics -placement
 report_check_types -scenes slow -max_delay -min_delay -digits 1 > $results/reports/cts_slow.txt
 report_check_types -scenes fast -max_delay -min_delay -digits 1 > $results/reports/cts_fast.txt
 report_tns -digits 1 >> $results/reports/cts_slow.txt
 report_clock_skew -digits 1 > $results/reports/cts_skew.txt
-report_clock_latency -digits 1 > $results/reports/cts_latency.txt
+report_clock_latency -scenes slow -digits 1 > $results/reports/cts_latency_slow.txt
+report_clock_latency -scenes fast -digits 1 > $results/reports/cts_latency_fast.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $results/reports/cts_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
     -digits 1 > $results/reports/cts_hold_paths.txt
 report_design_area
-foreach file {cts_slow cts_fast cts_skew} {
+foreach file {cts_slow cts_fast cts_skew cts_latency_slow cts_latency_fast} {
     puts [read [open $results/reports/$file.txt]]
 }
 

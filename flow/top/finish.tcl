@@ -1,0 +1,60 @@
+# Top finish
+
+source flow/platform.tcl
+source flow/top/settings.tcl
+
+read_db $results/eco.odb
+set ::clock_tree_built 1
+read_constraints $sdc
+
+# Fill every gap in the rows, each threshold's implant with its own fillers
+set fill_cells {}
+foreach flavour {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill_cells
+check_placement -verbose
+connect_supplies
+
+# Fail on a routing marker, as sign-off allows none. A diagnostic run may
+# name a count that it accepts, to reach the sign-off of everything else.
+drt::check_drc -output_file $results/reports/final_drc.rpt
+set report [open $results/reports/final_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+set accepted $::env(FLOW_ACCEPTED_MARKERS)
+puts "finish: $markers routing markers, $accepted accepted"
+if {$markers > $accepted} {
+    error "finish: $markers routing markers, see $results/reports/final_drc.rpt"
+}
+
+# Save before extraction, which drops the router's patches
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $results/final.v
+
+# Report timing on the extracted wires at both corners
+foreach lib [concat $::env(FAST_LIBS) $::env(FLOW_MACRO_FAST_LIBS)] {
+    read_liberty $lib
+}
+define_scene slow -liberty [concat $::env(SLOW_LIBS) $::env(FLOW_MACRO_LIBS)]
+define_scene fast -liberty [concat $::env(FAST_LIBS) $::env(FLOW_MACRO_FAST_LIBS)]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef $results/final.spef
+report_check_types -scenes slow -max_delay -min_delay -digits 1 > $results/reports/final_slow.txt
+report_tns -digits 1 >> $results/reports/final_slow.txt
+report_check_types -scenes fast -max_delay -min_delay -digits 1 > $results/reports/final_fast.txt
+report_tns -min -digits 1 >> $results/reports/final_fast.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $results/reports/final_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $results/reports/final_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/final_limits.txt
+report_clock_skew -digits 1 > $results/reports/final_skew.txt
+report_clock_latency -scenes slow -digits 1 > $results/reports/final_latency_slow.txt
+report_clock_latency -scenes fast -digits 1 > $results/reports/final_latency_fast.txt
+report_design_area > $results/reports/final_area.txt
+foreach file {final_slow final_fast final_limits final_skew final_latency_slow final_latency_fast final_area} {
+    puts [read [open $results/reports/$file.txt]]
+}

@@ -67,8 +67,35 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 2250 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
-# Scan on the south edge
-set_input_delay {*}$core -max 356 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 444 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan on the south edge. The last chain is the ring node's, so its two
+# ports are timed against ring_clk and the others against clk.
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set ring_scan_in [get_ports "scan_in\[$ring_chain\]"]
+set ring_scan_out [get_ports "scan_out\[$ring_chain\]"]
+set core_scan_in {}
+foreach port [get_ports scan_in*] {
+    if {[get_full_name $port] ne "scan_in\[$ring_chain\]"} {
+        lappend core_scan_in $port
+    }
+}
+set core_scan_out {}
+foreach port [get_ports scan_out*] {
+    if {[get_full_name $port] ne "scan_out\[$ring_chain\]"} {
+        lappend core_scan_out $port
+    }
+}
+set_input_delay {*}$core -max 356 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max 356 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 444 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 356 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$ring -max 444 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
+
+# scan_en is held low through functional operation and changes only between
+# shift and capture, with the clocks slowed, so its path into the ring
+# node's scan flops is bounded by one ring_clk period and not a core cycle.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -47,13 +47,28 @@ set tester 4000
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# Core-domain ports
-set core_in [get_ports -filter "direction == input" {rs_pl_* rs_cv_* wb_* scan_in*}]
-set core_out [get_ports -filter "direction == output" {rs_pl_* rs_cv_* wb_* scan_out*}]
+# Core-domain ports, and the last scan chain, which is the ring node's
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_in {}
+foreach port [get_ports -filter "direction == input" {rs_pl_* rs_cv_* wb_* scan_in*}] {
+    if {[get_full_name $port] ne "scan_in\[$ring_chain\]"} {
+        lappend core_in $port
+    }
+}
+set core_out {}
+foreach port [get_ports -filter "direction == output" {rs_pl_* rs_cv_* wb_* scan_out*}] {
+    if {[get_full_name $port] ne "scan_out\[$ring_chain\]"} {
+        lappend core_out $port
+    }
+}
 set_input_delay {*}$core -max $tester $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max $tester $core_out
 set_output_delay {*}$core -min 0 $core_out
+set_input_delay {*}$ring -max $tester [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring -max $tester [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # Ring ports
 set_input_delay {*}$ring -max $tester [get_ports ring_in_*]

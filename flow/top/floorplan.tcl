@@ -39,7 +39,7 @@ if {2 * $plane_height + $macro_halo > $core_height} {
 
 # Line up the west column and the four columns of tiles
 set west_width [expr {$link_width + $plane_width + $macro_halo}]
-set tile_pitch [round_up $tile_width $pin_track_grid]
+set tile_pitch [round_up [expr {$tile_width + $tile_channel}] $pin_track_grid]
 set tiles_x [round_up [expr {$core_margin + $west_width}] $pin_track_grid]
 set core_width [round_up [expr {$tiles_x - $core_margin + 3 * $tile_pitch + $tile_width}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]

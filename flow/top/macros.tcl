@@ -32,7 +32,7 @@ set spine_height [round_up [expr {$raw_height + 2 * $macro_halo}] $row_height]
 set spine_y [expr {$core_y + $tile_span}]
 set axis [expr {$spine_y + $spine_height / 2}]
 set tiles_x [round_up [expr {$core_x + $link_width + $plane_width + $macro_halo}] $pin_track_grid]
-set tile_pitch [round_up $tile_width $pin_track_grid]
+set tile_pitch [round_up [expr {$tile_width + $tile_channel}] $pin_track_grid]
 puts [format "macros: spine %.3f to %.3f um, axis %.3f um" $spine_y [expr {$spine_y + $spine_height}] $axis]
 
 # Place a macro with its lower left corner at x y, and report it

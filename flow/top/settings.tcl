@@ -25,6 +25,10 @@ set tile_rows {
 # track of the top.
 set pin_track_grid 0.144
 
+# The tiles' abstracts count as wide metal on M4 and M5, which needs 0.072 um
+# to its neighbour, so the channel between tiles is at least that.
+set tile_channel 0.072
+
 # Rows and cells stay this far from every macro, which leaves a routing
 # strip along the tiles' pin edges and around the RAMs. It is eight rows and
 # 45 M4 tracks, so that RAM positions on it keep their pins on M4 tracks.

@@ -258,47 +258,122 @@ The bench is tolerant only where the documents leave the outcome open.
 Running the bench
 -----------------
 
-The sign-off command builds the bench in Verilator and runs all nine entries
-from ``design.json``::
+The sign-off command builds the bench in Verilator and runs all ten entries
+from ``design.json``. Coverage and mutants use the same runs. Give each
+command its own output folder, because a run empties it first::
 
-   signoff run signoff/zru.toml --only design,bench
+   signoff run signoff/zru.toml --only design,bench --out build/signoff_tb_bench
+   signoff run signoff/zru.toml --only coverage --out build/signoff_tb_coverage
+   signoff run signoff/zru.toml --only mutants --out build/signoff_tb_mutants
 
-The tile's configuration runs the same bench through ``designs/zru_tile.json``.
-Its ``[[macro]]`` entries must name the models of both RAMs, since the bench
+The tile's configuration runs the same bench through ``designs/zru_tile.json``,
+with ``signoff/zru_tile.toml`` in place of ``signoff/zru.toml``. The tile is
+tested where it stands, in all eight places, and its mutants are drawn in
+the ``zru_tile`` module, so each one is present in every tile. Its
+``[[macro]]`` entries must name the models of both RAMs, since the bench
 instantiates the whole top. To run the bench in the four-state simulator, use
 the make target that ``tools/`` provides. A single run can be repeated with
 its plusargs, for example ``+test=random +seed=2``.
 
+The mutant check takes about 14 minutes at the top and 3 minutes for the
+tile with four cores (``-j 4``), and the coverage check about 1.5 minutes.
+
 Results
 -------
 
-On the RTL at the time of writing, eight runs pass in Verilator and in the
-four-state simulator, and the nine runs take about 2 s of simulation in
-Verilator.
+All ten runs pass in Verilator on the frozen RTL, at both levels. Together
+they take 3.4 s of simulation (``rtl_simulation_s``), against the 40 s that
+sign-off allows.
 
 .. list-table::
    :header-rows: 1
 
    * - run or figure
-     - result
+     - top (``zru``)
+     - tile (``zru_tile``)
      - required
+   * - bench runs
+     - 10 of 10 pass
+     - 10 of 10 pass
+     - all
    * - ``throughput_pct``
+     - 100.00
      - 100.00
      - at least 95
    * - ``sparse_tile_cycles``
-     - 124.0
+     - 48.0
+     - 48.0
      - 48 (writeback rate in the specification)
-   * - ``+test=core_reset``
-     - fails at its third reset
-     - pass
+   * - tie records in ``+test=rounding``
+     - 100.00% of peak
+     - 100.00% of peak
+     - at least 99%
+   * - line coverage
+     - 99.67% (612 of 614)
+     - 99.40% (330 of 332)
+     - at least 90%
+   * - branch coverage
+     - 98.23% (277 of 282)
+     - 96.89% (156 of 161)
+     - at least 90%
+   * - mutants, all modules
+     - 27 of 30
+     - 30 of 30
+     - 26 of 30
+   * - mutants, control logic
+     - 19 of 20
+     - 18 of 20
+     - 14 of 20
 
-The third core reset of ``+test=core_reset`` has a ``ZCFG`` write reach the
-ring node in the ``ring_clk`` edge before ``rst_n`` rises. In the first screen
-tile after it, blocks leave as if some rounds of records had won no sample,
-while the bench expects the ring's new values (less, clear 0xFFFF) for the
-whole screen tile. The same run with no write at the release passes. The
-sparse writeback rate is printed without failing the run. Gate-level runs,
-coverage and mutants have not been run on this bench yet.
+Each run prints how many beats arrived while another block was half sent.
+It is about nine in ten in most runs and four in ten in the random ones, so
+the interleaved writeback is exercised throughout.
+
+No code is excluded from coverage. The lines and branches that no run reaches
+need an input that the bench never applies:
+
+* The arm of the step schedule in ``zru_sequencer`` for the second step of a
+  RAM word. With four lanes every step starts on a RAM word, so only three
+  or five lanes reach it.
+* The arms without a load of the record queue entries, the live counts of
+  ``zru_slot_update`` and the tile's ``ram_wdata`` and ``dr_data`` registers.
+  Each of these registers sits behind a clock gate whose enable is the same
+  condition, so the arm runs only while ``scan_en`` opens the gate, which is
+  scan shift.
+
+The mutants that the bench does not catch are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - reason
+   * - ``id_valid`` of one slot stuck at 1 (``zru_slot``, slot 3 of store 2
+       at the top, slot 2 of store 0 in the tile)
+     - A slot's ID is read only while its live count is not zero, and a slot
+       gets samples only after an allocation, which writes the valid bit.
+       No output changes.
+   * - ``east_valid`` of feeder 1 with ``in_block[0]`` stuck at 0
+     - Records of column 1 then also pass to columns 2 and 3, where no tile
+       owns them. Only the payload registers load more often.
+   * - ``busy`` of ``zru_drain`` with ``|stage_valid`` stuck at 1 (tile)
+     - The drain's busy only enables the whole-tile clock gate, so the core
+       clock runs while idle. The outputs are unchanged and only power rises.
+   * - carry of column 9 in the stored plane's first compressor row of tile
+       3, lane 3, losing ``in1 & in2``
+     - The sum is then 1/64 of a depth unit low, only at x = 27 and when
+       bits 9, 7 and 4 of ``dzdx`` are 1, 0 and 1, and the depth changes
+       only when the stored sum lies less than 1/64 above a step. The stored
+       planes of ``+test=rounding`` have their step on one column each, so
+       this case is reached only by chance.
+   * - bit 0 of the west turn count of writeback stage 1 inverted
+     - The stage then always prefers the stream from the west. Every beat
+       still leaves in order and the port stays busy, so only the share of
+       the port between tiles changes, which no run measures.
+
+The four-state simulator and the gate-level runs were not repeated with the
+rounding run.
 
 Own checks
 ----------

@@ -55,16 +55,6 @@ scheme = "qualified"
 from = ["u_ring_node.offer_func", "u_ring_node.offer_clear"]
 reason = "held while a request is in flight and captured on a change of the synchronized request"
 
-# The ring node's chain ends at scan_out[190], which the constraints time
-# against clk like every scan port
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out[190] ends the ring node's scan chain; in functional mode it carries a ring register that no receiver samples, and the tester reads it only in shift, with both clocks at 100 MHz"
-
-# Resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

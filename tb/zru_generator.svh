@@ -171,7 +171,7 @@ class zru_generator;
   // Plane with DEPTH at block column COLUMN and row ROW whose sum sits on a rounding step, one unit below it
   // (high) or exactly on it. With whole-number slopes that holds at every sample, with a fraction in x along
   // the column and with one in y along the row. An evaluator that is off by any amount towards the step there
-  // returns another depth.
+  // returns another depth. Keep DEPTH in 6000 to 59000 and the slopes under 91, so that z0 stays in range.
   function plane_t step_plane(int block, int depth, int dzdx, int dzdy, bit high, int fraction_x = 0,
                               int fraction_y = 0, int column = 0, int row = 0);
     plane_t plane;
@@ -200,7 +200,7 @@ class zru_generator;
     while (!mask[sample])
       sample = (sample + 1) % SAMPLES;
     kind = random.range(0, 3);
-    return step_plane(block, random.range(6000, 59000), random.range(-100, 100), random.range(-100, 100),
+    return step_plane(block, random.range(6000, 59000), random.range(-90, 90), random.range(-90, 90),
                       random.chance(50), kind >= 2 ? random.range(1, 65535) : 0,
                       kind == 1 ? random.range(1, 65535) : 0, sample % 8, sample / 8);
   endfunction
@@ -242,8 +242,8 @@ class zru_generator;
       id[b][4] = traffic.new_plane(random_step_plane(b, fifth_mask[b]));
       if (!ends[b]) begin
         for (int line = 0; line < 8; line++)
-          id[b][5 + line] = traffic.new_plane(step_plane(b, random.range(6000, 59000), random.range(-100, 100),
-                                                         random.range(-100, 100), random.chance(50),
+          id[b][5 + line] = traffic.new_plane(step_plane(b, random.range(6000, 59000), random.range(-90, 90),
+                                                         random.range(-90, 90), random.chance(50),
                                                          rows ? 0 : random.range(1, 65535),
                                                          rows ? random.range(1, 65535) : 0, line, line));
       end
@@ -280,8 +280,8 @@ class zru_generator;
 
     for (int b = 0; b < BLOCKS; b++) begin
       depth = random.range(6000, 59000);
-      dzdx = random.range(-100, 100);
-      dzdy = random.range(-100, 100);
+      dzdx = random.range(-90, 90);
+      dzdy = random.range(-90, 90);
       side = random.chance(50);
       a[b] = traffic.new_plane(step_plane(b, depth, dzdx, dzdy, side));
       b_id[b] = traffic.new_plane(step_plane(b, depth, dzdx, dzdy, side));

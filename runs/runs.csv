@@ -29,3 +29,7 @@ tile-power-2,route,0.3,0.0,1.6,,0,4322
 tile-route-4,route,-0.7,-0.7,5.5,,0,4347
 tile-route-5,route,8.3,0.0,9.6,,0,4366
 tile-signoff-2,signoff,33.5,0.0,9.2,,0,4337
+top-route-3,final,1.1,-32959.8,5.6,1236,0,5184
+top-signoff-2,signoff,11.8,,5.3,,0,5184
+top-route-2,route,17.8,0.0,4.7,0,361,5261
+top-signoff-1,signoff,0.02,0.0,7.4,0,316,5261

@@ -513,13 +513,15 @@ size-report: $(TILE_DIR)/pins.def $(TILE_DIR)/place.def $(TILE_DIR)/final.def $(
 
 # Continuous integration: the testbench and its mutants on the RTL, the tile
 # through placement with its equivalence and floorplan checks, and early
-# sign-off of both levels (the top on its synthesized netlist, with the
-# tile's placement-grade views)
+# sign-off of both levels. The top is judged on its floorplan after the scan
+# swap, with the tile's placement-grade views, since its exceptions on the
+# scan enable match paths only once the scan flops stand.
 .PHONY: ci ci-function
 ci: ci-function ci-flow
 	$(MAKE) early-tile EARLY_TILE_DEF=$(TILE_DIR)/gplace.def
-	$(MAKE) top-views-placed synth-top
-	$(MAKE) early-top EARLY_TOP_DEF=$(TOP_NETLIST) TOP_TILE_VIEWS=$(PLACED_VIEWS)
+	$(MAKE) top-views-placed
+	$(MAKE) $(TOP_DIR)/scan.def TOP_TILE_VIEWS=$(PLACED_VIEWS)
+	$(MAKE) early-top EARLY_TOP_DEF=$(TOP_DIR)/scan.def TOP_TILE_VIEWS=$(PLACED_VIEWS)
 
 ci-function:
 	signoff run signoff/zru.toml --only lock,design,bench,mutants --out build/signoff_ci_zru

@@ -211,13 +211,14 @@ apart for each rail, and the rails swap from row to row, so that a pad of
 the same rail lies about 48 um away in the next row. Each pad feeds its M9
 strap at three points 6 um apart.
 
-With the tiles drawing their own runs' power and the RAMs their 1.0 and
-1.4 mW, the drop at the full-coverage workload is 0.4% at the tiles' supply
-pins, up to 2.2% at the top's cells beside the raw RAMs, and 2.65% at the
-raw RAMs' own supply pins, over the top's share of 2%. A fifth row of pads
-over the spine brought the worst point only to 2.44%, so the drop lies in
-the grid over the RAMs, where M4 stripes inside the RAM reach M6 through
-the short M5 straps of the RAM grid, and not in the SoC grid.
+With each tile drawing the 6.95 mW of its own run and the RAMs their 1.0
+and 1.4 mW, the drop at the full-coverage workload is up to 1.1% at the
+tiles' supply pins, up to 2.5% at the top's cells beside the raw RAMs, and
+2.9% at the raw RAMs' own supply pins, over the top's share of 2%. A fifth
+row of pads over the spine lowered the worst point by only a tenth of its
+drop, so the drop lies in the grid over the RAMs, where the M4 stripes
+inside each RAM reach M6 through the short M5 straps of the RAM grid, and
+not in the SoC grid.
 
 Clock
 ~~~~~

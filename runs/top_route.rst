@@ -184,11 +184,11 @@ bound every path from ``clk`` into ``ring_clk`` by ``set_max_delay 888
 arrival that the input delay counts from, so these paths start at about
 840 ps::
 
-  setup/func/SS: -0.50077 ns, scan_en to u_ring_node.repost$_SDFF_PP1_/SE;
-  87 of 28382 endpoints miss
-  setup/shift/SS: -3.6358 ns, scan_in[190] to
-  u_ring_node.u_ack_sync.meta$_DFF_P_/SI
-  output_setup/shift/SS: -3.2373 ns, u_ring_node.ring_out_data[12]$_DFF_P_/QN
+  setup/func/SS: -0.42549 ns, scan_en to
+  u_ring_node.zcfg_func[2]$_SDFFE_PP0P_/SE; 88 of 28403 endpoints miss
+  setup/shift/SS: -3.6369 ns, scan_in[190] to
+  u_ring_node.offer_clear[4]$_SDFFE_PP1P_/SI
+  output_setup/shift/SS: -3.2195 ns, u_ring_node.ring_out_data[4]$_DFF_P_/QN
   to scan_out[190]
 
 In shift mode the ring node's chain is timed against ``clk`` with the
@@ -201,12 +201,48 @@ other path.
 Sign-off
 --------
 
-SIGNOFF_TABLE
+``signoff run signoff/zru.toml --record`` ran on each scratch layout, with
+``patience = 3``, in about 40 minutes. On ``top-route-3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, size, structure, design, equiv, grid, parasitics,
+       electrical, bench, corners, rtl, routing, macros, gatesim, coverage,
+       lvs, power, exceptions, constrained, clocks, sdc, drc, mutants, goals
+     - pass
+   * - slack
+     - the constraint fault above, at every corner in both modes; ``clk``
+       meets by 11.8 ps at the slow corner and holds by 8.0 ps at the fast
+       one
+   * - crossings
+     - the ring node's awake level into ``ring_clk``, which the new RTL
+       carries in place of ``filled[1]``; passes with the configuration as
+       now committed
+   * - ir
+     - 2.91% on VDD (20.4 mV) and 2.86% on VSS at the raw RAMs' supply pins
+   * - levels
+     - the tile's own whole run says FAIL
+
+DRC ran on 159 of the die's 792 windows of 10 um and found no marker beyond
+the 102,749 in the 16 rules that stock blocks break too. Sign-off read
+134.7 mW over the workload's steady window, each tile counting with the
+6.95 mW of its own run. The top holds 30,199 placed cells besides fill and
+taps, of them 4,228 hold buffers and 806 clock cells, in 5,184 um2, which is
+34.8% of the core left beside the tiles, the RAMs and the keep-out.
+
+On ``top-route-2`` the same run also failed design (the design's list of
+macros lacked the tile), rtl, gatesim and mutants, all of which the RTL and
+the design file have mended since, and crossings on ``scan_out[190]``, which
+the configuration now lists.
 
 The IR drop sits in the grid around the raw RAMs. The tiles' supply pins see
-0.4%, and top cells beside the RAMs up to 2.2%. With five rows of feed
-points in place of four the drop was still 2.44%, so the cure lies in the
-grid over the RAMs and not in the feed points.
+up to 1.1%, and top cells beside the RAMs up to 2.5%. On ``top-route-2``,
+whose tiles drew less, five rows of feed points in place of four took the
+worst point only from 2.65% to 2.44%, so the cure lies in the grid over the
+RAMs and not in the feed points.
 
 Not run
 -------

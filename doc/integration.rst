@@ -198,7 +198,11 @@ agree via positions on M6 and M7 with the unit's layout.
 Hand-off views
 --------------
 
-``make views`` builds these views from a clean checkout of the project:
+``make tile-views`` builds the tile's views from a clean checkout, and
+``make top-gds`` the top's layout with the tiles merged in. The top's LEF and
+Liberty are not built yet, and its SPEF is missing while the routed top has
+shorts at the plane-table RAMs (see the open items of sign-off). The views
+are these:
 
 .. list-table::
    :header-rows: 1

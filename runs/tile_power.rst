@@ -43,6 +43,10 @@ setup or by a step with wins.
      - 6.98
      - 37.6%
      - 3.2%
+   * - signed-off tile, with the input budgets below (``make power-figures``)
+     - 7.03
+     - 38.6%
+     - 3.8%
 
 The edge gates cost setup on the ports. The gate of the ``rec_`` registers
 hangs near the root of the tree, so ``rec_valid`` missed its gating check by

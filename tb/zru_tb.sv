@@ -6,7 +6,6 @@ module zru_tb;
   import zru_model_pkg::*;
   import zru_tb_pkg::*;
 
-  localparam int LANES = 4;
   localparam int WORKLOAD_RECORDS = 96;
   localparam int BUSY_LIMIT = 12;
   localparam int RING_SETTLE = 12;
@@ -104,6 +103,7 @@ module zru_tb;
   string test = "workload";
   string case_file = "tests/cases/hazards.txt";
   int seed = 1;
+  int lanes = 4;
   int max_errors = 1;
   int errors = 0;
   real limit_ns = 60000.0;
@@ -631,7 +631,7 @@ module zru_tb;
     first = last_record_cycle;
     first_ns = $realtime;
     wait_records(to);
-    rate = 100.0 * (to - from) * SAMPLES / (real'(last_record_cycle - first) * 8 * LANES);
+    rate = 100.0 * (to - from) * SAMPLES / (real'(last_record_cycle - first) * 8 * lanes);
     $display("[%.3f ns] %s window: %0d records in %0d cycles, %.2f%% of peak", $realtime, name, to - from,
              last_record_cycle - first, rate);
   endtask
@@ -977,6 +977,7 @@ module zru_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("case=%s", case_file));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -987,7 +988,7 @@ module zru_tb;
     source = new(seed);
     generator = new(source, traffic);
     pace = new(seed + 1000);
-    $display("[%.3f ns] test %s, seed %0d, clk %.3f ns", $realtime, test, seed, period_ns);
+    $display("[%.3f ns] test %s, seed %0d, %0d lanes, clk %.3f ns", $realtime, test, seed, lanes, period_ns);
 
     case (test)
       "workload": run_workload();

@@ -67,7 +67,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases/hazards.txt"
+      "tests/cases/hazards.txt",
+      "tests/cases/carries.txt"
     ],
     "plusargs": [
       "+test=workload",
@@ -76,7 +77,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
+      "+test=share",
       "+test=hazards",
+      "+test=carries",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=rounding"

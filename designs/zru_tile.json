@@ -56,7 +56,8 @@
     ],
     "instance": "dut.u_tile_0",
     "data": [
-      "tests/cases/hazards.txt"
+      "tests/cases/hazards.txt",
+      "tests/cases/carries.txt"
     ],
     "plusargs": [
       "+test=workload",
@@ -65,7 +66,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
+      "+test=share",
       "+test=hazards",
+      "+test=carries",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=rounding"

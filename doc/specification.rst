@@ -279,7 +279,10 @@ Broadcast feeders
 A dispatched record passes one register stage per column, west to east. The
 stage of column ``c`` drives the ``rec_`` ports of tiles ``c`` and ``c + 4``,
 with ``rec_valid`` set for the owning tile alone. Returned credits travel back
-west through one register per column. The stages load only on a valid record.
+west through one register per column. The stages load only on a valid record,
+and a record travels east only as far as its own column (``b % 4``). The stage
+of column ``c`` therefore loads a record only if its column is ``c`` or more,
+and passes it east only if its column is more than ``c``.
 
 Tile pipeline
 ~~~~~~~~~~~~~
@@ -389,6 +392,17 @@ gives one beat to its own buffers, which take turns. When every tile has beats
 waiting, each gets an even share of the port, and no column is left to finish
 a screen tile alone at the drain rate of its own tiles.
 
+The share is even over every eight beats. While every source holds a beat, the
+last column passes three beats from the west and then one of its own, the third
+column two and then one, and the second column one and then one, and each
+column's own beats alternate between its two tiles. Every eight beats on the
+port then hold one beat of each tile. The stages and the output stage hold up
+to nine beats that were merged before, so the order settles once 16 beats have
+left. Over any later window of ``8*k`` beats in which every tile keeps a beat
+waiting, each tile sends ``k`` beats, give or take one. The testbench holds
+every tile to this bound over beats 17 to 56 of a screen tile in which all
+blocks are raw, so that each tile has eight beats to send.
+
 Blocks leave in screen-tile order. The stage of the last column counts the
 blocks whose last beat it merges and moves to the next screen tile after
 sixteen. The number of the current screen tile (its parity is enough) goes
@@ -495,6 +509,17 @@ the test enable on ``scan_en``. They stand on:
 * at the top, each feeder stage, drain buffer and writeback stage, on its
   payload registers, enabled by the valid that loads them. Valid bits,
   pointers and counters run on the free clock.
+
+A tile is idle when every record credit and drain credit is home and every
+block that it has ended has sent its last drain word. An idle tile's core gate
+is closed from the fourth cycle after its last port activity (a record in, a
+credit out, a RAM read or write, a drain word, or ``rst_n`` low) until the
+next one. A record's last step pops the queue in Q and its credit leaves while
+the step is in R, so the last valid stage, C, ends three cycles after the
+credit. A drain is busy until its last word reaches the ``dr_`` output
+register. An end-of-tile record keeps the tile busy after its credit, because
+its block reaches the drain at C and its first word reaches ``dr_valid`` about
+eight cycles after the credit.
 
 Samples that a step does not cover are isolated at the evaluator inputs, so
 their operands hold still.

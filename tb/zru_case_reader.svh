@@ -182,8 +182,9 @@
     $display("[%.3f ns] %s: %0d commands", $realtime, path, commands);
   endtask
 
-  task automatic run_hazards();
+  // directed case file; +case names another
+  task automatic run_cases(string path);
     start();
-    run_case(case_file);
+    run_case(case_file != "" ? case_file : path);
     finish_run();
   endtask

@@ -111,6 +111,26 @@ class zru_generator;
     tiles++;
   endfunction
 
+  // Every block goes raw through a staircase of five tangent planes and a sixth below them, so that every tile
+  // has eight beats to send.
+  function void raw_tile();
+    logic [6:0] id[BLOCKS][6];
+    int tenths[6] = '{5, 20, 35, 50, 65, 30};
+    int base;
+    int dzdy;
+
+    for (int b = 0; b < BLOCKS; b++) begin
+      base = random.range(18000, 30000);
+      dzdy = random.range(-20, 20) * 4096;
+      for (int p = 0; p < 6; p++)
+        id[b][p] = traffic.new_plane(tangent(b, tenths[p], p == 5 ? base - 40 : base, dzdy, random.range(0, 65535)));
+    end
+    for (int round = 0; round < 6; round++)
+      for (int b = 0; b < BLOCKS; b++)
+        traffic.record(id[b][round], b, '1, round == 5);
+    tiles++;
+  endfunction
+
   // one full-coverage record per block
   function void sparse_tile();
     for (int b = 0; b < BLOCKS; b++)

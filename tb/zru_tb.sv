@@ -13,6 +13,11 @@ module zru_tb;
   localparam real RING_DRIVE_NS = 0.5;
   localparam logic [31:0] ZCFG_GREATER_CLEAR_0 = 32'h0000_0004;
   localparam real TIE_RATE = 99.0;
+  localparam int SHARE_ROUNDS = 3;
+  localparam int SHARE_FILL = 300;
+  localparam int SHARE_SKIP = 16;
+  localparam int SHARE_WINDOW = 40;
+  localparam int SHARE_BOUND = 1;
 
   // clocks and resets
   real period_ns = 0.888;
@@ -101,7 +106,7 @@ module zru_tb;
 
   // run settings
   string test = "workload";
-  string case_file = "tests/cases/hazards.txt";
+  string case_file = "";
   int seed = 1;
   int lanes = 4;
   int max_errors = 1;
@@ -135,6 +140,9 @@ module zru_tb;
   bit pl_stalled = 1'b0;
   bit cv_stalled = 1'b0;
   int tiles_reported = 0;
+  bit share_counting = 1'b0;
+  int share_seen = 0;
+  int share_beats[8];
 
   typedef enum {WB_ON, WB_OFF, WB_RANDOM, WB_EVERY} wb_mode_t;
   wb_mode_t wb_mode = WB_ON;
@@ -312,6 +320,11 @@ module zru_tb;
 
     // writeback beats
     if (wb_fire) begin
+      if (share_counting) begin
+        share_seen++;
+        if (share_seen > SHARE_SKIP && share_seen <= SHARE_SKIP + SHARE_WINDOW)
+          share_beats[wb_block % 8]++;
+      end
       text = board.beat(wb_data, wb_block, wb_raw, wb_last, int'(cycle + 1));
       if (text != "")
         fail(text);
@@ -941,6 +954,48 @@ module zru_tb;
     finish_run();
   endtask
 
+  // Every tile's drain buffer fills while wb_ready is low, then each tile's beats on the port are counted over
+  // a window that starts once the beats held in the writeback stages have left and ends while every tile still
+  // has beats to send.
+  task automatic run_share();
+    int expected;
+    string counts;
+
+    start();
+    expected = SHARE_WINDOW / 8;
+    for (int round = 0; round < SHARE_ROUNDS; round++) begin
+      wb_mode = WB_OFF;
+      for (int b = 0; b < BLOCKS; b++)
+        leaves_form[b] = 1;
+      generator.raw_tile();
+      wait_links();
+      repeat (SHARE_FILL)
+        @(tick);
+
+      // count the beats of each tile
+      foreach (share_beats[t])
+        share_beats[t] = 0;
+      share_seen = 0;
+      share_counting = 1'b1;
+      wb_mode = WB_ON;
+      while (share_seen < SHARE_SKIP + SHARE_WINDOW)
+        @(tick);
+      share_counting = 1'b0;
+
+      counts = "";
+      foreach (share_beats[t])
+        counts = {counts, $sformatf(" %0d", share_beats[t])};
+      $display("[%.3f ns] share round %0d: beats %0d to %0d by tile:%s", $realtime, round, SHARE_SKIP + 1,
+               SHARE_SKIP + SHARE_WINDOW, counts);
+      foreach (share_beats[t])
+        if (share_beats[t] < expected - SHARE_BOUND || share_beats[t] > expected + SHARE_BOUND)
+          fail($sformatf("tile %0d sent %0d of %0d beats, off its even share of %0d by more than %0d", t,
+                         share_beats[t], SHARE_WINDOW, expected, SHARE_BOUND));
+      wait_drained();
+    end
+    finish_run();
+  endtask
+
   task automatic run_random();
     logic [31:0] value;
 
@@ -997,7 +1052,9 @@ module zru_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "backpressure": run_backpressure();
-      "hazards": run_hazards();
+      "hazards": run_cases("tests/cases/hazards.txt");
+      "carries": run_cases("tests/cases/carries.txt");
+      "share": run_share();
       "random": run_random();
       "rounding": run_rounding();
       default: fail($sformatf("unknown test %s", test));

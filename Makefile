@@ -390,7 +390,7 @@ TT_LIBS := $(call corner_libs,TT)
 CELL_MODELS := $(CHECK_DIR)/cells.v
 RAM_MODELS := sim/models/fakeregfile_128x64.v sim/models/fakeregfile_64x64.v
 CHECK_INCLUDES :=
-OWN_CHECKS := scan-flush x-reset power-figures power-unit slvt-share size-report
+OWN_CHECKS := scan-flush x-reset bound-assertions power-figures power-unit slvt-share size-report
 
 .PHONY: own-checks $(OWN_CHECKS) scan-flush-tile scan-flush-top x-reset-top x-reset-tile
 
@@ -449,6 +449,63 @@ x-reset-top: $(TOP_RTL) $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v scripts/x_r
 
 x-reset-tile: $(CELL_MODELS) $(TILE_DIR)/final.v scripts/x_reset_tb.sv
 	$(call x_reset,tile,$(PKG) $(CELL_MODELS) $(TILE_DIR)/final.v,XRESET_TILE)
+
+# Bench runs on the RTL with assertions bound into every tile and feeder
+# stage. They check that the core gate of a quiet tile closes, and that each
+# stage loads and passes east only the records that it must. Two mutated
+# copies of the RTL must each fail an assertion while the bench passes them.
+ASSERT_DIR := $(CHECK_DIR)/assertions
+ASSERT_SOURCES := tests/assertions/zru_gate_check.sv tests/assertions/zru_feeder_check.sv tests/assertions/zru_checks.sv
+ASSERT_BENCH := $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v model/zru_model.sv tb/zru_tb_pkg.sv tb/zru_tb.sv \
+	$(ASSERT_SOURCES)
+ASSERT_DEPS := $(TOP_RTL) $(ASSERT_BENCH) $(wildcard model/*.svh tb/*.svh) tests/cases/hazards.txt \
+	scripts/assertion_runs.py
+ASSERT_RUNS := workload quarter idle core_reset ring_reset backpressure hazards random-1 random-2 rounding
+DRAIN_BUSY_RUNS := idle backpressure
+FEEDER_EAST_RUNS := workload hazards
+assert_logs = $(addprefix $(ASSERT_DIR)/$(1)/,$(addsuffix .log,$(2)))
+
+# random-N runs the random test with seed N
+assert_args = +test=$(firstword $(subst -, ,$(1))) $(if $(word 2,$(subst -, ,$(1))),+seed=$(word 2,$(subst -, ,$(1)))) \
+	+period_ns=$(CLK_PERIOD_NS)
+
+# The drain reports busy for good, so the core gate never closes
+DRAIN_BUSY_RTL := $(patsubst rtl/tile/zru_drain.sv,$(ASSERT_DIR)/drain_busy/zru_drain.sv,$(TOP_RTL))
+$(ASSERT_DIR)/drain_busy/zru_drain.sv: rtl/tile/zru_drain.sv
+	@mkdir -p $(@D)
+	sed "/assign busy =/s/(|stage_valid)/(1'b1)/" $< > $@
+	@! cmp -s $< $@ || { echo "assertions: the mutation left $< unchanged"; exit 1; }
+
+# Feeder 1 passes the records of its own column east
+FEEDER_EAST_RTL := $(patsubst rtl/top/zru_feeder.sv,$(ASSERT_DIR)/feeder_east/zru_feeder.sv,$(TOP_RTL))
+$(ASSERT_DIR)/feeder_east/zru_feeder.sv: rtl/top/zru_feeder.sv
+	@mkdir -p $(@D)
+	sed "/east_valid <= in_valid/s/in_block\[1:0\]/(COLUMN == 1 ? {in_block[1], 1'b0} : in_block[1:0])/" $< > $@
+	@! cmp -s $< $@ || { echo "assertions: the mutation left $< unchanged"; exit 1; }
+
+# $(1) run, $(2) RTL files, $(3) clean, or the assertion that must fail
+define assert_run
+	@mkdir -p $(@D)
+	@echo "assertions: +test=$(1) on $(notdir $(@D))"
+	@timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,zru_tb,$(2) $(ASSERT_BENCH),,$(call assert_args,$(1))) \
+		> $(@:.log=.out) 2>&1; \
+		python3 scripts/assertion_runs.py verdict $(@:.log=.out) --status $$? --expect $(3)
+	@cp $(@:.log=.out) $@
+endef
+
+$(ASSERT_DIR)/%.log: CHECK_INCLUDES := tb model
+$(ASSERT_DIR)/rtl/%.log: $(ASSERT_DEPS)
+	$(call assert_run,$*,$(TOP_RTL),clean)
+$(ASSERT_DIR)/drain_busy/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/drain_busy/zru_drain.sv
+	$(call assert_run,$*,$(DRAIN_BUSY_RTL),gate)
+$(ASSERT_DIR)/feeder_east/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/feeder_east/zru_feeder.sv
+	$(call assert_run,$*,$(FEEDER_EAST_RTL),feeder)
+
+bound-assertions: $(call assert_logs,rtl,$(ASSERT_RUNS)) $(call assert_logs,drain_busy,$(DRAIN_BUSY_RUNS)) \
+		$(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS))
+	@set -o pipefail; python3 scripts/assertion_runs.py summary --clean $(call assert_logs,rtl,$(ASSERT_RUNS)) \
+		--drain-busy $(call assert_logs,drain_busy,$(DRAIN_BUSY_RUNS)) \
+		--feeder-east $(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) | tee $(ASSERT_DIR)/summary.log
 
 # Power of the routed tile over the windows of three bench runs. Every tile
 # of the top runs the routed netlist, and the nets of dut.u_tile_0 are dumped

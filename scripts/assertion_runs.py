@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Verdicts and figures of the bench runs with bound assertions."""
+
+import argparse
+import re
+import sys
+
+TILES = 8
+STAGES = 4
+CLOSE_CYCLES = 4
+MESSAGES = {"gate": "gate check ", "feeder": "feeder check "}
+GATE = re.compile(r"^ASSERT gate (\S+) checked (\d+) failed (\d+) closes (\d+) largest (-?\d+) "
+                  r"drain_open (\d+) drain_largest (-?\d+)$")
+FEEDER = re.compile(r"^ASSERT feeder (\S+) records (\d+) failed (\d+)$")
+
+
+def read_run(path):
+    run = {"path": path, "gate": {}, "feeder": {}, "verdicts": [], "last": None, "messages": {}}
+    with open(path) as log:
+        for line in log:
+            line = line.rstrip("\n")
+            if line.startswith("ASSERT "):
+                gate = GATE.match(line)
+                feeder = FEEDER.match(line)
+                if gate:
+                    run["gate"][gate.group(1)] = [int(value) for value in gate.groups()[1:]]
+                elif feeder:
+                    run["feeder"][feeder.group(1)] = [int(value) for value in feeder.groups()[1:]]
+                else:
+                    sys.exit(f"assertions: cannot read line of {path}: {line}")
+                continue
+            if line.startswith("BENCH "):
+                run["verdicts"].append(line)
+            for kind, text in MESSAGES.items():
+                if text in line:
+                    run["messages"].setdefault(kind, []).append(line[line.index(text):])
+            if line.strip():
+                run["last"] = line
+    return run
+
+
+def complete(run):
+    problems = []
+    if len(run["gate"]) != TILES:
+        problems.append(f"{len(run['gate'])} of {TILES} tiles reported a gate check")
+    if len(run["feeder"]) != STAGES:
+        problems.append(f"{len(run['feeder'])} of {STAGES} feeder stages reported a check")
+    if run["verdicts"] != ["BENCH PASS"] or run["last"] != "BENCH PASS":
+        problems.append(f"the bench's verdict is {' '.join(run['verdicts']) or 'missing'}")
+    return problems
+
+
+def failures(run, kind):
+    return sum(values[1] for values in run[kind].values())
+
+
+def verdict(arguments):
+    run = read_run(arguments.log)
+    problems = complete(run)
+    if arguments.expect == "clean":
+        if arguments.status != 0:
+            problems.append(f"the simulator exited {arguments.status}")
+        for kind in MESSAGES:
+            if failures(run, kind) or run["messages"].get(kind):
+                first = run["messages"].get(kind, ["no message"])[0]
+                problems.append(f"{failures(run, kind)} {kind} assertion failures, first: {first}")
+    else:
+        if not failures(run, arguments.expect) or not run["messages"].get(arguments.expect):
+            problems.append(f"no {arguments.expect} assertion failed")
+    if problems:
+        for problem in problems:
+            print(f"assertions: {arguments.log}: {problem}")
+        return 1
+    if arguments.expect == "clean":
+        checked = sum(values[0] for values in run["gate"].values())
+        records = sum(values[0] for values in run["feeder"].values())
+        print(f"assertions: pass, {checked} quiet tile cycles and {records} feeder records checked")
+    else:
+        print(f"assertions: caught with BENCH PASS, {failures(run, arguments.expect)} {arguments.expect} "
+              f"assertion failures, simulator exit {arguments.status}, first: {run['messages'][arguments.expect][0]}")
+    return 0
+
+
+def summary(arguments):
+    runs = [read_run(path) for path in arguments.clean]
+    gate = {}
+    feeder = {}
+    for run in runs:
+        problems = complete(run)
+        if problems:
+            sys.exit(f"assertions: {run['path']}: {problems[0]}")
+        for scope, values in run["gate"].items():
+            gate.setdefault(scope, []).append(values)
+        for scope, values in run["feeder"].items():
+            feeder.setdefault(scope, []).append(values)
+    for scope, rows in list(gate.items()) + list(feeder.items()):
+        if sum(row[0] for row in rows) == 0:
+            sys.exit(f"assertions: {scope} checked nothing in {len(rows)} runs")
+
+    rows = [row for scope_rows in gate.values() for row in scope_rows]
+    largest = max(row[3] for row in rows)
+    print(f"FIGURE assertions_runs {len(runs)}")
+    print(f"FIGURE assertions_gate_quiet_cycles {sum(row[0] for row in rows)}")
+    print(f"FIGURE assertions_gate_closes {sum(row[2] for row in rows)}")
+    print(f"FIGURE assertions_gate_close_largest_cycles {largest}")
+    print(f"FIGURE assertions_drain_start_cycles {sum(row[4] for row in rows)}")
+    print(f"FIGURE assertions_drain_start_largest_cycles {max(row[5] for row in rows)}")
+    print(f"FIGURE assertions_feeder_records {sum(row[0] for scope_rows in feeder.values() for row in scope_rows)}")
+    for name, paths in (("drain_busy", arguments.drain_busy), ("feeder_east", arguments.feeder_east)):
+        kind = "gate" if name == "drain_busy" else "feeder"
+        caught = [read_run(path) for path in paths]
+        print(f"FIGURE assertions_{name}_failures {sum(failures(run, kind) for run in caught)}")
+    if largest != CLOSE_CYCLES:
+        print(f"assertions: the largest distance from the last port activity to a gate close is {largest} cycles, "
+              f"not {CLOSE_CYCLES}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    one = commands.add_parser("verdict", help="judge one run")
+    one.add_argument("log")
+    one.add_argument("--status", type=int, required=True, help="exit status of the simulator")
+    one.add_argument("--expect", choices=["clean", "gate", "feeder"], required=True,
+                     help="clean RTL, or the assertion that must catch the mutant")
+    every = commands.add_parser("summary", help="figures over the runs")
+    every.add_argument("--clean", nargs="+", required=True)
+    every.add_argument("--drain-busy", nargs="+", required=True)
+    every.add_argument("--feeder-east", nargs="+", required=True)
+    arguments = parser.parse_args()
+    return verdict(arguments) if arguments.command == "verdict" else summary(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

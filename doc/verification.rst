@@ -430,6 +430,26 @@ stops at the first failing check. Their outputs go to ``build/checks``.
        ``rst_n``, and samples the control outputs for 600 cycles on the
        falling edge of their clock.
      - no control output is unknown after the release
+   * - ``bound-assertions``
+     - Runs all ten bench tests on the RTL top at a 0.888 ns clock, with
+       checkers bound into every ``zru_tile`` and every feeder stage. A tile
+       checker counts records (``rec_valid`` against ``rec_credit``), drain
+       words (``dr_valid`` against ``dr_credit``) and end-of-tile blocks
+       (``rec_eot`` against ``dr_last``). Once all three are home,
+       ``core_enable`` must be low from the fourth cycle after the last port
+       activity (a record in, a credit out, a RAM read or write, a drain word
+       or ``rst_n`` low). The core runs from the credit of an end-of-tile
+       record until the block's first word reaches ``dr_valid``, so those
+       cycles are skipped and counted apart. A feeder checker requires every
+       valid record to belong to the stage's column or a later one, and
+       ``east_valid``, ``north_valid`` and ``south_valid`` to follow exactly
+       the later columns and the owning tile. Two mutated copies of the RTL
+       are also run: a drain that is always busy (``+test=idle`` and
+       ``+test=backpressure``) and a feeder 1 that passes its own column
+       east (``+test=workload`` and ``+test=hazards``).
+     - every run on the RTL ends with ``BENCH PASS`` and no failed
+       assertion, and every mutant run ends with ``BENCH PASS`` and fails
+       the assertion of its rule
    * - ``power-figures``
      - Takes the standard-cell power of the routed tile over the windows of
        ``+test=workload`` (full load), ``+test=quarter`` and ``+test=idle``,

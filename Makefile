@@ -458,9 +458,9 @@ ASSERT_DIR := $(CHECK_DIR)/assertions
 ASSERT_SOURCES := tests/assertions/zru_gate_check.sv tests/assertions/zru_feeder_check.sv tests/assertions/zru_checks.sv
 ASSERT_BENCH := $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v model/zru_model.sv tb/zru_tb_pkg.sv tb/zru_tb.sv \
 	$(ASSERT_SOURCES)
-ASSERT_DEPS := $(TOP_RTL) $(ASSERT_BENCH) $(wildcard model/*.svh tb/*.svh) tests/cases/hazards.txt \
+ASSERT_DEPS := $(TOP_RTL) $(ASSERT_BENCH) $(wildcard model/*.svh tb/*.svh) tests/cases/hazards.txt tests/cases/carries.txt \
 	scripts/assertion_runs.py
-ASSERT_RUNS := workload quarter idle core_reset ring_reset backpressure hazards random-1 random-2 rounding
+ASSERT_RUNS := workload quarter idle core_reset ring_reset backpressure share hazards carries random-1 random-2 rounding
 DRAIN_BUSY_RUNS := idle backpressure
 FEEDER_EAST_RUNS := workload hazards
 assert_logs = $(addprefix $(ASSERT_DIR)/$(1)/,$(addsuffix .log,$(2)))

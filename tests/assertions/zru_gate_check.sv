@@ -44,9 +44,10 @@ module zru_gate_check (
     enable_before <= core_enable;
   end
 
-  // Skip quiet cycles while an end-of-tile block is owed, because the core
-  // runs from the credit of its record until the block's first word reaches
-  // dr_valid eight cycles later. Those cycles are counted apart.
+  // A block that has ended but not yet sent its last word keeps the tile
+  // busy, because the core runs from the credit of its record until the
+  // block's first word reaches dr_valid about eight cycles later. Those
+  // quiet cycles are counted apart.
   logic home;
   logic quiet;
 

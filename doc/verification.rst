@@ -431,16 +431,16 @@ stops at the first failing check. Their outputs go to ``build/checks``.
        falling edge of their clock.
      - no control output is unknown after the release
    * - ``bound-assertions``
-     - Runs all ten bench tests on the RTL top at a 0.888 ns clock, with
+     - Runs all twelve bench tests on the RTL top at a 0.888 ns clock, with
        checkers bound into every ``zru_tile`` and every feeder stage. A tile
        checker counts records (``rec_valid`` against ``rec_credit``), drain
-       words (``dr_valid`` against ``dr_credit``) and end-of-tile blocks
-       (``rec_eot`` against ``dr_last``). Once all three are home,
-       ``core_enable`` must be low from the fourth cycle after the last port
-       activity (a record in, a credit out, a RAM read or write, a drain word
-       or ``rst_n`` low). The core runs from the credit of an end-of-tile
-       record until the block's first word reaches ``dr_valid``, so those
-       cycles are skipped and counted apart. A feeder checker requires every
+       words (``dr_valid`` against ``dr_credit``) and ended blocks
+       (``rec_eot`` against ``dr_last``). Once all three are home, the tile
+       is idle as the specification defines it, and ``core_enable`` must be
+       low from the fourth cycle after the last port activity (a record in,
+       a credit out, a RAM read or write, a drain word or ``rst_n`` low). The
+       quiet cycles between an end-of-tile record's credit and its block's
+       first word are counted apart. A feeder checker requires every
        valid record to belong to the stage's column or a later one, and
        ``east_valid``, ``north_valid`` and ``south_valid`` to follow exactly
        the later columns and the owning tile. Two mutated copies of the RTL

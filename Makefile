@@ -631,6 +631,66 @@ size-report: $(TILE_DIR)/pins.def $(TILE_DIR)/place.def $(TILE_DIR)/final.def $(
 	REPORT_DEF=$(TOP_DIR)/place.def REPORT_LIBS="$(MACRO_LIBS)" REPORT_MACROS="$(MACROS)" \
 		CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" $(OPENROAD) scripts/cell_report.tcl
 
+# Testbench runs outside sign-off
+
+# Every entry of the bench's run list in design.json runs in the simulator:
+# bench-sim on the RTL as it stands, bench-lanes on copies of the RTL whose
+# tile has another lane count. Each run gets +lanes with the tile's lane
+# count, so that the bench takes its throughput figure against that peak.
+include tools/sim.mk
+
+BENCH_DIR := build/bench
+BENCH_JOBS ?= 2
+BENCH_TIMEOUT := 600
+BENCH_FILES := $(TOP_RTL) $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v model/zru_model.sv tb/zru_tb_pkg.sv \
+	tb/zru_tb.sv
+BENCH_DEPS := $(BENCH_FILES) $(wildcard model/*.svh tb/*.svh) tests/cases/hazards.txt design.json \
+	scripts/bench_lanes.py
+RTL_LANES := $(shell sed -n 's/^  parameter int LANES = \([0-9]\)$$/\1/p' rtl/tile/zru_tile.sv)
+LANES_ACCEPTED := 3 4 5
+LANES_COUNTS := 3 5
+LANES_TARGETS := $(addprefix bench-lanes-,$(LANES_ACCEPTED))
+LANES_SUMMARY := $(BENCH_DIR)/lanes.txt
+
+.PHONY: bench-sim bench-lanes $(LANES_TARGETS)
+
+# $(1) lane count, $(2) files, $(3) folder
+define bench_runs
+	@mkdir -p $(BENCH_DIR)/$(3)
+	python3 scripts/bench_lanes.py --design design.json --lanes $(1) --period-ns $(CLK_PERIOD_NS) \
+		--out $(BENCH_DIR)/$(3) --jobs $(BENCH_JOBS) --timeout $(BENCH_TIMEOUT) -- $(call BENCH_SIM,$(2))
+endef
+
+bench-sim: $(BENCH_DEPS)
+	$(call bench_runs,$(RTL_LANES),$(BENCH_FILES),rtl)
+
+# Copy the tile with its default lane count changed, and check that the
+# copy differs from the RTL in that one line
+$(foreach lanes,$(LANES_ACCEPTED),$(BENCH_DIR)/lanes$(lanes)/zru_tile.sv): $(BENCH_DIR)/lanes%/zru_tile.sv: \
+		rtl/tile/zru_tile.sv
+	@mkdir -p $(@D)
+	sed 's/^  parameter int LANES = [0-9]$$/  parameter int LANES = $*/' $< > $@
+	@test "$$(grep -c '^  parameter int LANES = $*$$' $@)" = 1 && test "$$(diff $< $@ | grep -c '^>')" -le 1 \
+		|| { echo "bench lanes $*: the copy $@ does not set LANES to $* in one line"; exit 1; }
+
+$(LANES_TARGETS): bench-lanes-%: $(BENCH_DIR)/lanes%/zru_tile.sv $(BENCH_DEPS)
+	$(call bench_runs,$*,$(patsubst rtl/tile/zru_tile.sv,$<,$(BENCH_FILES)),lanes$*)
+
+# Run each lane count even when another fails, then gather the verdicts.
+# A lane count that left no results has failed.
+bench-lanes:
+	@mkdir -p $(BENCH_DIR)
+	@rm -f $(LANES_SUMMARY) $(foreach lanes,$(LANES_COUNTS),$(BENCH_DIR)/lanes$(lanes)/results.txt)
+	@status=0; \
+	for lanes in $(LANES_COUNTS); do \
+		$(MAKE) --no-print-directory bench-lanes-$$lanes || status=1; \
+		cat $(BENCH_DIR)/lanes$$lanes/results.txt >> $(LANES_SUMMARY) \
+			|| { echo "bench lanes $$lanes: FAIL, no results" >> $(LANES_SUMMARY); status=1; }; \
+	done; \
+	grep -h -e "throughput" -e "runs passed" -e "FAIL" -e "PASS$$" $(LANES_SUMMARY); \
+	echo "bench lanes: summary in $(LANES_SUMMARY)"; \
+	exit $$status
+
 # Hand-off views
 
 # Every view of both levels, collected in build/handoff with a folder for

@@ -180,7 +180,8 @@ The review IDs are those of :doc:`design_review`.
        In these, slot 2 is freed and taken again with the other three slots
        live, by records that reach their tile back to back. Such a record
        must not wait for a fifth-plane decision, so the tiles must step at
-       99% of peak or more.
+       99% of the step schedule's ceiling or more (100% of peak at four
+       lanes, 96.97% at three and 98.46% at five).
      - R1, R2, F3
 
 Directed cases
@@ -356,7 +357,7 @@ need an input that the bench never applies:
 
 * The arm of the step schedule in ``zru_sequencer`` for the second step of a
   RAM word. With four lanes every step starts on a RAM word, so only three
-  or five lanes reach it.
+  lanes reach it (five lanes also step one word at a time, see Lane counts).
 * The arms without a load of the record queue entries, the live counts of
   ``zru_slot_update`` and the tile's ``ram_wdata`` and ``dr_data`` registers.
   Each of these registers sits behind a clock gate whose enable is the same

@@ -930,6 +930,10 @@ module zru_tb;
     int mark;
     real rate;
     real first_ns;
+    real ceiling;
+
+    // A compressed record takes 64/lanes steps, rounded up, so only four lanes reach 100% of peak.
+    ceiling = 100.0 * SAMPLES / (lanes * ((SAMPLES + lanes - 1) / lanes));
 
     start();
     ring_write({16'h8000, 13'b0, FUNC_ALWAYS});
@@ -946,9 +950,9 @@ module zru_tb;
         measure($sformatf("tie %s", settings_text(ring_model.settings_of({clears[f], 13'b0, functions[f]}))),
                 mark + 128, mark + 512, rate, first_ns);
       join
-      if (rate < TIE_RATE)
-        fail($sformatf("tie records stepped at %.2f%% of peak, below %.1f%%, so a tile waited without a fifth plane",
-                       rate, TIE_RATE));
+      if (rate < TIE_RATE * ceiling / 100.0)
+        fail($sformatf("tie records stepped at %.2f%% of peak, below %.1f%% of the %.2f%% that %0d lanes allow, so a tile waited without a fifth plane",
+                       rate, TIE_RATE, ceiling, lanes));
       wait_drained();
     end
     finish_run();

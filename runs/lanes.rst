@@ -32,37 +32,47 @@ kept beside the copy, under the run's name (``random-seed1.log`` for
 Results
 -------
 
+The first run (``lanes-1``) had the ten runs of the list at that time. The
+rounding run failed at both lane counts on a bound of the bench, described
+below. The bench then took that bound against the lane count's ceiling, and
+the second run (``lanes-2``) had the twelve runs of the list, with
+``+test=share`` and ``+test=carries``.
+
 .. list-table::
    :header-rows: 1
 
    * - ``LANES``
-     - runs passed
+     - ``lanes-1``
+     - ``lanes-2``
      - throughput (workload)
      - ceiling
-     - wall time
+     - wall time (``lanes-2``)
    * - 4, ``make bench-sim``
      - 10 of 10
+     - not repeated
      - 100.00%
      - 100%
-     - 4.8 s
+     - 4.8 s (``lanes-1``)
    * - 3
      - 9 of 10
+     - 12 of 12
      - 95.42%
      - 97.0%
-     - 5.7 s
+     - 5.9 s
    * - 5
      - 9 of 10
+     - 12 of 12
      - 97.66%
      - 98.5%
-     - 6.6 s
+     - 5.8 s
 
-``make bench-lanes`` took 13 s in all. A run takes 0.5 to 1.6 s with its
-compile, so the four-state simulator serves for the whole list.
+``make bench-lanes`` took 12 to 13 s in all. A run takes 0.4 to 1.6 s with
+its compile, so the four-state simulator serves for the whole list.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - run (``lanes-2``)
      - 3 lanes
      - simulated (ns)
      - 5 lanes
@@ -97,11 +107,21 @@ compile, so the four-state simulator serves for the whole list.
      - 4,634
      - pass
      - 3,823
+   * - ``share``
+     - pass
+     - 1,732
+     - pass
+     - 1,588
    * - ``hazards``
      - pass
      - 1,693
      - pass
      - 1,188
+   * - ``carries``
+     - pass
+     - 9,193
+     - pass
+     - 5,996
    * - ``random-seed1``
      - pass
      - 4,798
@@ -113,16 +133,16 @@ compile, so the four-state simulator serves for the whole list.
      - pass
      - 2,967
    * - ``rounding``
-     - fail
-     - 6,360
-     - fail
-     - 3,528
+     - pass (failed in ``lanes-1``)
+     - 7,908
+     - pass (failed in ``lanes-1``)
+     - 4,540
 
 Rounding run
 ------------
 
-The rounding run fails at both lane counts on its tie-rate check, which
-requires tie records to step at 99.0% of peak or more::
+In ``lanes-1`` the rounding run failed at both lane counts on its tie-rate
+check, which then required tie records to step at 99.0% of peak or more::
 
   bench lanes 3: rounding FAIL: [6359.856 ns] rounding: tie records stepped at 96.97% of peak, below 99.0%, so a tile waited without a fifth plane
   bench lanes 5: rounding FAIL: [3528.024 ns] rounding: tie records stepped at 98.46% of peak, below 99.0%, so a tile waited without a fifth plane
@@ -132,16 +152,18 @@ of ``ffff``, at clock cycle 7,162 (3 lanes) and 3,973 (5 lanes). The window
 holds 384 records, 48 a tile, in 1,056 cycles at 3 lanes and 624 at 5. That
 is 22 and 13 cycles a record, exactly the steps of a compressed block, so
 every tile issued a step in every cycle and none waited. The figures are the
-schedule's ceilings, 64/66 and 64/65 of peak. The bench's bound of 99.0% is
-fixed, and only a ceiling of 100% (4 lanes) can meet it. The RTL is
-therefore not at fault, and the run's message that a tile waited is wrong at
-these lane counts. The bench was left as it is, so the run stays failing
-until its bound is taken against the lane count's ceiling.
+schedule's ceilings, 64/66 and 64/65 of peak. The bound of 99.0% of peak
+was written for four lanes, whose ceiling is 100%, so the RTL was not at
+fault and the run's message that a tile waited was wrong at these lane
+counts. A diagnostic run with ``+max_errors=10`` went on past the first
+fault. The second window (greater or equal, clear value ``0000``) gave the
+same figures, these two faults were the only ones, and all 256 blocks of the
+run matched the model.
 
-A diagnostic run with ``+max_errors=10`` went on past the first fault. The
-second window (greater or equal, clear value ``0000``) gave the same figures,
-these two faults were the only ones, and all 256 blocks of the run matched
-the model.
+The bench now requires 99% of the compressed schedule's ceiling,
+``64/(LANES*ceil(64/LANES))``, which is 100% of peak at four lanes, so the
+signed-off runs are held to the same figure as before. In ``lanes-2`` the
+run passes at both lane counts.
 
 Workload throughput
 -------------------
@@ -161,7 +183,8 @@ The sequencer's arm for the second step of a RAM word was checked with
 Verilator's line coverage. The bench was built with ``--binary --timing
 --coverage-line`` from the same files as each copy, every entry was run, and
 ``verilator_coverage --annotate`` summed the counts. Verilator gave the same
-verdicts as the simulator: nine passes and the rounding fault at each count.
+verdicts as the simulator in ``lanes-1``: nine passes and the rounding fault
+at each count.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +194,7 @@ verdicts as the simulator: nine passes and the rounding fault at each count.
      - runs that reach it
    * - 3
      - 6,992 hits
-     - all nine that pass
+     - all nine that passed in ``lanes-1``
    * - 5
      - never reached
      - none
@@ -203,6 +226,5 @@ The target was seen to fail on bad inputs, each time with a non-zero exit:
 Not run
 -------
 
-The entries ``+test=carries`` and ``+test=share`` were not yet in the bench's
-list and did not run. The copies ran only as RTL, and no netlist was built
-at 3 or 5 lanes.
+The copies ran only as RTL, and no netlist was built at 3 or 5 lanes.
+``make bench-sim`` was not repeated with the twelve runs.

@@ -326,13 +326,12 @@ $(FLAT_DIR)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TILE_DIR)/final.v 
 signoff-top: $(TOP_DIR)/final.def $(TOP_GDS) $(TOP_NETLIST)
 	signoff run signoff/zru.toml $(SIGNOFF_FLAGS) --out build/signoff/zru
 
-# Picture of the routed top
+# Floorplan picture of the routed top: tiles, RAMs, keep-out, halos and the
+# top's cells, with its wires faint over them
 top-picture: doc/images/zru.png
-doc/images/zru.png: $(TOP_DIR)/final.def scripts/picture_routed.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(TOP_DIR)/routed.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
-		PICTURE_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
-		openroad -no_init -no_splash -gui -exit scripts/picture_routed.tcl
-	convert $(TOP_DIR)/routed.png -resize 800x -colors 64 $@
+doc/images/zru.png: $(TOP_DIR)/final.def $(TOP_TILE_VIEWS)/zru_tile.lef scripts/picture_floorplan.py
+	$(PYTHON_EXE) scripts/picture_floorplan.py --def $< --width 1200 --out $@ \
+		--lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef"
 
 $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb
 	@test -f $@
@@ -706,7 +705,8 @@ handoff_views = $(call handoff,$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_
 
 .PHONY: views top-views
 
-views: $(call handoff_views,zru_tile) $(call handoff_views,zru)
+# The views also draw the README's picture of the routed top again
+views: $(call handoff_views,zru_tile) $(call handoff_views,zru) doc/images/zru.png
 	@echo "views: every view of both levels is in $(HANDOFF_DIR)"
 
 # Top views, one session a corner, each with the tile's view of its corner.

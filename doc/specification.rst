@@ -400,8 +400,9 @@ port then hold one beat of each tile. The stages and the output stage hold up
 to nine beats that were merged before, so the order settles once 16 beats have
 left. Over any later window of ``8*k`` beats in which every tile keeps a beat
 waiting, each tile sends ``k`` beats, give or take one. The testbench holds
-every tile to this bound over beats 17 to 56 of a screen tile in which all
-blocks are raw, so that each tile has eight beats to send.
+every tile to this bound in every window of 8 to 40 beats within beats 17 to
+56 of a screen tile in which all blocks are raw, so that each tile has eight
+beats to send.
 
 Blocks leave in screen-tile order. The stage of the last column counts the
 blocks whose last beat it merges and moves to the next screen tile after

@@ -144,9 +144,10 @@ The review IDs are those of :doc:`design_review`.
    * - ``+test=share``
      - Three screen tiles in which every block goes raw, so that each tile has
        eight beats to send. ``wb_ready`` stays low until every tile's drain
-       buffer is full, then high, and each tile's beats on ``wb_`` are
-       counted over beats 17 to 56. Each tile must send five, give or take
-       one, as the specification's writeback share requires.
+       buffer is full, then high, and the tile of each beat on ``wb_`` is
+       noted. Every window of ``8*k`` beats (8 to 40) within beats 17 to 56
+       must hold ``k`` beats of each tile, give or take one, as the
+       specification's writeback share requires.
      - none; written for a surviving mutant (Results)
    * - ``+test=hazards``
      - The directed cases of ``tests/cases/hazards.txt`` (next section).

@@ -141,8 +141,7 @@ module zru_tb;
   bit cv_stalled = 1'b0;
   int tiles_reported = 0;
   bit share_counting = 1'b0;
-  int share_seen = 0;
-  int share_beats[8];
+  int share_order[$];
 
   typedef enum {WB_ON, WB_OFF, WB_RANDOM, WB_EVERY} wb_mode_t;
   wb_mode_t wb_mode = WB_ON;
@@ -320,11 +319,8 @@ module zru_tb;
 
     // writeback beats
     if (wb_fire) begin
-      if (share_counting) begin
-        share_seen++;
-        if (share_seen > SHARE_SKIP && share_seen <= SHARE_SKIP + SHARE_WINDOW)
-          share_beats[wb_block % 8]++;
-      end
+      if (share_counting)
+        share_order.push_back(wb_block % 8);
       text = board.beat(wb_data, wb_block, wb_raw, wb_last, int'(cycle + 1));
       if (text != "")
         fail(text);
@@ -958,15 +954,15 @@ module zru_tb;
     finish_run();
   endtask
 
-  // Every tile's drain buffer fills while wb_ready is low, then each tile's beats on the port are counted over
-  // a window that starts once the beats held in the writeback stages have left and ends while every tile still
-  // has beats to send.
+  // Every tile's drain buffer fills while wb_ready is low, then the tile of each beat on the port is noted. Every
+  // window of 8*k beats from beat SHARE_SKIP + 1 to the end of the span, while every tile still has beats to send,
+  // must hold k beats of each tile, give or take SHARE_BOUND.
   task automatic run_share();
-    int expected;
-    string counts;
+    string order;
+    int count[8];
+    int worst;
 
     start();
-    expected = SHARE_WINDOW / 8;
     for (int round = 0; round < SHARE_ROUNDS; round++) begin
       wb_mode = WB_OFF;
       for (int b = 0; b < BLOCKS; b++)
@@ -976,25 +972,39 @@ module zru_tb;
       repeat (SHARE_FILL)
         @(tick);
 
-      // count the beats of each tile
-      foreach (share_beats[t])
-        share_beats[t] = 0;
-      share_seen = 0;
+      // note the tile of each beat
+      share_order.delete();
       share_counting = 1'b1;
       wb_mode = WB_ON;
-      while (share_seen < SHARE_SKIP + SHARE_WINDOW)
+      while (share_order.size() < SHARE_SKIP + SHARE_WINDOW)
         @(tick);
       share_counting = 1'b0;
+      order = "";
+      foreach (share_order[i])
+        order = {order, $sformatf("%0d", share_order[i])};
+      $display("[%.3f ns] share round %0d: tiles of beats 1 to %0d: %s", $realtime, round, share_order.size(), order);
 
-      counts = "";
-      foreach (share_beats[t])
-        counts = {counts, $sformatf(" %0d", share_beats[t])};
-      $display("[%.3f ns] share round %0d: beats %0d to %0d by tile:%s", $realtime, round, SHARE_SKIP + 1,
-               SHARE_SKIP + SHARE_WINDOW, counts);
-      foreach (share_beats[t])
-        if (share_beats[t] < expected - SHARE_BOUND || share_beats[t] > expected + SHARE_BOUND)
-          fail($sformatf("tile %0d sent %0d of %0d beats, off its even share of %0d by more than %0d", t,
-                         share_beats[t], SHARE_WINDOW, expected, SHARE_BOUND));
+      // count every window of 8*k beats in the span
+      worst = 0;
+      for (int length = 8; length <= SHARE_WINDOW; length += 8) begin
+        for (int first = SHARE_SKIP; first + length <= SHARE_SKIP + SHARE_WINDOW; first++) begin
+          foreach (count[t])
+            count[t] = 0;
+          for (int i = first; i < first + length; i++)
+            count[share_order[i]]++;
+          foreach (count[t]) begin
+            if (count[t] - length / 8 > worst)
+              worst = count[t] - length / 8;
+            if (length / 8 - count[t] > worst)
+              worst = length / 8 - count[t];
+            if (count[t] < length / 8 - SHARE_BOUND || count[t] > length / 8 + SHARE_BOUND)
+              fail($sformatf("tile %0d sent %0d of beats %0d to %0d, off its even share of %0d by more than %0d", t,
+                             count[t], first + 1, first + length, length / 8, SHARE_BOUND));
+          end
+        end
+      end
+      $display("[%.3f ns] share round %0d: every window of 8 to %0d beats from beat %0d on is within %0d beat of the even share",
+               $realtime, round, SHARE_WINDOW, SHARE_SKIP + 1, worst);
       wait_drained();
     end
     finish_run();

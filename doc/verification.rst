@@ -282,8 +282,8 @@ The bench is tolerant only where the documents leave the outcome open.
 Running the bench
 -----------------
 
-The sign-off command builds the bench in Verilator and runs all ten entries
-from ``design.json``. Coverage and mutants use the same runs. Give each
+The sign-off command builds the bench in Verilator and runs all twelve
+entries from ``design.json``. Coverage and mutants use the same runs. Give each
 command its own output folder, because a run empties it first::
 
    signoff run signoff/zru.toml --only design,bench --out build/signoff_tb_bench
@@ -295,19 +295,23 @@ with ``signoff/zru_tile.toml`` in place of ``signoff/zru.toml``. The tile is
 tested where it stands, in all eight places, and its mutants are drawn in
 the ``zru_tile`` module, so each one is present in every tile. Its
 ``[[macro]]`` entries must name the models of both RAMs, since the bench
-instantiates the whole top. To run the bench in the four-state simulator, use
-the make target that ``tools/`` provides. A single run can be repeated with
-its plusargs, for example ``+test=random +seed=2``.
+instantiates the whole top. To run every entry in the four-state simulator,
+use ``make bench-sim``, and ``make bench-lanes`` for three and five lanes. A
+single run can be repeated with its plusargs, for example ``+test=random
++seed=2``.
 
-The mutant check takes about 14 minutes at the top and 3 minutes for the
+The mutant check takes about 12 minutes at the top and 3 minutes for the
 tile with four cores (``-j 4``), and the coverage check about 1.5 minutes.
 
 Results
 -------
 
-All ten runs pass in Verilator on the frozen RTL, at both levels. Together
-they take 3.4 s of simulation (``rtl_simulation_s``), against the 40 s that
-sign-off allows.
+All twelve runs pass in Verilator on the frozen RTL, at both levels, and in
+the four-state simulator (``make bench-sim``). Together they take 3.7 s of
+simulation (``rtl_simulation_s``), against the 40 s that sign-off allows.
+The figures below come from the sign-off command's ``design``, ``bench``,
+``coverage`` and ``mutants`` checks on the RTL at commit ``92e1439``,
+on the draw of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +321,8 @@ sign-off allows.
      - tile (``zru_tile``)
      - required
    * - bench runs
-     - 10 of 10 pass
-     - 10 of 10 pass
+     - 12 of 12 pass
+     - 12 of 12 pass
      - all
    * - ``throughput_pct``
      - 100.00
@@ -331,7 +335,7 @@ sign-off allows.
    * - tie records in ``+test=rounding``
      - 100.00% of peak
      - 100.00% of peak
-     - at least 99%
+     - at least 99% of the ceiling
    * - line coverage
      - 99.67% (612 of 614)
      - 99.40% (330 of 332)
@@ -341,11 +345,11 @@ sign-off allows.
      - 96.89% (156 of 161)
      - at least 90%
    * - mutants, all modules
-     - 27 of 30
+     - 28 of 30
      - 30 of 30
      - 26 of 30
    * - mutants, control logic
-     - 19 of 20
+     - 20 of 20
      - 18 of 20
      - 14 of 20
 
@@ -358,46 +362,107 @@ need an input that the bench never applies:
 
 * The arm of the step schedule in ``zru_sequencer`` for the second step of a
   RAM word. With four lanes every step starts on a RAM word, so only three
-  lanes reach it (five lanes also step one word at a time, see Lane counts).
+  lanes reach it (see Lane counts).
 * The arms without a load of the record queue entries, the live counts of
   ``zru_slot_update`` and the tile's ``ram_wdata`` and ``dr_data`` registers.
   Each of these registers sits behind a clock gate whose enable is the same
   condition, so the arm runs only while ``scan_en`` opens the gate, which is
   scan shift.
 
-The mutants that the bench does not catch are these:
+Mutants
+~~~~~~~
+
+Release 1.0 left five mutants alive across the two levels. Each was given a
+test or an argument, and the mutant check ran again on the same draw at both
+levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 32 14 54
 
    * - mutant
-     - reason
+     - fate
+     - test or argument
+   * - carry of column 9 in the stored plane's first compressor row of tile
+       3, lane 3, losing ``in1 & in2`` (top)
+     - killed by ``+test=carries``
+     - The sum is 1/64 of a depth unit low at x = 27 when bits 9, 7 and 4
+       of ``dzdx`` are 1, 0 and 1. The carry cases put every plane's sum
+       exactly on a rounding step, or one unit below it, along a diagonal
+       of its block, so any carry lost or gained there changes the depth.
+   * - bit 0 of the west turn count of writeback stage 1 inverted (top)
+     - killed by ``+test=share``
+     - The stage then always prefers the stream from the west. Its own
+       tiles get no beat for 16 beats and catch up later, so one tile sent
+       2 of beats 17 to 48 against the 4 of the even share.
+   * - ``busy`` of ``zru_drain`` with ``|stage_valid`` stuck at 1 (tile)
+     - killed by ``make bound-assertions``
+     - The core gate then never closes, and no output changes, so the
+       sign-off bench cannot see it and its check still counts the mutant
+       as alive. The gate assertion of the own check fails in ``+test=idle``
+       and ``+test=backpressure`` on a copy of the RTL with this change.
+   * - ``east_valid`` of feeder 1 with ``in_block[0]`` stuck at 0 (top)
+     - killed by ``make bound-assertions``
+     - Records of column 1 then travel to columns 2 and 3, where only the
+       payload registers load them. No output changes, so the sign-off
+       check still counts the mutant as alive. The feeder assertion fails in
+       ``+test=workload`` and ``+test=hazards`` on a copy of the RTL with
+       this change.
    * - ``id_valid`` of one slot stuck at 1 (``zru_slot``, slot 3 of store 2
        at the top, slot 2 of store 0 in the tile)
-     - A slot's ID is read only while its live count is not zero, and a slot
-       gets samples only after an allocation, which writes the valid bit.
-       No output changes.
-   * - ``east_valid`` of feeder 1 with ``in_block[0]`` stuck at 0
-     - Records of column 1 then also pass to columns 2 and 3, where no tile
-       owns them. Only the payload registers load more often.
-   * - ``busy`` of ``zru_drain`` with ``|stage_valid`` stuck at 1 (tile)
-     - The drain's busy only enables the whole-tile clock gate, so the core
-       clock runs while idle. The outputs are unchanged and only power rises.
-   * - carry of column 9 in the stored plane's first compressor row of tile
-       3, lane 3, losing ``in1 & in2``
-     - The sum is then 1/64 of a depth unit low, only at x = 27 and when
-       bits 9, 7 and 4 of ``dzdx`` are 1, 0 and 1, and the depth changes
-       only when the stored sum lies less than 1/64 above a step. The stored
-       planes of ``+test=rounding`` have their step on one column each, so
-       this case is reached only by chance.
-   * - bit 0 of the west turn count of writeback stage 1 inverted
-     - The stage then always prefers the stream from the west. Every beat
-       still leaves in order and the port stays busy, so only the share of
-       the port between tiles changes, which no run measures.
+     - argued, alive
+     - Slots 1 to 3 are written only by an allocation, and every such write
+       sets the valid bit, because only slot 0 takes the clear setup, which
+       writes it low. Both readers of the bit, the fifth-plane flag of the
+       sequencer and the match of the slot update, use it only together with
+       a live count above zero. A store's live counts are set to 64, 0, 0
+       and 0 when the store opens for a screen tile, and slots 1 to 3 gain
+       samples only after an allocation into them. So whenever the bit is
+       used it is 1 with or without the mutant, and no sequence of inputs
+       changes an output. Before a slot's first allocation the bit has no
+       value that the specification defines, since a free slot's ID is not
+       part of the block state. The argument was made by reading the RTL. No
+       proof was run, and the sign-off check's own proof did not finish in
+       its time.
 
-The four-state simulator and the gate-level runs were not repeated with the
-rounding run.
+The sign-off bench can't see the last three, because they change no port
+and the bench may not read inside the design. The mutant check therefore
+still lists them as survivors, and the two that the own check kills are
+counted there as alive.
+
+Lane counts
+~~~~~~~~~~~
+
+``LANES`` is accepted from 3 to 5. ``make bench-lanes`` runs the whole bench
+on copies of the RTL at 3 and 5 lanes, with ``+lanes`` set to match, outside
+sign-off, which judges the four-lane build. The record ``runs/lanes.rst``
+gives every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - runs
+     - ``throughput_pct``
+     - ceiling of the step schedule
+   * - 3
+     - 12 of 12 pass
+     - 95.42
+     - 97.0
+   * - 4 (``make bench-sim``)
+     - 12 of 12 pass
+     - 100.00
+     - 100
+   * - 5
+     - 12 of 12 pass
+     - 97.66
+     - 98.5
+
+The first lane run failed ``+test=rounding`` at 3 and 5 lanes, because its
+tie records were held to 99% of peak, which only four lanes can reach. The
+bound is now taken against the ceiling of the lane count, and is unchanged
+at four lanes. The sequencer's arm for the second step of a RAM word is
+reached at 3 lanes and not at 5.
 
 Own checks
 ----------

@@ -1,19 +1,5 @@
 #!/usr/bin/env python3
-"""Carry cases for the plane evaluators
-
-Writes tests/cases/carries.txt, which the testbench run +test=carries reads.
-Every plane is placed so that its exact sum, from the specification's depth
-formula, lies on a rounding step along a whole line of samples. A sum exactly
-on a step returns one depth less for any loss, however small, and a sum one
-unit below a step one depth more for any gain, so an evaluator that drops or
-adds a carry in any column returns another depth there.
-
-Each block takes four slot planes and a fifth that wins one sample, so that
-the block goes raw and the stored evaluator writes the depth of every other
-sample. Two raw records follow, whose own depths the record evaluator
-writes. The compare function is always, so every covered sample takes the
-record's depth. Usage: carry_cases.py [--tiles N] [--seed N] OUTPUT
-"""
+"""Carry cases for the plane evaluators"""
 
 import argparse
 import random
@@ -65,6 +51,9 @@ def depth_of(plane, x, y):
     return min(max(exact_sum(plane, x, y) >> 16, 0), 65535)
 
 
+# A sum exactly on a step returns one depth less for any loss, however small,
+# and a sum one unit below a step one depth more for any gain, so an evaluator
+# that drops or adds a carry in any column returns another depth there.
 def line_plane(rng, block, family, anchor, high):
     """Plane whose sum sits on a step along the line through ANCHOR"""
     cx, cy = corner(block)
@@ -99,6 +88,9 @@ def check_line(plane, block, samples, high):
             raise ValueError(f"block {block} sample {s}: depth {total >> 16} clamps")
 
 
+# Each block takes four slot planes and a fifth that wins one sample, so that
+# the block goes raw and the stored evaluator writes every other depth. Two raw
+# records along lines of the other family then write their own depths.
 def screen_tile(rng, tile, next_id, lines):
     """Commands of one screen tile, and the next free plane ID"""
     commands = [f"note screen tile {tile}"]

@@ -1,24 +1,141 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is commit ``c4adb70``. A fresh clone of it, with ``build`` linked
-to an empty folder, ran once, with ``THREADS=8``::
+Release 1.1
+-----------
+
+Release 1.1 is commit ``2547949``. It changes the tests of the frozen design
+and nothing that the layouts read: the RTL, the constraints and the layout
+scripts are those of release 1.0. It adds:
+
+* the bench runs ``+test=carries`` and ``+test=share``, and a bound on the
+  rounding run's tie rate that follows the lane count;
+* the own check ``make bound-assertions``, whose checkers are bound into
+  every tile and feeder stage of the RTL;
+* ``make bench-sim`` and ``make bench-lanes``, the whole bench in the
+  four-state simulator on the RTL and on copies at three and five lanes;
+* the floorplan picture of the routed top, which ``make views`` draws.
+
+A fresh clone of it, with ``build`` linked to an empty folder, ran once, with
+``THREADS=8``::
 
   make signoff SIGNOFF_FLAGS=--record
   make views
   make -k check-views
 
-``make signoff`` rebuilt both levels from the RTL: synthesis, the tile's
-layout, views and GDS, its whole sign-off (``tile-signoff-4``), the top's
-layout and GDS with the eight tiles merged in, its whole sign-off
+The sign-off runs are ``tile-signoff-5`` and ``top-signoff-6``. Both levels
+came out identical to release 1.0: the synthesized netlists and the routed
+DEF files of the tile and the top have the same SHA-256 sums, and KLayout's
+layout comparison finds the GDS of the tile and the top's merged GDS equal
+to 1.0's. The GDS files differ in 1,284 and 1,650 bytes, which the
+comparison does not count, since each structure records its time of
+writing. Every sign-off figure of both levels
+equals 1.0's but those of the bench, which has two more runs, and the
+top's mutant figures. The flat timing reports are the same files, byte for
+byte. ``runs/signoff.csv`` was written again with the same 21 figures a
+level.
+
+::
+
+  SIGNOFF PASS zru_tile: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, faults, record
+
+  PASS  bench        16 of 16 items passed, 138 s
+  PASS  gatesim      24 of 24 items passed, 227 s
+  PASS  mutants      2 of 2 items passed, 1024 s
+  OPEN  goals        1 of 2 items passed, 0 s
+        fail die_area_um2: 74209 (at most 66600) [open: ...]
+  SIGNOFF OPEN zru (not signed off): 28 passed; open: goals; not applicable:
+  frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - bench runs, both levels
+     - 10
+     - 12
+   * - ``rtl_simulation_s``, tile and top
+     - 3.1 s, 3.0 s
+     - 4.0 s, 4.1 s
+   * - mutants killed at the top, all and control
+     - 90%, 95%
+     - 93.3%, 100%
+   * - mutants killed in the tile, all and control
+     - 100%, 90%
+     - 100%, 90%
+   * - line and branch coverage, top
+     - 99.7%, 98.2%
+     - 99.7%, 98.2%
+   * - line and branch coverage, tile
+     - 99.4%, 96.9%
+     - 99.4%, 96.9%
+   * - setup and hold slack, tile
+     - +27.5 ps, +8.5 ps
+     - the same
+   * - setup and hold slack, top
+     - +7.7 ps, +4.5 ps
+     - the same
+   * - static IR drop, tile and top
+     - 0.32%, 1.86%
+     - the same
+
+The mutant survivors and their fates are in the verification document
+(Results). The own checks and the views of release 1.1 gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.1
+   * - flat timing, func and shift
+     - the same reports as 1.0: setup +6.6 ps at SS and hold +5.0 ps at FF
+       in func, setup +651.7 ps and hold +5.0 ps in shift
+   * - scan flush
+     - 20 of 20 tile chains, 191 of 191 chains of the routed top
+   * - four-state reset
+     - no unknown control output, RTL top and routed tile
+   * - bound assertions (new)
+     - all 12 bench runs pass with the checkers bound in; 71,606 quiet tile
+       cycles and 35,415 feeder records checked; the core gate closed at
+       most 4 cycles after the last port activity; both mutated copies
+       caught (22,389 gate and 2,328 feeder assertion failures)
+   * - tile power
+     - 7.15 mW full, quarter 38.6%, idle 4.1%
+   * - unit power
+     - standard cells 65.51 mW full, quarter 34.3%, idle 7.5%; RAMs about
+       61.9 mW in each window (estimate)
+   * - SLVT share
+     - tile 8.9%, top 6.3%
+   * - sizes
+     - tile 58.1% at the floorplan, top logic 26.1% (listed miss)
+   * - views (``make views``, ``make -k check-views``)
+     - every check passed; LEF of 456 and 920 pins against the GDS,
+       Liberty within 0.42 ps (tile) and 1.31 ps (top) of the routed
+       layouts, SPEF and SDC read back; the floorplan picture redrawn the
+       same as the committed one
+
+``make signoff`` took 76 minutes, ``make views`` 40 seconds after it and
+``make -k check-views`` 6 minutes. CI (``.ci/run`` with an empty ``HOME``,
+in a fresh clone of the same commit) passed in 14 minutes while the
+release's unit power check ran beside it.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``c4adb70``. A fresh clone of it ran the same three
+commands. ``make signoff`` rebuilt both levels from the RTL: synthesis, the
+tile's layout, views and GDS, its whole sign-off (``tile-signoff-4``), the
+top's layout and GDS with the eight tiles merged in, its whole sign-off
 (``top-signoff-5``), flat timing in both modes at SS and FF, and the own
-checks. Both sign-off runs recorded their figures in ``runs/signoff.csv``.
-The tile came out the same as the tile of the development build
+checks. The tile came out the same as the tile of the development build
 (``tile-route-8``), down to its DEF, and the top the same as
 ``top-route-17``.
 
-Sign-off
---------
+Sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -71,8 +188,8 @@ The top's power in sign-off, 135.8 mW, counts each tile at its own run's
 7.07 mW and each RAM at its view's internal power plus the specification's
 figure, and is an estimate.
 
-Flat timing and own checks
---------------------------
+Flat timing and own checks of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +214,8 @@ Flat timing and own checks
    * - sizes
      - tile 58.1% at the floorplan, top logic 26.1% (listed miss)
 
-Views
------
+Views of release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` built every view of both levels into ``build/handoff``: GDS,
 LEF, SS, TT and FF Liberty, netlist, one SPEF for all corners and the SDC of

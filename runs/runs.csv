@@ -55,3 +55,5 @@ top-signoff-4,signoff,7.8,0.0,4.5,,0,5133
 top-route-17,final,4.9,0.0,4.3,0,0,
 tile-signoff-4,signoff,27.5,0.0,8.5,,0,4365
 top-signoff-5,signoff,7.7,0.0,4.5,,0,5133
+tile-signoff-5,signoff,27.5,0.0,8.5,,0,4365
+top-signoff-6,signoff,7.7,0.0,4.5,,0,5133

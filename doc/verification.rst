@@ -307,11 +307,12 @@ Results
 -------
 
 All twelve runs pass in Verilator on the frozen RTL, at both levels, and in
-the four-state simulator (``make bench-sim``). Together they take 3.7 s of
+the four-state simulator (``make bench-sim``). Together they take 3.7 to 4.1 s of
 simulation (``rtl_simulation_s``), against the 40 s that sign-off allows.
 The figures below come from the sign-off command's ``design``, ``bench``,
 ``coverage`` and ``mutants`` checks on the RTL at commit ``92e1439``,
-on the draw of release 1.0.
+on the draw of release 1.0, and the release run of 1.1 (commit
+``2547949``) gave the same.
 
 .. list-table::
    :header-rows: 1

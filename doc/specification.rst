@@ -246,32 +246,70 @@ column serves the blocks with ``b % 4 == c`` and a record's tile is
 Link input and plane table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An accepted setup is registered and written to both plane-table macros in the
-next cycle: ``z0`` and ``dzdx`` to the first (``{dzdx, z0}``), ``dzdy`` to the
-low half of the second. A record presents its plane ID to both macros in the
-cycle that it is accepted, and takes the read data in the next cycle. If a
-setup write to the same ID happens in that cycle, the macros are not read and
-the registered setup is forwarded instead. A record therefore sees every setup
-accepted in an earlier cycle, and not one accepted in its own cycle, and the
-macros never read and write one address in the same cycle.
+An accepted setup passes two register stages. The first registers the port;
+the second writes both plane-table macros, in the second cycle after the
+setup was accepted: ``z0`` and ``dzdx`` to the first (``{dzdx, z0}``),
+``dzdy`` to the low half of the second. The second stage's valid is the
+macros' write enable.
+
+A record's plane ID is registered at the link input in the cycle that the
+record is accepted, and the macros are read in the next cycle, the read
+cycle, from that register; the record takes the read data in the cycle after.
+In the read cycle the second setup stage holds the setup accepted one cycle
+before the record, which the macros do not yet hold. If it has the record's
+ID, the macros are not read and the second stage's coefficients are
+forwarded. The first stage, which then holds a setup accepted in the record's
+own cycle, is never forwarded. The compare is made in the acceptance cycle,
+against the first stage, whose setup reaches the second stage at the same
+edge as the record's ID reaches its register, and the outcome is registered
+as the read enable and a forward flag. The macros' read enable is therefore a
+register output.
+
+A record therefore sees every setup accepted in an earlier cycle, and not one
+accepted in its own cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup accepted in
+     - record accepted in ``k`` gets it
+   * - ``k - 2`` or earlier
+     - from the macros, written at the end of ``k`` at the latest
+   * - ``k - 1``
+     - forwarded from the second stage in the read cycle ``k + 1``
+   * - ``k``
+     - no: it stands in the first stage in ``k + 1`` and is written at the
+       end of ``k + 2``
+
+The macros never read and write one address in the same cycle. A core reset
+clears both setup stages, the read enable and the forward flag, so a setup
+that has not reached the end of its write cycle is lost and the table keeps
+that ID's earlier word (which the interface leaves undefined, since setups
+must be sent again after a reset), and a record in its read cycle is lost
+with the buffer. The first record after a core reset can only be accepted
+once ``rs_cv_ready`` has risen, with the settings valid (see resets).
 
 The link input counts end-of-tile records. The first record after reset, and
 the record after every sixteenth end-of-tile record, starts a screen tile and
 latches the compare function and clear value in force. Every record of the
 screen tile carries that pair.
 
-Accepted records wait in a two-entry buffer. The head is dispatched when its
-tile has a credit. Each tile starts with four credits, one for each entry of
-its record queue, and returns one for each record that leaves the queue.
+Accepted records wait in a three-entry buffer. The head is dispatched when
+its tile has a credit. Each tile starts with four credits, one for each entry
+of its record queue, and returns one for each record that leaves the queue.
 Dispatch is in order, so a record that waits for a credit holds those behind
 it.
 
 ``rs_cv_ready`` is registered. It is high when the buffer can take a record in
 the next cycle, the core domain is out of reset, and the settings are valid
 (see resets). The dispatch is registered too. Both are decided one cycle ahead
-from the buffer count, the tiles of the two buffered records and of the record
-being accepted, and the tiles' credits. A record accepted into an empty buffer
-is therefore dispatched in the next cycle if its tile has a credit.
+from the buffer count, the tiles of the buffered records and the tiles'
+credits. A record's coefficients arrive in the second cycle after its
+acceptance, so only a record that was buffered at the start of a cycle can be
+dispatched in the next one: a record accepted into an empty buffer in cycle
+``k`` is dispatched in ``k + 2`` if its tile has a credit. The third entry
+holds the record accepted while the one before it waits for its read data,
+so the link input takes a record in every cycle while the tiles have credits.
 
 Broadcast feeders
 ~~~~~~~~~~~~~~~~~
@@ -496,8 +534,8 @@ the node raises after its reset, and apply from the next screen tile.
 Clock gating
 ------------
 
-Clock gates are ``zru_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``, with
-the test enable on ``scan_en``. They stand on:
+Clock gates are ``zru_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``. The
+gates of scan flops take their test enable from ``scan_en``. They stand on:
 
 * every lane, enabled by the registered coverage of its next step;
 * every slot of every bank, enabled on a write to it;
@@ -510,6 +548,42 @@ the test enable on ``scan_en``. They stand on:
 * at the top, each feeder stage, drain buffer and writeback stage, on its
   payload registers, enabled by the valid that loads them. Valid bits,
   pointers and counters run on the free clock.
+
+Each of the ten RAMs has a gate on its read clock and one on its write
+clock, at the top beside the RAM, inside the RAM's wrapper. A gate's enable
+is the signal on the RAM's own enable pin, so a RAM clock has a rising edge
+at the end of exactly those cycles in which that enable is high, and is low
+in every other cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM clock
+     - enable, equal to the RAM's pin
+     - runs at the end of
+   * - raw RAM ``t``, ``rclk``
+     - tile ``t``'s ``ram_ren``
+     - each cycle in which the tile reads its raw RAM (raw steps and drain
+       reads)
+   * - raw RAM ``t``, ``wclk``
+     - tile ``t``'s ``ram_wen``
+     - each cycle in which the tile writes its raw RAM
+   * - plane RAMs, ``rclk``
+     - the link input's registered read enable
+     - the read cycle of each accepted record whose plane is not forwarded
+   * - plane RAMs, ``wclk``
+     - the second setup stage's valid
+     - the write cycle of each accepted setup, the second cycle after its
+       acceptance
+
+The RAM gates clock no scan flop and the RAMs are on no chain, so their test
+enable is tied low. Taking it from ``scan_en`` would also cost setup in
+``func``: the gates stand on the columns' clock taps, clocked some 40 ps
+before the tiles' clock pins, and ``scan_en`` reaches the outer columns last.
+In shift the RAM clocks follow their enables, which come from scan flops; the
+RAMs' contents are not observed. In reset every one of these enables comes
+from a register with a synchronous reset and is low, so no RAM clock runs
+once the reset has acted; a write in flight when ``rst_n`` falls is lost.
 
 A tile is idle when every record credit and drain credit is home and every
 block that it has ended has sent its last drain word. An idle tile's core gate

@@ -11,7 +11,10 @@ shown with a failing case.
 Rows R1 to R13 come from the review of the plan and rows S1 to S3 from a second
 reading of it. The specification carries their fixes. Rows F1 to F13 come from
 the review of the specification and the interface, and row F14 from a
-testbench run. The fix column gives the change that the specification takes
+testbench run. Release 1.2 gates the RAMs' clocks and moves the plane-table
+read a cycle later. Rows R14 to R18 come from the review of that change in
+the plan, and rows G1 to G9 from a review of the changed plan and
+specification, held before the RTL was committed. The fix column gives the change that the specification takes
 for each. Work that changes the
 architecture later is reviewed the same way and its findings are added here.
 
@@ -342,3 +345,124 @@ that verification could read two ways. Testbench runs are named by their
        caused, and the core's ready is held low for 16 ``clk`` cycles after a
        reset so that a short reset is seen in ``ring_clk``.
      - ``+test=core_reset`` (write as ``rst_n`` rises)
+   * - R14
+     - The RAM gates' test enable on ``scan_en`` misses setup in ``func``.
+       ``scan_en`` reaches an outer tile's clock pin with 5.0 ps to spare, and
+       a gate on the column's tap is clocked 39 ps earlier and takes
+       ``scan_en`` one buffer later, so it needs 62 to 78 ps of setup at SS:
+       about -40 to -60 ps at RAMs 0, 3, 4 and 7.
+     - high
+     - The RAM gates clock no scan flop, so their test enable is tied low. In
+       ``shift`` the RAM clocks follow their enables.
+     - sign-off timing of the top (``top-signoff-7``), x-reset (no unknown
+       RAM clock after reset)
+   * - R15
+     - Plane-RAM gates on the west column's leaf miss hold at FF. The leaf
+       arrives at 258 to 260 ps, behind the link-input registers that now
+       drive the read pins, and the gate adds 35 to 85 ps, so the 16 read
+       pins miss their 50 ps of hold by 65 to 125 ps.
+     - medium
+     - Both plane-RAM gates of each RAM hang on column 0's tap, ahead of the
+       link-input registers. The registered read address needs no late
+       clock.
+     - sign-off hold at FF of the top (``top-signoff-7``), RAM-pin hold
+       derivation in :doc:`floorplan`
+   * - R16
+     - Write gate and forward taken from the first setup stage. (a) A setup
+       accepted in ``k`` opens the gate for edge ``k + 1``, when the write
+       enable is still 0, and closes it at ``k + 2``, so the setup is never
+       written. (b) Setup A of ID X in ``j - 1``, setup B and record R of X in
+       ``j``: forwarding the first stage gives R plane B.
+     - medium
+     - The write gate and the write enable are the second stage's valid. The
+       forward takes the second stage's data, never the first.
+     - ``make link-tests`` (cases setup-then-records and same-cycle, with
+       their fault copies), ``make bound-assertions`` (RAM gate checker)
+   * - R17
+     - A minimum-size clock gate cannot drive a RAM clock pin. ``ICGx1`` into
+       25 fF and its wire at SS has about 200 ps of delay and 400 ps of
+       transition, over the cells' 320 ps and the RAM view's 227 ps limits.
+     - low
+     - The layout swaps each RAM gate for ``ICGx8DC_ASAP7_75t_L`` beside its
+       RAM's clock pin, and the hold at the RAM pins is derived with its
+       delay.
+     - sign-off clocks and electrical checks of the top (``top-signoff-7``)
+   * - R18
+     - The whole unit's quarter-coverage target is at risk. Plane reads follow
+       the record rate (about 0.5 a cycle, 3.0 mW), not the coverage.
+     - risk
+     - The target stands. If it misses, the power record gives the
+       arithmetic and the figure is listed.
+     - ``make power-unit`` (record Unit power)
+   * - G1
+     - The forwarded word has no register. Setup of ID 5 in ``k - 1``, setup
+       of ID 9 in ``k``, record of ID 5 in ``k``. In ``k + 2``, when the
+       record takes its data, the second stage holds ID 9's word and the
+       macros were not read, so a forward applied there gives plane 9.
+     - medium
+     - The forwarded word is stored in the record's buffer entry at the end
+       of the read cycle, and the specification says so.
+     - ``make link-tests`` (same-cycle case)
+   * - G2
+     - The same quarter-coverage risk as R18, recomputed. With the standard
+       cells at 40% of full load, the unit meets 40% only if the raw RAM
+       clocks run at about 36% duty at full load.
+     - risk
+     - As R18. The power record gives the raw RAM and plane-table duty of
+       each window.
+     - ``make power-unit`` (record Unit power)
+   * - G3
+     - The credit rule does not say when a credit is taken. If the decision
+       for the next cycle ignored a dispatch under way, a tile with one credit
+       left would get two records and its four-entry queue a fifth.
+     - risk
+     - The specification states that the decision counts a dispatch under
+       way. The RTL takes the credit in the dispatch cycle and subtracts it
+       in the decision, as in release 1.1.
+     - ``+test=backpressure``, ``+test=workload`` (credits exhausted)
+   * - G4
+     - Hold and setup at the RAM pins cannot be derived from the plan, which
+       gives neither the gate's delay nor the insertion to the registers that
+       drive the pins.
+     - risk
+     - :doc:`floorplan` derives the hold at the RAM pins at FF with the
+       gate's delay from the routed top.
+     - sign-off hold at FF of the top (``top-signoff-7``)
+   * - G5
+     - The RAMs' clock and leakage total is 61.8 mW by the view's energy, not
+       61.9 mW.
+     - low
+     - None. 61.9 mW is the timer's figure for the RAMs in the record Unit
+       power, which adds the pins' own switching to the clock energy.
+     - record Unit power
+   * - G6
+     - "A write in flight when ``rst_n`` falls is lost" is wrong for a write
+       whose enable is high at the edge where the reset acts. The gate has
+       latched it, so the RAM is written.
+     - low
+     - The specification says that such a write completes, and that a setup
+       still in the first stage is lost.
+     - ``make link-tests`` (reset case)
+   * - G7
+     - The plan's gate count and the documents' test-enable rule disagree:
+       "both plane-RAM gates" reads as two gates, and the integration notes
+       say every clock gate takes ``scan_en``.
+     - low
+     - Twenty gates, one for each clock pin of each RAM. The documents say
+       that only the gates of scan flops take ``scan_en``.
+     - ``make bound-assertions`` (one checker for each of the 20 gates)
+   * - G8
+     - The raw RAM's write pin is not named. The tile's port gives four write
+       enables as well as ``ram_wen``.
+     - low
+     - ``ram_wen`` drives the RAM's ``wen_in`` and the gate. The four
+       ``ram_wmask`` bits are a mask under it.
+     - ``make bound-assertions`` (RAM gate checker)
+   * - G9
+     - A registered ready accepts a transfer at the first edge after
+       ``rst_n`` falls, while the core is in reset, which the requirements
+       do not allow. It predates release 1.2 (row F13).
+     - low
+     - None in this release, which keeps the ports' behaviour. The
+       interface states that such a transfer is lost. Listed as open.
+     - ``+test=core_reset`` (``rst_n`` falling with valid held)

@@ -271,8 +271,11 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock gate
-is open, since ``scan_en`` is also their test enable. Hold both resets
-inactive while you shift. In functional mode ``scan_en`` must be 0.
+of a scan flop is open, since ``scan_en`` is also its test enable. The RAMs'
+clock gates have their test enable tied low, so in shift the RAM clocks
+follow the RAM enables, which come from scan flops, and the RAM contents are
+not observed. Hold both resets inactive while you shift. In functional mode
+``scan_en`` must be 0.
 
 Every flop but the four of the two reset synchronizers, which have no scan
 twin, is on a chain (record Top-level synthesis). ``scan_in`` and

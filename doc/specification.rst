@@ -257,8 +257,10 @@ record is accepted, and the macros are read in the next cycle, the read
 cycle, from that register; the record takes the read data in the cycle after.
 In the read cycle the second setup stage holds the setup accepted one cycle
 before the record, which the macros do not yet hold. If it has the record's
-ID, the macros are not read and the second stage's coefficients are
-forwarded. The first stage, which then holds a setup accepted in the record's
+ID, the macros are not read, and the second stage's coefficients are
+forwarded into the record's buffer entry, which stores them at the end of the
+read cycle, since the second stage takes the next setup at that edge. The
+first stage, which then holds a setup accepted in the record's
 own cycle, is never forwarded. The compare is made in the acceptance cycle,
 against the first stage, whose setup reaches the second stage at the same
 edge as the record's ID reaches its register, and the outcome is registered
@@ -282,11 +284,12 @@ accepted in its own cycle:
        end of ``k + 2``
 
 The macros never read and write one address in the same cycle. A core reset
-clears both setup stages, the read enable and the forward flag, so a setup
-that has not reached the end of its write cycle is lost and the table keeps
-that ID's earlier word (which the interface leaves undefined, since setups
-must be sent again after a reset), and a record in its read cycle is lost
-with the buffer. The first record after a core reset can only be accepted
+clears both setup stages, the read enable and the forward flag at the edge
+where it acts. A setup whose write enable is high at that edge is still
+written, and one in the first stage is lost, so the table keeps that ID's
+earlier word (the interface leaves the table undefined after a reset, since
+setups must be sent again). A record in its read cycle is lost with the
+buffer. The first record after a core reset can only be accepted
 once ``rs_cv_ready`` has risen, with the settings valid (see resets).
 
 The link input counts end-of-tile records. The first record after reset, and
@@ -304,7 +307,9 @@ it.
 the next cycle, the core domain is out of reset, and the settings are valid
 (see resets). The dispatch is registered too. Both are decided one cycle ahead
 from the buffer count, the tiles of the buffered records and the tiles'
-credits. A record's coefficients arrive in the second cycle after its
+credits. A tile's credit is taken in the cycle of its dispatch, and the
+decision for the next cycle already counts a dispatch under way, so a tile
+with one credit left never gets two records. A record's coefficients arrive in the second cycle after its
 acceptance, so only a record that was buffered at the start of a cycle can be
 dispatched in the next one: a record accepted into an empty buffer in cycle
 ``k`` is dispatched in ``k + 2`` if its tile has a credit. The third entry
@@ -566,7 +571,8 @@ in every other cycle:
      - each cycle in which the tile reads its raw RAM (raw steps and drain
        reads)
    * - raw RAM ``t``, ``wclk``
-     - tile ``t``'s ``ram_wen``
+     - tile ``t``'s ``ram_wen`` (the RAM's ``wen_in``; ``ram_wmask`` is a
+       mask under it)
      - each cycle in which the tile writes its raw RAM
    * - plane RAMs, ``rclk``
      - the link input's registered read enable

@@ -9,12 +9,33 @@ module zru_plane_ram (
   input  logic [63:0] wdata
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Each clock runs only in a cycle in which the macro acts: the gate's
+  // enable is the macro's own enable pin, a register output of the link
+  // input. The gates clock no scan flop, so their test enable is tied low;
+  // in shift the clocks follow the enables.
+  zru_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ren),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  zru_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wen),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),

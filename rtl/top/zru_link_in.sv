@@ -44,8 +44,16 @@ module zru_link_in
   logic        setup_clk;
   logic [6:0]  setup_id;
   logic [95:0] setup_coeff;
+  logic        write_valid;
+  logic        write_clk;
+  logic [6:0]  write_id;
+  logic [95:0] write_coeff;
   logic        record_accept;
-  logic        forward;
+  logic        forward_hit;
+  logic        read_ren;
+  logic        read_forward;
+  logic [6:0]  read_id;
+  logic [1:0]  read_target;
   logic        tile_start;
   logic [3:0]  eot_count;
   logic [2:0]  tile_func;
@@ -55,37 +63,44 @@ module zru_link_in
   logic [1:0]  entry_count;
   logic [1:0]  remaining;
   logic [1:0]  next_count;
-  logic        write_entry;
-  logic        read_entry;
-  logic [1:0]  entry_load;
-  logic [1:0]  coeff_load;
-  logic [1:0]  coeff_on_ram;
-  logic [91:0] entry_record [2];
-  logic [95:0] entry_coeff [2];
+  logic [1:0]  write_entry;
+  logic [1:0]  read_entry;
+  logic [1:0]  next_head;
+  logic [2:0]  entry_load;
+  logic [2:0]  coeff_load;
+  logic [2:0]  coeff_on_ram;
+  logic [91:0] entry_record [3];
+  logic [95:0] entry_coeff [3];
+  logic [2:0]  entry_tile [3];
   logic [91:0] head_record;
   logic [2:0]  credits [8];
   logic [7:0]  credit_taken;
   logic [7:0]  credit_left;
   logic [2:0]  head_tile;
-  logic [2:0]  tail_tile;
-  logic [2:0]  held_tile;
   logic [2:0]  next_tile;
-  logic        held_go;
-  logic        port_go;
   logic        next_dispatch;
   logic [95:0] head_coeff;
   logic        dispatch;
 
-  // register setups for the next cycle's write
+  // Entries are used in turn, 0, 1, 2, 0, ...
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  // Setups pass two stages: the first registers the port, the second writes
+  // the plane-table macros, so that the macros' write enable and its clock
+  // gate's enable are one register output.
   assign setup_accept = rs_pl_valid & rs_pl_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rs_pl_ready <= 1'b0;
       setup_write <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
       rs_pl_ready <= 1'b1;
       setup_write <= setup_accept;
+      write_valid <= setup_write;
     end
   end
 
@@ -101,17 +116,54 @@ module zru_link_in
     setup_coeff <= {rs_pl_dzdy, rs_pl_dzdx, rs_pl_z0};
   end
 
-  assign plane_wen = setup_write;
-  assign plane_waddr = setup_id;
-  assign plane_wdata = setup_coeff;
+  zru_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (setup_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
 
-  // Read the plane table in the acceptance cycle, straight from the port. A
-  // setup written to the same ID in this cycle is forwarded instead, so the
-  // macros never read and write one word together.
+  always_ff @(posedge write_clk) begin
+    write_id <= setup_id;
+    write_coeff <= setup_coeff;
+  end
+
+  assign plane_wen = write_valid;
+  assign plane_waddr = write_id;
+  assign plane_wdata = write_coeff;
+
+  // Register a record's plane ID and read the plane table in the next cycle,
+  // the read cycle. In that cycle the second setup stage holds the setup
+  // accepted in the record's own acceptance cycle less one, which the record
+  // must see and the macros do not yet hold; if it has the record's ID, the
+  // macros are not read and its data is forwarded. The first stage, which
+  // holds a setup accepted in the record's own cycle, is never forwarded.
+  // The compare is made in the acceptance cycle against the first stage,
+  // whose setup moves to the second stage at the same edge as the record's
+  // ID, so that the macros' read enable and its clock gate's enable are one
+  // register output.
   assign record_accept = rs_cv_valid & rs_cv_ready;
-  assign forward = setup_write & (setup_id == rs_cv_id);
-  assign plane_ren = record_accept & ~forward;
-  assign plane_raddr = rs_cv_id;
+  assign forward_hit = setup_write & (setup_id == rs_cv_id);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ren <= 1'b0;
+      read_forward <= 1'b0;
+    end else begin
+      read_ren <= record_accept & ~forward_hit;
+      read_forward <= record_accept & forward_hit;
+    end
+  end
+
+  // The ID and the entry of the record in its read cycle; they matter only
+  // when a read enable or forward is set.
+  always_ff @(posedge clk) begin
+    read_id <= rs_cv_id;
+    read_target <= write_entry;
+  end
+
+  assign plane_ren = read_ren;
+  assign plane_raddr = read_id;
 
   // latch the settings at each screen-tile start
   assign start_func = tile_start ? settings_func : tile_func;
@@ -137,56 +189,59 @@ module zru_link_in
   end
 
   // Decide the next cycle's dispatch and ready from this cycle's state, so
-  // that neither waits for the head entry, its tile and that tile's credits.
-  // The tiles of the head and of the last record accepted are kept apart
-  // from the entries for the same reason. A record on the port can only
-  // become the head of an empty buffer, so its tile is looked up beside the
-  // held one and the port's valid picks between them last.
+  // that neither waits for the head entry's data. A record's coefficients
+  // arrive from the macros in the second cycle after its acceptance, so only
+  // records that were already buffered at the start of this cycle can be
+  // dispatched in the next one: the head, or the entry after it if the head
+  // leaves now. The tile of the head is kept in its own register, which the
+  // credits and the feeders read at once.
   assign head_record = entry_record[read_entry];
   assign remaining = entry_count - {1'b0, dispatch};
   assign next_count = remaining + {1'b0, record_accept};
-  assign held_tile = (dispatch & entry_count[1]) ? tail_tile : head_tile;
-  assign held_go = credit_left[held_tile];
-  assign port_go = credit_left[rs_cv_block[2:0]];
-  assign next_tile = ((remaining == 2'd0) & record_accept) ? rs_cv_block[2:0] : held_tile;
-  assign next_dispatch = (remaining == 2'd0) ? (record_accept & port_go) : held_go;
+  assign next_head = dispatch ? next_entry(read_entry) : read_entry;
+  assign next_tile = (remaining != 2'd0) ? entry_tile[next_head]
+                   : record_accept ? rs_cv_block[2:0] : head_tile;
+  assign next_dispatch = (remaining != 2'd0) & credit_left[entry_tile[next_head]];
 
-  // track the two-entry buffer
+  // track the three-entry buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_count <= 2'd0;
-      write_entry <= 1'b0;
-      read_entry <= 1'b0;
+      write_entry <= 2'd0;
+      read_entry <= 2'd0;
       head_tile <= 3'd0;
-      tail_tile <= 3'd0;
       dispatch <= 1'b0;
       rs_cv_ready <= 1'b0;
-      coeff_on_ram <= 2'b00;
+      coeff_on_ram <= 3'b000;
     end else begin
       entry_count <= next_count;
-      write_entry <= write_entry ^ record_accept;
-      read_entry <= read_entry ^ dispatch;
-      head_tile <= next_tile;
       if (record_accept) begin
-        tail_tile <= rs_cv_block[2:0];
+        write_entry <= next_entry(write_entry);
       end
+      if (dispatch) begin
+        read_entry <= next_entry(read_entry);
+      end
+      head_tile <= next_tile;
       dispatch <= next_dispatch;
-      rs_cv_ready <= settings_valid & (next_count != 2'd2);
-      coeff_on_ram <= entry_load & {2{~forward}};
+      rs_cv_ready <= settings_valid & (next_count != 2'd3);
+      for (int entry = 0; entry < 3; entry++) begin
+        coeff_on_ram[entry] <= read_ren & (read_target == 2'(entry));
+      end
     end
   end
 
   // store records and their coefficients
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
     logic entry_clk;
     logic coeff_clk;
 
-    assign entry_load[entry] = record_accept & (write_entry == entry[0]);
+    assign entry_load[entry] = record_accept & (write_entry == 2'(entry));
 
-    // Coefficients read from the macros are stored only if the record was not
+    // A forwarded setup is stored in the read cycle. Coefficients read from
+    // the macros are stored in the next cycle, unless the record is
     // dispatched straight from the read data.
-    assign coeff_load[entry] = (entry_load[entry] & forward)
-                             | (coeff_on_ram[entry] & ~(dispatch & (read_entry == entry[0])));
+    assign coeff_load[entry] = (read_forward & (read_target == 2'(entry)))
+                             | (coeff_on_ram[entry] & ~(dispatch & (read_entry == 2'(entry))));
 
     zru_clock_gate u_entry_gate (
       .clk         (clk),
@@ -203,17 +258,20 @@ module zru_link_in
     );
 
     logic [91:0] record;
+    logic [2:0]  record_tile;
     logic [95:0] coeff;
 
     always_ff @(posedge entry_clk) begin
       record <= {start_clear, start_func, rs_cv_eot, rs_cv_mask, rs_cv_id, rs_cv_block[3]};
+      record_tile <= rs_cv_block[2:0];
     end
 
     always_ff @(posedge coeff_clk) begin
-      coeff <= coeff_on_ram[entry] ? plane_rdata : setup_coeff;
+      coeff <= coeff_on_ram[entry] ? plane_rdata : write_coeff;
     end
 
     assign entry_record[entry] = record;
+    assign entry_tile[entry] = record_tile;
     assign entry_coeff[entry] = coeff;
   end
 

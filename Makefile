@@ -389,9 +389,9 @@ TT_LIBS := $(call corner_libs,TT)
 CELL_MODELS := $(CHECK_DIR)/cells.v
 RAM_MODELS := sim/models/fakeregfile_128x64.v sim/models/fakeregfile_64x64.v
 CHECK_INCLUDES :=
-OWN_CHECKS := scan-flush x-reset bound-assertions power-figures power-unit slvt-share size-report
+OWN_CHECKS := scan-flush x-reset bound-assertions link-tests power-figures power-unit slvt-share size-report
 
-.PHONY: own-checks $(OWN_CHECKS) scan-flush-tile scan-flush-top x-reset-top x-reset-tile
+.PHONY: own-checks $(OWN_CHECKS) scan-flush-tile scan-flush-top x-reset-top x-reset-tile x-reset-fault
 
 own-checks: $(OWN_CHECKS)
 	@echo "own checks: all passed"
@@ -430,9 +430,9 @@ scan-flush-top: $(CELL_MODELS) $(TILE_DIR)/final.v $(TILE_DIR)/scan_chains.txt $
 		| tee $(CHECK_DIR)/scan_top.log
 
 # Control outputs after both resets, from an unknown start: the RTL top and
-# the routed tile. A run passes when the simulator exits 0 and its last line
-# is XRESET PASS.
-x-reset: x-reset-top x-reset-tile
+# the routed tile, and at the top the gated clocks of the ten RAMs. A run
+# passes when the simulator exits 0 and its last line is XRESET PASS.
+x-reset: x-reset-top x-reset-fault x-reset-tile
 
 # $(1) name, $(2) files, $(3) defines
 define x_reset
@@ -446,15 +446,40 @@ endef
 x-reset-top: $(TOP_RTL) $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v scripts/x_reset_tb.sv
 	$(call x_reset,top,$(TOP_RTL) $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v,)
 
+# A copy of the top whose plane-table read enable has no reset must fail, on
+# the read clocks of both plane RAMs alone
+XRESET_FAULT_DIR := $(CHECK_DIR)/x_reset_fault
+XRESET_FAULT_RTL := $(patsubst rtl/top/zru_link_in.sv,$(XRESET_FAULT_DIR)/zru_link_in.sv,$(TOP_RTL))
+$(XRESET_FAULT_DIR)/zru_link_in.sv: rtl/top/zru_link_in.sv
+	@mkdir -p $(@D)
+	sed "/read_ren <= 1'b0;/d" $< > $@
+	@test "$$(diff $< $@ | grep -c '^<')" = 1 || { echo "x-reset: the mutation of $< did not remove exactly one line"; exit 1; }
+
+x-reset-fault: $(XRESET_FAULT_DIR)/zru_link_in.sv $(TOP_RTL) $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v \
+		scripts/x_reset_tb.sv
+	@echo "x-reset: top with the plane table's read enable left without reset, which must fail"
+	@timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,x_reset_tb,$(XRESET_FAULT_RTL) $(RAM_MODELS) \
+		sim/models/ICGx1_ASAP7_75t_R.v scripts/x_reset_tb.sv,,) > $(XRESET_FAULT_DIR)/x_reset.log 2>&1; \
+		status=$$?; log=$(XRESET_FAULT_DIR)/x_reset.log; grep "^xreset: .* unknown at" $$log; \
+		test $$status -eq 1 && test "$$(tail -n 1 $$log)" = "XRESET FAIL" \
+		&& test "$$(grep -c '^xreset: .* unknown at' $$log)" = 2 \
+		&& grep -q "^xreset: u_plane_ram_0.read_clk unknown at" $$log \
+		&& grep -q "^xreset: u_plane_ram_1.read_clk unknown at" $$log \
+		|| { echo "x-reset: the copy was not caught on the plane RAMs' read clocks alone (exit $$status)"; exit 1; }
+	@echo "x-reset: the copy fails on the plane RAMs' read clocks, as it must"
+
 x-reset-tile: $(CELL_MODELS) $(TILE_DIR)/final.v scripts/x_reset_tb.sv
 	$(call x_reset,tile,$(PKG) $(CELL_MODELS) $(TILE_DIR)/final.v,XRESET_TILE)
 
-# Bench runs on the RTL with assertions bound into every tile and feeder
-# stage. They check that the core gate of a quiet tile closes, and that each
-# stage loads and passes east only the records that it must. Two mutated
-# copies of the RTL must each fail an assertion while the bench passes them.
+# Bench runs on the RTL with assertions bound into every tile, feeder stage
+# and RAM wrapper. They check that the core gate of a quiet tile closes, that
+# each stage loads and passes east only the records that it must, and that
+# each RAM clock rises exactly at the end of the cycles in which its enable
+# is high. Three mutated copies of the RTL must each fail an assertion while
+# the bench passes them.
 ASSERT_DIR := $(CHECK_DIR)/assertions
-ASSERT_SOURCES := tests/assertions/zru_gate_check.sv tests/assertions/zru_feeder_check.sv tests/assertions/zru_checks.sv
+ASSERT_SOURCES := tests/assertions/zru_gate_check.sv tests/assertions/zru_feeder_check.sv \
+	tests/assertions/zru_ram_clock_check.sv tests/assertions/zru_checks.sv
 ASSERT_BENCH := $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v model/zru_model.sv tb/zru_tb_pkg.sv tb/zru_tb.sv \
 	$(ASSERT_SOURCES)
 ASSERT_DEPS := $(TOP_RTL) $(ASSERT_BENCH) $(wildcard model/*.svh tb/*.svh) tests/cases/hazards.txt tests/cases/carries.txt \
@@ -462,6 +487,7 @@ ASSERT_DEPS := $(TOP_RTL) $(ASSERT_BENCH) $(wildcard model/*.svh tb/*.svh) tests
 ASSERT_RUNS := workload quarter idle core_reset ring_reset backpressure share hazards carries random-1 random-2 rounding
 DRAIN_BUSY_RUNS := idle backpressure
 FEEDER_EAST_RUNS := workload hazards
+RAM_STUCK_RUNS := idle hazards
 assert_logs = $(addprefix $(ASSERT_DIR)/$(1)/,$(addsuffix .log,$(2)))
 
 # random-N runs the random test with seed N
@@ -482,6 +508,21 @@ $(ASSERT_DIR)/feeder_east/zru_feeder.sv: rtl/top/zru_feeder.sv
 	sed "/east_valid <= in_valid/s/in_block\[1:0\]/(COLUMN == 1 ? {in_block[1], 1'b0} : in_block[1:0])/" $< > $@
 	@! cmp -s $< $@ || { echo "assertions: the mutation left $< unchanged"; exit 1; }
 
+# The read gate of u_raw_ram_2 alone has its enable stuck at 1. The wrapper
+# takes a parameter for it, so that the copy keeps the module name that the
+# checker is bound to.
+RAM_STUCK_RTL := $(patsubst rtl/mem/zru_raw_ram.sv,$(ASSERT_DIR)/ram_stuck/zru_raw_ram.sv,\
+	$(patsubst rtl/top/zru.sv,$(ASSERT_DIR)/ram_stuck/zru.sv,$(TOP_RTL)))
+$(ASSERT_DIR)/ram_stuck/zru_raw_ram.sv: rtl/mem/zru_raw_ram.sv
+	@mkdir -p $(@D)
+	sed -e "s/^module zru_raw_ram (/module zru_raw_ram #(parameter bit READ_GATE_STUCK = 1'b0) (/" \
+		-e "s/\.enable      (ren),/.enable      (ren | READ_GATE_STUCK),/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 2 || { echo "assertions: the mutation of $< did not change exactly two lines"; exit 1; }
+$(ASSERT_DIR)/ram_stuck/zru.sv: rtl/top/zru.sv
+	@mkdir -p $(@D)
+	sed "s/^  zru_raw_ram u_raw_ram_2 (/  zru_raw_ram #(.READ_GATE_STUCK(1'b1)) u_raw_ram_2 (/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "assertions: the mutation of $< did not change exactly one line"; exit 1; }
+
 # $(1) run, $(2) RTL files, $(3) clean, or the assertion that must fail
 define assert_run
 	@mkdir -p $(@D)
@@ -499,12 +540,26 @@ $(ASSERT_DIR)/drain_busy/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/drain_busy/zru_drai
 	$(call assert_run,$*,$(DRAIN_BUSY_RTL),gate)
 $(ASSERT_DIR)/feeder_east/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/feeder_east/zru_feeder.sv
 	$(call assert_run,$*,$(FEEDER_EAST_RTL),feeder)
+$(ASSERT_DIR)/ram_stuck/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/ram_stuck/zru_raw_ram.sv $(ASSERT_DIR)/ram_stuck/zru.sv
+	$(call assert_run,$*,$(RAM_STUCK_RTL),ram)
 
 bound-assertions: $(call assert_logs,rtl,$(ASSERT_RUNS)) $(call assert_logs,drain_busy,$(DRAIN_BUSY_RUNS)) \
-		$(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS))
+		$(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) $(call assert_logs,ram_stuck,$(RAM_STUCK_RUNS))
 	@set -o pipefail; python3 scripts/assertion_runs.py summary --clean $(call assert_logs,rtl,$(ASSERT_RUNS)) \
 		--drain-busy $(call assert_logs,drain_busy,$(DRAIN_BUSY_RUNS)) \
-		--feeder-east $(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) | tee $(ASSERT_DIR)/summary.log
+		--feeder-east $(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) \
+		--ram-stuck $(call assert_logs,ram_stuck,$(RAM_STUCK_RUNS)) | tee $(ASSERT_DIR)/summary.log
+
+# Directed cases of the link input and the plane table, on the RTL and on
+# copies with one fault each, which the script writes under build/link_tests
+LINK_DIR := build/link_tests
+LINK_FILES := $(PKG) rtl/common/zru_clock_gate.sv rtl/mem/zru_plane_ram.sv rtl/top/zru_link_in.sv \
+	sim/models/fakeregfile_128x64.v sim/models/ICGx1_ASAP7_75t_R.v tests/link/zru_link_tb.sv
+
+link-tests: $(LINK_FILES) scripts/link_tests.py
+	@mkdir -p $(LINK_DIR)
+	@set -o pipefail; python3 scripts/link_tests.py --out $(LINK_DIR) --timeout $(CHECK_TIMEOUT) --files $(LINK_FILES) \
+		-- $(call CHECK_SIM,zru_link_tb,,,) | tee $(LINK_DIR)/summary.log
 
 # Power of the routed tile over the windows of three bench runs. Every tile
 # of the top runs the routed netlist, and the nets of dut.u_tile_0 are dumped

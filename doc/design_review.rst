@@ -402,7 +402,8 @@ that verification could read two ways. Testbench runs are named by their
      - medium
      - The forwarded word is stored in the record's buffer entry at the end
        of the read cycle, and the specification says so.
-     - ``make link-tests`` (same-cycle case)
+     - ``make link-tests`` (case a, with setups to other IDs accepted beside
+       the records)
    * - G2
      - The same quarter-coverage risk as R18, recomputed. With the standard
        cells at 40% of full load, the unit meets 40% only if the raw RAM

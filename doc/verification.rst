@@ -469,8 +469,8 @@ Own checks
 ----------
 
 Sign-off does not flush the scan chains, look for unknown outputs after
-reset, compare the power of the three workloads or count SLVT cells, so the
-project's own checks do. Each one prints its progress and its figures
+reset, look inside the design, compare the power of the three workloads or
+count SLVT cells, so the project's own checks do. Each one prints its progress and its figures
 (``FIGURE`` lines), and exits non-zero when a target is missed or when it
 cannot run. Run them all with ``make -k own-checks``, since make otherwise
 stops at the first failing check. Their outputs go to ``build/checks``.
@@ -493,11 +493,15 @@ stops at the first failing check. Their outputs go to ``build/checks``.
        inverted when that length is odd, and the chains of a level hold all
        of its scan flops
    * - ``x-reset``
-     - Starts the RTL top and the routed tile from unknown state, holds both
-       resets for 24 ``clk`` cycles, releases ``ring_rst_n`` and then
-       ``rst_n``, and samples the control outputs for 600 cycles on the
-       falling edge of their clock.
-     - no control output is unknown after the release
+     - Starts the RTL top and the routed tile from unknown state, asserts
+       both resets before the first clock edge and holds them for 24 ``clk``
+       cycles, releases ``ring_rst_n`` and then ``rst_n``, and samples the
+       control outputs for 600 cycles on the falling edge of their clock. At
+       the top it also samples the 20 gated RAM clocks while ``clk`` is high.
+       A copy of the top with a RAM enable left without reset must fail
+       (Unknown RAM clocks).
+     - no control output and no RAM clock is unknown after the release, and
+       the copy fails on its two RAM clocks alone
    * - ``bound-assertions``
      - Runs all twelve bench tests on the RTL top at a 0.888 ns clock, with
        checkers bound into every ``zru_tile`` and every feeder stage. A tile
@@ -511,13 +515,23 @@ stops at the first failing check. Their outputs go to ``build/checks``.
        first word are counted apart. A feeder checker requires every
        valid record to belong to the stage's column or a later one, and
        ``east_valid``, ``north_valid`` and ``south_valid`` to follow exactly
-       the later columns and the owning tile. Two mutated copies of the RTL
-       are also run: a drain that is always busy (``+test=idle`` and
-       ``+test=backpressure``) and a feeder 1 that passes its own column
-       east (``+test=workload`` and ``+test=hazards``).
+       the later columns and the owning tile. A RAM checker in every
+       ``zru_raw_ram`` and ``zru_plane_ram`` holds each gated clock to its
+       enable (RAM clock assertions). Three mutated copies of the RTL are
+       also run: a drain that is always busy (``+test=idle`` and
+       ``+test=backpressure``), a feeder 1 that passes its own column east
+       (``+test=workload`` and ``+test=hazards``), and a read gate of
+       ``u_raw_ram_2`` that is always enabled (``+test=idle`` and
+       ``+test=hazards``).
      - every run on the RTL ends with ``BENCH PASS`` and no failed
        assertion, and every mutant run ends with ``BENCH PASS`` and fails
        the assertion of its rule
+   * - ``link-tests``
+     - Runs six directed cases on ``zru_link_in`` and the plane RAMs in a
+       testbench of their own, on the RTL and on seven copies with one fault
+       each (Link input cases).
+     - every case passes on the RTL, and each copy fails the cases listed
+       for it
    * - ``power-figures``
      - Takes the standard-cell power of the routed tile over the windows of
        ``+test=workload`` (full load), ``+test=quarter`` and ``+test=idle``,
@@ -563,6 +577,174 @@ each dumped net is a net of the routed netlist. Every pin on a net takes the
 net's toggle rate and duty, clock pins included, so gated and stopped clocks
 count. The activity is that of a zero-delay simulation, so glitches are left
 out, and a net that the simulator holds unknown toggles at no time.
+
+Link input cases
+~~~~~~~~~~~~~~~~
+
+``make link-tests`` runs a testbench of its own (``tests/link/zru_link_tb.sv``)
+around ``zru_link_in`` and the two ``zru_plane_ram`` wrappers, wired as in
+``zru`` and simulated with the RAM and clock gate models of ``sim/models``.
+The testbench drives the link input's ``rst_n`` directly, so it acts as the
+synchronized core reset. Inputs change 0.2 ns after the rising edge and
+outputs are sampled on the falling edge. Each credit comes back three cycles
+after its dispatch unless a case holds it.
+
+Every dispatch on ``rec_`` is compared with the oldest accepted record: ID,
+block, mask and the plane that the case states (``{rec_dzdy, rec_dzdx,
+rec_z0}``). In every cycle the testbench also requires that ``rs_cv_ready``
+is high only after a cycle with the reset released and the settings valid,
+that ``rs_pl_ready`` is high only after a cycle with the reset released,
+that no ready, table enable or ``rec_valid`` is unknown, and that the macros
+never read and write one ID in the same cycle. Each case checks that its
+setups and records are accepted in the cycles that it names, so a case that
+no longer reaches its condition fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - case
+     - traffic
+     - required outcome
+   * - a
+     - A setup to ID 1 in cycle ``k`` and records to ID 1 in ``k + 1``,
+       ``k + 2`` and ``k + 3``. The same for ID 3, with setups to other IDs
+       accepted beside the records, so that the first stage holds another
+       setup in each read cycle.
+     - Every record gets the new plane.
+   * - b
+     - Setup A to ID 5 in ``j - 1``, setup B and a record to ID 5 in ``j``,
+       and a record to ID 5 in ``j + 1``. Then a setup and a record to ID 6
+       in one cycle with no setup before, and records to ID 6 one and four
+       cycles later.
+     - The record of ``j`` gets A and that of ``j + 1`` gets B. The record
+       beside the setup to ID 6 gets the older word, the later ones the new
+       plane.
+   * - c
+     - A core reset, then a setup and a record to ID 8 offered from the first
+       cycle after the release until they are taken, and a record to ID 8
+       after them. A second reset with the settings invalid until four cycles
+       after the release, with a setup and a record to ID 7 offered from the
+       first cycle.
+     - Nothing is taken in the first cycle. Both readies rise in the second,
+       so the setup and the record are taken together and the record gets
+       ID 8's older word, the next one the new plane. With late settings,
+       the setup is taken in the second cycle and the record exactly in the
+       cycle after the settings become valid, with the new plane.
+   * - d
+     - A setup to ID 10, then a setup and a record to ID 9, and ``rst_n`` low
+       for three cycles from the next cycle. At the reset the setup to ID 10
+       is in its write cycle, the setup to ID 9 in the first stage and the
+       record in its read cycle. After the release, records to IDs 9 and 10,
+       and a new setup to ID 9 with one record forwarded from it and one read
+       from the table.
+     - The record in its read cycle is never dispatched. ID 9 keeps its
+       earlier word. ID 10 holds the new setup, because its write ends at the
+       edge that clears the stages. After the reset, forwarding and table
+       reads work as before.
+   * - e
+     - 24 records in 24 cycles to all eight tiles, with credits available.
+     - Every record is taken in its cycle, and dispatches follow from the
+       second cycle after the first acceptance, one in every cycle.
+   * - f
+     - Four records use up tile 5's credits, which are held for 12 cycles. A
+       fifth record to tile 5 (ID 12) waits, ID 12 is set up again, and a
+       record to ID 12 for tile 6 is sent behind it.
+     - Exactly four records reach tile 5 before its credits return, and
+       nothing passes the waiting record. It keeps the plane read at its
+       acceptance, and the record behind it gets the new plane.
+
+``scripts/link_tests.py`` runs the testbench on the RTL and on seven copies,
+each with one fault. It writes each copy under ``build/link_tests`` and
+refuses a fault whose text does not occur exactly once in its file. A run
+must print a line for each case with at least one check, and end with a
+verdict that agrees with them. The RTL must exit 0 with every case passed,
+and each copy must exit 1 with at least its listed cases failed. A missing
+file, a time-out or a line that the script cannot read fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 12 18
+
+   * - copy
+     - fault
+     - must fail
+     - failed in the last run
+   * - ``forward_first_stage``
+     - A forwarded record stores the first stage's coefficients.
+     - a, b
+     - a, b
+   * - ``write_gate_first_stage``
+     - The write gate of each plane RAM is enabled by the first stage's
+       valid, one cycle before the macro's ``wen``.
+     - a
+     - a, b, c, d
+   * - ``forward_compare_dropped``
+     - No record is forwarded.
+     - a, b
+     - a, b, c, d, f
+   * - ``second_stage_reset``
+     - A reset loads the second stage's valid from the first stage instead
+       of clearing it.
+     - d
+     - d
+   * - ``ready_without_settings``
+     - ``rs_cv_ready`` ignores ``settings_valid``.
+     - c
+     - c, d, e, f
+   * - ``read_data_not_kept``
+     - An entry stores forwarded coefficients but never the read data.
+     - f
+     - f
+   * - ``credit_under_way``
+     - The dispatch decision takes a tile's credits without the dispatch
+       under way.
+     - f
+     - f
+
+The write gate copy reaches the first stage through the upward name
+``u_link_in.setup_write``, which resolves in this testbench as in ``zru``.
+
+RAM clock assertions
+~~~~~~~~~~~~~~~~~~~~
+
+``make bound-assertions`` binds ``tests/assertions/zru_ram_clock_check.sv``
+into every ``zru_raw_ram`` and ``zru_plane_ram``. At each falling edge of
+``clk`` the checker takes ``ren`` and ``wen``. They are register outputs, so
+this is the value that the gate latches for the next rising edge. At the
+following falling edge it requires exactly one rising edge of ``read_clk``
+(``write_clk``) in between if the enable was high, and none if it was low.
+Each channel is checked from its first known enable, and an unknown enable
+after that fails. Each wrapper prints one line, which the script reads:
+
+.. code-block:: text
+
+   ASSERT ram SCOPE read_cycles N read_edges N write_cycles N write_edges N failed N
+
+Every run must report all ten wrappers, and over the twelve runs each of the
+20 clocks must have run at least once. The mutated copy enables the read
+gate of ``u_raw_ram_2`` alone in every cycle. It is made from a copy of the
+wrapper with a parameter ``READ_GATE_STUCK`` and a copy of ``zru.sv`` that
+sets it on that instance, so that the module keeps the name that the checker
+is bound to. The macro still reads only when ``ren_in`` is high, so the bench
+passes the copy, and the checker of ``u_raw_ram_2`` must fail.
+
+Unknown RAM clocks
+~~~~~~~~~~~~~~~~~~
+
+At the top, ``x-reset`` samples the 20 gated RAM clocks a quarter period
+after each rising edge of ``clk``, because a gated clock is low while ``clk``
+is low, whatever its enable. The testbench takes both resets from unknown to
+low at 0.1 ns, before the first clock edge, so that the synchronizers clear
+at once. With the reset still unknown at the first edge, the simulator takes
+the else branch of ``if (!rst_n)``, and a register that has no reset but
+idle inputs was cleared there and escaped the check.
+
+``make x-reset-fault`` runs a copy of the top whose link input leaves
+``read_ren``, the enable of both plane RAMs' read gates, without reset. It
+must end with ``XRESET FAIL``, with ``u_plane_ram_0.read_clk`` and
+``u_plane_ram_1.read_clk`` as the only unknown signals. Before the resets
+were asserted ahead of the first edge, this copy passed.
 
 Figures
 ~~~~~~~
@@ -625,6 +807,46 @@ every tile (``build/zru/final.*``), with the RTL top of the same checkout.
      - 26.1% at the floorplan, 33.9% placed
      - 53%
      - miss, listed under ``zru_floorplan_utilization``
+
+The link cases, the RAM clock assertions and the RAM clocks of ``x-reset``
+were run on the release 1.2 RTL (commit ``bc08a64``). ``make link-tests``
+took under a second, ``make bound-assertions`` 15 s with one make job, and
+``make x-reset-top`` and ``make x-reset-fault`` under a second each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - check
+     - figure
+     - target
+     - result
+   * - link cases, RTL
+     - 6 of 6 cases, 218 checks
+     - all cases
+     - pass
+   * - link cases, fault copies
+     - 7 of 7 copies fail their listed cases
+     - all copies
+     - pass
+   * - RAM clock assertions, RTL
+     - 10 wrappers in 12 runs, 436,738 read and 436,906 write cycles with
+       47,068 and 43,896 edges, no failure
+     - none
+     - pass
+   * - RAM clock assertions, ``u_raw_ram_2`` read gate stuck
+     - ``BENCH PASS``, 2,860 failures in ``+test=idle`` and 1,429 in
+       ``+test=hazards``, all in ``u_raw_ram_2``
+     - caught
+     - pass
+   * - unknown RAM clocks, RTL top
+     - none of 20 in 600 cycles after reset
+     - none
+     - pass
+   * - unknown RAM clocks, copy without reset
+     - 8 unknown samples, on the two plane RAM read clocks alone
+     - caught
+     - pass
 
 Not checked: the shift is simulated without delays, so the scan flush proves
 the connections and not the shift timing; shift timing is judged by

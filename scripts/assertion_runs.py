@@ -7,25 +7,32 @@ import sys
 
 TILES = 8
 STAGES = 4
+RAMS = 10
 CLOSE_CYCLES = 4
-MESSAGES = {"gate": "gate check ", "feeder": "feeder check "}
+MESSAGES = {"gate": "gate check ", "feeder": "feeder check ", "ram": "ram clock check "}
+FAILED_FIELD = {"gate": 1, "feeder": 1, "ram": 4}
 GATE = re.compile(r"^ASSERT gate (\S+) checked (\d+) failed (\d+) closes (\d+) largest (-?\d+) "
                   r"drain_open (\d+) drain_largest (-?\d+)$")
 FEEDER = re.compile(r"^ASSERT feeder (\S+) records (\d+) failed (\d+)$")
+RAM = re.compile(r"^ASSERT ram (\S+) read_cycles (\d+) read_edges (\d+) write_cycles (\d+) write_edges (\d+) "
+                 r"failed (\d+)$")
 
 
 def read_run(path):
-    run = {"path": path, "gate": {}, "feeder": {}, "verdicts": [], "last": None, "messages": {}}
+    run = {"path": path, "gate": {}, "feeder": {}, "ram": {}, "verdicts": [], "last": None, "messages": {}}
     with open(path) as log:
         for line in log:
             line = line.rstrip("\n")
             if line.startswith("ASSERT "):
                 gate = GATE.match(line)
                 feeder = FEEDER.match(line)
+                ram = RAM.match(line)
                 if gate:
                     run["gate"][gate.group(1)] = [int(value) for value in gate.groups()[1:]]
                 elif feeder:
                     run["feeder"][feeder.group(1)] = [int(value) for value in feeder.groups()[1:]]
+                elif ram:
+                    run["ram"][ram.group(1)] = [int(value) for value in ram.groups()[1:]]
                 else:
                     sys.exit(f"assertions: cannot read line of {path}: {line}")
                 continue
@@ -45,13 +52,15 @@ def complete(run):
         problems.append(f"{len(run['gate'])} of {TILES} tiles reported a gate check")
     if len(run["feeder"]) != STAGES:
         problems.append(f"{len(run['feeder'])} of {STAGES} feeder stages reported a check")
+    if len(run["ram"]) != RAMS:
+        problems.append(f"{len(run['ram'])} of {RAMS} RAM wrappers reported a clock check")
     if run["verdicts"] != ["BENCH PASS"] or run["last"] != "BENCH PASS":
         problems.append(f"the bench's verdict is {' '.join(run['verdicts']) or 'missing'}")
     return problems
 
 
 def failures(run, kind):
-    return sum(values[1] for values in run[kind].values())
+    return sum(values[FAILED_FIELD[kind]] for values in run[kind].values())
 
 
 def verdict(arguments):
@@ -74,7 +83,9 @@ def verdict(arguments):
     if arguments.expect == "clean":
         checked = sum(values[0] for values in run["gate"].values())
         records = sum(values[0] for values in run["feeder"].values())
-        print(f"assertions: pass, {checked} quiet tile cycles and {records} feeder records checked")
+        ram_cycles = sum(values[0] + values[2] for values in run["ram"].values())
+        print(f"assertions: pass, {checked} quiet tile cycles, {records} feeder records and {ram_cycles} RAM clock "
+              f"cycles checked")
     else:
         print(f"assertions: caught with BENCH PASS, {failures(run, arguments.expect)} {arguments.expect} "
               f"assertion failures, simulator exit {arguments.status}, first: {run['messages'][arguments.expect][0]}")
@@ -85,6 +96,7 @@ def summary(arguments):
     runs = [read_run(path) for path in arguments.clean]
     gate = {}
     feeder = {}
+    ram = {}
     for run in runs:
         problems = complete(run)
         if problems:
@@ -93,9 +105,17 @@ def summary(arguments):
             gate.setdefault(scope, []).append(values)
         for scope, values in run["feeder"].items():
             feeder.setdefault(scope, []).append(values)
-    for scope, rows in list(gate.items()) + list(feeder.items()):
+        for scope, values in run["ram"].items():
+            ram.setdefault(scope, []).append(values)
+    for scope, rows in list(gate.items()) + list(feeder.items()) + list(ram.items()):
         if sum(row[0] for row in rows) == 0:
             sys.exit(f"assertions: {scope} checked nothing in {len(rows)} runs")
+
+    # every RAM clock must have been seen running as well as stopped
+    for scope, rows in ram.items():
+        for name, field in (("read", 1), ("write", 3)):
+            if sum(row[field] for row in rows) == 0:
+                sys.exit(f"assertions: the {name} clock of {scope} never ran in {len(rows)} runs")
 
     rows = [row for scope_rows in gate.values() for row in scope_rows]
     largest = max(row[3] for row in rows)
@@ -106,8 +126,18 @@ def summary(arguments):
     print(f"FIGURE assertions_drain_start_cycles {sum(row[4] for row in rows)}")
     print(f"FIGURE assertions_drain_start_largest_cycles {max(row[5] for row in rows)}")
     print(f"FIGURE assertions_feeder_records {sum(row[0] for scope_rows in feeder.values() for row in scope_rows)}")
-    for name, paths in (("drain_busy", arguments.drain_busy), ("feeder_east", arguments.feeder_east)):
-        kind = "gate" if name == "drain_busy" else "feeder"
+    ram_rows = [row for scope_rows in ram.values() for row in scope_rows]
+    print(f"FIGURE assertions_ram_read_cycles {sum(row[0] for row in ram_rows)}")
+    print(f"FIGURE assertions_ram_read_edges {sum(row[1] for row in ram_rows)}")
+    print(f"FIGURE assertions_ram_write_cycles {sum(row[2] for row in ram_rows)}")
+    print(f"FIGURE assertions_ram_write_edges {sum(row[3] for row in ram_rows)}")
+    for scope, rows in sorted(ram.items()):
+        print(f"assertions: {scope} read {sum(row[1] for row in rows)} edges in {sum(row[0] for row in rows)} cycles, "
+              f"write {sum(row[3] for row in rows)} edges in {sum(row[2] for row in rows)} cycles")
+    kinds = {"drain_busy": "gate", "feeder_east": "feeder", "ram_stuck": "ram"}
+    for name, paths in (("drain_busy", arguments.drain_busy), ("feeder_east", arguments.feeder_east),
+                        ("ram_stuck", arguments.ram_stuck)):
+        kind = kinds[name]
         caught = [read_run(path) for path in paths]
         print(f"FIGURE assertions_{name}_failures {sum(failures(run, kind) for run in caught)}")
     if largest != CLOSE_CYCLES:
@@ -122,12 +152,13 @@ def main():
     one = commands.add_parser("verdict", help="judge one run")
     one.add_argument("log")
     one.add_argument("--status", type=int, required=True, help="exit status of the simulator")
-    one.add_argument("--expect", choices=["clean", "gate", "feeder"], required=True,
+    one.add_argument("--expect", choices=["clean", "gate", "feeder", "ram"], required=True,
                      help="clean RTL, or the assertion that must catch the mutant")
     every = commands.add_parser("summary", help="figures over the runs")
     every.add_argument("--clean", nargs="+", required=True)
     every.add_argument("--drain-busy", nargs="+", required=True)
     every.add_argument("--feeder-east", nargs="+", required=True)
+    every.add_argument("--ram-stuck", nargs="+", required=True)
     arguments = parser.parse_args()
     return verdict(arguments) if arguments.command == "verdict" else summary(arguments)
 

@@ -9,11 +9,20 @@ module x_reset_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'bx;
+  logic ring_rst_n = 1'bx;
   bit released = 1'b0;
 
   always #(CLK_HALF_NS) clk = ~clk;
+
+  // Assert both resets before the first clock edge, so that the
+  // synchronizers clear at once. A reset still unknown at an edge takes the
+  // else branch of its if, which can clear a register that has no reset.
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   // The ring clock starts out of phase with clk, since the two are asynchronous
   initial begin
@@ -104,6 +113,43 @@ module x_reset_tb;
     .scan_in('0),
     .scan_out()
   );
+
+  // gated clocks of the ten RAM wrappers
+  localparam int RAM_CLOCKS = 20;
+  localparam string RAM_CLOCK_NAMES [RAM_CLOCKS] = '{
+    "u_plane_ram_0.read_clk", "u_plane_ram_0.write_clk",
+    "u_plane_ram_1.read_clk", "u_plane_ram_1.write_clk",
+    "u_raw_ram_0.read_clk", "u_raw_ram_0.write_clk",
+    "u_raw_ram_1.read_clk", "u_raw_ram_1.write_clk",
+    "u_raw_ram_2.read_clk", "u_raw_ram_2.write_clk",
+    "u_raw_ram_3.read_clk", "u_raw_ram_3.write_clk",
+    "u_raw_ram_4.read_clk", "u_raw_ram_4.write_clk",
+    "u_raw_ram_5.read_clk", "u_raw_ram_5.write_clk",
+    "u_raw_ram_6.read_clk", "u_raw_ram_6.write_clk",
+    "u_raw_ram_7.read_clk", "u_raw_ram_7.write_clk"
+  };
+  wire [RAM_CLOCKS-1:0] ram_clocks;
+
+  assign ram_clocks[0] = dut.u_plane_ram_0.read_clk;
+  assign ram_clocks[1] = dut.u_plane_ram_0.write_clk;
+  assign ram_clocks[2] = dut.u_plane_ram_1.read_clk;
+  assign ram_clocks[3] = dut.u_plane_ram_1.write_clk;
+  assign ram_clocks[4] = dut.u_raw_ram_0.read_clk;
+  assign ram_clocks[5] = dut.u_raw_ram_0.write_clk;
+  assign ram_clocks[6] = dut.u_raw_ram_1.read_clk;
+  assign ram_clocks[7] = dut.u_raw_ram_1.write_clk;
+  assign ram_clocks[8] = dut.u_raw_ram_2.read_clk;
+  assign ram_clocks[9] = dut.u_raw_ram_2.write_clk;
+  assign ram_clocks[10] = dut.u_raw_ram_3.read_clk;
+  assign ram_clocks[11] = dut.u_raw_ram_3.write_clk;
+  assign ram_clocks[12] = dut.u_raw_ram_4.read_clk;
+  assign ram_clocks[13] = dut.u_raw_ram_4.write_clk;
+  assign ram_clocks[14] = dut.u_raw_ram_5.read_clk;
+  assign ram_clocks[15] = dut.u_raw_ram_5.write_clk;
+  assign ram_clocks[16] = dut.u_raw_ram_6.read_clk;
+  assign ram_clocks[17] = dut.u_raw_ram_6.write_clk;
+  assign ram_clocks[18] = dut.u_raw_ram_7.read_clk;
+  assign ram_clocks[19] = dut.u_raw_ram_7.write_clk;
 `endif
 
   // First known sample of each output, and unknown samples after release
@@ -120,6 +166,27 @@ module x_reset_tb;
     foreach (core_first[k]) core_first[k] = -1;
     foreach (ring_first[k]) ring_first[k] = -1;
   end
+
+`ifndef XRESET_TILE
+  // Sample the RAM clocks while clk is high, since a gated clock is low
+  // whenever clk is, whatever its enable
+  int ram_unknown [RAM_CLOCKS];
+  int ram_high_samples = 0;
+
+  always @(posedge clk) begin
+    #(CLK_HALF_NS / 2);
+    if (released) begin
+      ram_high_samples++;
+      for (int k = 0; k < RAM_CLOCKS; k++) begin
+        if ($isunknown(ram_clocks[k])) begin
+          ram_unknown[k]++;
+          if (ram_unknown[k] == 1)
+            $display("xreset: %s unknown at core cycle %0d after release", RAM_CLOCK_NAMES[k], core_cycle);
+        end
+      end
+    end
+  end
+`endif
 
   // Sample each domain on its falling edge
   always @(negedge clk) begin
@@ -187,6 +254,20 @@ module x_reset_tb;
       if (ring_first[k] < 0)
         unknown++;
     end
+`ifndef XRESET_TILE
+    begin
+      int ram_clock_unknown;
+
+      ram_clock_unknown = 0;
+      foreach (ram_unknown[k]) ram_clock_unknown += ram_unknown[k];
+      $display("RAM clocks: %0d gated clocks sampled high-phase in %0d cycles, unknown in %0d samples", RAM_CLOCKS,
+               ram_high_samples, ram_clock_unknown);
+      $display("FIGURE x_reset_ram_clock_unknown_samples %0d", ram_clock_unknown);
+      unknown += ram_clock_unknown;
+      if (ram_high_samples == 0)
+        unknown++;
+    end
+`endif
     $display("FIGURE x_reset_unknown_samples %0d", unknown);
     if (unknown > 0) begin
       $error("control outputs unknown after reset");

@@ -1,4 +1,4 @@
-// Bound checks of the tile gate and the feeders
+// Bound checks of the tile gate, the feeders and the RAM clocks
 bind zru_tile zru_gate_check u_gate_check (
   .clk         (clk),
   .rst_n       (rst_n),
@@ -21,4 +21,20 @@ bind zru_feeder zru_feeder_check #(.COLUMN(COLUMN)) u_feeder_check (
   .north_valid (north_valid),
   .south_valid (south_valid),
   .east_valid  (east_valid)
+);
+
+bind zru_raw_ram zru_ram_clock_check u_ram_clock_check (
+  .clk       (clk),
+  .ren       (ren),
+  .wen       (wen),
+  .read_clk  (read_clk),
+  .write_clk (write_clk)
+);
+
+bind zru_plane_ram zru_ram_clock_check u_ram_clock_check (
+  .clk       (clk),
+  .ren       (ren),
+  .wen       (wen),
+  .read_clk  (read_clk),
+  .write_clk (write_clk)
 );

@@ -51,7 +51,7 @@ TILE_DIR := build/zru_tile
 .PHONY: all synth synth-tile synth-top lanes-trial tile-flow ci-flow equiv-tile \
 	check-floorplan early-tile early-top picture clean-tile tile-route tile-gds tile-views tile-picture signoff-tile \
 	top-views-placed top-flow top-cts top-route top-gds flat-timing signoff-top check-floorplan-top picture-top \
-	top-picture clean-top
+	top-picture clean-top cell-classes
 
 all: tile-flow
 
@@ -335,6 +335,12 @@ doc/images/zru.png: $(TOP_DIR)/final.def $(TOP_TILE_VIEWS)/zru_tile.lef scripts/
 
 $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb
 	@test -f $@
+
+# Placed cells of the routed top by class, and the loads that its hold buffers
+# serve
+cell-classes: $(TOP_DIR)/final.odb scripts/cell_classes.tcl
+	@set -o pipefail; CLASSES_DB=$< $(PNR) scripts/cell_classes.tcl | grep -E "^(FIGURE|hold:)" \
+		| tee $(TOP_DIR)/reports/cell_classes.txt
 
 # Floorplan targets of the top before placement, scan and utilization after it
 check-floorplan-top: $(TOP_DIR)/place.odb

@@ -289,53 +289,74 @@ the tiles is repaired.
 .. list-table::
    :header-rows: 1
 
-   * - clock arrival, mean of early and late (``top-route-16``)
+   * - clock arrival, mean of early and late (``top-route-20``)
      - slow corner
      - fast corner
    * - tile clock pins, inner columns
-     - 205 to 211 ps
-     - 119 to 125 ps
+     - 222 to 225 ps
+     - 129 to 132 ps
    * - tile clock pins, outer columns
-     - 221 to 239 ps
-     - 129 to 140 ps
+     - 237 to 255 ps
+     - 138 to 149 ps
    * - top registers, mean
-     - 418 ps
-     - 244 ps
+     - 440 ps
+     - 256 ps
+   * - raw RAM clock gates (``CLK``)
+     - 205 to 219 ps
+     - 126 to 135 ps
    * - raw RAM clock pins
-     - 232 to 251 ps
-     - 137 to 150 ps
-   * - plane RAM write clock
-     - 242 ps
-     - 147 ps
-   * - plane RAM read clock
-     - 435 to 437 ps
-     - 258 to 260 ps
+     - 243 to 261 ps
+     - 147 to 158 ps
+   * - plane RAM clock gates (``CLK``)
+     - 226 to 230 ps
+     - 143 to 147 ps
+   * - plane RAM clock pins, read and write
+     - 268 to 273 ps
+     - 165 to 171 ps
 
-Each RAM has a clock buffer of its own beside its clock pins, because the
-two pins load a leaf of the tree with 50 fF. A raw RAM's buffer hangs on the
-tap of its column, so that the RAM is clocked with its tile's clock pin,
-about 200 ps ahead of the tile's registers at the slow corner, and the
-paths across the channel keep well over 100 ps of setup slack into the RAM
-and out of it.
+Each RAM clock pin is driven by its own clock gate beside it, whose enable
+is the RAM's enable pin (specification, Clock gating). The gates are held
+off the clock network while the tree is built and then hung on a column's
+tap: a raw RAM's two gates on the tap of its column, and all four plane-RAM
+gates on the tap of column 0. The RAM is then clocked with its column's tile
+clock pins, ahead of the registers that drive its pins: the tiles' edge
+registers for a raw RAM, some 200 ps later at SS behind the tile's own
+tree, and the link input's registers for the plane RAMs, whose read enable
+and address are now registered and no longer need a late clock.
 
-A plane RAM's read enable and address come from the rasterizer inputs
-through the plane match in the same cycle, so its read clock takes the place
-of a leaf buffer of the west column's register tree. Its write clock hangs
-on the tap of column 0 through a buffer of its own, like a raw RAM's. The
-write pins take the setups from the link input's registers a cycle after
-they arrive, and the RAM asks for 50 ps of hold and 50 ps of setup there,
-which its typical-only view gives at every corner, with the constraints'
-10% derate on its arcs. On the leaf, the registers and the RAM shared the
-clock up to the leaf, and a write pin saw the register's clock to QN (about
-40 ps at FF) and a few picoseconds of wire against 50 ps of hold, 8 ps of
-uncertainty and the early and late derates on the unshared branch: 30 to
-40 ps short, so repair put three or four hold buffers on each of the 80
-write pins, 381 in all (``top-route-4``). On the tap, the write clock leads
-the registers by 72 ps at FF, where the worst write pin holds by 97 ps
-without a buffer, and by 130 to 200 ps at SS, where the write paths keep
-429 ps of setup slack of the 888 ps cycle (``top-route-16``). The read clock
-stays on the register tree, because the read address arrives from the
-rasterizer ports with the least slack of the top.
+The RTL's ``ICGx1`` would drive the 25 fF pin and its wire with about
+200 ps of delay and 400 ps of transition at SS, over the cells' 320 ps and
+the RAM view's 227 ps limits, and the 60 ps that sign-off allows a clock pin
+at TT. The layout therefore swaps each RAM gate for ``ICGx8DC_ASAP7_75t_L``
+of the same function, which drives the pin with 33 to 36 ps of transition
+at SS and 17 to 20 ps at FF, through 35 to 40 ps of delay at SS and 17 to
+20 ps at FF (``top-route-20``).
+
+Hold at the RAM pins is derived at FF with that delay. The RAM asks for 50 ps
+of hold at every corner, which its typical-only view gives with the
+constraints' 10% derate on its arcs, so 55 ps, and the clock takes 8 ps of
+uncertainty. A raw RAM's pins are launched by the tile's edge registers,
+which the tile's tree reaches 125 to 145 ps after its clock pin at FF, and the
+tile's clock pin arrives 130 to 149 ps against the RAM pin's 146 to 158 ps.
+The register's clock to output and the channel add some 40 ps, so the
+worst raw RAM pin holds by about 100 ps without a buffer (99.7 ps at
+``u_raw_ram_5`` ``waddr_in[5]``). A plane RAM's pins are launched by the
+link input's registers, whose clock arrives near the top's mean of 256 ps,
+against the RAM pin's 165 to 171 ps, so they lead by some 85 ps before the
+register's clock to output, and the worst plane pin holds by 63.5 ps
+(``u_plane_ram_0`` ``wdata_in[39]``). No RAM pin needs a hold buffer, where
+release 1.1 had 99, all on the plane RAMs' read address and enable, which
+came from the ports in the same cycle.
+
+The early RAM clock costs setup into the RAM by the same lead, and gains it
+on the read data, which leaves the RAM 218 ps after its clock. At SS the
+worst raw RAM input keeps 181.5 ps of setup slack, the worst plane RAM
+input 323.9 ps. The top's former
+second-worst setup path, from ``rs_cv_id`` through the plane match into the
+RAM's read address (+19 ps in release 1.1), now ends at the link input's
+forward flag with 60 ps to spare, and the read data reaches the first feeder
+stage with 548 ps against 402 ps before (``top-route-20`` against
+``top-route-17``, the flow's own extraction at SS).
 
 ``ring_clk`` has its own small tree at the ring node, with 15 ps of skew.
 

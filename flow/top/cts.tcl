@@ -67,15 +67,34 @@ foreach side {west east} first {0 2} {
 }
 
 # Move every sink to the tap of its column, the west column's to the first,
-# and take the RAM clock pins off until the tree is built
-set rams {}
+# and take the RAM clock gates off until the tree is built. A RAM gate is a
+# clock gate whose output drives a RAM's clock pin.
+proc ram_gate_pin {inst} {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set ram_gates {}
 foreach iterm $sinks {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
     set column [expr {max(0, min(3, ($x - [lindex $column_x 0]) / $pitch))}]
     $iterm disconnect
-    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tile_cell} {
-        lappend rams [list $iterm $column]
+    set ram_pin [ram_gate_pin $inst]
+    if {$ram_pin ne ""} {
+        lappend ram_gates [list $inst $ram_pin]
+    } elseif {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tile_cell} {
+        error "cts: [$inst getName]/[[$iterm getMTerm] getName] takes the clock without a gate"
     } else {
         $iterm connect [dict get $taps $column]
     }
@@ -84,7 +103,7 @@ detailed_placement
 foreach name [concat clk_root clk_trunk_west clk_trunk_east [lmap column {0 1 2 3} {string cat clk_tap_ $column}]] {
     set_dont_touch [get_cells $name]
 }
-puts "cts: trunk of [expr {3 + [dict size $taps]}] buffers, [llength $sinks] sinks on the taps, [llength $rams] RAM clock pins held back"
+puts "cts: trunk of [expr {3 + [dict size $taps]}] buffers, [llength $sinks] sinks on the taps, [llength $ram_gates] RAM clock gates held back"
 
 # Build the tree below the taps in one pass over the whole clock network,
 # so that the branches behind the clock gates are balanced against the free
@@ -129,103 +148,34 @@ foreach tile [concat [tile_row north] [tile_row south]] {
     }
 }
 
-# Nets of a clock tree below a net, reached through buffers, that clock
-# registers directly
-proc register_nets {net} {
-    set found {}
-    set todo [list $net]
-    while {[llength $todo] > 0} {
-        set net [lindex $todo 0]
-        set todo [lrange $todo 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set cell [[[$iterm getInst] getMaster] getName]
-            if {[regexp {^(BUF|INV)} $cell]} {
-                lappend todo [[[$iterm getInst] findITerm Y] getNet]
-            } elseif {[regexp {^(SDF|DFF)} $cell]} {
-                incr registers
-            }
-        }
-        if {$registers > 0} {
-            lappend found $net
-        }
-    }
-    return $found
-}
-
-# Net that drives the leaf buffer nearest to a point, among the register
-# nets below a tap
-proc leaf_parent {tap x y} {
-    set best ""
-    foreach net [register_nets $tap] {
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} {
-                continue
-            }
-            lassign [[$driver getInst] getLocation] dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$best eq "" || $distance < [lindex $best 1]} {
-                set best [list [[[$driver getInst] findITerm A] getNet] $distance]
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no register net below [$tap getName]"
-    }
-    return [lindex $best 0]
-}
-
-# Clock each RAM through a buffer of its own beside its clock pins. A raw
-# RAM's buffer hangs on the tap of its column, so that the RAM is clocked
-# with its tile's clock pin, about one tile insertion delay ahead of the
-# tile's registers. That meets the RAM's 50 ps of hold on the write pins
-# without hold buffers, and the read and write paths across the channel
-# keep over 100 ps of setup slack. A plane RAM's read enable and address
-# come from the rasterizer inputs in the same cycle, so its read clock takes
-# the place of a leaf buffer of the west column's register tree. Its write
-# clock hangs on the tap like a raw RAM's, since the setups are written from
-# registers a cycle after they arrive and the early clock spares the hold
-# buffers on its 80 write pins.
-set clock_ram_cell BUFx12f_ASAP7_75t_L
-set plane_names [lmap ram [plane_rams] {$ram getName}]
-set ram_groups {}
-foreach ram $rams {
-    lassign $ram iterm column
-    set name [[$iterm getInst] getName]
-    set group $name
-    if {$name in $plane_names} {
-        set group [list $name [[$iterm getMTerm] getName]]
-    }
-    dict lappend ram_groups $group [list $iterm $column]
-}
-foreach group [dict keys $ram_groups] {
-    lassign $group name port
-    set pins [lmap pin [dict get $ram_groups $group] {lindex $pin 0}]
-    set column [lindex [dict get $ram_groups $group] 0 1]
-    set box [[lindex $pins 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$port eq $plane_read_clock} {
-        set source [leaf_parent [dict get $taps $column] $x $y]
-    } else {
-        set source [dict get $taps $column]
-    }
-    foreach pin $pins {
-        $pin connect $source
-    }
-    set label clk_ram_[lindex [split $name .] 0]
-    if {$port ne ""} {
-        append label _$port
-    }
-    insert_buffer -buffer_cell $clock_ram_cell -load_pins [lmap pin $pins {string cat $name / [[$pin getMTerm] getName]}] \
-        -load_pins_on_diff_nets -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $label -net_name ${label}_net
+# Hang each RAM clock gate on the tap of its RAM's column, beside the RAM's
+# clock pin, so that the RAM is clocked with its column's tile clock pins,
+# ahead of the registers that drive its pins: the tiles' edge registers for
+# a raw RAM, and the link input's registers for the plane RAMs, whose read
+# enable and address are now registered. That holds the RAM's 50 ps at FF
+# without buffers. The gate is sized to drive the 25 fF pin with a sharp
+# edge.
+set ram_gate_cell ICGx8DC_ASAP7_75t_L
+set ram_gate_master [$db findMaster $ram_gate_cell]
+foreach gate $ram_gates {
+    lassign $gate inst pin
+    set ram [$pin getInst]
+    lassign [$ram getLocation] x y
+    set column [expr {max(0, min(3, ($x - [lindex $column_x 0]) / $pitch))}]
+    [$inst findITerm CLK] connect [dict get $taps $column]
+    $inst swapMaster $ram_gate_master
+    set box [$pin getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
 }
 detailed_placement
-puts "cts: [llength $rams] RAM clock pins on [dict size $ram_groups] buffers of their own"
+foreach gate $ram_gates {
+    lassign $gate inst pin
+    $inst setDoNotTouch 1
+    [$pin getNet] setSigType CLOCK
+    set_dont_touch [get_nets [[$pin getNet] getName]]
+}
+puts "cts: [llength $ram_gates] RAM clock gates ($ram_gate_cell) on the column taps"
 
 # Constrain again with propagated clocks, so that the port budgets count
 # from the built tree

@@ -53,10 +53,79 @@ proc slow_clock_drivers {bound} {
 }
 set slow_drivers [slow_clock_drivers $clock_slew_bound]
 
+# Split a leaf buffer's sinks across the longer side of their box, and give
+# the half that holds the slowest sink a buffer of its own on the same input
+# net, so that both halves keep the leaf's insertion delay
+proc split_leaf {inst} {
+    set block [ord::get_db_block]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach pin [$output getITerms] {
+        if {[$pin isInputSignal]} {
+            lassign [[$pin getInst] getLocation] x y
+            set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+            lappend sinks [list $pin $x $y [get_property [get_pins $name] slew_max]]
+        }
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set slowest [lindex [lsort -real -decreasing -index 3 $sinks] 0 0]
+    set moved [expr {[lsearch -exact [lmap sink $high {lindex $sink 0}] $slowest] >= 0 ? $high : $low}]
+    set kept [expr {$moved eq $high ? $low : $high}]
+    set label [$inst getName]_split
+    for {set index 1} {[$block findInst $label] ne "NULL" || [$block findNet ${label}_net] ne "NULL"} {incr index} {
+        set label [$inst getName]_split$index
+    }
+    set split [odb::dbInst_create $block [$inst getMaster] $label]
+    set net [odb::dbNet_create $block ${label}_net]
+    $net setSigType CLOCK
+    [$split findITerm A] connect $input
+    [$split findITerm Y] connect $net
+    foreach part [list $moved $kept] buffer [list $split $inst] {
+        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]]] / [llength $part])}]
+        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]]] / [llength $part])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    foreach sink $moved {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $net
+    }
+    puts "eco: clock driver [$inst getName] split, [llength $moved] of [llength $sinks] sinks on $label"
+}
+
+# Longest side of the box of a driver's sinks, in microns
+proc sink_span {inst} {
+    set xs {}
+    set ys {}
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$pin isInputSignal]} {
+            lassign [[$pin getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
 # Repair only a routed layout that misses, and route what changed. Hold is
 # repaired without a margin here, because the wires are known. A clock
 # buffer that leaves a sink too slow takes the next size up of the tree's
-# buffers.
+# buffers. Where its sinks spread wider than a leaf should, or it has no
+# larger size, its sinks are split between two buffers instead, since the
+# wire and not the driver then sets the slew, and a larger driver only
+# looked faster on the wires that the resizing had taken out.
+set leaf_span 15
 if {$setup_slack < 0 || $hold_slack < 0 || [llength $slow_drivers] > 0} {
     global_route -start_incremental
     set db [ord::get_db]
@@ -64,15 +133,20 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $slow_drivers] > 0} {
     while {[llength $slow_drivers] > 0} {
         set resized 0
         foreach name $slow_drivers {
-            set inst [[ord::get_db_block] findInst $name]
+            set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+            if {$inst eq "NULL"} {
+                error "eco: clock driver $name is not in the database"
+            }
             set master [[$inst getMaster] getName]
             set index [lsearch $sizes $master]
             if {$index < 0} {
                 puts "eco: clock driver $name ($master) is no tree buffer, and stays"
                 continue
             }
-            if {$index == [llength $sizes] - 1} {
-                error "eco: clock driver $name ($master) has no larger size"
+            if {$index == [llength $sizes] - 1 || [sink_span $inst] > $leaf_span} {
+                split_leaf $inst
+                incr resized
+                continue
             }
             $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
             puts "eco: clock driver $name from $master to [lindex $sizes [expr {$index + 1}]]"

@@ -90,12 +90,10 @@ set clock_wire_layer M5
 set hold_margin 5
 
 # Clock slew bound at the slow corner in the routed repair. Sign-off allows
-# 60 ps at the typical corner, and slews on the leaves run 1.28 times that at
-# the slow one, so 65 ps leaves about 9 ps at the typical corner.
-set clock_slew_bound 65
-
-# Clock pin of a plane RAM that stays on the register tree
-set plane_read_clock rclk
+# 60 ps at the typical corner. A leaf whose slew the wire sets runs only 1.09
+# times slower at the slow corner (66.1 ps there for 60.4 ps at the typical
+# one), so 55 ps leaves some 10% at the typical corner.
+set clock_slew_bound 55
 
 # Tile columns that take their clock a buffer later, and that buffer
 set tile_clock_late_columns {0 3}

@@ -633,12 +633,18 @@ top-logic utilization is 26.1% at the floorplan, and that miss stays listed
 (``zru_floorplan_utilization`` and the goal ``die_area_um2`` in
 ``signoff/pending``).
 
-The plan counted 16,000 placed cells at the top. Synthesis gives 17,490, and
-the routed top places 26,425 (``top-signoff-5``). By class (record Top
-closure), about 5,500 of the growth are buffers that setup repair puts on
-the broadcast and writeback wires, which cross up to 100 um of spine a
-cycle, 1,426 hold buffers, 753 port buffers and 748 clock tree cells. The top's planned size is therefore
-26,500 placed cells, fill and taps aside, and the unit's about 236,000.
+The plan counted 16,000 placed cells at the top. Release 1.1's synthesis
+gave 17,490, and its routed top placed 26,425 (``top-signoff-5``). By class
+(record Top closure), about 5,500 of the growth were buffers that setup
+repair puts on the broadcast and writeback wires, which cross up to 100 um
+of spine a cycle, 1,426 hold buffers, 753 port buffers and 748 clock tree
+cells. Release 1.2 adds the third link-buffer entry, the second setup stage
+and the RAM gates, and synthesis gives 18,123. Its routed top places 31,058
+(``top-route-20``), because its first global route started 160 ps further
+from closure in the writeback stages and repair added 2,900 more setup and
+1,500 more hold buffers (record Top closure with gated RAM clocks). The
+top's planned size is therefore 31,100 placed cells, fill and taps aside,
+and the unit's about 241,000.
 
 RTL freeze
 ----------

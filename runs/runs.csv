@@ -57,3 +57,7 @@ tile-signoff-4,signoff,27.5,0.0,8.5,,0,4365
 top-signoff-5,signoff,7.7,0.0,4.5,,0,5133
 tile-signoff-5,signoff,27.5,0.0,8.5,,0,4365
 top-signoff-6,signoff,7.7,0.0,4.5,,0,5133
+top-route-18,final,4.1,0.0,6.6,0,0,
+top-route-19,final,3.7,0.0,6.6,0,0,
+top-route-20,final,-13.7,-40.3,6.5,0,0,
+top-signoff-7,signoff,5.2,0.0,3.9,,0,5420

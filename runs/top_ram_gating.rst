@@ -44,6 +44,13 @@ clock pins is over 55 ps at SS. The timing groups then passed::
   PASS  clocks       16 of 16 items passed, 630 s
   figures: period_ns=0.888 setup_slack_ns=0.005176 hold_slack_ns=0.003877 ...
 
+The flow's own final report of ``top-route-20`` reads -13.7 ps on
+``scan_en`` into ``u_tile_3``. With both corners in one session, its port
+budgets count from the one register nearest the mean arrival at both
+corners, here a writeback lane flop at 493.7 ps at SS against the SS mean
+of 440 ps. The sign-off command times one corner a session from that
+corner's mean and reads +5.2 ps on the same path.
+
 Flat timing of ``top-route-20`` with the routed tile in all eight tiles
 (``make flat-timing``) gives +3.7 ps of setup at SS and +5.3 ps of hold at
 FF in both modes, against +6.6 ps and +5.0 ps in release 1.1.
@@ -142,6 +149,10 @@ this release.
 Not checked
 -----------
 
-A whole run of the top's sign-off on ``top-route-20`` (``top-signoff-7``) passed every check but the outline goal, which stays open, the levels check, which needs the tile's own run on its GDS, and the record check, whose figures the release run records. The cell count
-above comes from ``make cell-classes`` on the routed databases, not from
-the sign-off command.
+A whole run of the top's sign-off on ``top-route-20`` (``top-signoff-7``)
+passed every check but three: the outline goal, which stays open, the levels
+check, which needs the tile's own run on this GDS, and the record check,
+whose figures only a release run records. Its power figure fell from
+135.8 mW to 25.9 mW, since the RAMs' clocks now stop. The cell count above
+comes from ``make cell-classes`` on the routed databases, not from the
+sign-off command.

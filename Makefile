@@ -950,7 +950,8 @@ check-sdc-zru: $(call handoff,zru,.v .func.sdc .shift.sdc) $(TILE_VIEWS)/zru_til
 	$(call check_sdc,zru,shift)
 
 # Continuous integration: the testbench, its coverage and its mutants on the
-# frozen RTL, the tile through placement with its equivalence and floorplan
+# frozen RTL, the link input's directed cases, the bound assertions and the
+# four-state reset check of the top's RTL, the tile through placement with its equivalence and floorplan
 # checks, and early sign-off of both levels. The top is judged on its floorplan after the scan
 # swap, with the tile's placement-grade views, since its exceptions on the
 # scan enable match paths only once the scan flops stand.
@@ -964,6 +965,7 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run signoff/zru.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_zru
 	signoff run signoff/zru_tile.toml --only lock,design,bench,coverage --out build/signoff_ci_tile
+	$(MAKE) link-tests bound-assertions x-reset-top x-reset-fault
 
 # Release: every level from a clean checkout to GDS, the sign-off command on
 # each, and the own checks. Every step runs even when an earlier one fails,

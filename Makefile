@@ -620,6 +620,10 @@ UNIT_POWER_DEPS := $(UNIT_POWER_FILES) $(wildcard model/*.svh tb/*.svh) scripts/
 UNIT_POWER_ACTIVITY := $(addprefix $(UNIT_POWER_DIR)/,workload.activity quarter.activity idle.activity)
 UNIT_POWER_TIMEOUT := 5400
 TILE_INSTANCES := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile))
+UNIT_POWER_FIGURES := $(foreach window,full quarter idle,power_unit_$(window)_pins_pct power_unit_$(window)_rams_bus_pins_mw \
+	$(foreach part,cells rams unit,$(foreach kind,internal switching leakage total,power_unit_$(window)_$(part)_$(kind)_mw))) \
+	power_unit_quarter_pct power_unit_idle_pct power_unit_quarter_unit_pct power_unit_idle_unit_pct \
+	power_unit_idle_rams_above_leakage_mw
 
 # $(1) top's parasitics, $(2) log
 define unit_power
@@ -629,6 +633,11 @@ define unit_power
 		POWER_SDC=constraints/zru.func.sdc POWER_PERIOD_NS=$(CLK_PERIOD_NS) POWER_THREADS=$(THREADS) \
 		POWER_ACTIVITY="full $(UNIT_POWER_DIR)/workload.activity quarter $(UNIT_POWER_DIR)/quarter.activity idle $(UNIT_POWER_DIR)/idle.activity" \
 		timeout $(UNIT_POWER_TIMEOUT) $(STA) scripts/power_unit.tcl 2>&1 | tee $(2)
+	@for name in $(UNIT_POWER_FIGURES); do \
+		value=$$(awk -v name=$$name '$$1 == "FIGURE" && $$2 == name {print $$3}' $(2)); \
+		[[ "$$value" =~ ^-?[0-9]+(\.[0-9]+)?$$ ]] || { echo "power: $$name is missing or unreadable in $(2)"; exit 1; }; \
+	done; \
+	echo "power: $(words $(UNIT_POWER_FIGURES)) figures read from $(2)"
 endef
 
 power-unit: $(UNIT_POWER_ACTIVITY) $(TOP_DIR)/final.spef $(TILE_DIR)/final.spef constraints/zru.func.sdc \

@@ -13,10 +13,276 @@ dumped over the windows of the tile's check (``+test=workload`` full,
 top's parasitics and the tile's in each of the eight instances. Cells are
 priced at the typical corner (TT libraries, 0.7 V, 25 C) with the functional
 SDC and propagated clocks, as in the tile's check. The ratios are taken on
-the standard cells of the whole unit, and the ten RAMs are reported apart.
+the standard cells, as the specification's limits are, and again on the
+whole unit with its ten RAMs.
+
+You run it with ``make power-unit THREADS=4``. The three bench runs and
+their dumps take about eight minutes, and the timer then takes about 26
+minutes for the three windows. The log is
+``build/checks/power_unit/power.log``, and make fails if the check fails or
+if any of its ``FIGURE`` lines is missing or not a number.
+
+Release 1.2
+-----------
+
+Release 1.2 places a clock gate on the read clock and on the write clock of
+every RAM (``u_read_gate`` and ``u_write_gate`` in ``zru_raw_ram`` and
+``zru_plane_ram``), each enabled by the RAM's own ``ren_in`` or ``wen_in``.
+A RAM clock pin then toggles only in the cycles in which its RAM reads or
+writes.
+
+How the RAM figure is taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's RAM views charge 1.345 pJ on every rising and every falling edge
+of ``rclk`` and ``wclk``, with no condition on the enables, and 0.013 pJ an
+edge on every other input pin. A RAM's power is therefore set by the edges of
+its own clock pins, and these must reach the timer from the simulation.
+
+The timer does not always take the annotation of a clock net. A pin inside
+a clock network gets the clock's rate, two edges a cycle, unless the
+activity that the timer propagates from the annotated nets reaches it, and
+that happens only behind a clock gate. There a change of the gate's enable
+wakes its output, and the annotation of the gated net then stands. On a free
+clock the annotation is ignored. The check therefore holds every RAM to its own
+pins in each window:
+
+* each ``rclk`` and ``wclk`` pin must carry in the timer the edges per
+  cycle that the simulation gave its net, within 0.01 plus 1%, and the
+  origin of that activity is printed (``user`` for an annotation, ``clock``
+  for the clock's rate);
+* the RAM's internal power must equal the edges of its clock pins times
+  1.345 pJ, plus those of ``ren_in`` and ``wen_in`` times 0.013 pJ, within
+  0.5%.
+
+The timer finds no energy on the bits of the address, data and mask buses,
+because the views give it on the bus and not on the bit. The check estimates
+that part at 0.013 pJ an edge from the same activity and prints it apart
+(``power_unit_WINDOW_rams_bus_pins_mw``). It is left out of the RAM figure.
+
+The limits and targets that the check judges are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - when missed
+   * - standard cells, quarter coverage
+     - 40% of full load
+     - fails
+   * - standard cells, idle
+     - 15% of full load
+     - fails
+   * - RAMs, idle
+     - leakage plus 2% (1.289 mW for ten)
+     - fails
+   * - whole unit, idle
+     - 15% of full load
+     - fails
+   * - whole unit, quarter coverage
+     - 40% of full load
+     - printed as ``open``
+
+The 2% above the RAMs' leakage is about five read or write cycles of one RAM
+in the 600 cycles of the idle window. The whole unit's quarter share is a
+target and not a limit. The specification's limit is on the standard cells,
+and a record reads the plane table whatever its coverage, unless its plane
+is forwarded from a setup, so the plane RAMs draw as much at quarter
+coverage as at full load.
+
+Run on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+``make power-unit`` ran on the routed top of ``top-route-20`` (its cell
+classes equal that run's, with 31,058 cells and 2,901 hold buffers) with its
+extracted parasitics, and the tile of release 1.1, which did not change.
+The run took a copy of the top's netlist and parasitics, so that a new
+layout could not change them halfway. The bench passed in every window and activity reached all 1,026,326 leaf
+pins. The idle window starts one cycle later than in release 1.1 (635.808
+to 1,168.608 ns against 634.920 to 1,167.720 ns). Each of the 20 RAM clock
+pins took its simulated activity::
+
+  power: full     RAM                          rclk     wclk    clocks   enables     timer buses (mW)
+  power: full     u_plane_ram_0.u_macro      0.9996   0.7083    2.5869    0.0042    2.5911    0.1164
+  power: full     u_raw_ram_0.u_macro        0.0714   0.0770    0.2248    0.0002    0.2250    0.0272
+  power: full activity of the RAM clock pins by origin: user 20
+  power: idle     u_plane_ram_0.u_macro      0.0000   0.0000    0.0000    0.0000    0.0000    0.0000
+  power: idle activity of the RAM clock pins by origin: user 20
+  FIGURE power_unit_quarter_pct 34.3
+  ok   standard-cell quarter power is 34.3% of full load, limit 40%
+  FIGURE power_unit_idle_pct 7.4
+  ok   standard-cell idle power is 7.4% of full load, limit 15%
+  FIGURE power_unit_idle_rams_above_leakage_mw 0.0000
+  ok   idle RAM power is 1.2890 mW, its leakage 1.2890 mW
+  FIGURE power_unit_quarter_unit_pct 40.5
+  FIGURE power_unit_idle_unit_pct 8.3
+  ok   unit idle power with the RAMs is 8.3% of full load, limit 15%
+  open unit quarter power with the RAMs is 40.5% of full load, target 40%
+  power: every limit met
+  power: 47 figures read from build/checks/power_unit/power.log
+
+For ``u_plane_ram_0`` at full load, the window of 2,386.944 ns (2,688
+cycles) holds 2,687 edges on ``rclk`` and 1,904 on ``wclk``. These give
+4,591 x 1.345 pJ / 2,386.944 ns = 2.587 mW, and the timer reports 2.591 mW,
+of which 0.004 mW comes from ``ren_in`` and ``wen_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - standard cells 1.1 (mW)
+     - standard cells 1.2
+     - RAMs 1.1
+     - RAMs 1.2
+     - whole unit 1.1
+     - whole unit 1.2
+   * - full
+     - 65.51
+     - 65.58
+     - 61.89
+     - 8.50
+     - 127.39
+     - 74.07
+   * - quarter
+     - 22.50
+     - 22.50
+     - 61.88
+     - 7.49
+     - 84.38
+     - 29.99
+   * - idle
+     - 4.91
+     - 4.84
+     - 61.87
+     - 1.29
+     - 66.78
+     - 6.13
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of full load
+     - release 1.1
+     - release 1.2
+     - bound
+   * - standard cells, quarter
+     - 34.3%
+     - 34.3%
+     - 40%
+   * - standard cells, idle
+     - 7.5%
+     - 7.4%
+     - 15%
+   * - whole unit, quarter
+     - 66.2%
+     - 40.5%
+     - 40% (target)
+   * - whole unit, idle
+     - 52.4%
+     - 8.3%
+     - 15%
+
+The RAMs of release 1.2 split as follows (internal, switching and leakage in
+mW). The views declare no supply pin, so the nets that the RAMs drive get no
+switching power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - internal
+     - switching
+     - leakage
+     - total
+     - bus pins, left out
+   * - full
+     - 7.21
+     - 0
+     - 1.29
+     - 8.50
+     - 0.39
+   * - quarter
+     - 6.20
+     - 0
+     - 1.29
+     - 7.49
+     - 0.26
+   * - idle
+     - 0
+     - 0
+     - 1.29
+     - 1.29
+     - 0
+
+Every limit is met. At idle the RAMs draw their leakage alone, and the whole
+unit draws 8.3% of its full-load power. The standard cells moved by less
+than 0.1 mW in every window. The free clock tree lost 0.11 mW, since it now
+drives the gates' clock pins instead of the RAMs', and the clock gates gained
+0.08 mW at full load.
+
+Quarter coverage of the whole unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole unit's quarter share misses its target of 40% by 0.5 points and
+stays open. The quarter workload sends records at the full rate, 672 in
+1,344 cycles, or 0.5 a cycle, as the full window does, and only their
+coverage shrinks. A record whose plane is not forwarded reads both plane
+RAMs, and here that is nearly every record, since each plane RAM's ``rclk``
+takes 0.9993 edges a cycle at quarter coverage and 0.9996 at full load. A record's read costs 2 RAMs x 2 edges x 1.345 pJ = 5.38 pJ, and
+at 0.5 records a cycle of 0.888 ns that is 3.03 mW. The setups write both
+plane RAMs at 0.354 a cycle in both windows (``wclk`` at 0.7083 edges a
+cycle), another 2 x 0.7083 x 1.345 pJ / 0.888 ns = 2.15 mW. The plane RAMs
+thus draw 5.18 mW at quarter coverage as at full load, against 1.02 mW
+(quarter) and 2.03 mW (full) for the eight raw RAMs.
+
+The quarter share is (22.50 + 7.49) / 74.07 = 40.5%. Without the plane
+RAMs' clocks it would be (29.99 - 5.18) / (74.07 - 5.18) = 36.0%. The
+target would be met with the plane RAMs at 4.82 mW or less at quarter
+coverage, 0.36 mW below their figure.
+
+Check on a bad input
+~~~~~~~~~~~~~~~~~~~~
+
+The check was first run on release 1.1's routed top and tile, with the
+activity of that release's own run, where the RAM clocks hang on the free
+tree. It failed as it must (make exits with an error)::
+
+  power: idle activity of the RAM clock pins by origin: clock 20
+  FIGURE power_unit_idle_rams_above_leakage_mw 60.5856
+  FAIL idle RAM power is 61.8746 mW, above its leakage of 1.2890 mW by more than 2%
+  FAIL unit idle power with the RAMs is 52.4% of full load, limit 15%
+  open unit quarter power with the RAMs is 66.2% of full load, target 40%
+  power: 2 checks failed
+
+Its figures for the standard cells equal those of the release run below to
+the last digit. Every RAM clock pin took the clock's rate of 2.0 edges a
+cycle, against 1.998 to 2.000 in the simulation. A log with one ``FIGURE``
+line taken out also made make fail::
+
+  power: power_unit_idle_rams_leakage_mw is missing or unreadable in build/checks/power_unit_figtest/power.log
+
+The first version of the RAM check counted 0.013 pJ on every input pin and
+failed on six of the ten RAMs of release 1.1 by up to 0.116 mW, which is how
+the bus pins that the timer leaves out were found.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The RAM figures are estimates from the kit's typical-only views, whose
+  energy is flat in slew and load and does not depend on the operation.
+* The bus pins' energy (0.39 mW at full load) is estimated beside the
+  timer's figure and is not in it.
+* Release 1.1's figures in this section come from its own activity files,
+  which were not simulated again.
+* The activity comes from a zero-delay simulation, so glitches are left
+  out, as before.
+
+Release 1.1
+-----------
 
 Release run
------------
+~~~~~~~~~~~
 
 The release run (record Release 1.0) ran ``make power-unit`` on the routed
 top of ``top-signoff-5`` with its extracted parasitics and the tile of
@@ -66,7 +332,7 @@ development run below, on the layout before closure, came within 5% of
 these.
 
 Development run
----------------
+~~~~~~~~~~~~~~~
 
 While the top had no extracted parasitics, because extraction refused the
 supply shorts at the plane-table RAMs, the check was developed with its
@@ -76,7 +342,7 @@ rest on the routed top of ``top-route-4`` (signed off as ``top-signoff-3``)
 and the tile of ``tile-signoff-2``, on commit ``44e83f1``.
 
 Figures of the development run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +389,7 @@ each window. Sign-off's power check gave 134.4 mW for the same workload with
 the tiles and RAMs (``top-signoff-1``), against 126.1 mW here.
 
 Where the power goes
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The top is what separates the unit's ratios from the tiles'. The eight tiles
 alone would give 3.7% idle and 28.2% at quarter coverage.
@@ -202,7 +468,7 @@ blocks in that workload. The tile's check measures tile 0, so its 38.6% is
 above the tiles' mean.
 
 Unknown values
---------------
+~~~~~~~~~~~~~~
 
 A net that the simulator holds unknown toggles at no time. In the quarter
 window 62,376 of the 256,366 nets are unknown for part of it (20.4% of net
@@ -215,7 +481,7 @@ from 22.01 to 22.45 mW, or 34.9% of full load, so the unknowns hide 0.6
 points of the quarter share.
 
 Estimates and what was not run
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The top's wires are estimated, not extracted. ``make power-unit`` was run
   only as far as its missing input, and has to be run again when the top's

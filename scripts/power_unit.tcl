@@ -4,6 +4,17 @@
 set idle_limit 0.15
 set quarter_limit 0.40
 
+# Energy that the RAMs' typical views charge per edge, with no condition on
+# the enables: rclk and wclk, and every other input pin. The timer finds no
+# energy on a bit of a bus pin (addresses, data, mask), because the views
+# give it on the bus, so that part is estimated here and reported apart.
+set ram_clock_edge_pj 1.345
+set ram_pin_edge_pj 0.013
+
+# Idle RAM power allowed above the RAMs' leakage, as a share of it. At the
+# idle window's 600 cycles this is some five read or write cycles of one RAM.
+set ram_idle_margin 0.02
+
 # Share of leaf pins that must take their activity from the simulation, as
 # in the tile's own check
 set pin_limit 95.0
@@ -43,6 +54,20 @@ if {[llength $tiles] == 0 || [llength $rams] == 0} {
     error "power: the top's netlist has [llength $tiles] tiles and [llength $rams] RAMs"
 }
 puts "power: [sta::network_leaf_instance_count] cells, [llength $tiles] tiles, [llength $rams] RAMs"
+
+# Find the nets on the RAMs' clock pins, whose simulated rates are kept
+set ram_clock_nets {}
+foreach ram $rams {
+    foreach port {rclk wclk} {
+        set pin [get_pins -quiet [get_full_name $ram]/$port]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$pin eq "" || $net eq ""} {
+            error "power: RAM [get_full_name $ram] has no net on $port"
+        }
+        dict set ram_clock_nets [get_full_name $net] 1
+    }
+}
+puts "power: [dict size $ram_clock_nets] nets on the RAMs' clock pins"
 
 # Constrain the clocks, with the trees propagated
 set ::clock_tree_built 1
@@ -212,11 +237,13 @@ proc cells_power {cells} {
 # take the totals. Each window must list the same nets, so that it replaces
 # the whole annotation of the one before.
 set figures {}
+set ram_faults 0
 set window_nets -1
 foreach {window activity} $::env(POWER_ACTIVITY) {
     puts "power: $window activity from $activity"
     set file [open $activity]
     set annotated {}
+    set simulated {}
     set nets 0
     set unmatched 0
     while {[gets $file line] >= 0} {
@@ -230,6 +257,9 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
             continue
         }
         incr nets
+        if {[dict exists $ram_clock_nets [get_full_name $net]]} {
+            dict set simulated [get_full_name $net] $rate
+        }
         set net_pins [get_pins -quiet -of_objects $net]
         if {[llength $net_pins] > 0} {
             set_power_activity -pins $net_pins -activity $rate -duty $duty
@@ -286,7 +316,63 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
             puts [format "FIGURE power_unit_%s_%s_%s_mw %.4f" $window $part $kind $value]
         }
     }
-    dict set figures $window $cell_total
+    foreach kind {internal switching leakage total} value [list [expr {1e3 * $internal}] [expr {1e3 * $switching}] \
+            [expr {1e3 * $leakage}] [expr {1e3 * $total}]] {
+        puts [format "FIGURE power_unit_%s_unit_%s_mw %.4f" $window $kind $value]
+    }
+    dict set figures $window [list $cell_total $ram_total [expr {1e3 * $total}] $ram_leakage]
+
+    # Hold every RAM to the activity of its own pins. Each clock pin must
+    # carry the simulated rate of its net, which the timer takes only behind
+    # a clock gate and replaces by two edges a cycle on a free clock, and the
+    # RAM's internal power must equal its clock and enable edges times the
+    # views' energies.
+    puts [format "power: %-8s %-24s %8s %8s %9s %9s %9s %9s" $window RAM rclk wclk clocks enables timer \
+        "buses (mW)"]
+    set origins {}
+    set bus_total 0.0
+    foreach ram $rams {
+        set edges {}
+        set clock_mw 0.0
+        set pin_mw 0.0
+        set bus_mw 0.0
+        foreach pin [get_pins -of_objects $ram -filter "direction == input"] {
+            lassign [get_property $pin activity] density - origin
+            set per_cycle [expr {$density * $::env(POWER_PERIOD_NS) * 1e-9}]
+            set port [get_property $pin lib_pin_name]
+            if {$port in {rclk wclk}} {
+                set net [get_full_name [get_nets -of_objects $pin]]
+                if {![dict exists $simulated $net]} {
+                    error "power: $window has no activity for $net on [get_full_name $pin]"
+                }
+                set rate [dict get $simulated $net]
+                if {abs($per_cycle - $rate) > 0.01 + 0.01 * $rate} {
+                    puts [format "FAIL %s %s takes %.4f edges a cycle (%s), the simulation %.4f" $window \
+                        [get_full_name $pin] $per_cycle $origin $rate]
+                    incr ram_faults
+                }
+                dict set edges $port $per_cycle
+                dict incr origins $origin
+                set clock_mw [expr {$clock_mw + 1e-9 * $density * $ram_clock_edge_pj}]
+            } elseif {[string match {*\[*} $port]} {
+                set bus_mw [expr {$bus_mw + 1e-9 * $density * $ram_pin_edge_pj}]
+            } else {
+                set pin_mw [expr {$pin_mw + 1e-9 * $density * $ram_pin_edge_pj}]
+            }
+        }
+        lassign [sta::instance_power $ram [sta::cmd_scene]] timer_internal
+        set timer_mw [expr {1e3 * $timer_internal}]
+        set bus_total [expr {$bus_total + $bus_mw}]
+        puts [format "power: %-8s %-24s %8.4f %8.4f %9.4f %9.4f %9.4f %9.4f" $window [get_full_name $ram] \
+            [dict get $edges rclk] [dict get $edges wclk] $clock_mw $pin_mw $timer_mw $bus_mw]
+        if {abs($timer_mw - $clock_mw - $pin_mw) > 0.005 * ($clock_mw + $pin_mw) + 1e-4} {
+            puts [format "FAIL %s %s internal power is %.4f mW, its pins' edges give %.4f mW" $window \
+                [get_full_name $ram] $timer_mw [expr {$clock_mw + $pin_mw}]]
+            incr ram_faults
+        }
+    }
+    puts "power: $window activity of the RAM clock pins by origin: $origins"
+    puts [format "FIGURE power_unit_%s_rams_bus_pins_mw %.4f" $window $bus_total]
 
     # Break the power down by class of cell, failing if the classes miss
     # part of the total
@@ -305,30 +391,64 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
     }
 }
 
-# Judge the ratios of standard-cell power against full load
+# Judge the ratios against full load
 foreach window {full quarter idle} {
     if {![dict exists $figures $window]} {
         error "power: no $window window"
     }
 }
-set full [dict get $figures full]
-if {$full <= 0} {
-    error "power: full load gives $full mW"
+lassign [dict get $figures full] cells_full - unit_full
+if {$cells_full <= 0 || $unit_full <= 0} {
+    error "power: full load gives $cells_full mW in the cells and $unit_full mW in all"
 }
-set failures 0
+set failures $ram_faults
+
+# Hold the standard cells to the specification's limits
 foreach {window limit} [list quarter $quarter_limit idle $idle_limit] {
-    set ratio [expr {[dict get $figures $window] / $full}]
+    set ratio [expr {[lindex [dict get $figures $window] 0] / $cells_full}]
     puts [format "FIGURE power_unit_%s_pct %.1f" $window [expr {100 * $ratio}]]
+    set verdict [expr {$ratio > $limit ? "FAIL" : "ok  "}]
+    puts [format "%s standard-cell %s power is %.1f%% of full load, limit %.0f%%" $verdict $window \
+        [expr {100 * $ratio}] [expr {100 * $limit}]]
     if {$ratio > $limit} {
-        puts [format "FAIL %s power is %.1f%% of full load, limit %.0f%%" $window [expr {100 * $ratio}] \
-            [expr {100 * $limit}]]
         incr failures
-    } else {
-        puts [format "ok   %s power is %.1f%% of full load, limit %.0f%%" $window [expr {100 * $ratio}] \
-            [expr {100 * $limit}]]
     }
 }
+
+# Hold the idle RAMs to their leakage
+lassign [dict get $figures idle] - ram_idle - ram_leakage
+puts [format "FIGURE power_unit_idle_rams_above_leakage_mw %.4f" [expr {$ram_idle - $ram_leakage}]]
+if {$ram_idle > (1 + $ram_idle_margin) * $ram_leakage} {
+    puts [format "FAIL idle RAM power is %.4f mW, above its leakage of %.4f mW by more than %.0f%%" $ram_idle \
+        $ram_leakage [expr {100 * $ram_idle_margin}]]
+    incr failures
+} else {
+    puts [format "ok   idle RAM power is %.4f mW, its leakage %.4f mW" $ram_idle $ram_leakage]
+}
+
+# Hold the whole unit at idle to the same 15%, since no RAM clock runs then.
+# Report the unit's quarter share without judging it, and print a miss as
+# open. The specification's limit is on the standard cells, and a record
+# reads the plane table whatever its coverage unless its plane is forwarded,
+# so the plane RAMs draw as much at quarter coverage as at full load.
+foreach window {quarter idle} {
+    set ratio [expr {[lindex [dict get $figures $window] 2] / $unit_full}]
+    puts [format "FIGURE power_unit_%s_unit_pct %.1f" $window [expr {100 * $ratio}]]
+}
+set idle_ratio [expr {[lindex [dict get $figures idle] 2] / $unit_full}]
+set verdict [expr {$idle_ratio > $idle_limit ? "FAIL" : "ok  "}]
+puts [format "%s unit idle power with the RAMs is %.1f%% of full load, limit %.0f%%" $verdict \
+    [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}]]
+if {$idle_ratio > $idle_limit} {
+    incr failures
+}
+set quarter_ratio [expr {[lindex [dict get $figures quarter] 2] / $unit_full}]
+set verdict [expr {$quarter_ratio > $quarter_limit ? "open" : "ok  "}]
+puts [format "%s unit quarter power with the RAMs is %.1f%% of full load, target %.0f%%" $verdict \
+    [expr {100 * $quarter_ratio}] [expr {100 * $quarter_limit}]]
+
 if {$failures > 0} {
+    puts "power: $failures checks failed"
     exit 1
 }
-puts "power: both ratios met"
+puts "power: every limit met"

@@ -250,9 +250,13 @@ grid's M5 straps down into the RAM's M4 stripes.
   pins are on their west or east edge on M4.
 
 The drop at the full-coverage workload is then under the top's share of 2%
-at every point (record Top sign-off), with the worst points still at the
-raw RAMs' own supply pins. A fifth row of pads over the spine had lowered
-the worst point by a tenth only, so the bump pattern stays.
+at every point (record Top sign-off), with the worst points at the raw RAMs'
+own supply pins. A fifth row of pads over the spine had lowered the worst
+point by a tenth only, so the bump pattern stays. The grid was sized for
+RAMs whose clocks ran in every cycle. With the clocks gated from release 1.2
+on, a raw RAM draws far less at full load, and the worst point, now at a
+plane RAM, drops 0.94% (``top-signoff-8``). The grid is kept, so that it
+holds for any pattern of RAM accesses.
 
 Clock
 ~~~~~
@@ -408,9 +412,9 @@ core less the macros and the keep-out.
    * - free area
      - 14,886
    * - top cells at the floorplan, every flop a scan flop
-     - 3,886
+     - 4,036
 
-The starting utilization is 26.1%. The spine must hold a raw RAM upright,
+The starting utilization is 27.1% (release 1.2). The spine must hold a raw RAM upright,
 28.0 um tall, over the whole 410.5 um width of the tile rows. At 53% the
 top's cells, the raw RAMs and the keep-out would fill a spine of about
 23 um, and even with no halo the spine alone would cap the utilization at

@@ -71,9 +71,9 @@ If the registers on your side of a port are clocked at the same moment as the
 unit's registers, the delays in the table below are exactly what your logic
 and wires get. If your registers are clocked earlier or later than that, your
 side gains or loses the difference. In the routed top the mean arrival of
-``clk`` at the top's registers, midway between early and late, lies 418 ps
-after the edge at its pin at the slow corner and 244 ps at the fast one
-(``top-signoff-4``). The figure moves with every layout, so balance your
+``clk`` at the top's registers, midway between early and late, lies 440 ps
+after the edge at its pin at the slow corner and 256 ps at the fast one
+(``top-route-20``, signed off as ``top-signoff-8``). The figure moves with every layout, so balance your
 tree against the views that you receive, whose constraints name the
 reference register. The tiles' registers run about 15 ps behind the top's.
 Flat timing counts the budgets from the same reference register as the
@@ -400,15 +400,15 @@ the drop in your package and bumps comes on top.
    * - inside a tile
      - 1%
      - 0.32%
-     - ``tile-signoff-4``
-   * - top, worst point, at a raw RAM's supply pins
+     - ``tile-signoff-6``
+   * - top, worst point, at a plane RAM's supply pins
      - 2%
-     - 1.75% (12.2 mV)
-     - ``top-signoff-4``
+     - 0.94% (6.6 mV)
+     - ``top-signoff-8``
 
 Sign-off counts each RAM at its typical view's internal power over the
-workload plus the specification's 1.0 mW (64x64) or 1.4 mW (128x64), about
-7.2 and 7.6 mW, and each tile at the 7.0 mW of its own run, so the figures
+workload, which follows its gated clocks, plus the specification's 1.0 mW
+(64x64) or 1.4 mW (128x64), and each tile at the 7.0 mW of its own run, so the figures
 are estimates. The grid was sized for those currents (the floorplan
 document, Power grid). The unit's own power figures are under Power.
 
@@ -417,33 +417,43 @@ Power
 
 The unit's power was measured at the typical corner (0.7 V, 25 C) over the
 windows of the testbench, on the routed top with the routed tile in every
-tile, each with its own parasitics (``make power-unit``, record Release 1.0).
+tile, each with its own parasitics (``make power-unit``, record Unit power).
 The specification holds the standard cells at idle to 15% of full load and
-at quarter coverage to 40%.
+at quarter coverage to 40%. Each RAM clock runs only in the cycles in which
+its RAM reads or writes (specification, Clock gating), and the RAM figures
+follow the simulated edges of each RAM's own clock pins.
 
 .. list-table::
    :header-rows: 1
 
    * - window
      - standard cells
-     - share of full load
      - RAMs, estimate
+     - whole unit
+     - unit's share of full load
    * - full coverage (``+test=workload``)
-     - 65.51 mW
+     - 65.58 mW
+     - 8.50 mW
+     - 74.07 mW
      -
-     - 61.89 mW
    * - quarter coverage (``+test=quarter``)
      - 22.50 mW
-     - 34.3%
-     - 61.88 mW
+     - 7.49 mW
+     - 29.99 mW
+     - 40.5%
    * - idle (``+test=idle``)
-     - 4.91 mW
-     - 7.5%
-     - 61.87 mW
+     - 4.84 mW
+     - 1.29 mW
+     - 6.13 mW
+     - 8.3%
 
-The RAM figures come from the kit's typical-only views, which charge every
-clock edge whatever the enables, so the RAMs draw the same in every window.
-Take them as placeholders for your own RAMs' figures.
+The standard cells take 34.3% of their full-load power at quarter coverage
+and 7.4% idle. Idle, the RAMs draw their leakage alone. At quarter coverage
+the plane RAMs still draw 5.18 mW, since each record reads the plane table
+and each setup writes it whatever the coverage, so the whole unit's share is
+40.5% against a target of 40%, which stays open in ``signoff/pending``. The
+RAM figures come from the kit's typical-only views, which charge 1.345 pJ on
+each clock edge. Take them as placeholders for your own RAMs' figures.
 
 Monitor keep-out
 ----------------
@@ -587,11 +597,19 @@ others below are what the RAMs' views and the checks leave for you to know.
      - figure
      - what it means for you
    * - outline (``zru_floorplan_utilization``, goal ``die_area_um2``)
-     - The top's logic fills 26.1% of the free core at the floorplan against
+     - The top's logic fills 27.1% of the free core at the floorplan against
        the specification's 53%, and the die is 74,209 um2 against the goal
        of at most 66,600 um2. Upright raw RAMs set the spine's height, and
        two other floorplans routed worse (record Top floorplan attempts).
      - The outline stays 436.266 x 170.100 um.
+   * - unit power at quarter coverage (``zru_unit_power_quarter``)
+     - With its RAMs, the unit draws 40.5% of its full-load power at quarter
+       coverage, against a target of 40%. The plane RAMs draw 5.18 mW at
+       every coverage, because each record reads the plane table and each
+       setup writes it. The standard cells alone take 34.3%, within their
+       limit of 40% (Power).
+     - Budget the plane table by your record and setup rates, not by the
+       coverage.
    * - abstract of the plane-table RAM
      - The kit's LEF of ``fakeregfile_128x64`` starts its M4 supply stripes
        0.024 um past 52 of its pins, where wide M4 needs 0.072 um. The top

@@ -629,7 +629,7 @@ are these, with the cell areas measured on the routed tile and the placed top:
 
 The top's size follows from the tiles and the upright RAMs in the spine, not
 from its own 53% target, which its logic would meet in far less area. Its
-top-logic utilization is 26.1% at the floorplan, and that miss stays listed
+top-logic utilization is 27.1% at the floorplan, and that miss stays listed
 (``zru_floorplan_utilization`` and the goal ``die_area_um2`` in
 ``signoff/pending``).
 
@@ -639,11 +639,11 @@ gave 17,490, and its routed top placed 26,425 (``top-signoff-5``). By class
 repair puts on the broadcast and writeback wires, which cross up to 100 um
 of spine a cycle, 1,426 hold buffers, 753 port buffers and 748 clock tree
 cells. Release 1.2 adds the third link-buffer entry, the second setup stage
-and the RAM gates, and synthesis gives 18,123. Its routed top places 31,058
-(``top-route-20``), because its first global route started 160 ps further
+and the RAM gates, and synthesis gives 18,123. Its routed top places 31,242
+(``top-signoff-8``), because its first global route started 160 ps further
 from closure in the writeback stages and repair added 2,900 more setup and
 1,500 more hold buffers (record Top closure with gated RAM clocks). The
-top's planned size is therefore 31,100 placed cells, fill and taps aside,
+top's planned size is therefore 31,300 placed cells, fill and taps aside,
 and the unit's about 241,000.
 
 RTL freeze

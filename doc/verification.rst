@@ -306,13 +306,13 @@ tile with four cores (``-j 4``), and the coverage check about 1.5 minutes.
 Results
 -------
 
-All twelve runs pass in Verilator on the frozen RTL, at both levels, and in
-the four-state simulator (``make bench-sim``). Together they take 3.7 to 4.1 s of
-simulation (``rtl_simulation_s``), against the 40 s that sign-off allows.
-The figures below come from the sign-off command's ``design``, ``bench``,
-``coverage`` and ``mutants`` checks on the RTL at commit ``92e1439``,
-on the draw of release 1.0, and the release run of 1.1 (commit
-``2547949``) gave the same.
+All twelve runs pass in Verilator on the RTL of release 1.2, at both levels,
+and in the four-state simulator (``make bench-sim``). Together they take
+about 4.4 s of simulation (``rtl_simulation_s``), against the 40 s that
+sign-off allows. The figures below come from the sign-off command's
+``design``, ``bench``, ``coverage`` and ``mutants`` checks in the release
+run of 1.2 (``tile-signoff-6`` and ``top-signoff-8``). The tile's RTL did
+not change, and its figures equal those of releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -338,11 +338,11 @@ on the draw of release 1.0, and the release run of 1.1 (commit
      - 100.00% of peak
      - at least 99% of the ceiling
    * - line coverage
-     - 99.67% (612 of 614)
+     - 99.68% (630 of 632)
      - 99.40% (330 of 332)
      - at least 90%
    * - branch coverage
-     - 98.23% (277 of 282)
+     - 98.26% (283 of 288)
      - 96.89% (156 of 161)
      - at least 90%
    * - mutants, all modules
@@ -430,6 +430,23 @@ The sign-off bench can't see the last three, because they change no port
 and the bench may not read inside the design. The mutant check therefore
 still lists them as survivors, and the two that the own check kills are
 counted there as alive.
+
+Release 1.2 changed the top's link input and RAM wrappers, and the draw,
+which follows each expression's text, changed with them at the top. Three
+mutants came in: two in the new link input, ``coeff_on_ram[0]`` inverted as
+the select of an entry's coefficients and bit 1 of the write entry pointer
+inverted in its wrap, and, among the control mutants, an index-store write
+condition of a tile stuck at 0. The bench kills all three (``+test=hazards`` and
+``+test=idle``). The forward compare stuck at 1, a control mutant of release
+1.1's link input, left the draw. The two RAM-pin mutants of the draw now
+stand on the wrappers' new lines and are caught as before. The same two
+survive as in release 1.1, ``id_valid`` of one slot and ``east_valid`` of
+feeder 1, with the fates above. No new survivor came in.
+
+A RAM gate's enable stuck at 1 changes only power, as the design review
+noted, so the bench cannot see it. None was drawn. The RAM clock checker of
+``make bound-assertions`` fails on a copy of the RTL with the read gate of
+``u_raw_ram_2`` always enabled, while the bench passes it.
 
 Lane counts
 ~~~~~~~~~~~
@@ -749,7 +766,7 @@ were asserted ahead of the first edge, this copy passed.
 Figures
 ~~~~~~~
 
-The checks ran in the release run (record Release 1.0) on the routed tile
+The checks ran in the release run of 1.2 (record Releases) on the routed tile
 (``build/zru_tile/final.*``) and the routed top with the tile's netlist in
 every tile (``build/zru/final.*``), with the RTL top of the same checkout.
 
@@ -766,7 +783,7 @@ every tile (``build/zru/final.*``), with the RTL top of the same checkout.
      - all chains
      - pass
    * - scan flush, top
-     - 191 of 191 chains (160 tile chains, 30 of the top's own of 271 or 272
+     - 191 of 191 chains (160 tile chains, 30 of the top's own of 282 or 283
        flops and the ring node's of 88) on the routed netlists
      - all chains
      - pass
@@ -786,13 +803,25 @@ every tile (``build/zru/final.*``), with the RTL top of the same checkout.
      - 4.1% of full load
      - at most 15%
      - pass
-   * - unit power
-     - standard cells of the whole unit: 65.51 mW full, 22.50 mW (34.3%)
-       at quarter coverage, 4.91 mW (7.5%) idle
+   * - unit power, standard cells
+     - 65.58 mW full, 22.50 mW (34.3%) at quarter coverage, 4.84 mW (7.4%)
+       idle
      - at most 40% and 15%
      - pass
+   * - unit power, RAMs idle
+     - 1.289 mW, their leakage
+     - leakage plus 2%
+     - pass
+   * - unit power with the RAMs, idle
+     - 6.13 of 74.07 mW (8.3%)
+     - at most 15%
+     - pass
+   * - unit power with the RAMs, quarter coverage
+     - 29.99 mW (40.5%)
+     - 40% (target)
+     - miss, listed under ``zru_unit_power_quarter``
    * - SLVT share
-     - tile 8.9% (2,342 of 26,235), top 6.3% (1,660 of 26,425)
+     - tile 8.9% (2,342 of 26,235), top 5.8% (1,825 of 31,242)
      - at most 32%
      - pass
    * - tile outline
@@ -804,12 +833,13 @@ every tile (``build/zru/final.*``), with the RTL top of the same checkout.
      - about 2.7:1, 12 um
      - pass
    * - top-logic utilization
-     - 26.1% at the floorplan, 33.9% placed
+     - 27.1% at the floorplan, 34.5% placed
      - 53%
      - miss, listed under ``zru_floorplan_utilization``
 
 The link cases, the RAM clock assertions and the RAM clocks of ``x-reset``
-were run on the release 1.2 RTL (commit ``bc08a64``). ``make link-tests``
+were first run on the release 1.2 RTL (commit ``bc08a64``), and the release
+run gave the same figures. ``make link-tests``
 took under a second, ``make bound-assertions`` 15 s with one make job, and
 ``make x-reset-top`` and ``make x-reset-fault`` under a second each.
 

@@ -1,6 +1,128 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``c10594a``. It gates the clock of every RAM pin on
+the RAM's own enable, reads the plane table one cycle behind a registered
+plane ID through a second setup stage and a three-entry link buffer
+(specification, Link input and plane table, and Clock gating), and lays the
+top out again. The tile's RTL, constraints and layout scripts did not
+change. It adds:
+
+* the RTL of the RAM gates and the link input, reviewed beforehand (rows
+  R14 to R18 and G1 to G9 of the review table);
+* the own check ``make link-tests``, a checker on every RAM gate in ``make
+  bound-assertions`` and the RAM clocks in the four-state reset check;
+* RAM gates on the columns' taps, sized for the RAM pins, and clock leaves
+  split where their sinks spread (record Top closure with gated RAM
+  clocks);
+* the RAMs' power from the activity of their own clock pins in ``make
+  power-unit``, with the whole unit's ratios.
+
+A fresh clone of it, with ``build`` linked to an empty folder, ran once, with
+``THREADS=8``::
+
+  make signoff SIGNOFF_FLAGS=--record
+  make views
+  make -k check-views
+
+The sign-off runs are ``tile-signoff-6`` and ``top-signoff-8``. The tile came
+out identical to release 1.1: its synthesized netlist, routed DEF and routed
+netlist have the same SHA-256 sums, and every sign-off figure of the tile
+equals 1.1's but the simulation time, the idle window, which starts one
+cycle later because a record now takes one more cycle through the link
+input, and the power over it (7.06563 against 7.06572 mW). The top came out
+identical to the development build's ``top-route-20``, down to its DEF.
+
+::
+
+  SIGNOFF PASS zru_tile: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, faults, record
+
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  OPEN  goals        1 of 2 items passed, 0 s
+        fail die_area_um2: 74209 (at most 66600) [open: ...]
+  SIGNOFF OPEN zru (not signed off): 28 passed; open: goals; not applicable:
+  frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - mutants killed at the top, all and control
+     - 93.3%, 100%
+     - 93.3%, 100% (three new mutants, all killed; the same two survivors)
+   * - mutants killed in the tile, all and control
+     - 100%, 90%
+     - the same
+   * - line and branch coverage, top
+     - 99.67%, 98.23%
+     - 99.68%, 98.26%
+   * - setup and hold slack, tile
+     - +27.5 ps, +8.5 ps
+     - the same
+   * - setup and hold slack, top
+     - +7.7 ps, +4.5 ps
+     - +5.2 ps, +3.9 ps
+   * - flat timing, SS setup and FF hold, both modes
+     - +6.6 ps, +5.0 ps
+     - +3.7 ps, +5.3 ps
+   * - static IR drop, tile and top
+     - 0.32%, 1.86% at a raw RAM
+     - 0.32%, 0.94% at a plane RAM
+   * - synthesized and placed cells, top
+     - 17,490 and 26,425
+     - 18,123 and 31,242
+   * - power in the sign-off command's workload, top with its tiles
+     - 135.8 mW
+     - 82.4 mW
+
+The own checks and the views gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2
+   * - scan flush
+     - 20 of 20 tile chains, 191 of 191 chains of the routed top (30 of 282
+       or 283 flops and the ring node's 88)
+   * - four-state reset
+     - no unknown control output, RTL top and routed tile; no unknown on
+       any of the 20 RAM clocks; the copy without a read-enable reset fails
+       on the plane RAMs' read clocks
+   * - bound assertions
+     - all 12 bench runs pass with the checkers bound in; 70,951 quiet tile
+       cycles, 35,413 feeder records and 47,068 read and 43,896 write edges
+       of the RAM clocks checked; all three mutated copies caught
+   * - link tests (new)
+     - 6 of 6 cases pass on the RTL, 7 of 7 fault copies caught
+   * - tile power
+     - 7.15 mW full, quarter 38.6%, idle 4.1%
+   * - unit power
+     - standard cells 65.58 mW full, quarter 34.3%, idle 7.4%; RAMs 8.50,
+       7.49 and 1.29 mW (estimate); whole unit 74.07 mW full, quarter 40.5%
+       (target 40%, listed), idle 8.3%
+   * - SLVT share
+     - tile 8.9%, top 5.8%
+   * - sizes
+     - tile 58.1% at the floorplan, top logic 27.1% (listed miss)
+   * - views (``make views``, ``make -k check-views``)
+     - every check passed; LEF of 456 and 920 pins against the GDS,
+       Liberty within 0.42 ps (tile) and 1.26 ps (top) of the routed
+       layouts, SPEF and SDC read back; the floorplan picture redrawn the
+       same as the committed one
+
+``make signoff`` took 75 minutes, ``make views`` 52 seconds after it and
+``make -k check-views`` 6 minutes. CI (``.ci/run`` with an empty ``HOME``,
+in a fresh clone of the same commit) passed in 15 minutes 46 seconds while
+the release's sign-off ran beside it.
+
 Release 1.1
 -----------
 

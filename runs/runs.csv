@@ -61,3 +61,5 @@ top-route-18,final,4.1,0.0,6.6,0,0,
 top-route-19,final,3.7,0.0,6.6,0,0,
 top-route-20,final,-13.7,-40.3,6.5,0,0,
 top-signoff-7,signoff,5.2,0.0,3.9,,0,5420
+tile-signoff-6,signoff,27.5,0.0,8.5,,0,4365
+top-signoff-8,signoff,5.2,0.0,3.9,,0,5420

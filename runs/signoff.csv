@@ -1,29 +1,29 @@
 name,figure,value
 zru,bench_full_end_ns,2914.42
 zru,bench_full_start_ns,527.472
-zru,bench_idle_end_ns,1167.72
-zru,bench_idle_start_ns,634.92
+zru,bench_idle_end_ns,1168.61
+zru,bench_idle_start_ns,635.808
 zru,bench_quarter_end_ns,1720.94
 zru,bench_quarter_start_ns,527.472
 zru,bench_sparse_tile_cycles,48
 zru,bench_throughput_pct,100
-zru,cell_area_um2,5132.74
+zru,cell_area_um2,5420.13
 zru,core_area_um2,73555.1
 zru,die_area_um2,74208.8
 zru,excepted_endpoints,368
 zru,exceptions,14
-zru,hold_slack_ns,0.004514
+zru,hold_slack_ns,0.003877
 zru,max_delays_ns,5.888
 zru,period_ns,0.888
-zru,power_mw,135.802
-zru,setup_slack_ns,0.007684
-zru,synth_cells,17490
-zru,timed_endpoints,49473
-zru,wire_length_um,632253
+zru,power_mw,82.4454
+zru,setup_slack_ns,0.005176
+zru,synth_cells,18123
+zru,timed_endpoints,51082
+zru,wire_length_um,655737
 zru_tile,bench_full_end_ns,2914.42
 zru_tile,bench_full_start_ns,527.472
-zru_tile,bench_idle_end_ns,1167.72
-zru_tile,bench_idle_start_ns,634.92
+zru_tile,bench_idle_end_ns,1168.61
+zru_tile,bench_idle_start_ns,635.808
 zru_tile,bench_quarter_end_ns,1720.94
 zru_tile,bench_quarter_start_ns,527.472
 zru_tile,bench_sparse_tile_cycles,48
@@ -35,7 +35,7 @@ zru_tile,excepted_endpoints,0
 zru_tile,exceptions,1
 zru_tile,hold_slack_ns,0.008472
 zru_tile,period_ns,0.888
-zru_tile,power_mw,7.06572
+zru_tile,power_mw,7.06563
 zru_tile,setup_slack_ns,0.027525
 zru_tile,synth_cells,22499
 zru_tile,timed_endpoints,25642

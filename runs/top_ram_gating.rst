@@ -92,7 +92,9 @@ Cells by class
 
 ``make cell-classes`` counts the routed top's cells by the names that each
 step gives them, and follows every chain of hold buffers to the pins it
-feeds. Taps, fill and decaps are left out.
+feeds. Taps, fill, decaps and tie cells are left out, so the totals are 164
+and 184 cells below the sign-off command's placed cells (26,425 in
+``top-signoff-6`` and 31,242 in ``top-signoff-8``).
 
 .. list-table::
    :header-rows: 1

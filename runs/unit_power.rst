@@ -98,8 +98,10 @@ Run on the routed top
 classes equal that run's, with 31,058 cells and 2,901 hold buffers) with its
 extracted parasitics, and the tile of release 1.1, which did not change.
 The run took a copy of the top's netlist and parasitics, so that a new
-layout could not change them halfway. The bench passed in every window and activity reached all 1,026,326 leaf
-pins. The idle window starts one cycle later than in release 1.1 (635.808
+layout could not change them halfway. The bench passed in every window and
+activity reached all 1,026,326 leaf pins. The release run of 1.2 (record
+Releases), whose top is the same layout, gave the same figures to the
+fourth decimal. The idle window starts one cycle later than in release 1.1 (635.808
 to 1,168.608 ns against 634.920 to 1,167.720 ns). Each of the 20 RAM clock
 pins took its simulated activity::
 

@@ -12,7 +12,7 @@ setup stage and the 20 RAM gates.
 The flow holds the RAM gates off the clock network while it builds the
 tree, as it held the RAM clock pins before, and then hangs each on its
 column's tap beside its RAM's clock pin, swapped for ``ICGx8DC_ASAP7_75t_L``
-(``flow/top/cts.tcl``). :doc:`../doc/floorplan` derives the clock arrivals
+(``flow/top/cts.tcl``). The floorplan document derives the clock arrivals
 and the hold at the RAM pins.
 
 Runs

@@ -240,6 +240,12 @@ which cross up to 100 um of spine a cycle. The top places 26,443 cells
 against the planned 16,000, and the specification now states that figure
 with this reason.
 
+Release 1.2 gates the RAMs' clocks and adds a link-buffer entry and a setup
+stage. Its routed top, ``top-route-20``, is counted by the same classes
+against ``top-route-17`` in the record Top closure with gated RAM clocks: no
+hold buffer is left on a RAM pin, against 99 here, and the top places 31,242
+cells.
+
 Sign-off
 --------
 

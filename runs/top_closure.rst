@@ -242,9 +242,10 @@ with this reason.
 
 Release 1.2 gates the RAMs' clocks and adds a link-buffer entry and a setup
 stage. Its routed top, ``top-route-20``, is counted by the same classes
-against ``top-route-17`` in the record Top closure with gated RAM clocks: no
-hold buffer is left on a RAM pin, against 99 here, and the top places 31,242
-cells.
+against ``top-route-17`` in the record Top closure with gated RAM clocks. No
+hold buffer is left on a RAM pin, against 99 in ``top-route-17`` by that
+count, which follows each chain through logic to the RAM as well, and the
+top places 31,242 cells.
 
 Sign-off
 --------

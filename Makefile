@@ -51,7 +51,7 @@ TILE_DIR := build/zru_tile
 .PHONY: all synth synth-tile synth-top lanes-trial tile-flow ci-flow equiv-tile \
 	check-floorplan early-tile early-top picture clean-tile tile-route tile-gds tile-views tile-picture signoff-tile \
 	top-views-placed top-flow top-cts top-route top-gds flat-timing signoff-top check-floorplan-top picture-top \
-	top-picture clean-top cell-classes
+	top-picture clean-top cell-classes repair-groups congestion-picture
 
 all: tile-flow
 
@@ -341,6 +341,24 @@ $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb
 cell-classes: $(TOP_DIR)/final.odb scripts/cell_classes.tcl
 	@set -o pipefail; CLASSES_DB=$< $(PNR) scripts/cell_classes.tcl | grep -E "^(FIGURE|hold:)" \
 		| tee $(TOP_DIR)/reports/cell_classes.txt
+
+# Repair cells of the routed top by the net group that they serve and the
+# length of the route behind them, and the nets of the placed top that cross
+# each raw-RAM pair, by group
+repair-groups: $(TOP_DIR)/final.odb $(TOP_DIR)/gplace.odb scripts/repair_groups.tcl
+	@set -o pipefail; GROUPS_DB=$(TOP_DIR)/final.odb $(PNR) scripts/repair_groups.tcl | grep -E "^GROUP" \
+		| tee $(TOP_DIR)/reports/repair_groups.txt
+	@set -o pipefail; GROUPS_CUTS=rams GROUPS_DB=$(TOP_DIR)/gplace.odb $(PNR) scripts/repair_groups.tcl \
+		| grep -E "^CUT" | tee $(TOP_DIR)/reports/ram_pair_cuts.txt
+
+# Picture of the top's first global route: the gcell edges over capacity,
+# from the report that the global route stage writes before its repair
+congestion-picture: doc/images/zru_congestion.png
+doc/images/zru_congestion.png: $(TOP_DIR)/grt.odb $(TOP_DIR)/cts.def scripts/picture_congestion.py
+	$(PYTHON_EXE) scripts/picture_congestion.py --def $(TOP_DIR)/cts.def \
+		--report $(TOP_DIR)/reports/grt_congestion.rpt --width 900 --out $@ \
+		--lefs "$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
+		--title "gcell edges over capacity at the first global route"
 
 # Floorplan targets of the top before placement, scan and utilization after it
 check-floorplan-top: $(TOP_DIR)/place.odb

@@ -236,7 +236,8 @@ $(PLACED_VIEWS)/zru_tile_TT.lib $(PLACED_VIEWS)/zru_tile_FF.lib: $(PLACED_VIEWS)
 TOP_DIR := build/zru
 TOP_NETLIST := $(SYNTH_DIR)/zru/zru.v
 TOP_TILE_VIEWS ?= $(TILE_VIEWS)
-TOP_COMMON := flow/platform.tcl flow/top/settings.tcl flow/top/query.tcl constraints/zru.func.sdc \
+TOP_COMMON := flow/platform.tcl flow/top/settings.tcl flow/top/corners.tcl flow/top/query.tcl flow/extract.tcl \
+	constraints/zru.func.sdc \
 	$(TOP_TILE_VIEWS)/zru_tile.lef $(TOP_TILE_VIEWS)/zru_tile_SS.lib
 
 # $(1) stage

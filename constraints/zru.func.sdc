@@ -34,10 +34,22 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Budgets from the mean clock arrival
+# Budgets from the mean clock arrival. Sign-off times one corner a session
+# and counts them from the register nearest that corner's mean. The layout
+# flow times its slow and fast corners in one session, each in a mode of
+# its own, and names the corner of the mode that it reads this file for in
+# ::budget_scene. Its budgets then count from the register nearest that
+# corner's mean, as sign-off's do. One register for both corners, as
+# at_mean_arrival chooses it where a session holds both, stood 43 ps from
+# the slow corner's mean and 16 ps from the fast one's (runs/top_area.rst).
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+if {[info exists ::budget_scene]} {
+    set core [scene_reference clk $::budget_scene]
+    set ring [scene_reference ring_clk $::budget_scene]
+} else {
+    set core [at_mean_arrival clk]
+    set ring [at_mean_arrival ring_clk]
+}
 
 # Resets are asserted asynchronously and released through a synchronizer in
 # their own domain. Bound the wire to the synchronizer to one core cycle and

@@ -2,19 +2,20 @@
 
 source flow/platform.tcl
 source flow/top/settings.tcl
+source flow/top/corners.tcl
 source flow/top/query.tcl
 
 read_db $results/place.odb
-read_constraints $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Time hold at the fast corner too, since repair must see both
+# Time hold at the fast corner too, since repair must see both, each corner
+# in its own mode
 foreach lib [concat $::env(FAST_LIBS) $::env(FLOW_MACRO_FAST_LIBS)] {
     read_liberty $lib
 }
 set_dont_use $::env(DONT_USE)
-define_scene slow -liberty [concat $::env(SLOW_LIBS) $::env(FLOW_MACRO_LIBS)]
-define_scene fast -liberty [concat $::env(FAST_LIBS) $::env(FLOW_MACRO_FAST_LIBS)]
+define_corner_scenes
+read_corner_constraints $sdc
 
 # Price clock wires as M5, where the trunks are routed
 set_wire_rc -clock -layer $clock_wire_layer
@@ -84,11 +85,34 @@ proc ram_gate_pin {inst} {
     }
     return ""
 }
+#
+# A register or gate of a column's unit takes the tap of that column, and
+# one of the west column's units or of the output the first or the last
+# tap, wherever placement put it; others take the tap of their place. A
+# column's writeback stage spreads into the next column's stretch of the
+# spine, and hung by place, its skid registers and its output registers
+# took their clocks from two taps, some 50 ps apart at FF, which hold
+# repair then made up with delay on the short path between them
+# (runs/top_area.rst).
+proc sink_column {inst x} {
+    global column_x pitch
+    set name [$inst getName]
+    if {[regexp {^u_(?:wb_stage|feeder)_(\d)\.} $name -> column]} {
+        return $column
+    }
+    if {[regexp {^u_wb_out\.} $name]} {
+        return 3
+    }
+    if {[regexp {^u_(?:link_in|ring_node|core_reset_sync|ring_reset_sync)\.} $name]} {
+        return 0
+    }
+    return [expr {max(0, min(3, ($x - [lindex $column_x 0]) / $pitch))}]
+}
 set ram_gates {}
 foreach iterm $sinks {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
-    set column [expr {max(0, min(3, ($x - [lindex $column_x 0]) / $pitch))}]
+    set column [sink_column $inst $x]
     $iterm disconnect
     set ram_pin [ram_gate_pin $inst]
     if {$ram_pin ne ""} {
@@ -178,10 +202,11 @@ foreach gate $ram_gates {
 puts "cts: [llength $ram_gates] RAM clock gates ($ram_gate_cell) on the column taps"
 
 # Constrain again with propagated clocks, so that the port budgets count
-# from the built tree
+# from the built tree, on its estimated wires, at each corner from that
+# corner's mean
 set ::clock_tree_built 1
-read_constraints $sdc
 estimate_parasitics -placement
+read_corner_constraints $sdc
 
 # Rebuild the scan enable's distribution from its port: two roots at the
 # spine's lower edge above the port, one for each half of the spine, and a
@@ -274,7 +299,9 @@ puts "cts: $scan_enable reaches [dict get $counts tiles] tile pins, [dict get $c
 # bound on the crossing from clk counts them from the core clock's mean
 # arrival, about 450 ps, which no layout meets, and repair stops short on
 # every other path while they fail. They are reported again below.
-set_false_path -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
+in_each_mode {
+    set_false_path -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
+}
 
 # Repair slew and load with a margin for the routes, then setup, then hold
 # at both corners. Slew and load are not repaired again on the routes.
@@ -283,7 +310,7 @@ repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -351,7 +378,9 @@ if {$levels < 3 || $widest > $enable_fanout_limit} {
 }
 
 # Report timing with the tree at both corners, on the constraints alone
-unset_path_exceptions -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
+in_each_mode {
+    unset_path_exceptions -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
+}
 estimate_parasitics -placement
 report_check_types -scenes slow -max_delay -min_delay -digits 1 > $results/reports/cts_slow.txt
 report_check_types -scenes fast -max_delay -min_delay -digits 1 > $results/reports/cts_fast.txt

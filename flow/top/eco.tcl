@@ -2,31 +2,35 @@
 
 source flow/platform.tcl
 source flow/top/settings.tcl
+source flow/top/corners.tcl
 
 read_db $results/drt.odb
 set ::clock_tree_built 1
-read_constraints $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Time hold at the fast corner too
+# Time hold at the fast corner too, each corner in its own mode
 foreach lib [concat $::env(FAST_LIBS) $::env(FLOW_MACRO_FAST_LIBS)] {
     read_liberty $lib
 }
 set_dont_use $::env(DONT_USE)
-define_scene slow -liberty [concat $::env(SLOW_LIBS) $::env(FLOW_MACRO_LIBS)]
-define_scene fast -liberty [concat $::env(FAST_LIBS) $::env(FLOW_MACRO_FAST_LIBS)]
-
-# Leave the scan ports' paths into the ring node out of setup repair, as in
-# the clock tree stage
-set_false_path -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
+define_corner_scenes
 
 # Time the routed wires. Extraction refuses a layout whose accepted routing
 # markers short two nets, and the routed repair is then skipped, so that the
-# sign-off of the rest can still run.
+# sign-off of the rest can still run. The constraints are read on these
+# wires, so that each corner's port budgets count from its clock arrivals.
 set extracted [expr {![catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]}]
 if {$extracted} {
-    write_spef $results/eco_start.spef
-    read_spef $results/eco_start.spef
+    extract_routed eco_start
+}
+read_corner_constraints $sdc
+
+# Leave the scan ports' paths into the ring node out of setup repair, as in
+# the clock tree stage
+in_each_mode {
+    set_false_path -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
+}
+if {$extracted} {
     set setup_slack [sta::worst_slack_cmd max]
     set hold_slack [sta::worst_slack_cmd min]
     puts [format "eco: routed setup slack %.1f ps, hold slack %.1f ps" \
@@ -126,7 +130,8 @@ proc sink_span {inst} {
 # wire and not the driver then sets the slew, and a larger driver only
 # looked faster on the wires that the resizing had taken out.
 set leaf_span 15
-if {$setup_slack < 0 || $hold_slack < 0 || [llength $slow_drivers] > 0} {
+if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_margin * 1e-12
+        || [llength $slow_drivers] > 0} {
     global_route -start_incremental
     set db [ord::get_db]
     set sizes [concat $clock_buffers $clock_trunk_cell]
@@ -157,10 +162,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $slow_drivers] > 0} {
         }
         set slow_drivers [slow_clock_drivers $clock_slew_bound]
     }
-    if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin $setup_margin
+    if {$setup_slack < $routed_setup_margin * 1e-12} {
+        repair_timing -setup -setup_margin $routed_setup_margin
     }
-    repair_timing -hold -hold_margin 0
+    repair_hold $routed_hold_margin
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
@@ -175,6 +180,38 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $slow_drivers] > 0} {
         puts "eco: $markers routing markers after pass $pass"
         if {$markers == 0} {
             break
+        }
+    }
+    # Time the new wires once more, and repair again what the first round
+    # left: the split leaves and the repaired nets were timed on estimates,
+    # and once routed, hold at a register of a split leaf came 3 ps short
+    # of the margin (runs/top_area.rst)
+    extract_routed eco_round
+    set setup_slack [sta::worst_slack_cmd max]
+    set hold_slack [sta::worst_slack_cmd min]
+    puts [format "eco: after the first round, setup slack %.1f ps, hold slack %.1f ps" \
+        [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+    if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_margin * 1e-12} {
+        global_route -start_incremental
+        if {$setup_slack < $routed_setup_margin * 1e-12} {
+            repair_timing -setup -setup_margin $routed_setup_margin
+        }
+        repair_hold $routed_hold_margin
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental
+        connect_supplies
+        for {set pass 1} {$pass <= $route_passes} {incr pass} {
+            detailed_route -output_drc $results/reports/eco_violations.rpt \
+                -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
+            drt::check_drc -output_file $results/reports/eco_check.rpt
+            set report [open $results/reports/eco_check.rpt]
+            set markers [regexp -all {violation type} [read $report]]
+            close $report
+            puts "eco: $markers routing markers after pass $pass of the second round"
+            if {$markers == 0} {
+                break
+            }
         }
     }
 } else {

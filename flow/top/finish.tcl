@@ -2,10 +2,10 @@
 
 source flow/platform.tcl
 source flow/top/settings.tcl
+source flow/top/corners.tcl
 
 read_db $results/eco.odb
 set ::clock_tree_built 1
-read_constraints $sdc
 
 # Fill every gap in the rows, each threshold's implant with its own fillers
 set fill_cells {}
@@ -33,12 +33,13 @@ write_db $results/final.odb
 write_def $results/final.def
 write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $results/final.v
 
-# Report timing on the extracted wires at both corners
+# Report timing on the extracted wires at both corners, each in its own
+# mode, with the port budgets counted from each corner's mean on these
+# wires, as sign-off times each corner
 foreach lib [concat $::env(FAST_LIBS) $::env(FLOW_MACRO_FAST_LIBS)] {
     read_liberty $lib
 }
-define_scene slow -liberty [concat $::env(SLOW_LIBS) $::env(FLOW_MACRO_LIBS)]
-define_scene fast -liberty [concat $::env(FAST_LIBS) $::env(FLOW_MACRO_FAST_LIBS)]
+define_corner_scenes
 # Extraction refuses a layout whose accepted markers short two nets. The
 # timing reports then rest on the global route's estimate, and say so.
 if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
@@ -46,9 +47,9 @@ if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
     estimate_parasitics -placement
     file delete -force $results/final.spef
 } else {
-    write_spef $results/final.spef
-    read_spef $results/final.spef
+    extract_routed final $results/final.def
 }
+read_corner_constraints $sdc
 report_check_types -scenes slow -max_delay -min_delay -digits 1 > $results/reports/final_slow.txt
 report_tns -digits 1 >> $results/reports/final_slow.txt
 report_check_types -scenes fast -max_delay -min_delay -digits 1 > $results/reports/final_fast.txt

@@ -3,8 +3,11 @@
 source flow/platform.tcl
 source flow/top/settings.tcl
 
+source flow/top/query.tcl
+
 read_db $results/pins.odb
 read_constraints $sdc
+time_tiles_early
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place for timing and routability
@@ -14,7 +17,6 @@ global_placement -timing_driven -routability_driven -density $place_density
 # free flops, column by column, since the clock tree gives each column a tap
 # of its own. Neighbours on a chain then share their clock path down to the
 # gate or the tap, and the shift paths need few hold buffers.
-source flow/top/query.tcl
 set scan_group_columns [lrange [lmap tile [tile_row south] {[$tile getBBox] xMin}] 1 end]
 source flow/scan/stitch.tcl
 

@@ -3,8 +3,11 @@
 source flow/platform.tcl
 source flow/top/settings.tcl
 
+source flow/top/query.tcl
+
 read_db $results/gplace.odb
 read_constraints $sdc
+time_tiles_early
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

@@ -128,3 +128,43 @@ proc hemmed_pins {master distance} {
     }
     return $found
 }
+
+# The tile's insertion delay as its slow timing view states it: the mean of
+# the shortest and longest clock tree path, rising, at the sharpest slew
+proc tile_insertion {} {
+    global tile_cell
+    foreach lib $::env(FLOW_MACRO_LIBS) {
+        if {[file tail $lib] ne "${tile_cell}_SS.lib"} {
+            continue
+        }
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        set paths {}
+        foreach kind {min_clock_tree_path max_clock_tree_path} {
+            set at [string first "timing_type : $kind;" $text]
+            set rise [string first "cell_rise" $text $at]
+            set values [string first "values(\"" $text $rise]
+            if {$at < 0 || $rise < 0 || $values < 0 || [scan [string range $text [expr {$values + 8}] end] %f value] != 1} {
+                error "query: $lib states no rising $kind"
+            }
+            lappend paths $value
+        }
+        return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+    }
+    error "query: no slow timing view of $tile_cell among $::env(FLOW_MACRO_LIBS)"
+}
+
+# Placement times with ideal clocks, where every clock pin takes the edge at
+# once. The tree will reach each tile's clock pin one tile insertion delay
+# ahead of the top's registers, so that the tiles' registers and the top's
+# share an edge; ideal, the tiles' outputs, whose arcs count from the clock
+# pin, came that much late and their inputs that much early. The tiles'
+# clock pins are therefore timed that much early until the tree is built.
+proc time_tiles_early {} {
+    global tile_cell
+    set latency [tile_insertion]
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_cell" *] -filter "name == clk"]
+    set_clock_latency [expr {-$latency}] $pins
+    puts [format "placement: %d tile clock pins timed %.1f ps early" [llength $pins] $latency]
+}

@@ -87,7 +87,21 @@ set setup_margin 0
 set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
-set hold_margin 5
+
+# Hold margin of the repairs before routing, on estimated wires. Only ends
+# that miss it are repaired; the routed repair brings hold to its own
+# margin below. At 5 ps, with narrowly met ends padded too, the global
+# route stage added some 1,500 hold buffers that routing did not need.
+set hold_margin 2
+
+# Setup and hold margins of the routed repair, on the wires extracted as
+# sign-off extracts them. Release 1.2 signed off with 5.2 ps of setup and
+# 3.9 ps of hold, and the routed repair keeps at least that much.
+set routed_setup_margin 6
+set routed_hold_margin 5
+
+# Delay cells that hold repair may use besides the buffers
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # Clock slew bound at the slow corner in the routed repair. Sign-off allows
 # 60 ps at the typical corner. A leaf whose slew the wire sets runs only 1.09

@@ -57,6 +57,80 @@ writeback stage under the ``dr_`` pins at the east end.
 The macros stay upright. A RAM turned R90 would lower the spine, but FinFET
 macros keep their poly direction.
 
+Routing budget at a raw-RAM pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net from one column to the next crosses the next column's raw-RAM
+pair, and that is where the spine has least room across it. The RAMs
+(``fakeregfile_64x64``) obstruct M1 to M4 over their 28.0 um and have their
+pins on M4 on their inner edges; the tiles' abstracts obstruct M1 to M5 and
+leave M6 and M7 to the top. The RAMs stand from 71.28 to 99.28 um, so the
+spine keeps 2.43 um below them and 1.97 um above them, 4.40 um in all, on
+every layer. The global router keeps 30% of each layer back for the
+detailed router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - horizontal layer, pitch
+     - where it crosses a RAM
+     - tracks
+     - after the 30% reserve
+   * - M2, 0.039 um
+     - the two strips beside the RAMs, 4.40 um
+     - 112
+     - 78
+   * - M4, 0.048 um
+     - the same strips
+     - 91
+     - 64
+   * - M6, 0.064 um
+     - the whole spine, 32.40 um, less the six pairs of M6 supply
+       straps, some 12 tracks each
+     - 434
+     - 304
+   * - spine in all
+     -
+     - 637
+     - 446
+   * - M6 over one row of tiles
+     - 68.31 um, less 13 strap pairs
+     - 911
+     - 638
+
+The nets that must cross each column, by the RTL:
+
+- the writeback beat from one column's stage to the next: 256 data, 4
+  block, 2 words, raw, last, valid, ready and the screen parity, 267 nets;
+- the feeders' record, with the coefficients: valid, 4 block, 7 ID, 64
+  mask, end of tile, 3 function, 16 clear and three 32-bit coefficients,
+  192 nets;
+- besides these a few dozen: the reset, the scan enable tree, the top's
+  scan chains, which run west to east, and the credits.
+
+The beat and the record alone need 459 tracks, more than the 446 that the
+spine has at a RAM pair, before the RAMs' own 146 nets to their tiles,
+which turn in the strips beside the RAMs, and before any of a stage's own
+nets. The placement of release 1.2 (``top-route-20``, global placement) had
+790 to 1,110 nets across the RAM pairs of columns 0 to 2 and 520 to 670
+across column 3's: the beat, about 290; the drain buffers of the stage,
+spread over its column, 230 to 360; the drain data and credits, 80 to 290;
+the RAMs' nets to their tiles, about 150; and the record, up to 200
+(``make repair-groups``, cut counts; record Top area recovery). So
+half of what crosses a RAM pair has to leave the spine and run over the
+tiles on M6, climbing on M7, and it does so at the RAMs' corners, where the
+strips beside the RAMs end: that is where the global route overflows (the
+picture ``doc/images/zru_congestion_top_route_20.png``).
+
+The beat and the record are the nets meant to run over the tiles: they are
+the long, regular hops of the chains, and over a tile they have some 640
+tracks of M6 a row. The spine's M2 and M4 stay to the RAMs' nets, which
+reach their pins on M4, and to the stages' own logic. A run that held the
+hops to M6 and M7 cut the first global route's overflow by a quarter, but
+the clock trees, which route on M4 to M7, came out 10 to 18 ps later and
+the scan enable's margin went, so the router is left to choose the layers
+(record Top area recovery).
+
 West column and east end
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -82,7 +82,7 @@ print(f"picture: {len(edges)} gcell edges over capacity by {total} tracks")
 
 # Pixel grid with a strip for the title and legend
 scale = (args.width - 20) / (die[2] - die[0])
-legend = 60
+legend = 84
 size_x = args.width
 size_y = int(round((die[3] - die[1]) * scale)) + 20 + legend
 picture = numpy.empty((size_y, size_x, 3))
@@ -138,6 +138,8 @@ for least, colour in OVER:
     picture[y - 6:y + 6, x:x + 12] = colour
     span = f"{least}-{following[0] - 1}" if following else f"{least} or more"
     x = label(f"{span} tracks over", 11, x + 18, y) + 24
+y += 22
+x = 10
 for caption, style in (("tile", TILE), ("raw RAM", RAM), ("plane RAM", PLANE), ("keep-out", KEEPOUT)):
     picture[y - 6:y + 6, x:x + 12] = style[1]
     picture[y - 4:y + 4, x + 2:x + 10] = style[0]

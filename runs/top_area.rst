@@ -1,0 +1,358 @@
+Top area recovery
+=================
+
+Release 1.2 placed 31,242 cells at the top (``top-signoff-8``) from 18,123
+synthesized: 8,460 setup buffers, 2,901 hold buffers, and 3,975 cells sized
+up, more than a third of the top in repair (record Top closure with gated
+RAM clocks). Release 1.3 keeps the RTL, the tile and the outline, and looks
+for the causes of that repair. This record gives the diagnosis, every run
+of the job, failed ones too, and the result. The runs ``top-area-N`` are
+trials of the top's flow from a copy of the working tree and of release
+1.2's build; ``top-route-21`` is the layout of the committed flow. Unless a
+row says otherwise, runs used eight threads; the trials at seven threads
+are not repeatable at eight and serve only to judge an idea.
+
+Diagnosis
+---------
+
+Routing budget
+~~~~~~~~~~~~~~
+
+The floorplan document derives the spine's horizontal tracks at a raw-RAM
+pair: 446 after the global router's reserve, against 459 for the writeback
+beat and the record alone. ``make repair-groups`` counts the nets of the
+placed top that cross each RAM pair. On release 1.2's global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets across, at the gap between the RAMs
+     - column 0
+     - column 1
+     - column 2
+     - column 3
+   * - all
+     - 998
+     - 1,077
+     - 1,094
+     - 656
+   * - writeback beat
+     - 13
+     - 292
+     - 311
+     - 142
+   * - drain buffers of the column's stage
+     - 356
+     - 245
+     - 227
+     - 1
+   * - drain data and credits
+     - 80
+     - 135
+     - 291
+     - 144
+   * - raw RAMs to their tiles
+     - 148
+     - 153
+     - 146
+     - 146
+   * - record and its copies to the tiles
+     - 192
+     - 196
+     - 53
+     -
+   * - output ports
+     -
+     -
+     -
+     - 133
+
+The placement puts each feeder about a column west of its tiles' record
+pins and spreads each writeback stage over some 80 um, across its own
+RAM pair: wire length leaves a chain of stages free to slide along the
+spine. So twice what the spine can carry crosses each RAM pair of columns
+0 to 2, and half of it must climb over the tiles on M6 at the RAMs'
+corners. The first global route overflowed there
+(``doc/images/zru_congestion_top_route_20.png``): 5,552 tracks on 4,405
+gcell edges, 2,684 of them on M6 and 1,727 on M7.
+
+Repair by group
+~~~~~~~~~~~~~~~
+
+``make repair-groups`` follows each repair cell back to the register,
+port or block that drives it and forward to the pins behind it, and names
+the group by the units at both ends. Release 1.2, ``top-route-20``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup buffers
+     - hold buffers
+     - length of most of them
+   * - drain buffers, tile drain data into the slots
+     - 1,901
+     -
+     - 10 to 30 um
+   * - writeback hops and local
+     - 2,045
+     - 868
+     - 30 to 120 um; hold under 10 um
+   * - feeders to the tiles' record pins
+     - 1,353
+     -
+     - 60 to over 120 um
+   * - drains and credits
+     - 669
+     - 214
+     - 60 to 120 um
+   * - link input and plane table
+     - 165
+     - 1,013
+     - hold under 10 um
+   * - scan enable, ports and shift
+     - 1,385
+     - 193
+     - 30 to 120 um
+   * - output ports
+     - 187
+     - 456
+     - 10 to 60 um
+   * - raw RAMs, resets, ring, feeder hops
+     - 755
+     - 157
+     -
+
+Of the 8,460 setup buffers, 7,641 were in the netlist before the first
+detailed placement: timing-driven global placement keeps the buffers of its
+own repair passes, and the placement stage's setup repair then added 3,974
+and removed 1,357. With ideal clocks that repair timed the tiles' outputs
+from the clock edge, while their timing arcs count the tile's own 218 ps of
+insertion delay: every drain path looked 200 ps late, and it buffered 1,900
+nets of the drain buffers that the clock tree, which reaches the tiles one
+insertion delay before the top's registers, puts right.
+
+Flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The constraints count the port budgets from the register nearest the mean
+clock arrival. Sign-off times one corner a session; the flow held both
+corners in one session, where the procedure takes the register nearest the
+mean at both corners together. On release 1.2's tree that register stood
+43 ps after the slow corner's mean and 16 ps before the fast one's: the
+flow read the inputs' setup 43 ps worse and their hold 16 ps worse than
+sign-off (``scan_en`` into ``u_tile_3``: -61 ps on the global routes, -13.7
+ps in the flow's final report, +5.2 ps at sign-off), and the global route
+stage read the constraints before its scenes and wires existed. With each
+corner in its own mode, the timer agreed with sign-off within 0.6 ps on
+sign-off's own parasitics, and the flow's extractor was then the rest of
+the gap: on ``top-route-21`` before the change of extractor, a writeback
+register path read +9.0 ps in the flow against +20.3 ps at sign-off, and
++20.2 ps when the flow timed sign-off's SPEF.
+
+Hold buffers by class
+~~~~~~~~~~~~~~~~~~~~~
+
+At FF on release 1.2's routed top (launch and capture clock arrivals with
+the early and late derates):
+
+- Link input, 1,013 buffers. The rasterizer inputs count from the budget
+  register's early arrival, 236 ps, and the link input's registers take
+  the clock late, at 278 to 282 ps: with 5% derates each way on some 260
+  ps of tree, 8 ps of uncertainty and 6 ps of hold time, every input needs
+  about 40 ps on a path of one gate. Strings of ``BUFx2``, 12 ps each,
+  gave five cells an input.
+- Writeback, 868 buffers. The skid register of stage 2 took its clock at
+  232 ps through the skid gate on column 2's tap, and the stage's output
+  register at 288 ps through the output gate on column 3's tap, since the
+  stage had spread into column 3 and sinks were hung on the tap of their
+  place. Between them lies one inverter and an AO32, 60 ps.
+- Output ports, 456 buffers: ``wb_data`` from the output stage at 229 to
+  231 ps against a budget register at 277 ps.
+- Drains, 214 buffers: tile drain outputs, launched behind the tiles'
+  own trees, into the drain slots at 289 to 299 ps.
+- The global route stage padded every end that met its 5 ps margin
+  narrowly: 1,587 of the hold buffers came there, 1,347 in one later run
+  for three ends that missed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - first global route: overflow, tracks on edges; worst setup
+     - top cells at global route (setup, hold)
+     - outcome
+   * - ``top-route-20``
+     - release 1.2
+     - 5,552 on 4,405; -313.6 ps
+     - 30,968 (8,460, 2,819)
+     - release 1.2
+   * - ``top-area-1``
+     - timing-driven placement keeps none of its repair buffers
+     - 11,550 on 7,328; -270.5 ps
+     - 28,427 (3,143, 3,666)
+     - overflow doubled; dropped
+   * - ``top-area-2``
+     - registers of each feeder and writeback stage in regions of their
+       column
+     - placement diverged, 1.27 million um of wire
+     - 45,278 at the clock tree
+     - global route failed
+   * - ``top-area-3``
+     - the same units mapped into their stretches after a first
+       placement, then placed again
+     - 6,713 on 5,217; -161.9 ps
+     - 31,478 (8,680, 3,095)
+     - the units slid back; dropped
+   * - ``top-area-4``
+     - the mapped registers held while the rest is placed again
+     - 50,729 tracks, 7,607 edges short
+     - 30,119 at the clock tree
+     - global route failed: the last column's stage, left free, spread
+       over three columns
+   * - ``top-area-7``
+     - held stretches from RAM pair to RAM pair, the last column held as
+       placed (seven threads)
+     - 74,841 tracks, 11,149 edges short
+     -
+     - global route failed: the stage's mux gates filled the gap between
+       the next column's RAMs
+   * - ``top-area-5``
+     - budgets per corner in one mode, constraints read after global
+       routing
+     - 5,414 on 4,213; -243.5 ps
+     - 34,727 (12,248, 2,917)
+     - routed without the constraints, the late nets detoured: 8,470
+       failing ends, 3,628 buffers, detailed route did not converge;
+       stopped
+   * - ``top-area-6``
+     - as 5, without setup repair at placement
+     - 4,414 on 3,683; -287.3 ps
+     - 33,011 (10,003, 3,125)
+     - dropped
+   * - ``top-area-8``
+     - as 5, constraints read before global routing
+     - 5,434 on 4,259; -324.1 ps
+     - 35,976 (13,025, 3,389)
+     - slow-corner hold on port paths counted from the fast corner's
+       register; dropped
+   * - ``top-area-9``
+     - as 8, hold margin moved to the routed repair (seven threads)
+     - 7,330 on 5,711; -227.5 ps
+     - 31,610 (8,623, 3,425)
+     - one end missing hold took 2,254 buffers: the repair pads ends that
+       meet narrowly
+   * - ``top-area-10``
+     - each corner in its own mode, with its own budget register
+     - 6,901 on 5,337; -140.9 ps
+     - 35,400 (12,396, 3,513)
+     - kept; global-route repair still buffered
+   * - ``top-area-11``
+     - as 10, estimates from the extraction rules
+     - 6,896 on 5,339; -152.3 ps
+     - 30,522 (8,848, 2,162)
+     - kept; sign-off +3.1 / +5.35 ps
+   * - ``top-area-12``
+     - as 11, hold margin at the routed repair (seven threads)
+     - 7,149 on 5,563; -123.7 ps
+     - 33,203 (11,030, 2,722)
+     - dropped
+   * - ``top-area-13``
+     - as 11, timing-driven placement keeps no buffers (seven threads)
+     - 11,620 on 7,224; -305.6 ps
+     - 27,607 (3,344, 2,772)
+     - detailed route did not converge; stopped
+   * - ``top-area-14``
+     - as 11, delay cells for hold repair
+     - 6,658 on 5,111; -110.4 ps
+     - 33,620 (12,089, 1,990)
+     - hold cells at the tree 1,054 to 648; global-route repair buffered
+       3,241
+   * - ``top-area-15``
+     - as 14, hold repaired only where it misses, global-route setup
+       repair by sizing
+     - 6,696 on 5,170; -127.9 ps
+     - 29,047 (9,057, 419)
+     - kept; the scan enable into ``u_tile_3`` lost 13 ps to a detour
+   * - ``top-area-16``
+     - as 15, the beat's and the record's hops held to M6 and M7 (seven
+       threads)
+     - 4,963 on 3,958, one edge short; -97.7 ps
+     - 29,226 (9,250, 405)
+     - overflow down a quarter, the clock trees 10 to 18 ps later
+   * - ``top-area-17``
+     - as 16, the scan enable's nets routed first
+     - 6,568 on 5,131; -78.9 ps
+     - 28,942 (8,967, 411)
+     - sign-off +3.9 / +2.9 ps; the hops dropped
+   * - ``top-area-18``
+     - as 15, the scan enable's nets routed first
+     - 6,934 on 5,316; -123.1 ps
+     - 29,042 (9,072, 398)
+     - sign-off +14.7 / +2.5 ps: hold at a split clock leaf fell after
+       the routed repair
+   * - ``top-area-19``
+     - as 18, a column's units on their column's tap (seven threads)
+     - 6,532 on 4,996; -246.9 ps
+     - 29,485 (9,267, 461)
+     - sign-off +13.4 / +4.7 ps; writeback hold buffers gone
+   * - ``top-area-20``
+     - as 19, only the later of placement's two repair passes kept
+       (seven threads)
+     - 13,692 tracks, 179 edges short
+     - 29,684 (9,373, 425)
+     - stopped
+   * - ``top-area-21``
+     - as 19, the tiles' clock pins timed early before the tree, and a
+       second routed repair round
+     - 5,782 on 4,586; -155.5 ps
+     - 26,421 (6,147, 408)
+     - kept; sign-off +14.1 / +3.3 ps on the flow's own extraction
+   * - ``top-area-22``
+     - as 21, the tiles timed early at the placement repair only (seven
+       threads)
+     - 8,230 on 6,031; -195.5 ps
+     - 29,804 (9,259, 436)
+     - dropped
+   * - ``top-route-21``
+     - as 21, routed wires extracted as sign-off extracts them, routed
+       repair to 6 ps of setup and 5 ps of hold
+     - 5,782 on 4,586; -155.5 ps
+     - 26,421 (6,147, 408)
+     - committed flow
+
+What the flow keeps
+-------------------
+
+- Each corner in its own mode (``flow/top/corners.tcl``): mode ``late``
+  times the slow corner and mode ``early`` the fast one, and each reads the
+  constraints with the budget register nearest its own corner's mean, as
+  sign-off does. The flow's own exceptions are set in both modes.
+- Estimates from the platform's extraction rules, and the routed wires
+  extracted by OpenROAD's extractor from the routed DEF, with the
+  platform's cut resistances (``flow/extract.tcl``), in the routed repair
+  and the final report.
+- Before the tree, the tiles' clock pins timed one tile insertion delay
+  early, 218.5 ps from the tile's slow view, in global placement and the
+  placement repair.
+- Setup repair on the global routes by sizing alone; the routed repair
+  buffers where it must.
+- Hold repaired only where it misses its margin, 2 ps before routing and
+  5 ps on the routed wires, with the kit's delay cells ``HB1xp67`` to
+  ``HB4xp67`` allowed to hold repair alone.
+- The registers and clock gates of a column's feeder and writeback stage
+  on their column's tap, the link input and the ring node on the first, the
+  output stage on the last.
+- The scan enable tree's nets routed first and at most a quarter longer
+  than their pins' box.
+- A second round of the routed repair on newly extracted wires, with a
+  setup margin of 6 ps and a hold margin of 5 ps.
+
+What was dropped: guiding the units into stretches of the spine
+(``top-area-2`` to ``-4``, ``-7``), placement without its timing-driven
+buffers (``-1``, ``-13``, ``-20``), the hops held to M6 and M7 (``-16``,
+``-17``), and buffering on the global routes.

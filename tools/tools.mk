@@ -26,3 +26,6 @@ LEAK_PRICE ?= 0.1
 
 # Clock tree skew bound, passed to the tile and top clock stages
 CTS_OPTIONS = -max_skew 25
+
+# Procedures in laypnr's own commands that the top's layout scripts call
+export FLOW_HOOKS := tools/hooks.tcl

@@ -51,7 +51,7 @@ TILE_DIR := build/zru_tile
 .PHONY: all synth synth-tile synth-top lanes-trial tile-flow ci-flow equiv-tile \
 	check-floorplan early-tile early-top picture clean-tile tile-route tile-gds tile-views tile-picture signoff-tile \
 	top-views-placed top-flow top-cts top-route top-gds flat-timing signoff-top check-floorplan-top picture-top \
-	top-picture clean-top cell-classes repair-groups congestion-picture
+	top-picture clean-top cell-classes repair-groups congestion-picture flow-vs-signoff
 
 all: tile-flow
 
@@ -237,6 +237,7 @@ TOP_DIR := build/zru
 TOP_NETLIST := $(SYNTH_DIR)/zru/zru.v
 TOP_TILE_VIEWS ?= $(TILE_VIEWS)
 TOP_COMMON := flow/platform.tcl flow/top/settings.tcl flow/top/corners.tcl flow/top/query.tcl flow/extract.tcl \
+	$(FLOW_HOOKS) \
 	constraints/zru.func.sdc \
 	$(TOP_TILE_VIEWS)/zru_tile.lef $(TOP_TILE_VIEWS)/zru_tile_SS.lib
 
@@ -351,6 +352,23 @@ repair-groups: $(TOP_DIR)/final.odb $(TOP_DIR)/gplace.odb scripts/repair_groups.
 		| tee $(TOP_DIR)/reports/repair_groups.txt
 	@set -o pipefail; GROUPS_CUTS=rams GROUPS_DB=$(TOP_DIR)/gplace.odb $(PNR) scripts/repair_groups.tcl \
 		| grep -E "^CUT" | tee $(TOP_DIR)/reports/ram_pair_cuts.txt
+
+# The flow's slack of every end of the routed top beside sign-off's, worst
+# of each group of ends at SS (setup) and FF (hold); needs the top's
+# sign-off run (make signoff-top)
+SIGNOFF_TOP_TIMING := build/signoff/zru/timing/func
+flow-vs-signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef scripts/flow_vs_signoff.tcl scripts/flow_vs_signoff.py
+	@test -f $(SIGNOFF_TOP_TIMING)/SS/sta.tsv -a -f $(SIGNOFF_TOP_TIMING)/FF/sta.tsv \
+		|| { echo "flow-vs-signoff: no sign-off timing of the top; run make signoff-top"; exit 1; }
+	FLOW_RESULTS=$(TOP_DIR) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=constraints/zru.func.sdc \
+	FLOW_MACRO_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
+	FLOW_MACRO_LIBS="$(MACRO_LIBS) $(TOP_TILE_VIEWS)/zru_tile_SS.lib" \
+	FLOW_MACRO_FAST_LIBS="$(MACRO_LIBS) $(TOP_TILE_VIEWS)/zru_tile_FF.lib" COMPARE_OUT=$(TOP_DIR)/compare \
+	$(PNR) -log $(TOP_DIR)/logs/compare.log scripts/flow_vs_signoff.tcl > /dev/null \
+		|| { tail -30 $(TOP_DIR)/logs/compare.log; exit 1; }
+	@set -o pipefail; python3 scripts/flow_vs_signoff.py --flow-setup $(TOP_DIR)/compare/setup_SS.txt \
+		--flow-hold $(TOP_DIR)/compare/hold_FF.txt --signoff-slow $(SIGNOFF_TOP_TIMING)/SS/sta.tsv \
+		--signoff-fast $(SIGNOFF_TOP_TIMING)/FF/sta.tsv | tee $(TOP_DIR)/reports/flow_vs_signoff.txt
 
 # Picture of the top's first global route: the gcell edges over capacity,
 # from the report that the global route stage writes before its repair

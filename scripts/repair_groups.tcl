@@ -11,7 +11,7 @@ set repair_classes {
     hold {^hold[0-9]}
     setup {^rebuffer[0-9]|^split[0-9]|^remap[0-9]|^max_length[0-9]}
     slew {^load_slew[0-9]}
-    ports {^input[0-9]|^output[0-9]|_port$}
+    ports {^input[0-9]|^output[0-9]|_port[0-9]*$}
 }
 proc repair_class {inst} {
     global repair_classes

@@ -1,5 +1,8 @@
 # Corners of the top flow, each timed in a mode of its own
 
+# Procedures for the requests that OpenROAD's commands cannot make
+source $::env(FLOW_HOOKS)
+
 # Time the slow and the fast corner each in a mode of its own, as sign-off
 # times each corner in a session of its own: setup and hold at the slow
 # corner in mode late, at the fast corner in mode early. The libraries of
@@ -87,7 +90,7 @@ proc scene_reference {clock scene} {
 
 # Estimate wires from the extraction rules, so that timing on placed and
 # globally routed wires foretells the extracted wires that sign-off times
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+hook_estimate_from_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Repair hold with the kit's delay cells among the buffers. The flow's
 # dont-use list bars the smallest sizes, which crowd the pins, and with them
@@ -103,7 +106,7 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 proc repair_hold {margin} {
     global hold_cells
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+    hook_repair_hold_missed $margin
     set_dont_use [get_lib_cells $hold_cells]
 }
 

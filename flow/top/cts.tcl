@@ -64,7 +64,30 @@ foreach side {west east} first {0 2} {
     set trunk [clock_buffer clk_trunk_$side $root $x $axis]
     foreach column [list $first [expr {$first + 1}]] {
         dict set taps $column [clock_buffer clk_tap_$column $trunk [expr {[lindex $column_x $column] + $clock_offset}] $axis]
+        dict set trunks $column $trunk
     }
+}
+
+# Each column's writeback stage, with its drain buffers, takes a tap of its
+# own at the centre of its registers and gates. The stage lies east of its
+# tiles' clock pins, under their drain pins and across the RAM pair, and in
+# the first column some 30 um east of the column's tap, which also clocks
+# the west column's units: there the far end of the drain buffers' gated
+# branches came 58 ps after the mean clock arrival at SS, over sign-off's
+# bound of 5% of the period for port registers (runs/top_area.rst).
+foreach column {0 1 2 3} {
+    set xs {}
+    foreach inst [$block getInsts] {
+        if {[string match "u_wb_stage_$column.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lappend xs [lindex [$inst getLocation] 0]
+        }
+    }
+    if {![llength $xs]} {
+        error "cts: no register of writeback stage $column"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    dict set taps wb$column [clock_buffer clk_tap_wb_$column [dict get $trunks $column] $x $axis]
+    puts [format "cts: writeback stage %d tap at %.1f um, the centre of its %d registers" $column [expr {double($x) / $dbu}] [llength $xs]]
 }
 
 # Move every sink to the tap of its column, the west column's to the first,
@@ -86,9 +109,10 @@ proc ram_gate_pin {inst} {
     return ""
 }
 #
-# A register or gate of a column's unit takes the tap of that column, and
-# one of the west column's units or of the output the first or the last
-# tap, wherever placement put it; others take the tap of their place. A
+# A register or gate of a column's writeback stage takes the stage's tap,
+# one of a column's feeder the tap of that column, and one of the west
+# column's units or of the output the first or the last tap, wherever
+# placement put it; others take the tap of their place. A
 # column's writeback stage spreads into the next column's stretch of the
 # spine, and hung by place, its skid registers and its output registers
 # took their clocks from two taps, some 50 ps apart at FF, which hold
@@ -97,7 +121,10 @@ proc ram_gate_pin {inst} {
 proc sink_column {inst x} {
     global column_x pitch
     set name [$inst getName]
-    if {[regexp {^u_(?:wb_stage|feeder)_(\d)\.} $name -> column]} {
+    if {[regexp {^u_wb_stage_(\d)\.} $name -> column]} {
+        return wb$column
+    }
+    if {[regexp {^u_feeder_(\d)\.} $name -> column]} {
         return $column
     }
     if {[regexp {^u_wb_out\.} $name]} {
@@ -124,7 +151,8 @@ foreach iterm $sinks {
     }
 }
 detailed_placement
-foreach name [concat clk_root clk_trunk_west clk_trunk_east [lmap column {0 1 2 3} {string cat clk_tap_ $column}]] {
+foreach name [concat clk_root clk_trunk_west clk_trunk_east [lmap column {0 1 2 3} {string cat clk_tap_ $column}] \
+        [lmap column {0 1 2 3} {string cat clk_tap_wb_ $column}]] {
     set_dont_touch [get_cells $name]
 }
 puts "cts: trunk of [expr {3 + [dict size $taps]}] buffers, [llength $sinks] sinks on the taps, [llength $ram_gates] RAM clock gates held back"
@@ -269,7 +297,7 @@ foreach side {west east} columns {{0 1} {2 3}} {
         dict set flops_of $column [add_buffer ${scan_enable}_flops_$column $enable_branch_cell $tap $x $axis]
     }
 }
-set_net_routing -layers $enable_layers [get_nets $enable_nets]
+hook_route_nets [get_nets $enable_nets] $enable_layers
 
 # Hang each load on its column's tap, gates or flops
 set counts {tiles 0 gates 0 flops 0}
@@ -328,7 +356,11 @@ foreach port [get_ports -filter "direction == input" *] {
         }
     }
     if {$bare} {
-        insert_buffer -buffer_cell $port_cell -net $name -buffer_name ${name}_port -net_name ${name}_port_net
+        # Name the buffer without the port's brackets: an instance name with
+        # them reads back from the SPEF as another name than the netlist's,
+        # and the net's parasitics are then lost
+        set base [regsub -all {[][]} $name _]
+        insert_buffer -buffer_cell $port_cell -net $name -buffer_name ${base}_port -net_name ${base}_port_net
         puts "cts: buffered input port $name"
     }
     foreach pin [$net getITerms] {

@@ -51,7 +51,7 @@ foreach name $enable_nets {
     }
     set box_length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    set_net_routing -layers M6-M7 -max_length [expr {1.25 * $box_length}] [get_nets $name]
+    hook_route_nets [get_nets $name] M6-M7 [expr {1.25 * $box_length}]
 }
 
 # Route signals on M2 to M7, leaving M8 and M9 to the SoC grid, with the

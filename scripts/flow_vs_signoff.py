@@ -129,15 +129,17 @@ def main():
         flow_worst = worst_by_group(flow)
         signoff_worst = worst_by_group(signoff)
         print(f"{title}: {len(flow)} ends")
-        print(f"  {'group':<22} {'ends':>6} {'flow ps':>9} {'sign-off ps':>12} {'difference':>11}  worst end")
+        print(f"  {'group':<22} {'ends':>6} {'flow ps':>9} {'sign-off ps':>12} {'difference':>11}  sign-off's worst end")
         for group in sorted(flow_worst, key=lambda name: signoff_worst[name][0]):
             ends = sum(1 for end in flow if group_of(end) == group)
-            flow_slack, _ = flow_worst[group]
+            flow_slack, flow_end = flow_worst[group]
             signoff_slack, end = signoff_worst[group]
             difference = flow_slack - signoff_slack
             verdict = "" if abs(difference) <= args.tolerance else "  MISS"
             misses += bool(verdict)
             print(f"  {group:<22} {ends:>6} {flow_slack:>9.1f} {signoff_slack:>12.1f} {difference:>+11.1f}  {end}{verdict}")
+            if flow_end != end:
+                print(f"  {'':<22} {'':>6} {'':>9} {signoff[flow_end]:>12.1f} {'':>11}  flow's worst: {flow_end}")
     if misses:
         print(f"compare: {misses} groups differ by more than {args.tolerance} ps")
         sys.exit(1)

@@ -354,7 +354,7 @@ that verification could read two ways. Testbench runs are named by their
      - high
      - The RAM gates clock no scan flop, so their test enable is tied low. In
        ``shift`` the RAM clocks follow their enables.
-     - sign-off timing of the top (``top-signoff-8``), x-reset (no unknown
+     - sign-off timing of the top (``top-signoff-8``; ``top-signoff-10`` at release 1.3), x-reset (no unknown
        RAM clock after reset)
    * - R15
      - Plane-RAM gates on the west column's leaf miss hold at FF. The leaf
@@ -365,7 +365,7 @@ that verification could read two ways. Testbench runs are named by their
      - Both plane-RAM gates of each RAM hang on column 0's tap, ahead of the
        link-input registers. The registered read address needs no late
        clock.
-     - sign-off hold at FF of the top (``top-signoff-8``), RAM-pin hold
+     - sign-off hold at FF of the top (``top-signoff-8``; ``top-signoff-10`` at release 1.3), RAM-pin hold
        derivation in :doc:`floorplan`
    * - R16
      - Write gate and forward taken from the first setup stage. (a) A setup
@@ -386,7 +386,7 @@ that verification could read two ways. Testbench runs are named by their
      - The layout swaps each RAM gate for ``ICGx8DC_ASAP7_75t_L`` beside its
        RAM's clock pin, and the hold at the RAM pins is derived with its
        delay.
-     - sign-off clocks and electrical checks of the top (``top-signoff-8``)
+     - sign-off clocks and electrical checks of the top (``top-signoff-8``; ``top-signoff-10`` at release 1.3)
    * - R18
      - The whole unit's quarter-coverage target is at risk. Plane reads follow
        the record rate (about 0.5 a cycle, 3.0 mW), not the coverage.
@@ -428,7 +428,7 @@ that verification could read two ways. Testbench runs are named by their
      - risk
      - :doc:`floorplan` derives the hold at the RAM pins at FF with the
        gate's delay from the routed top.
-     - sign-off hold at FF of the top (``top-signoff-8``)
+     - sign-off hold at FF of the top (``top-signoff-8``; ``top-signoff-10`` at release 1.3)
    * - G5
      - The RAMs' clock and leakage total is 61.8 mW by the view's energy, not
        61.9 mW.

@@ -330,7 +330,9 @@ point by a tenth only, so the bump pattern stays. The grid was sized for
 RAMs whose clocks ran in every cycle. With the clocks gated from release 1.2
 on, a raw RAM draws far less at full load, and the worst point, now at a
 plane RAM, drops 0.94% (``top-signoff-8``). The grid is kept, so that it
-holds for any pattern of RAM accesses.
+holds for any pattern of RAM accesses. Release 1.3 adds a clock tap, a
+``BUFx16f``, at the centre of each writeback stage, and the worst point
+is now 1.44% (10.1 mV) at the tap of stage 2 (``top-signoff-10``).
 
 Clock
 ~~~~~
@@ -354,6 +356,25 @@ about one tile insertion delay before the top's registers. Trees built net
 by net, with the taps and the clock gates as separate roots, left the gated
 registers 150 ps behind the free ones and the tiles 100 to 380 ps ahead of
 the top.
+
+Each column's writeback stage, with its drain buffers, hangs on a tap of
+its own, which the flow places on the spine's axis at the centre of the
+stage's registers and drives from the trunk buffer of its half. The other
+registers and gates of a column's unit, the feeder's, take their column's
+tap wherever placement put them; the link input, the ring node and the
+reset synchronizers take column 0's, and the output stage column 3's. Only
+cells of no unit take the tap of their place. A stage spreads east of its
+tiles' clock pins, under their drain pins and across the next RAM pair.
+Hung by place, a stage's skid and output registers took their clocks from
+two taps some 50 ps apart at FF, which hold repair made up with delay on
+the path between them; hung on column 0's tap, 30 um west of stage 0's
+centre, the far ends of its drain buffers' gated branches came 58 ps after
+the mean clock arrival at SS, beyond sign-off's port-skew bound of 5% of
+the period (record Top area recovery). Until the tree is built, placement
+times each tile's clock pin one tile insertion delay early, 218.5 ps from
+the tile's slow view, since the tree will clock the tiles that much ahead
+of the top's registers; timed ideal, the tiles' outputs looked 200 ps late
+and placement buffered the drain data for it.
 
 The buffer in front of each tile's clock pin is added after the tree and
 delays the tile by about 20 ps at the slow corner. The tiles of the outer

@@ -642,9 +642,19 @@ cells. Release 1.2 adds the third link-buffer entry, the second setup stage
 and the RAM gates, and synthesis gives 18,123. Its routed top places 31,242
 (``top-signoff-8``), because its first global route started 160 ps further
 from closure in the writeback stages and repair added 2,900 more setup and
-1,500 more hold buffers (record Top closure with gated RAM clocks). The
-top's planned size is therefore 31,300 placed cells, fill and taps aside,
-and the unit's about 241,000.
+1,500 more hold buffers (record Top closure with gated RAM clocks).
+Release 1.3 keeps the RTL and the outline and removes causes of that
+repair: the flow timed each corner against the other's port budgets, timed
+the tiles' outputs 200 ps late before the tree, buffered on the global
+routes and padded hold at ends that met it. Its routed top places 27,153
+(``top-signoff-10``), 6,121 of them setup and 835 hold buffers (record Top
+area recovery). What stays is the buffering that the chains' hops of some
+100 um a cycle and the scan ports, timed at the core clock, need, beside
+the crowding of the spine at each raw-RAM pair (floorplan, Routing budget
+at a raw-RAM pair). The top's planned size is therefore 27,200 placed
+cells, fill and taps aside, and the unit's about 237,000; the release's
+own target of 24,000 stays open (``zru_top_cells`` in
+``signoff/pending``).
 
 RTL freeze
 ----------

@@ -312,7 +312,9 @@ about 4.4 s of simulation (``rtl_simulation_s``), against the 40 s that
 sign-off allows. The figures below come from the sign-off command's
 ``design``, ``bench``, ``coverage`` and ``mutants`` checks in the release
 run of 1.2 (``tile-signoff-6`` and ``top-signoff-8``). The tile's RTL did
-not change, and its figures equal those of releases 1.0 and 1.1.
+not change, and its figures equal those of releases 1.0 and 1.1. The
+release run of 1.3 (``tile-signoff-8`` and ``top-signoff-10``), whose RTL
+is 1.2's, gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -817,11 +819,12 @@ every tile (``build/zru/final.*``), with the RTL top of the same checkout.
      - at most 15%
      - pass
    * - unit power with the RAMs, quarter coverage
-     - 29.99 mW (40.5%)
+     - 29.97 mW (40.5%, release 1.3)
      - 40% (target)
      - miss, listed under ``zru_unit_power_quarter``
    * - SLVT share
-     - tile 8.9% (2,342 of 26,235), top 5.8% (1,825 of 31,242)
+     - tile 8.9% (2,342 of 26,235), top 7.5% (2,040 of 27,153, release
+       1.3)
      - at most 32%
      - pass
    * - tile outline

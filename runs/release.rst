@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``7155375``. It keeps the RTL, the tile and the
+outline, and changes the top's layout flow to remove causes of its repair
+buffers (record Top area recovery): each corner timed in a mode of its own
+with port budgets from that corner's mean, the routed wires extracted as
+sign-off extracts them, the tiles' clock pins timed one insertion delay
+early before the tree, setup repair on the global routes by sizing alone,
+hold repaired only where it misses with the kit's delay cells, a clock tap
+for each column's writeback stage, the scan enable's tap nets routed
+first, a second routed repair round, and the input ports' buffers named
+without brackets. The layout tool's own commands that the flow needs stand
+in ``tools/hooks.tcl``. ``make repair-groups``, ``make
+congestion-picture`` and ``make flow-vs-signoff`` are new.
+
+A fresh clone of it, with ``build`` linked to an empty folder, ran once,
+with ``THREADS=8``::
+
+  make signoff SIGNOFF_FLAGS=--record
+  make views
+  make -k check-views
+
+``make signoff`` ended with ``signoff: every step passed`` after about 110
+minutes, with the CI run of the same commit beside it for its first 20.
+The sign-off runs are ``tile-signoff-8`` and ``top-signoff-10``; the top's
+layout is ``top-route-22``. The tile came out identical to release 1.2: its
+synthesized netlist, routed DEF and routed netlist have the same SHA-256
+sums as those of release 1.2's commit built on the same machine, and every
+sign-off figure of the tile equals 1.2's. The top's synthesized netlist is
+also 1.2's. ``make views`` ended with every view of both levels in
+``build/handoff``, and ``make -k check-views`` ended with ``check views: all
+passed``: the LEF of each level agrees with its GDS, netlist and Liberty
+views, and each Liberty view with its routed layout within 0.42 ps at the
+tile and 1.29 ps at the top, against a tolerance of 2 ps.
+
+::
+
+  SIGNOFF PASS zru_tile: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, faults, record
+
+  PASS  clocks       16 of 16 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        42 of 42 items passed
+  OPEN  goals        1 of 2 items passed, 0 s
+        fail die_area_um2: 74209 (at most 66600) [open: ...]
+  SIGNOFF OPEN zru (not signed off): 28 passed; open: goals; not applicable:
+  frozen, antenna, rebuilt, faults, record
+
+A first run of commit ``216ff18`` the same way (``tile-signoff-7``,
+``top-signoff-9``) signed the tile off and failed the top on its
+parasitics, power, IR and clock checks: the port buffers' bracketed names
+and the first column's writeback stage on a tap 30 um from its centre.
+The record Top area recovery gives the causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup and hold slack, tile
+     - +27.5 ps, +8.5 ps
+     - the same
+   * - setup and hold slack, top
+     - +5.2 ps, +3.9 ps
+     - +8.3 ps, +5.2 ps
+   * - flat timing, SS setup and FF hold, both modes
+     - +3.7 ps, +5.3 ps
+     - +9.2 ps, +2.5 ps
+   * - placed cells, top (setup and hold buffers)
+     - 31,242 (8,460 and 2,901)
+     - 27,153 (6,121 and 835)
+   * - first global route of the top
+     - 5,530 tracks on 4,384 edges, four short, -313.6 ps (rebuilt)
+     - 5,204 tracks on 4,141 edges, none short, -160.4 ps
+   * - static IR drop, tile and top
+     - 0.32%, 0.94% at a plane RAM
+     - 0.32%, 1.44% at a writeback stage's clock tap
+   * - standard cells' full-load power, unit
+     - 65.58 mW
+     - 65.53 mW
+   * - sign-off power of the top, workload at TT
+     - 82.45 mW
+     - 82.51 mW
+   * - mutants killed at the top, all and control
+     - 93.3%, 100%
+     - the same
+   * - SLVT share, tile and top
+     - 8.9%, 5.8%
+     - 8.9%, 7.5%
+   * - top cell area, wire length
+     - 5,420 um2, 655,737 um
+     - 5,332 um2, 664,654 um
+
 Release 1.2
 -----------
 

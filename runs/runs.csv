@@ -63,3 +63,42 @@ top-route-20,final,-13.7,-40.3,6.5,0,0,
 top-signoff-7,signoff,5.2,0.0,3.9,,0,5420
 tile-signoff-6,signoff,27.5,0.0,8.5,,0,4365
 top-signoff-8,signoff,5.2,0.0,3.9,,0,5420
+top-area-1,grt,-270.5,,,11550,,
+top-area-2,gplace,,,,,,
+top-area-3,grt,-161.9,,,6713,,
+top-area-4,grt,,,,50729,,
+top-area-5,grt,-243.5,,,5414,,
+top-area-6,grt,-287.3,,,4414,,
+top-area-7,grt,,,,74841,,
+top-area-8,grt,-324.1,,,5434,,
+top-area-9,grt,-227.5,,,7330,,
+top-area-10,grt,-140.9,,,6901,,
+top-area-11,grt,-152.3,,,6896,,
+top-area-12,grt,-123.7,,,7149,,
+top-area-13,grt,-305.6,,,11620,,
+top-area-14,grt,-110.4,,,6658,,
+top-area-15,grt,-127.9,,,6696,,
+top-area-16,grt,-97.7,,,4963,,
+top-area-17,grt,-78.9,,,6568,,
+top-area-18,grt,-123.1,,,6934,,
+top-area-19,grt,-246.9,,,6532,,
+top-area-20,grt,,,,13692,,
+top-area-21,grt,-155.5,,,5782,,
+top-area-22,grt,-195.5,,,8230,,
+top-route-21,grt,-155.5,-10573.5,,5782,,
+top-route-21,final,13.1,0.0,5.0,0,0,
+top-area-23,grt,,,,,,
+top-area-24,grt,,,,,,
+top-area-25,final,13.1,0.0,5.0,0,0,
+top-area-26,grt,-202.9,-10522.6,,4545,,
+top-area-27,grt,-160.4,-5846.9,,5204,,
+top-area-27,final,9.2,0.0,5.2,0,0,
+top-area-28,grt,-264.8,-8021.4,,5096,,
+top-area-28,final,16.5,0.0,4.7,0,0,
+top-area-29,cts,,,,,,
+tile-signoff-7,signoff,27.5,0.0,8.5,,0,4365
+top-signoff-9,signoff,13.7,0.0,5.3,,0,5175
+top-route-22,grt,-160.4,-5846.9,,5204,,
+top-route-22,final,9.2,0.0,5.2,0,0,
+tile-signoff-8,signoff,27.5,0.0,8.5,,0,4365
+top-signoff-10,signoff,8.3,0.0,5.2,,0,5332

@@ -7,10 +7,12 @@ up, more than a third of the top in repair (record Top closure with gated
 RAM clocks). Release 1.3 keeps the RTL, the tile and the outline, and looks
 for the causes of that repair. This record gives the diagnosis, every run
 of the job, failed ones too, and the result. The runs ``top-area-N`` are
-trials of the top's flow from a copy of the working tree and of release
-1.2's build; ``top-route-21`` is the layout of the committed flow. Unless a
-row says otherwise, runs used eight threads; the trials at seven threads
-are not repeatable at eight and serve only to judge an idea.
+trials of the top's flow from a copy of the working tree and of a build:
+runs 1 to 22 from release 1.2's, runs 23 to 29 from the first release run
+of 1.3 (``top-signoff-9``). ``top-route-21`` is the layout of the flow
+first committed, ``top-route-22`` that of the release. Unless a row says
+otherwise, runs used eight threads; the trials at seven or four threads are
+not repeatable at eight and serve only to judge an idea.
 
 Diagnosis
 ---------
@@ -323,7 +325,55 @@ Runs
        repair to 6 ps of setup and 5 ps of hold
      - 5,782 on 4,586; -155.5 ps
      - 26,421 (6,147, 408)
-     - committed flow
+     - committed flow; its release run, ``top-signoff-9``, failed (below)
+   * - ``top-area-23``
+     - as 21, each feeder's cells in a region of the spine under its tiles'
+       record pins, left open to other cells
+     - over 37,000 tracks while it still iterated
+     - stopped at global route
+     - global placement packed each feeder against the west end of its
+       region and pulled writeback stages 0 and 1 into the west column;
+       dropped
+   * - ``top-area-24``
+     - as 21, each feeder's cells moved as one after global placement, from
+       their median to the middle of their tiles' record pins
+     - failed: 2,119 nets across RAM pair 2 against 1,655 tracks
+     - stopped at global route
+     - legalizing spread feeders 2 and 3 over the next RAM pair; dropped
+   * - ``top-area-25``
+     - as ``top-route-21``, the input port buffers named without the
+       port's brackets
+     - 5,782 on 4,586; -155.5 ps
+     - 26,421 (6,147, 408)
+     - sign-off's parasitics, power and IR checks pass; port skew still
+       fails
+   * - ``top-area-26``
+     - as 25, every clock net routed first, at most a quarter longer than
+       its pins' box
+     - 4,545 on 3,639, one edge short; -202.9 ps
+     - 26,699 (6,429, 399)
+     - the first column's drain buffers 46 ps after the mean instead of 60
+       at global route, its reset synchronizer 64; dropped
+   * - ``top-area-27``
+     - as 25, a clock tap for each column's writeback stage at the centre
+       of its registers
+     - 5,204 on 4,141, no edge short; -160.4 ps, 143 failing ends
+     - 26,886 (6,121, 767)
+     - clock arrivals at global route within -31 and +30 ps of the mean;
+       sign-off +8.3 / +5.2 ps with port skew met; kept
+   * - ``top-area-28``
+     - as 27, a tap of its own only for a stage whose registers' centre
+       lies more than a quarter pitch from its column's tap (stage 0)
+     - 5,096 on 4,034, five edges short; -264.8 ps
+     - 26,642 (5,899, 457)
+     - routed +16.5 / +4.7 ps in the flow, but a tree of 1,130 buffers
+       against 735 and edges short; dropped before its sign-off run ended
+   * - ``top-area-29``
+     - as 25, the tree builder allowed to copy clock gates (four threads,
+       clock tree only)
+     - not routed
+     - the same tree, no gate copied
+     - dropped
 
 What the flow keeps
 -------------------
@@ -344,9 +394,11 @@ What the flow keeps
 - Hold repaired only where it misses its margin, 2 ps before routing and
   5 ps on the routed wires, with the kit's delay cells ``HB1xp67`` to
   ``HB4xp67`` allowed to hold repair alone.
-- The registers and clock gates of a column's feeder and writeback stage
-  on their column's tap, the link input and the ring node on the first, the
-  output stage on the last.
+- The registers and clock gates of a column's feeder on their column's
+  tap, those of a column's writeback stage and its drain buffers on a tap
+  of their own at the centre of the stage's registers, the link input and
+  the ring node on the first column's tap, the output stage on the last.
+- The input ports' own buffers named without the ports' brackets.
 - The scan enable tree's nets routed first and at most a quarter longer
   than their pins' box.
 - A second round of the routed repair on newly extracted wires, with a
@@ -355,4 +407,244 @@ What the flow keeps
 What was dropped: guiding the units into stretches of the spine
 (``top-area-2`` to ``-4``, ``-7``), placement without its timing-driven
 buffers (``-1``, ``-13``, ``-20``), the hops held to M6 and M7 (``-16``,
-``-17``), and buffering on the global routes.
+``-17``), buffering on the global routes, the feeders held or moved under
+their tiles' record pins (``-23``, ``-24``), every clock net routed first
+(``-26``), a stage tap for the first column alone (``-28``) and copies of
+the clock gates (``-29``).
+
+Release runs
+------------
+
+The first release run, of commit ``216ff18`` with the flow of
+``top-route-21``, signed the tile off (``tile-signoff-7``, every figure
+equal to release 1.2's) and failed the top (``top-signoff-9``) on four
+checks, with setup +13.7 ps and hold +5.3 ps:
+
+- Parasitics: 26 of 29,088 nets had no or partial parasitics, the input
+  ports whose buffers the clock tree stage names after the port, such as
+  ``rs_cv_id[2]_port20495``. An instance name with the port's brackets read
+  back from the SPEF as another name than the netlist's. The power and IR
+  runs stopped on the same names (``net rs_cv_mask\[35\]_port20504 not
+  found``). The buffers are now named without brackets (``top-area-25``),
+  and those three checks pass.
+- Clocks: the port registers' skew at SS was 57.6 ps against a bound of
+  44.4 ps, on 53 drain-buffer registers of writeback stage 0, 49 to 58 ps
+  after the mean clock arrival; at TT 47.3 ps, 26 over. Stage 0's registers
+  centre at 104 um and hung on column 0's tap at 72 um. With the tree's
+  estimated wires the drain buffers stood at most 19 ps after the mean; the
+  global route took their gated branches round the crowded RAM pair of
+  column 0, and at global route they stood 60 ps after it. A tap of its
+  own for each stage (``top-area-27``) leaves the top's registers within
+  -31 and +30 ps of the mean at global route and 26.8 ps at sign-off.
+
+The second release run, of commit ``7155375``, signed the tile off again
+(``tile-signoff-8``, identical) and left the top SIGNOFF OPEN on the
+outline goal alone (``top-signoff-10``, layout ``top-route-22``); the flow
+of that layout is the one ``top-area-27`` judged.
+
+Result
+------
+
+Release 1.2's top, rebuilt from its commit on the same machine with
+eight threads, came out with the same cells by class as its release, and
+was counted by the same scripts as release 1.3's top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (``top-route-20``)
+     - release 1.3 (``top-route-22``)
+   * - first global route: overflow
+     - 5,530 tracks on 4,384 edges, four short (recorded at release:
+       5,552 on 4,405)
+     - 5,204 tracks on 4,141 edges, none short
+   * - first global route: worst setup, failing ends
+     - -313.6 ps, 3,624
+     - -160.4 ps, 143
+   * - synthesized cells kept
+     - 18,009
+     - 18,057
+   * - clock tree cells
+     - 793
+     - 773
+   * - scan enable buffers
+     - 14
+     - 14
+   * - port buffers
+     - 571
+     - 818
+   * - slew and load repair
+     - 310
+     - 351
+   * - setup buffers
+     - 8,460
+     - 6,121
+   * - hold buffers
+     - 2,901
+     - 835
+   * - top cells, ``make cell-classes``
+     - 31,058
+     - 26,969
+   * - placed top cells, sign-off
+     - 31,242 (``top-signoff-8``)
+     - 27,153 (``top-signoff-10``)
+   * - setup and hold at sign-off, with the tiles' views
+     - +5.2 ps, +3.9 ps
+     - +8.3 ps, +5.2 ps
+   * - flat timing, SS setup and FF hold, both modes
+     - +3.7 ps, +5.3 ps
+     - +9.2 ps, +2.5 ps
+   * - standard cells' full-load power, whole unit (``make power-unit``)
+     - 65.58 mW
+     - 65.53 mW
+   * - idle and quarter-coverage share, standard cells
+     - 7.4%, 34.3%
+     - 7.3%, 34.3%
+   * - idle and quarter-coverage share, unit with its RAMs
+     - 8.3%, 40.5%
+     - 8.2%, 40.5%
+   * - static IR drop, top
+     - 0.94%, at a plane RAM
+     - 1.44%, at the clock tap of writeback stage 2
+   * - largest clock slew, TT; port registers' skew, SS
+     - within 60 ps; within 44.4 ps
+     - 51.1 ps; 26.8 ps
+
+The port buffers rose by 247: the clock tree stage buffers every input
+port that meets logic directly, and the count now includes those buffers
+by their numbered names, which it missed before. The IR drop rose where
+a new tap, a ``BUFx16f``, draws from the grid in the spine; it stays
+under the top's limit of 2%.
+
+Repair buffers by net group (``make repair-groups``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup, 1.2
+     - setup, 1.3
+     - hold, 1.2
+     - hold, 1.3
+   * - drain buffers, tile drain data into the slots
+     - 1,901
+     - 136
+     - 0
+     - 112
+   * - writeback hops and local
+     - 2,045
+     - 1,673
+     - 868
+     - 32
+   * - feeders to the tiles' record pins
+     - 1,353
+     - 1,338
+     - 0
+     - 0
+   * - feeder hops
+     - 307
+     - 167
+     - 140
+     - 62
+   * - drains and credits
+     - 669
+     - 977
+     - 214
+     - 0
+   * - link input and plane table
+     - 165
+     - 138
+     - 1,013
+     - 573
+   * - scan enable, ports and shift
+     - 1,385
+     - 983
+     - 193
+     - 37
+   * - output ports
+     - 186
+     - 230
+     - 456
+     - 0
+   * - raw RAMs, resets, ring
+     - 447
+     - 476
+     - 17
+     - 19
+
+What stays is the setup buffering of the long hops, the writeback beat
+from stage to stage and each feeder's record to its tiles, some 100 um a
+cycle, and of the scan ports and enable, which the specification's port
+budgets time at the core clock in the functional mode, and the hold of the
+link input's inputs. By the loads that they serve (``make
+cell-classes``), the hold buffers stand before the link input's registers
+(521), feeder 0 (123), writeback stage 0 (112), the scan inputs (35) and
+the output stage (32); the clocks at both ends of the new classes at
+feeder 0 and stage 0 were not traced for this release.
+
+Worst paths at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2 (``top-signoff-8``)
+     - release 1.3 (``top-signoff-10``)
+   * - setup, SS
+     - +5.2 ps, ``scan_en`` into ``u_tile_3``
+     - +8.3 ps, ``scan_en`` into ``u_tile_7``
+   * - hold, FF
+     - +3.9 ps
+     - +5.2 ps, ``u_wb_stage_3.east_data[1]`` into
+       ``u_wb_out.skid_data[1]``
+   * - output setup, SS
+     -
+     - +97.0 ps, ``u_tile_0/scan_out[1]`` to ``scan_out[1]``
+   * - output hold, FF
+     -
+     - +48.7 ps, ``u_ring_node.ring_out_data[12]`` to ``scan_out[190]``
+
+Flow against sign-off on the routed top
+---------------------------------------
+
+``make flow-vs-signoff`` times the routed top as the flow's final report
+does and sets the slack of every end beside the slack that sign-off's
+timing run wrote for it, at SS for setup and FF for hold, grouped by the
+unit that captures the end. On ``top-route-22`` (``top-signoff-10``)::
+
+  setup, SS: 29867 ends
+    group                    ends   flow ps  sign-off ps  difference
+    tiles' pins              2232       9.2          8.3        +0.9
+    drain buffers           13280      21.4         20.5        +0.9
+    writeback stages         5642      23.8         23.0        +0.8
+    link input               2581      29.0         28.0        +1.0
+    feeders                  2333      30.9         30.0        +0.9
+    output stage             1585      32.7         31.8        +0.9
+    output ports              498      40.8         97.0       -56.2  MISS
+  hold, FF: 29772 ends
+    output stage             1585       5.3          5.2        +0.1
+    feeders                  2333       5.8          5.8        +0.0
+    drain buffers           13280       6.5          6.5        +0.0
+    tiles' pins              2232       8.2          8.0        +0.2
+    writeback stages         5642       5.2         11.2        -6.0  MISS
+    output ports              498      20.3         48.7       -28.4  MISS
+
+Both sides time the same ends. Every group agrees within 1.1 ps but two.
+The output ports read 56 ps less setup slack and 28 ps less hold in the
+flow, and the same with sign-off's own parasitics read into the flow
+(checked on ``top-signoff-9``'s layout), so the gap lies in how the two
+timers count the output budgets' reference register: 56 ps is about the
+spread between that register's early and late clock arrival, 5% each way
+of some 440 ps, and the credit for the common clock path. That cause is
+inferred, not traced: sign-off's report holds only its five worst paths.
+The writeback stages' worst hold end in the flow,
+``u_wb_stage_0.g_skid.skid_beat[158]``, reads 5.2 ps there and 12.7 ps at
+sign-off. Both gaps are on the pessimistic side: the flow repairs these
+ends more than sign-off asks, and never less. The target of 2 ps is
+missed and listed (``zru_flow_vs_signoff``).
+
+The comparison fails on a bad input: with one line of the flow's report
+garbled it stops at that line with exit 2, and with eight ends taken out
+of sign-off's table it stops with exit 2 on the ends that one side alone
+times.

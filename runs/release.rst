@@ -6,16 +6,27 @@ Release 1.3
 
 Release 1.3 is commit ``7155375``. It keeps the RTL, the tile and the
 outline, and changes the top's layout flow to remove causes of its repair
-buffers (record Top area recovery): each corner timed in a mode of its own
-with port budgets from that corner's mean, the routed wires extracted as
-sign-off extracts them, the tiles' clock pins timed one insertion delay
-early before the tree, setup repair on the global routes by sizing alone,
-hold repaired only where it misses with the kit's delay cells, a clock tap
-for each column's writeback stage, the scan enable's tap nets routed
-first, a second routed repair round, and the input ports' buffers named
-without brackets. The layout tool's own commands that the flow needs stand
-in ``tools/hooks.tcl``. ``make repair-groups``, ``make
-congestion-picture`` and ``make flow-vs-signoff`` are new.
+buffers, which were more than a third of the top's cells in release 1.2
+(record Top area recovery):
+
+* Each corner is timed in a mode of its own, with the port budgets counted
+  from that corner's mean clock arrival, as sign-off counts them, and the
+  routed wires are extracted as sign-off extracts them.
+* Before the tree, placement times the tiles' clock pins one tile insertion
+  delay early, as the tree will clock them, so that it no longer buffers
+  the drain data (1,901 setup buffers there in release 1.2, 136 in 1.3).
+* Setup repair on the global routes sizes cells and inserts none, and hold
+  is repaired only where it misses, with the kit's delay cells.
+* Each column's writeback stage has a clock tap of its own at the centre
+  of its registers, and the column's feeder is clocked from that tap.
+* The scan enable's tap nets are routed first, and the routed repair runs a
+  second round to the sign-off margins.
+* The input ports' buffers are named without brackets.
+
+The layout tool's own commands that the flow needs stand in
+``tools/hooks.tcl``. ``make repair-groups``, ``make congestion-picture`` and
+``make flow-vs-signoff`` are new. The commits after ``7155375`` change only
+documents, records and the report format of ``make flow-vs-signoff``.
 
 A fresh clone of it, with ``build`` linked to an empty folder, ran once,
 with ``THREADS=8``::
@@ -67,19 +78,14 @@ The record Top area recovery gives the causes and fixes.
      - the same
    * - setup and hold slack, top
      - +5.2 ps, +3.9 ps
-     - +8.3 ps, +5.2 ps
+     - +8.3 ps (``scan_en`` into ``u_tile_7``), +5.2 ps (writeback stage 3
+       into the output stage's skid)
    * - flat timing, SS setup and FF hold, both modes
      - +3.7 ps, +5.3 ps
      - +9.2 ps, +2.5 ps
-   * - placed cells, top (setup and hold buffers)
-     - 31,242 (8,460 and 2,901)
-     - 27,153 (6,121 and 835)
-   * - first global route of the top
-     - 5,530 tracks on 4,384 edges, four short, -313.6 ps (rebuilt)
-     - 5,204 tracks on 4,141 edges, none short, -160.4 ps
    * - static IR drop, tile and top
      - 0.32%, 0.94% at a plane RAM
-     - 0.32%, 1.44% at a writeback stage's clock tap
+     - 0.32%, 1.44% (10.1 mV) at the clock tap of writeback stage 2
    * - standard cells' full-load power, unit
      - 65.58 mW
      - 65.53 mW
@@ -96,6 +102,70 @@ The record Top area recovery gives the causes and fixes.
      - 5,420 um2, 655,737 um
      - 5,332 um2, 664,654 um
 
+Release 1.3 also set targets of its own. Two of them, the top's slack at
+release 1.2's or above and the unit's full-load standard-cell power at or
+below release 1.2's 65.58 mW, are met (table above). Three are missed and stand in ``signoff/pending``: the top's cell count
+(``zru_top_cells``), the first global route's overflow
+(``zru_first_route_overflow``) and the flow's agreement with sign-off
+(``zru_flow_vs_signoff``). The chains' hops of some 100 um a cycle and the
+crowding of the spine at each raw-RAM pair remain (floorplan, Routing
+budget at a raw-RAM pair). The rows marked release 1.2 below are that
+release's targets, measured again in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.3
+     - run
+   * - placed top cells
+     - 24,000
+     - 27,153 (release 1.2: 31,242), **miss**
+     - ``top-signoff-10``
+   * - setup and hold buffers at the top
+     - 4,000 together
+     - 6,121 and 835, 6,956 together (release 1.2: 8,460 and 2,901),
+       **miss**, by class and group in the record Top area recovery
+     - ``make cell-classes``, ``top-route-22``
+   * - first global route of the top
+     - 500 tracks over, no gcell edge short
+     - 5,204 tracks on 4,141 edges, none short, worst setup -160.4 ps with
+       143 failing ends (release 1.2 rebuilt: 5,530 on 4,384, four short,
+       -313.6 ps with 3,624), **miss**
+     - ``top-route-22``
+   * - the flow's timing against sign-off's, worst end of each group
+     - within 2 ps
+     - within 1.1 ps on every group but the output ports (56 ps under
+       sign-off's at setup, 28 ps at hold) and the writeback stages' hold
+       (6 ps under), **miss**
+     - ``make flow-vs-signoff``, ``top-route-22``
+   * - clock slew at every clock pin of the top
+     - 60 ps at TT (sign-off), 227 ps at a RAM pin (RAM view)
+     - 51.1 ps at TT, at a drain buffer of writeback stage 2
+     - clocks check of ``top-signoff-10``
+   * - clock skew at the top's port registers
+     - 44.4 ps from the mean (sign-off)
+     - 26.8 ps
+     - clocks check of ``top-signoff-10``
+   * - hold buffers on RAM pins (release 1.2)
+     - at most release 1.1's 99
+     - 0
+     - ``make cell-classes``, ``top-route-22``
+   * - RAMs idle (release 1.2)
+     - their leakage alone, 1.29 mW
+     - 1.289 mW
+     - ``make power-unit``, release run
+   * - RAM clocks against their enables (release 1.2)
+     - an edge exactly in each cycle with the enable high
+     - 47,068 read and 43,896 write edges in 12 runs, no failure, and a
+       stuck gate is caught
+     - ``make bound-assertions``, release run
+   * - link input collisions and resets (release 1.2)
+     - the outcomes that the specification states
+     - 6 of 6 directed cases pass, 7 of 7 fault copies caught
+     - ``make link-tests``, release run
+
 Release 1.2
 -----------
 
@@ -103,7 +173,10 @@ Release 1.2 is commit ``c10594a``. It gates the clock of every RAM pin on
 the RAM's own enable, reads the plane table one cycle behind a registered
 plane ID through a second setup stage and a three-entry link buffer
 (specification, Link input and plane table, and Clock gating), and lays the
-top out again. The tile's RTL, constraints and layout scripts did not
+top out again. The plane-table path of release 1.1, from ``rs_cv_id`` into
+the RAMs' read address at +19 ps, is gone, and ``rs_cv_id`` now ends at the
+link input's registers with +60 ps in the flow's own timing of
+``top-route-20``. The tile's RTL, constraints and layout scripts did not
 change. It adds:
 
 * the RTL of the RAM gates and the link input, reviewed beforehand (rows
@@ -448,4 +521,7 @@ Open
 
 The top is not signed off: the outline goal ``die_area_um2`` and the
 starting utilization of the top's logic stay in ``signoff/pending``, with
-the attempts of ``runs/top_floorplan.rst``.
+the attempts of ``runs/top_floorplan.rst``. So do the whole unit's power at
+quarter coverage, 40.5% of full load against 40% because the plane RAMs
+draw 5.18 mW at every coverage (record Unit power on the routed top), and
+the three missed targets of release 1.3.

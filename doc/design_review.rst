@@ -14,7 +14,14 @@ the review of the specification and the interface, and row F14 from a
 testbench run. Release 1.2 gates the RAMs' clocks and moves the plane-table
 read a cycle later. Rows R14 to R18 come from the review of that change in
 the plan, and rows G1 to G9 from a review of the changed plan and
-specification, held before the RTL was committed. The fix column gives the change that the specification takes
+specification, held before the RTL was committed. Release 1.4 gates the
+top's registers that load only on a transfer (specification, Clock gating).
+Rows K1 to K9 come from a review of that change in the specification, held
+before its RTL was written. Beside the cases on paper, that review ran the
+drain buffer, link input and ring node of release 1.3 in lockstep with
+copies gated as the text says, in a scratch simulation outside the project
+(twelve seeds of 200,000 cycles with random traffic and resets of 1 to 6
+cycles), and found no port that differed. The fix column gives the change that the specification takes
 for each. Work that changes the
 architecture later is reviewed the same way and its findings are added here.
 
@@ -467,3 +474,91 @@ that verification could read two ways. Testbench runs are named by their
      - None in this release, which keeps the ports' behaviour. The
        interface states that such a transfer is lost. Listed as open.
      - ``+test=core_reset`` (``rst_n`` falling with valid held)
+   * - K1
+     - The text did not name the link input's screen-tile start flag, which
+       is reset to 1 and loads only on an accepted record. Gated on the
+       accepted record alone, it keeps its value through a reset in which no
+       record is accepted. With the end-of-tile count at 5 and ``rst_n`` low
+       for three cycles, the start flag stays 0 and the count 5, so the
+       first record after the reset takes the old screen tile's settings and
+       the next screen tile ends after 11 end-of-tile records.
+     - high
+     - The specification names the start flag with the end-of-tile count,
+       behind one gate enabled by an accepted record or reset.
+     - ``make link-tests`` (reset with the count part way, then sixteen
+       end-of-tile records), fault copy without ``~rst_n`` in the gate
+   * - K2
+     - With the settings behind the gate of the start flag and count, an
+       enable of "an accepted record or reset" would also load them at every
+       reset edge, which release 1.3 does not. No port differs, since the
+       start flag is set at the first reset edge and the first record reloads
+       them, but the registers no longer match release 1.3.
+     - low
+     - The settings stay behind that gate and load on an accepted record
+       alone, as in release 1.3.
+     - ``make bound-assertions`` (shadow of every gated register)
+   * - K3
+     - The drain buffer's write slot and the link input's write entry change
+       only on a transfer but were in neither list, so the text could be
+       read two ways.
+     - low
+     - The specification says that both stay on the free clock.
+     - review of the text
+   * - K4
+     - The free-clock sentence followed the whole list and so read as a rule
+       for the tile too, whose valid bits run behind the core gate. It also
+       left a dozen of the top's registers undescribed, and "parity bits"
+       could take in a beat tag that the same paragraph gates.
+     - low
+     - The sentence covers the top alone and states the free clock as the
+       default for every register not named.
+     - review of the text
+   * - K5
+     - No fault in the drain buffer. The tag gate's enable is exactly the
+       condition of release 1.3's load, and the word gate's is the union of
+       its reset and load branches. Worked: ``rst_n`` low for one to six
+       cycles with words in flight and words arriving in reset, the first
+       cycle after reset with no word, a word into slot 0 as slot 1's head
+       is taken, and a beat that closes as a head is taken.
+     - none
+     - None.
+     - the bench's runs, ``make bound-assertions`` (fault copy with the
+       word gate's ``~rst_n`` removed)
+   * - K6
+     - No fault in the read-cycle ID and entry. Both are used only in the
+       cycle after an accepted record, under the read enable or the forward
+       flag, and then hold that record's ID and entry. Only the RAMs'
+       ``raddr`` pins change behaviour: they hold the last accepted ID, and
+       are unknown from power-up to the first record, always with the read
+       enable low. Worked: records back to back, after gaps, a setup and a
+       record to one ID in neighbouring cycles and in one cycle, and a record
+       accepted in the first reset cycle.
+     - none
+     - None.
+     - ``make link-tests`` (records after gaps with the ID changing while
+       no record is offered; setups k = 0 to 3 cycles before a record)
+   * - K7
+     - No fault in the ring node or at power-up. The capture gate's enable is
+       release 1.3's load condition. Worked: ``ring_rst_n`` before, after
+       and with ``rst_n``, a ring reset alone, and a capture in the first
+       reset cycle. Every new enable is known from the first reset edge.
+     - none
+     - None. The ring node takes ``scan_en`` for its gate's test enable.
+     - ``make x-reset-top``, ``+test=ring_reset``
+   * - K8
+     - No fault in scan. In shift every new gate is open through its test
+       enable. The ring node's gated registers are ``clk`` flops on the
+       top's chains. In capture a gated flop whose enable is low holds its
+       value, as the hold multiplexer of release 1.3 did. The read-cycle ID
+       and entry now capture only with a record accepted, which changes the
+       test patterns and not the function.
+     - none
+     - None.
+     - ``make scan-flush`` on the routed top
+   * - K9
+     - No fault in the end-of-tile count across a reset once K1 is fixed.
+       A record accepted in the first reset cycle finds the gate open, and
+       the reset branch wins as in release 1.3.
+     - none
+     - None.
+     - ``make link-tests`` (the reset case of K1)

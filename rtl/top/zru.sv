@@ -128,6 +128,7 @@ module zru
     .ring_out_data  (ring_out_data),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .func           (settings_func),
     .clear          (settings_clear),
     .settings_valid (settings_valid)

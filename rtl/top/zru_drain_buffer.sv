@@ -46,6 +46,7 @@ module zru_drain_buffer
   logic [4:0]   lanes_needed;
   logic         give_credit;
   logic [1:0]   block_parity;
+  logic         word_clk;
 
   // write each word into its lane
   assign close_beat = dr_valid & (dr_last | (write_lane == 2'd3));
@@ -70,14 +71,21 @@ module zru_drain_buffer
     end
 
     // keep the beat's block, form and length
-    always_ff @(posedge clk) begin
-      if (dr_valid & (write_slot == slot[0])) begin
-        slot_block[slot] <= dr_block;
-        slot_raw[slot] <= dr_raw;
-        slot_last[slot] <= dr_last;
-        slot_words[slot] <= write_lane;
-        slot_parity[slot] <= block_parity[dr_block[3]];
-      end
+    logic tag_clk;
+
+    zru_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (dr_valid & (write_slot == slot[0])),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      slot_block[slot] <= dr_block;
+      slot_raw[slot] <= dr_raw;
+      slot_last[slot] <= dr_last;
+      slot_words[slot] <= write_lane;
+      slot_parity[slot] <= block_parity[dr_block[3]];
     end
 
     assign next_complete[slot] = (slot_complete[slot] & ~(head_take & (read_slot == slot[0])))
@@ -89,19 +97,32 @@ module zru_drain_buffer
     if (!rst_n) begin
       slot_complete <= 2'b00;
       write_slot <= 1'b0;
-      write_lane <= 2'd0;
       read_slot <= 1'b0;
-      block_word <= 4'd0;
-      block_raw <= 1'b0;
     end else begin
       slot_complete <= next_complete;
       write_slot <= write_slot ^ close_beat;
       read_slot <= read_slot ^ head_take;
-      if (dr_valid) begin
-        write_lane <= close_beat ? 2'd0 : write_lane + 2'd1;
-        block_word <= dr_last ? 4'd0 : block_word + 4'd1;
-        block_raw <= dr_raw;
-      end
+    end
+  end
+
+  // Advance the write pointers on a drain word. The gate is also open in
+  // reset, so that the reset acts between words.
+  zru_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (dr_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
+      write_lane <= 2'd0;
+      block_word <= 4'd0;
+      block_raw <= 1'b0;
+    end else begin
+      write_lane <= close_beat ? 2'd0 : write_lane + 2'd1;
+      block_word <= dr_last ? 4'd0 : block_word + 4'd1;
+      block_raw <= dr_raw;
     end
   end
 

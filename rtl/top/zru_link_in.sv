@@ -50,10 +50,12 @@ module zru_link_in
   logic [95:0] write_coeff;
   logic        record_accept;
   logic        forward_hit;
+  logic        read_clk;
   logic        read_ren;
   logic        read_forward;
   logic [6:0]  read_id;
   logic [1:0]  read_target;
+  logic        tile_clk;
   logic        tile_start;
   logic [3:0]  eot_count;
   logic [2:0]  tile_func;
@@ -156,8 +158,16 @@ module zru_link_in
   end
 
   // The ID and the entry of the record in its read cycle; they matter only
-  // when a read enable or forward is set.
-  always_ff @(posedge clk) begin
+  // when a read enable or forward is set, so they load on an accepted record
+  // alone.
+  zru_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (record_accept),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_id <= rs_cv_id;
     read_target <= write_entry;
   end
@@ -169,11 +179,19 @@ module zru_link_in
   assign start_func = tile_start ? settings_func : tile_func;
   assign start_clear = tile_start ? settings_clear : tile_clear;
 
-  always_ff @(posedge clk) begin
+  // The gate is also open in reset, so that the reset acts between records.
+  zru_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (record_accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
     if (!rst_n) begin
       tile_start <= 1'b1;
       eot_count <= 4'd0;
-    end else if (record_accept) begin
+    end else begin
       if (rs_cv_eot) begin
         eot_count <= eot_count + 4'd1;
       end
@@ -181,7 +199,7 @@ module zru_link_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tile_clk) begin
     if (record_accept) begin
       tile_func <= start_func;
       tile_clear <= start_clear;

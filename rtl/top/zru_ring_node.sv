@@ -14,6 +14,7 @@ module zru_ring_node
   output logic [31:0] ring_out_data,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic [2:0]  func,
   output logic [15:0] clear,
   output logic        settings_valid
@@ -45,6 +46,7 @@ module zru_ring_node
   logic [1:0]  quiet;
   logic        refreshed;
   logic        capture;
+  logic        capture_clk;
 
   // decode packets for this node
   assign hit_zcfg = ring_in_valid & (ring_in_addr == ADDR_ZCFG);
@@ -145,21 +147,24 @@ module zru_ring_node
 
   assign capture = (filled == 2'b01) | (filled[1] & (request_sync != request_seen));
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      func <= offer_func;
-      clear <= offer_clear;
-    end
+  zru_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    func <= offer_func;
+    clear <= offer_clear;
   end
 
   // The acknowledgement is not reset, so that a core reset never changes it
   // without a request. The ring node ignores it until the core reports a
   // capture after its reset, which also keeps an unknown power-up value out
   // of the request.
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      ack <= request_sync;
-    end
+  always_ff @(posedge capture_clk) begin
+    ack <= request_sync;
   end
 
   // Hold ready low for 16 cycles after a reset, longer than two ring_clk

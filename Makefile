@@ -514,15 +514,17 @@ x-reset-fault: $(XRESET_FAULT_DIR)/zru_link_in.sv $(TOP_RTL) $(RAM_MODELS) sim/m
 x-reset-tile: $(CELL_MODELS) $(TILE_DIR)/final.v scripts/x_reset_tb.sv
 	$(call x_reset,tile,$(PKG) $(CELL_MODELS) $(TILE_DIR)/final.v,XRESET_TILE)
 
-# Bench runs on the RTL with assertions bound into every tile, feeder stage
-# and RAM wrapper. They check that the core gate of a quiet tile closes, that
-# each stage loads and passes east only the records that it must, and that
-# each RAM clock rises exactly at the end of the cycles in which its enable
-# is high. Three mutated copies of the RTL must each fail an assertion while
-# the bench passes them.
+# Bench runs on the RTL with assertions bound into every tile, feeder stage,
+# RAM wrapper, drain buffer, the link input and the ring node. They check that
+# the core gate of a quiet tile closes, that each stage loads and passes east
+# only the records that it must, that each RAM clock rises exactly at the end
+# of the cycles in which its enable is high, and that each register behind a
+# transfer gate matches a shadow on the free clock and holds while its enable
+# is low. Four mutated copies of the RTL must each fail an assertion while the
+# bench passes them.
 ASSERT_DIR := $(CHECK_DIR)/assertions
 ASSERT_SOURCES := tests/assertions/zru_gate_check.sv tests/assertions/zru_feeder_check.sv \
-	tests/assertions/zru_ram_clock_check.sv tests/assertions/zru_checks.sv
+	tests/assertions/zru_ram_clock_check.sv tests/assertions/zru_hold_check.sv tests/assertions/zru_checks.sv
 ASSERT_BENCH := $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v model/zru_model.sv tb/zru_tb_pkg.sv tb/zru_tb.sv \
 	$(ASSERT_SOURCES)
 ASSERT_DEPS := $(TOP_RTL) $(ASSERT_BENCH) $(wildcard model/*.svh tb/*.svh) tests/cases/hazards.txt tests/cases/carries.txt \
@@ -531,6 +533,7 @@ ASSERT_RUNS := workload quarter idle core_reset ring_reset backpressure share ha
 DRAIN_BUSY_RUNS := idle backpressure
 FEEDER_EAST_RUNS := workload hazards
 RAM_STUCK_RUNS := idle hazards
+TAG_ON_TAKE_RUNS := idle backpressure
 assert_logs = $(addprefix $(ASSERT_DIR)/$(1)/,$(addsuffix .log,$(2)))
 
 # random-N runs the random test with seed N
@@ -566,6 +569,15 @@ $(ASSERT_DIR)/ram_stuck/zru.sv: rtl/top/zru.sv
 	sed "s/^  zru_raw_ram u_raw_ram_2 (/  zru_raw_ram #(.READ_GATE_STUCK(1'b1)) u_raw_ram_2 (/" $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "assertions: the mutation of $< did not change exactly one line"; exit 1; }
 
+# The tag gate of a drain buffer's write slot also opens when a beat leaves.
+# The beat's last word writes the tags again, so the writeback is unchanged.
+TAG_ON_TAKE_RTL := $(patsubst rtl/top/zru_drain_buffer.sv,$(ASSERT_DIR)/tag_on_take/zru_drain_buffer.sv,$(TOP_RTL))
+$(ASSERT_DIR)/tag_on_take/zru_drain_buffer.sv: rtl/top/zru_drain_buffer.sv
+	@mkdir -p $(@D)
+	sed "s/\.enable      (dr_valid & (write_slot == slot\[0\])),/.enable      ((dr_valid | head_take) \& (write_slot == slot[0])),/" \
+		$< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "assertions: the mutation of $< did not change exactly one line"; exit 1; }
+
 # $(1) run, $(2) RTL files, $(3) clean, or the assertion that must fail
 define assert_run
 	@mkdir -p $(@D)
@@ -585,13 +597,17 @@ $(ASSERT_DIR)/feeder_east/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/feeder_east/zru_fe
 	$(call assert_run,$*,$(FEEDER_EAST_RTL),feeder)
 $(ASSERT_DIR)/ram_stuck/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/ram_stuck/zru_raw_ram.sv $(ASSERT_DIR)/ram_stuck/zru.sv
 	$(call assert_run,$*,$(RAM_STUCK_RTL),ram)
+$(ASSERT_DIR)/tag_on_take/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/tag_on_take/zru_drain_buffer.sv
+	$(call assert_run,$*,$(TAG_ON_TAKE_RTL),hold)
 
 bound-assertions: $(call assert_logs,rtl,$(ASSERT_RUNS)) $(call assert_logs,drain_busy,$(DRAIN_BUSY_RUNS)) \
-		$(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) $(call assert_logs,ram_stuck,$(RAM_STUCK_RUNS))
+		$(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) $(call assert_logs,ram_stuck,$(RAM_STUCK_RUNS)) \
+		$(call assert_logs,tag_on_take,$(TAG_ON_TAKE_RUNS))
 	@set -o pipefail; python3 scripts/assertion_runs.py summary --clean $(call assert_logs,rtl,$(ASSERT_RUNS)) \
 		--drain-busy $(call assert_logs,drain_busy,$(DRAIN_BUSY_RUNS)) \
 		--feeder-east $(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) \
-		--ram-stuck $(call assert_logs,ram_stuck,$(RAM_STUCK_RUNS)) | tee $(ASSERT_DIR)/summary.log
+		--ram-stuck $(call assert_logs,ram_stuck,$(RAM_STUCK_RUNS)) \
+		--tag-on-take $(call assert_logs,tag_on_take,$(TAG_ON_TAKE_RUNS)) | tee $(ASSERT_DIR)/summary.log
 
 # Directed cases of the link input and the plane table, on the RTL and on
 # copies with one fault each, which the script writes under build/link_tests

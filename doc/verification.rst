@@ -536,19 +536,23 @@ stops at the first failing check. Their outputs go to ``build/checks``.
        ``east_valid``, ``north_valid`` and ``south_valid`` to follow exactly
        the later columns and the owning tile. A RAM checker in every
        ``zru_raw_ram`` and ``zru_plane_ram`` holds each gated clock to its
-       enable (RAM clock assertions). Three mutated copies of the RTL are
-       also run: a drain that is always busy (``+test=idle`` and
+       enable (RAM clock assertions). A hold checker on every register behind
+       a transfer gate in ``zru_drain_buffer``, ``zru_link_in`` and
+       ``zru_ring_node`` compares it with a shadow on the free clock (Gated
+       register assertions). Four mutated copies of the RTL are also run: a
+       drain that is always busy (``+test=idle`` and
        ``+test=backpressure``), a feeder 1 that passes its own column east
-       (``+test=workload`` and ``+test=hazards``), and a read gate of
+       (``+test=workload`` and ``+test=hazards``), a read gate of
        ``u_raw_ram_2`` that is always enabled (``+test=idle`` and
-       ``+test=hazards``).
+       ``+test=hazards``), and drain buffer tag gates that also open when a
+       beat leaves (``+test=idle`` and ``+test=backpressure``).
      - every run on the RTL ends with ``BENCH PASS`` and no failed
        assertion, and every mutant run ends with ``BENCH PASS`` and fails
        the assertion of its rule
    * - ``link-tests``
-     - Runs six directed cases on ``zru_link_in`` and the plane RAMs in a
-       testbench of their own, on the RTL and on seven copies with one fault
-       each (Link input cases).
+     - Runs eleven directed cases on ``zru_link_in`` and the plane RAMs in a
+       testbench of their own, on the RTL and on nineteen copies with one
+       fault each (Link input cases).
      - every case passes on the RTL, and each copy fails the cases listed
        for it
    * - ``power-figures``
@@ -609,8 +613,13 @@ outputs are sampled on the falling edge. Each credit comes back three cycles
 after its dispatch unless a case holds it.
 
 Every dispatch on ``rec_`` is compared with the oldest accepted record: ID,
-block, mask and the plane that the case states (``{rec_dzdy, rec_dzdx,
-rec_z0}``). In every cycle the testbench also requires that ``rs_cv_ready``
+block, mask, the plane that the case states (``{rec_dzdy, rec_dzdx,
+rec_z0}``), the end-of-tile flag, and the compare function and clear value of
+its screen tile. The testbench keeps the screen tile as the specification
+defines it. The first record after a reset and the record after every
+sixteenth end-of-tile record start one and take ``settings_func`` and
+``settings_clear`` of their acceptance cycle, and a reset restarts the count.
+In every cycle the testbench also requires that ``rs_cv_ready``
 is high only after a cycle with the reset released and the settings valid,
 that ``rs_pl_ready`` is high only after a cycle with the reset released,
 that no ready, table enable or ``rec_valid`` is unknown, and that the macros
@@ -672,8 +681,56 @@ no longer reaches its condition fails.
      - Exactly four records reach tile 5 before its credits return, and
        nothing passes the waiting record. It keeps the plane read at its
        acceptance, and the record behind it gets the new plane.
+   * - g
+     - For ``k`` from 0 to 3, a record reads ID X from the table, and a
+       setup to X is accepted ``k`` cycles before the next record to X
+       (beside it for ``k = 0``), with one more record to X after that. Once
+       with three idle cycles between the first record and the setup, once
+       with none. No other ID is read in between, so the table's last read
+       data still hold X's old word.
+     - For ``k = 0`` the record beside the setup gets the old word. For
+       ``k`` of 1 to 3 it gets the new plane (forwarded for ``k = 1``), and
+       the record after it gets the new plane in every pass.
+   * - h
+     - Records to ID X in cycles ``r`` and ``r + 3``, and a setup to another
+       ID Y in ``r``, ``r + 1``, ``r + 2`` or ``r + 3``, one placing a pass.
+       The idle port shows Y's ID between the records. A record to Y
+       follows.
+     - Both records to X get X's word unchanged, also when Y's setup stands
+       in the second stage in the read cycle. The record to Y gets its new
+       plane.
+   * - i
+     - Four records to ID 60 in consecutive cycles, then records to ID 60
+       after gaps of 1, 2 and 3 idle cycles in which ``rs_cv_id`` shows IDs
+       61 to 63 with ``rs_cv_valid`` low, then records to IDs 61 and 62 in
+       turn, back to back and after gaps with ID 63 on the idle port.
+     - Every record gets the plane of its own ID, never that of the ID on
+       the idle port.
+   * - j
+     - Four passes. A record reads ID X and is dispatched, a setup to ID Y
+       is in its write cycle at the reset edge, a setup to X in the first
+       stage and a record to X in its read cycle. In the reset cycle a
+       third setup is taken, with a record beside it in two of the passes.
+       ``rst_n`` is low for 1 cycle in two passes and for 4 in the others.
+       New settings are applied before the reset and changed again after
+       the first record after it. The first record after the reset goes to
+       X in two passes and to Y in the others.
+     - The records in their read cycle or taken in the reset cycle are never
+       dispatched. X and the third ID keep their earlier words and Y holds
+       its new plane. The first record after the reset starts a screen tile
+       with the settings applied before the reset, and the records after it
+       carry them too.
+   * - k
+     - Sixteen blocks, each with a record and then an end-of-tile record,
+       settings changed after the third block and again after the last,
+       then two more records. Then five end-of-tile records, a reset of 2
+       cycles with new settings, sixteen end-of-tile records with the
+       settings changed after the eleventh, and one more record.
+     - The records of each screen tile carry the settings in force at its
+       first record. The record after the sixteenth end starts the next
+       screen tile, and after the reset the count starts again from zero.
 
-``scripts/link_tests.py`` runs the testbench on the RTL and on seven copies,
+``scripts/link_tests.py`` runs the testbench on the RTL and on nineteen copies,
 each with one fault. It writes each copy under ``build/link_tests`` and
 refuses a fault whose text does not occur exactly once in its file. A run
 must print a line for each case with at least one check, and end with a
@@ -697,20 +754,20 @@ file, a time-out or a line that the script cannot read fails the target.
      - The write gate of each plane RAM is enabled by the first stage's
        valid, one cycle before the macro's ``wen``.
      - a
-     - a, b, c, d
+     - a, b, c, d, g, h, j, k
    * - ``forward_compare_dropped``
      - No record is forwarded.
      - a, b
-     - a, b, c, d, f
+     - a, b, c, d, f, g
    * - ``second_stage_reset``
      - A reset loads the second stage's valid from the first stage instead
        of clearing it.
      - d
-     - d
+     - d, j
    * - ``ready_without_settings``
      - ``rs_cv_ready`` ignores ``settings_valid``.
      - c
-     - c, d, e, f
+     - c to k
    * - ``read_data_not_kept``
      - An entry stores forwarded coefficients but never the read data.
      - f
@@ -720,6 +777,70 @@ file, a time-out or a line that the script cannot read fails the target.
        under way.
      - f
      - f
+   * - ``read_gate_on_setup``
+     - The gate of the read-cycle ID and entry is enabled by an accepted
+       setup instead of an accepted record.
+     - g, h, i
+     - a to k
+   * - ``read_gate_not_forwarded``
+     - The same gate is enabled only by a record that is not forwarded, so
+       a forwarded record stores its plane in a stale entry.
+     - g
+     - a, b, c, d, f, g
+   * - ``read_address_from_port``
+     - The table is read at ``rs_cv_id`` of the read cycle, not at the
+       registered ID.
+     - i
+     - d, e, f, h, i, j, k
+   * - ``last_read_reused``
+     - The table is not read again when a record has the ID of the last
+       read, and the record takes the last read data.
+     - g
+     - b, g
+   * - ``forward_second_stage``
+     - The forward compare is made against the second stage.
+     - g
+     - a, b, c, d, f, g
+   * - ``forward_same_cycle``
+     - The forward compare is made against the setup on the port in the
+       record's own cycle.
+     - g
+     - a, b, c, d, f, g
+   * - ``forward_any_id``
+     - A record is forwarded from any setup in the first stage, whatever its
+       ID.
+     - h
+     - a, h
+   * - ``write_dropped_in_reset``
+     - The macros' write enable is low while ``rst_n`` is low, so the setup
+       in its write cycle at the reset edge is lost.
+     - j
+     - d, j
+   * - ``tile_gate_without_reset``
+     - The gate of the screen-tile settings and end-of-tile count has no
+       ``~rst_n`` in its enable.
+     - j, k
+     - a to k
+   * - ``tile_gate_reset_at_power_up``
+     - The same gate has ``~rst_n`` in its enable only until the first
+       reset ends.
+     - j, k
+     - j, k
+   * - ``end_count_kept_in_reset``
+     - The end-of-tile count is cleared by the first reset only.
+     - k
+     - k
+   * - ``tile_end_early``
+     - A screen tile ends at the fifteenth end-of-tile record.
+     - k
+     - k
+
+The copy without ``~rst_n`` in the tile gate never resets the settings or the
+count, so they stay unknown from power-up and every case fails. The two
+copies that clear at the first reset alone show that cases j and k find the
+rule itself. A record taken in the reset cycle opens the tile gate at the
+reset edge, so case j leaves the record port idle in that cycle in two of
+its passes. Without those passes, the power-up copy passed case j.
 
 The write gate copy reaches the first stage through the upward name
 ``u_link_in.setup_write``, which resolves in this testbench as in ``zru``.
@@ -747,6 +868,57 @@ wrapper with a parameter ``READ_GATE_STUCK`` and a copy of ``zru.sv`` that
 sets it on that instance, so that the module keeps the name that the checker
 is bound to. The macro still reads only when ``ren_in`` is high, so the bench
 passes the copy, and the checker of ``u_raw_ram_2`` must fail.
+
+Gated register assertions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bound-assertions`` binds ``tests/assertions/zru_hold_check.sv`` once
+for each group of registers that a transfer gate clocks. Each checker keeps
+a shadow of its group on the free clock, loaded with the enable that Clock
+gating gives, and with the value that the transfer writes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - instance
+     - registers
+     - shadow loads on
+   * - ``u_tag_hold_0``, ``u_tag_hold_1`` in each ``zru_drain_buffer``
+     - block, form, last flag, word count and parity of slot 0 or 1
+     - a drain word into that slot
+   * - ``u_pointer_hold`` in each ``zru_drain_buffer``
+     - write lane, word of the block, form of the block
+     - any drain word, and is cleared while ``rst_n`` is low
+   * - ``u_count_hold`` in ``zru_link_in``
+     - screen-tile start and end-of-tile count
+     - an accepted record, and is set to a tile start with a count of zero
+       while ``rst_n`` is low
+   * - ``u_settings_hold`` in ``zru_link_in``
+     - compare function and clear value of the screen tile
+     - an accepted record or ``rst_n`` low, taking ``settings_func`` and
+       ``settings_clear`` at a screen-tile start
+   * - ``u_read_hold`` in ``zru_link_in``
+     - read-cycle ID and buffer entry
+     - an accepted record
+   * - ``u_capture_hold`` in ``zru_ring_node``
+     - captured function, clear value and acknowledgement
+     - a capture (the node's ``capture``)
+
+From the first cycle in which the shadow is known, the register must equal
+it at every rising edge of ``clk``. After each cycle with the enable low and
+``scan_en`` low, the register must also be unchanged. Each checker prints one
+line, which the script reads:
+
+.. code-block:: text
+
+   ASSERT hold SCOPE width N compared N loads N holds N failed N
+
+Every run must report all 28 checkers, and over the twelve runs each one must
+have been compared, loaded and held at least once. The mutated copy opens the
+tag gate of each drain buffer's write slot also when a beat leaves. The
+beat's last word writes the tags again, so the bench passes the copy, and
+the hold checkers of the tags must fail.
 
 Unknown RAM clocks
 ~~~~~~~~~~~~~~~~~~
@@ -842,8 +1014,10 @@ every tile (``build/zru/final.*``), with the RTL top of the same checkout.
 
 The link cases, the RAM clock assertions and the RAM clocks of ``x-reset``
 were first run on the release 1.2 RTL (commit ``bc08a64``), and the release
-run gave the same figures. ``make link-tests``
-took under a second, ``make bound-assertions`` 15 s with one make job, and
+run gave the same figures. The link cases g to k and the gated register
+assertions were added in release 1.4 and run on its RTL (commit
+``2e0b640``). ``make link-tests`` took 2 s, ``make bound-assertions`` 43 s
+with one make job, and
 ``make x-reset-top`` and ``make x-reset-fault`` under a second each.
 
 .. list-table::
@@ -855,12 +1029,22 @@ took under a second, ``make bound-assertions`` 15 s with one make job, and
      - target
      - result
    * - link cases, RTL
-     - 6 of 6 cases, 218 checks
+     - 11 of 11 cases, 1,017 checks
      - all cases
      - pass
    * - link cases, fault copies
-     - 7 of 7 copies fail their listed cases
+     - 19 of 19 copies fail their listed cases
      - all copies
+     - pass
+   * - gated register assertions, RTL
+     - 28 checkers in 12 runs, 1,169,009 cycles compared, 102,488 loads and
+       1,120,628 closed cycles, no failure
+     - none
+     - pass
+   * - gated register assertions, tag gate open on a leaving beat
+     - ``BENCH PASS``, 19,568 failures in ``+test=idle`` and 21,033 in
+       ``+test=backpressure``, all in the tag checkers
+     - caught
      - pass
    * - RAM clock assertions, RTL
      - 10 wrappers in 12 runs, 436,738 read and 436,906 write cycles with

@@ -8,18 +8,21 @@ import sys
 TILES = 8
 STAGES = 4
 RAMS = 10
+HOLDS = 28
 CLOSE_CYCLES = 4
-MESSAGES = {"gate": "gate check ", "feeder": "feeder check ", "ram": "ram clock check "}
-FAILED_FIELD = {"gate": 1, "feeder": 1, "ram": 4}
+MESSAGES = {"gate": "gate check ", "feeder": "feeder check ", "ram": "ram clock check ", "hold": "hold check "}
+FAILED_FIELD = {"gate": 1, "feeder": 1, "ram": 4, "hold": 4}
 GATE = re.compile(r"^ASSERT gate (\S+) checked (\d+) failed (\d+) closes (\d+) largest (-?\d+) "
                   r"drain_open (\d+) drain_largest (-?\d+)$")
 FEEDER = re.compile(r"^ASSERT feeder (\S+) records (\d+) failed (\d+)$")
 RAM = re.compile(r"^ASSERT ram (\S+) read_cycles (\d+) read_edges (\d+) write_cycles (\d+) write_edges (\d+) "
                  r"failed (\d+)$")
+HOLD = re.compile(r"^ASSERT hold (\S+) width (\d+) compared (\d+) loads (\d+) holds (\d+) failed (\d+)$")
 
 
 def read_run(path):
-    run = {"path": path, "gate": {}, "feeder": {}, "ram": {}, "verdicts": [], "last": None, "messages": {}}
+    run = {"path": path, "gate": {}, "feeder": {}, "ram": {}, "hold": {}, "verdicts": [], "last": None,
+           "messages": {}}
     with open(path) as log:
         for line in log:
             line = line.rstrip("\n")
@@ -27,12 +30,15 @@ def read_run(path):
                 gate = GATE.match(line)
                 feeder = FEEDER.match(line)
                 ram = RAM.match(line)
+                hold = HOLD.match(line)
                 if gate:
                     run["gate"][gate.group(1)] = [int(value) for value in gate.groups()[1:]]
                 elif feeder:
                     run["feeder"][feeder.group(1)] = [int(value) for value in feeder.groups()[1:]]
                 elif ram:
                     run["ram"][ram.group(1)] = [int(value) for value in ram.groups()[1:]]
+                elif hold:
+                    run["hold"][hold.group(1)] = [int(value) for value in hold.groups()[1:]]
                 else:
                     sys.exit(f"assertions: cannot read line of {path}: {line}")
                 continue
@@ -54,6 +60,8 @@ def complete(run):
         problems.append(f"{len(run['feeder'])} of {STAGES} feeder stages reported a check")
     if len(run["ram"]) != RAMS:
         problems.append(f"{len(run['ram'])} of {RAMS} RAM wrappers reported a clock check")
+    if len(run["hold"]) != HOLDS:
+        problems.append(f"{len(run['hold'])} of {HOLDS} gated register groups reported a hold check")
     if run["verdicts"] != ["BENCH PASS"] or run["last"] != "BENCH PASS":
         problems.append(f"the bench's verdict is {' '.join(run['verdicts']) or 'missing'}")
     return problems
@@ -84,8 +92,9 @@ def verdict(arguments):
         checked = sum(values[0] for values in run["gate"].values())
         records = sum(values[0] for values in run["feeder"].values())
         ram_cycles = sum(values[0] + values[2] for values in run["ram"].values())
-        print(f"assertions: pass, {checked} quiet tile cycles, {records} feeder records and {ram_cycles} RAM clock "
-              f"cycles checked")
+        compared = sum(values[1] for values in run["hold"].values())
+        print(f"assertions: pass, {checked} quiet tile cycles, {records} feeder records, {ram_cycles} RAM clock "
+              f"cycles and {compared} gated register cycles checked")
     else:
         print(f"assertions: caught with BENCH PASS, {failures(run, arguments.expect)} {arguments.expect} "
               f"assertion failures, simulator exit {arguments.status}, first: {run['messages'][arguments.expect][0]}")
@@ -97,6 +106,7 @@ def summary(arguments):
     gate = {}
     feeder = {}
     ram = {}
+    hold = {}
     for run in runs:
         problems = complete(run)
         if problems:
@@ -107,6 +117,8 @@ def summary(arguments):
             feeder.setdefault(scope, []).append(values)
         for scope, values in run["ram"].items():
             ram.setdefault(scope, []).append(values)
+        for scope, values in run["hold"].items():
+            hold.setdefault(scope, []).append(values)
     for scope, rows in list(gate.items()) + list(feeder.items()) + list(ram.items()):
         if sum(row[0] for row in rows) == 0:
             sys.exit(f"assertions: {scope} checked nothing in {len(rows)} runs")
@@ -116,6 +128,12 @@ def summary(arguments):
         for name, field in (("read", 1), ("write", 3)):
             if sum(row[field] for row in rows) == 0:
                 sys.exit(f"assertions: the {name} clock of {scope} never ran in {len(rows)} runs")
+
+    # every gated register group must have been compared, loaded and held
+    for scope, rows in hold.items():
+        for name, field in (("compared", 1), ("loaded", 2), ("held", 3)):
+            if sum(row[field] for row in rows) == 0:
+                sys.exit(f"assertions: {scope} was never {name} in {len(rows)} runs")
 
     rows = [row for scope_rows in gate.values() for row in scope_rows]
     largest = max(row[3] for row in rows)
@@ -131,12 +149,16 @@ def summary(arguments):
     print(f"FIGURE assertions_ram_read_edges {sum(row[1] for row in ram_rows)}")
     print(f"FIGURE assertions_ram_write_cycles {sum(row[2] for row in ram_rows)}")
     print(f"FIGURE assertions_ram_write_edges {sum(row[3] for row in ram_rows)}")
+    hold_rows = [row for scope_rows in hold.values() for row in scope_rows]
+    print(f"FIGURE assertions_hold_compared_cycles {sum(row[1] for row in hold_rows)}")
+    print(f"FIGURE assertions_hold_loads {sum(row[2] for row in hold_rows)}")
+    print(f"FIGURE assertions_hold_closed_cycles {sum(row[3] for row in hold_rows)}")
     for scope, rows in sorted(ram.items()):
         print(f"assertions: {scope} read {sum(row[1] for row in rows)} edges in {sum(row[0] for row in rows)} cycles, "
               f"write {sum(row[3] for row in rows)} edges in {sum(row[2] for row in rows)} cycles")
-    kinds = {"drain_busy": "gate", "feeder_east": "feeder", "ram_stuck": "ram"}
+    kinds = {"drain_busy": "gate", "feeder_east": "feeder", "ram_stuck": "ram", "tag_on_take": "hold"}
     for name, paths in (("drain_busy", arguments.drain_busy), ("feeder_east", arguments.feeder_east),
-                        ("ram_stuck", arguments.ram_stuck)):
+                        ("ram_stuck", arguments.ram_stuck), ("tag_on_take", arguments.tag_on_take)):
         kind = kinds[name]
         caught = [read_run(path) for path in paths]
         print(f"FIGURE assertions_{name}_failures {sum(failures(run, kind) for run in caught)}")
@@ -152,13 +174,14 @@ def main():
     one = commands.add_parser("verdict", help="judge one run")
     one.add_argument("log")
     one.add_argument("--status", type=int, required=True, help="exit status of the simulator")
-    one.add_argument("--expect", choices=["clean", "gate", "feeder", "ram"], required=True,
+    one.add_argument("--expect", choices=["clean", "gate", "feeder", "ram", "hold"], required=True,
                      help="clean RTL, or the assertion that must catch the mutant")
     every = commands.add_parser("summary", help="figures over the runs")
     every.add_argument("--clean", nargs="+", required=True)
     every.add_argument("--drain-busy", nargs="+", required=True)
     every.add_argument("--feeder-east", nargs="+", required=True)
     every.add_argument("--ram-stuck", nargs="+", required=True)
+    every.add_argument("--tag-on-take", nargs="+", required=True)
     arguments = parser.parse_args()
     return verdict(arguments) if arguments.command == "verdict" else summary(arguments)
 

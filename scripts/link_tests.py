@@ -9,13 +9,16 @@ import subprocess
 import sys
 import time
 
-CASES = ["a", "b", "c", "d", "e", "f"]
+CASES = ["a", "b", "c", "d", "e", "f", "g", "h", "i", "j", "k"]
 CASE_LINE = re.compile(r"^LINK CASE ([a-z]) (PASS|FAIL) checks (\d+) faults (\d+)$")
 VERDICT_LINE = re.compile(r"^LINK (PASS|FAIL)( [a-z,]+)?$")
 
 # Faults: name, file, text replaced, replacement, cases that must fail. The
 # write gate fault uses an upward name, which finds the link input beside the
-# wrappers in the testbench as in zru.
+# wrappers in the testbench as in zru. The tile gate without its reset leaves
+# the settings unknown from power-up and fails every case, so a second copy
+# opens that gate in the first reset cycle alone. The end-of-tile count copy
+# likewise clears the count in the power-up reset only.
 FAULTS = [
     ("forward_first_stage", "rtl/top/zru_link_in.sv",
      "coeff <= coeff_on_ram[entry] ? plane_rdata : write_coeff;",
@@ -38,6 +41,49 @@ FAULTS = [
     ("credit_under_way", "rtl/top/zru_link_in.sv",
      "assign credit_left[tile] = next_credits != 3'd0;",
      "assign credit_left[tile] = credits[tile] != 3'd0;", ["f"]),
+    ("read_gate_on_setup", "rtl/top/zru_link_in.sv",
+     ".enable      (record_accept),",
+     ".enable      (setup_accept),", ["g", "h", "i"]),
+    ("read_gate_not_forwarded", "rtl/top/zru_link_in.sv",
+     ".enable      (record_accept),",
+     ".enable      (record_accept & ~forward_hit),", ["g"]),
+    ("read_address_from_port", "rtl/top/zru_link_in.sv",
+     "assign plane_raddr = read_id;",
+     "assign plane_raddr = rs_cv_id;", ["i"]),
+    ("last_read_reused", "rtl/top/zru_link_in.sv",
+     "assign plane_ren = read_ren;",
+     "logic [6:0] last_read_id;\n"
+     "  always_ff @(posedge clk) if (!rst_n) last_read_id <= 7'h7f; else if (read_ren) last_read_id <= read_id;\n"
+     "  assign plane_ren = read_ren & (read_id != last_read_id);", ["g"]),
+    ("forward_second_stage", "rtl/top/zru_link_in.sv",
+     "assign forward_hit = setup_write & (setup_id == rs_cv_id);",
+     "assign forward_hit = write_valid & (write_id == rs_cv_id);", ["g"]),
+    ("forward_same_cycle", "rtl/top/zru_link_in.sv",
+     "assign forward_hit = setup_write & (setup_id == rs_cv_id);",
+     "assign forward_hit = setup_accept & (rs_pl_id == rs_cv_id);", ["g"]),
+    ("forward_any_id", "rtl/top/zru_link_in.sv",
+     "assign forward_hit = setup_write & (setup_id == rs_cv_id);",
+     "assign forward_hit = setup_write;", ["h"]),
+    ("write_dropped_in_reset", "rtl/top/zru_link_in.sv",
+     "assign plane_wen = write_valid;",
+     "assign plane_wen = write_valid & rst_n;", ["j"]),
+    ("tile_gate_without_reset", "rtl/top/zru_link_in.sv",
+     ".enable      (record_accept | ~rst_n),",
+     ".enable      (record_accept),", ["j", "k"]),
+    ("tile_gate_reset_at_power_up", "rtl/top/zru_link_in.sv",
+     "  zru_clock_gate u_tile_gate (\n    .clk         (clk),\n    .enable      (record_accept | ~rst_n),",
+     "  logic power_up = 1'b1;\n  always_ff @(posedge clk) power_up <= 1'b0;\n"
+     "  zru_clock_gate u_tile_gate (\n    .clk         (clk),\n    .enable      (record_accept | (~rst_n & power_up)),",
+     ["j", "k"]),
+    ("end_count_kept_in_reset", "rtl/top/zru_link_in.sv",
+     "  always_ff @(posedge tile_clk) begin\n    if (!rst_n) begin\n      tile_start <= 1'b1;\n"
+     "      eot_count <= 4'd0;",
+     "  logic count_started = 1'b0;\n  always_ff @(posedge clk) count_started <= count_started | rst_n;\n\n"
+     "  always_ff @(posedge tile_clk) begin\n    if (!rst_n) begin\n      tile_start <= 1'b1;\n"
+     "      if (!count_started) eot_count <= 4'd0;", ["k"]),
+    ("tile_end_early", "rtl/top/zru_link_in.sv",
+     "tile_start <= rs_cv_eot & (eot_count == 4'd15);",
+     "tile_start <= rs_cv_eot & (eot_count == 4'd14);", ["k"]),
 ]
 
 

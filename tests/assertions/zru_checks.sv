@@ -1,4 +1,4 @@
-// Bound checks of the tile gate, the feeders and the RAM clocks
+// Bound checks of the tile gate, the feeders, the RAM clocks and gated registers
 bind zru_tile zru_gate_check u_gate_check (
   .clk         (clk),
   .rst_n       (rst_n),
@@ -37,4 +37,69 @@ bind zru_plane_ram zru_ram_clock_check u_ram_clock_check (
   .wen       (wen),
   .read_clk  (read_clk),
   .write_clk (write_clk)
+);
+
+// Registers that load only on a transfer, each against a shadow on the free
+// clock that loads on the transfer itself
+bind zru_drain_buffer zru_hold_check #(.WIDTH(9)) u_tag_hold_0 (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .scan_en (scan_en),
+  .enable  (dr_valid & (write_slot == 1'b0)),
+  .load    ({dr_block, dr_raw, dr_last, write_lane, block_parity[dr_block[3]]}),
+  .value   ({slot_block[0], slot_raw[0], slot_last[0], slot_words[0], slot_parity[0]})
+);
+
+bind zru_drain_buffer zru_hold_check #(.WIDTH(9)) u_tag_hold_1 (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .scan_en (scan_en),
+  .enable  (dr_valid & (write_slot == 1'b1)),
+  .load    ({dr_block, dr_raw, dr_last, write_lane, block_parity[dr_block[3]]}),
+  .value   ({slot_block[1], slot_raw[1], slot_last[1], slot_words[1], slot_parity[1]})
+);
+
+bind zru_drain_buffer zru_hold_check #(.WIDTH(7), .HAS_RESET(1'b1), .RESET_VALUE(7'd0)) u_pointer_hold (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .scan_en (scan_en),
+  .enable  (dr_valid | ~rst_n),
+  .load    ({(dr_last | (write_lane == 2'd3)) ? 2'd0 : write_lane + 2'd1, dr_last ? 4'd0 : block_word + 4'd1, dr_raw}),
+  .value   ({write_lane, block_word, block_raw})
+);
+
+bind zru_link_in zru_hold_check #(.WIDTH(5), .HAS_RESET(1'b1), .RESET_VALUE(5'b10000)) u_count_hold (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .scan_en (scan_en),
+  .enable  ((rs_cv_valid & rs_cv_ready) | ~rst_n),
+  .load    ({rs_cv_eot & (eot_count == 4'd15), eot_count + {3'd0, rs_cv_eot}}),
+  .value   ({tile_start, eot_count})
+);
+
+bind zru_link_in zru_hold_check #(.WIDTH(19)) u_settings_hold (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .scan_en (scan_en),
+  .enable  ((rs_cv_valid & rs_cv_ready) | ~rst_n),
+  .load    ((rs_cv_valid & rs_cv_ready & tile_start) ? {settings_func, settings_clear} : {tile_func, tile_clear}),
+  .value   ({tile_func, tile_clear})
+);
+
+bind zru_link_in zru_hold_check #(.WIDTH(9)) u_read_hold (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .scan_en (scan_en),
+  .enable  (rs_cv_valid & rs_cv_ready),
+  .load    ({rs_cv_id, write_entry}),
+  .value   ({read_id, read_target})
+);
+
+bind zru_ring_node zru_hold_check #(.WIDTH(20)) u_capture_hold (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .scan_en (scan_en),
+  .enable  (capture),
+  .load    ({offer_func, offer_clear, request_sync}),
+  .value   ({func, clear, ack})
 );

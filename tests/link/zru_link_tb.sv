@@ -5,14 +5,19 @@ module zru_link_tb;
   localparam real DRIVE_NS = 0.2;
   localparam int CREDIT_DELAY = 3;
   localparam int TIMEOUT_CYCLES = 3000;
-  localparam int CASES = 6;
-  localparam string CASE_NAMES [CASES] = '{"a", "b", "c", "d", "e", "f"};
+  localparam int CASES = 11;
+  localparam string CASE_NAMES [CASES] = '{"a", "b", "c", "d", "e", "f", "g", "h", "i", "j", "k"};
   localparam int CASE_A = 0;
   localparam int CASE_B = 1;
   localparam int CASE_C = 2;
   localparam int CASE_D = 3;
   localparam int CASE_E = 4;
   localparam int CASE_F = 5;
+  localparam int CASE_G = 6;
+  localparam int CASE_H = 7;
+  localparam int CASE_I = 8;
+  localparam int CASE_J = 9;
+  localparam int CASE_K = 10;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -27,6 +32,9 @@ module zru_link_tb;
   logic [6:0]  rs_cv_id = '0;
   logic [3:0]  rs_cv_block = '0;
   logic [63:0] rs_cv_mask = '0;
+  logic        rs_cv_eot = 1'b0;
+  logic [2:0]  settings_func = 3'd1;
+  logic [15:0] settings_clear = 16'hffff;
   logic        settings_valid = 1'b1;
   logic [7:0]  credit_return = '0;
   logic        plane_ren;
@@ -41,6 +49,9 @@ module zru_link_tb;
   logic [3:0]  rec_block;
   logic [6:0]  rec_id;
   logic [63:0] rec_mask;
+  logic        rec_eot;
+  logic [2:0]  rec_func;
+  logic [15:0] rec_clear;
   logic [31:0] rec_z0;
   logic [31:0] rec_dzdx;
   logic [31:0] rec_dzdy;
@@ -62,9 +73,9 @@ module zru_link_tb;
     .rs_cv_id       (rs_cv_id),
     .rs_cv_block    (rs_cv_block),
     .rs_cv_mask     (rs_cv_mask),
-    .rs_cv_eot      (1'b0),
-    .settings_func  (3'd1),
-    .settings_clear (16'hffff),
+    .rs_cv_eot      (rs_cv_eot),
+    .settings_func  (settings_func),
+    .settings_clear (settings_clear),
     .settings_valid (settings_valid),
     .plane_ren      (plane_ren),
     .plane_raddr    (plane_raddr),
@@ -77,9 +88,9 @@ module zru_link_tb;
     .rec_block      (rec_block),
     .rec_id         (rec_id),
     .rec_mask       (rec_mask),
-    .rec_eot        (),
-    .rec_func       (),
-    .rec_clear      (),
+    .rec_eot        (rec_eot),
+    .rec_func       (rec_func),
+    .rec_clear      (rec_clear),
     .rec_z0         (rec_z0),
     .rec_dzdx       (rec_dzdx),
     .rec_dzdy       (rec_dzdy)
@@ -115,6 +126,9 @@ module zru_link_tb;
     logic [95:0] coeff;
     bit          lost;
     int          accepted;
+    logic        eot;
+    logic [2:0]  func;
+    logic [15:0] clear;
   } record_t;
 
   record_t expected [$];
@@ -134,6 +148,13 @@ module zru_link_tb;
   logic last_settings_valid = 1'b0;
   bit credit_hold [8];
   int credit_due [8][$];
+
+  // Screen tiles as the records define them: the first record after a reset
+  // and the one after every sixteenth end-of-tile record start one.
+  bit screen_start = 1'b1;
+  int end_count = 0;
+  logic [2:0] screen_func;
+  logic [15:0] screen_clear;
 
   initial begin
     foreach (first_dispatch[k]) first_dispatch[k] = -1;
@@ -181,6 +202,9 @@ module zru_link_tb;
     check(record.case_index, rec_id === record.id && rec_block === record.block && rec_mask === record.mask,
           $sformatf("record of cycle %0d: ID %0d block %0d, expected ID %0d block %0d", record.accepted, rec_id,
                     rec_block, record.id, record.block));
+    check(record.case_index, rec_eot === record.eot && rec_func === record.func && rec_clear === record.clear,
+          $sformatf("record of ID %0d accepted in cycle %0d: eot %b function %0d clear %h, expected %b %0d %h",
+                    record.id, record.accepted, rec_eot, rec_func, rec_clear, record.eot, record.func, record.clear));
     check(record.case_index, coeff === record.coeff,
           $sformatf("record of ID %0d accepted in cycle %0d: plane %h, expected %h", record.id, record.accepted,
                     coeff, record.coeff));
@@ -207,7 +231,16 @@ module zru_link_tb;
       end
       if (rs_cv_valid && rs_cv_ready === 1'b1) begin
         record_taken = cycle;
-        expected.push_back('{current_case, rs_cv_id, rs_cv_block, rs_cv_mask, offered_coeff, offered_lost, cycle});
+        if (screen_start) begin
+          screen_func = settings_func;
+          screen_clear = settings_clear;
+        end
+        expected.push_back('{current_case, rs_cv_id, rs_cv_block, rs_cv_mask, offered_coeff, offered_lost, cycle,
+                             rs_cv_eot, screen_func, screen_clear});
+        screen_start = rs_cv_eot && end_count == 15;
+        if (rs_cv_eot) begin
+          end_count = (end_count + 1) % 16;
+        end
       end
       if (rec_valid === 1'b1) begin
         take_dispatch();
@@ -222,6 +255,8 @@ module zru_link_tb;
         end
         expected.delete();
         foreach (credit_due[tile]) credit_due[tile].delete();
+        screen_start = 1'b1;
+        end_count = 0;
       end
     end
     last_rst_n = rst_n;
@@ -254,10 +289,12 @@ module zru_link_tb;
     {rs_pl_dzdy, rs_pl_dzdx, rs_pl_z0} = coeff;
   endtask
 
-  task automatic offer_record(logic [6:0] id, logic [3:0] block, logic [95:0] coeff, bit lost = 1'b0);
+  task automatic offer_record(logic [6:0] id, logic [3:0] block, logic [95:0] coeff, bit lost = 1'b0,
+                              bit eot = 1'b0);
     rs_cv_valid = 1'b1;
     rs_cv_id = id;
     rs_cv_block = block;
+    rs_cv_eot = eot;
     rs_cv_mask = {id, block, 21'(cycle), 32'h5a5a_0000 | 32'(cycle)};
     offered_coeff = coeff;
     offered_lost = lost;
@@ -276,6 +313,19 @@ module zru_link_tb;
 
   task automatic idle(int cycles);
     repeat (cycles) tick();
+  endtask
+
+  // a setup or a record that must be taken at once
+  task automatic write_word(logic [6:0] id, logic [95:0] coeff, string what);
+    offer_setup(id, coeff);
+    tick();
+    taken(1, 0, what);
+  endtask
+
+  task automatic send(logic [6:0] id, logic [3:0] block, logic [95:0] coeff, string what, bit eot = 1'b0);
+    offer_record(id, block, coeff, 1'b0, eot);
+    tick();
+    taken(0, 1, what);
   endtask
 
   // wait until every accepted record has left
@@ -309,6 +359,15 @@ module zru_link_tb;
     bit setup_done;
     bit record_done;
     string failed_cases;
+    int length;
+    logic [6:0] id;
+    logic [6:0] other_id;
+    logic [6:0] lost_id;
+    logic [6:0] fill_id;
+    logic [95:0] old_word;
+    logic [95:0] new_word;
+    logic [95:0] other_old;
+    logic [95:0] other_new;
 
     $display("link: core reset for 4 cycles");
     idle(2);
@@ -480,6 +539,200 @@ module zru_link_tb;
     credit_hold[5] = 1'b0;
     settle();
     check(CASE_F, dispatches[CASE_F] == 6, $sformatf("f: %0d dispatches, expected 6", dispatches[CASE_F]));
+
+    start_case(CASE_G, "setup to an ID k cycles before its next record, after a record read the ID");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k <= 3; k++) begin
+        id = 7'(40 + 4 * pass + k);
+        old_word = plane(32'h400 + id);
+        new_word = plane(32'h500 + id);
+        write_word(id, old_word, $sformatf("g%0d k=%0d first word", pass, k));
+        idle(3);
+
+        // read the first word, then set the ID up again
+        send(id, 4'(k), old_word, $sformatf("g%0d k=%0d record that reads the first word", pass, k));
+        idle(pass == 0 ? 3 : 0);
+        offer_setup(id, new_word);
+        if (k == 0) begin
+          offer_record(id, 4'(k + 4), old_word);
+        end
+        tick();
+        taken(1, k == 0, $sformatf("g%0d k=%0d setup", pass, k));
+        if (k > 0) begin
+          idle(k - 1);
+          send(id, 4'(k + 4), new_word, $sformatf("g%0d record %0d cycles after the setup", pass, k));
+        end
+
+        // the next record has the new word in every case
+        send(id, 4'(k + 8), new_word, $sformatf("g%0d k=%0d record after", pass, k));
+        settle();
+      end
+    end
+
+    start_case(CASE_H, "setup to another ID between two records of one ID");
+    for (int place = 0; place <= 3; place++) begin
+      id = 7'(50 + 2 * place);
+      other_id = id + 7'd1;
+      old_word = plane(32'h600 + id);
+      other_old = plane(32'h600 + other_id);
+      other_new = plane(32'h700 + other_id);
+      write_word(id, old_word, $sformatf("h%0d word of X", place));
+      write_word(other_id, other_old, $sformatf("h%0d first word of Y", place));
+      idle(3);
+
+      // The records to X stand in steps 0 and 3 and the setup to Y in step
+      // place. The idle port shows Y's ID, as a rasterizer may leave it.
+      for (int step = 0; step <= 3; step++) begin
+        if (step == 0 || step == 3) begin
+          offer_record(id, 4'(step + place), old_word);
+        end else begin
+          rs_cv_id = other_id;
+        end
+        if (step == place) begin
+          offer_setup(other_id, other_new);
+        end
+        tick();
+        taken(step == place, step == 0 || step == 3, $sformatf("h%0d step %0d", place, step));
+      end
+
+      // Y then reads its new word
+      idle(1);
+      send(other_id, 4'(place + 8), other_new, $sformatf("h%0d record to Y", place));
+      settle();
+    end
+
+    start_case(CASE_I, "records to one ID back to back and after idle cycles with the port changing");
+    for (int k = 0; k < 4; k++) begin
+      write_word(7'(60 + k), plane(32'h800 + 60 + k), $sformatf("i word of ID %0d", 60 + k));
+    end
+    idle(3);
+    for (int k = 0; k < 4; k++) begin
+      send(7'd60, 4'(k), plane(32'h83c), $sformatf("i record %0d back to back", k));
+    end
+
+    // gaps of 1 to 3 idle cycles, each with other IDs on the idle port
+    for (int gap = 1; gap <= 3; gap++) begin
+      for (int step = 0; step < gap; step++) begin
+        rs_cv_id = 7'(61 + step);
+        rs_cv_block = 4'(step + 8);
+        tick();
+      end
+      send(7'd60, 4'(gap + 4), plane(32'h83c), $sformatf("i record after a gap of %0d", gap));
+    end
+
+    // two IDs in turn, back to back and after gaps
+    for (int k = 0; k < 6; k++) begin
+      id = (k % 2 == 0) ? 7'd61 : 7'd62;
+      send(id, 4'(k + 8), plane(32'h800 + id), $sformatf("i record %0d in turn", k));
+      if (k >= 2) begin
+        rs_cv_id = 7'd63;
+        idle(k % 3 + 1);
+      end
+    end
+    settle();
+
+    start_case(CASE_J, "reset in mid-traffic, then records to a lost setup's ID and to a written one");
+    for (int pass = 0; pass < 4; pass++) begin
+      length = (pass < 2) ? 1 : 4;
+      id = 7'(70 + 4 * pass);
+      other_id = id + 7'd1;
+      lost_id = id + 7'd2;
+      fill_id = id + 7'd3;
+      old_word = plane(32'h900 + id);
+      other_old = plane(32'h900 + other_id);
+      for (int k = 0; k < 4; k++) begin
+        write_word(7'(id + k), plane(32'h900 + id + k), $sformatf("j%0d first words", pass));
+      end
+      idle(3);
+
+      // A screen tile is under way. New settings come before the reset and
+      // stay out of its records.
+      send(fill_id, 4'd1, plane(32'h900 + fill_id), $sformatf("j%0d record in the screen tile", pass));
+      settings_func = 3'(2 + pass);
+      settings_clear = 16'h1000 * 16'(pass + 1) + 16'h0234;
+
+      // The record to X is read while its setup enters the first stage and
+      // Y's setup is in the second stage at the reset edge.
+      send(id, 4'd2, old_word, $sformatf("j%0d record that reads X", pass));
+      offer_setup(other_id, plane(32'ha00 + other_id));
+      offer_record(fill_id, 4'd3, plane(32'h900 + fill_id));
+      tick();
+      taken(1, 1, $sformatf("j%0d setup to Y", pass));
+      offer_setup(id, plane(32'ha00 + id));
+      offer_record(id, 4'd4, old_word, 1'b1);
+      tick();
+      taken(1, 1, $sformatf("j%0d setup to X and a record in its read cycle at the reset", pass));
+
+      // A record taken in the reset cycle opens the tile gate at the reset
+      // edge, so half of the passes leave the port idle then.
+      rst_n = 1'b0;
+      offer_setup(lost_id, plane(32'ha00 + lost_id));
+      if (pass == 0 || pass == 3) begin
+        offer_record(lost_id, 4'd5, plane(32'h900 + lost_id), 1'b1);
+      end
+      tick();
+      taken(1, pass == 0 || pass == 3, $sformatf("j%0d setup and record in the reset cycle", pass));
+      idle(length - 1);
+      rst_n = 1'b1;
+      check(CASE_J, rs_cv_ready === 1'b0 && rs_pl_ready === 1'b0, $sformatf("j%0d: ready in reset", pass));
+      idle(1);
+
+      // X's setup was lost, Y's was written, the third ID's was lost
+      if (pass % 2 == 0) begin
+        send(id, 4'd6, old_word, $sformatf("j%0d first record after the reset, to X", pass));
+        send(other_id, 4'd7, plane(32'ha00 + other_id), $sformatf("j%0d record to Y", pass));
+      end else begin
+        send(other_id, 4'd6, plane(32'ha00 + other_id), $sformatf("j%0d first record after the reset, to Y", pass));
+        send(id, 4'd7, old_word, $sformatf("j%0d record to X", pass));
+      end
+      settings_func = 3'd1;
+      settings_clear = 16'hffff;
+      send(lost_id, 4'd8, plane(32'h900 + lost_id), $sformatf("j%0d record to the reset cycle's ID", pass));
+      settle();
+    end
+
+    start_case(CASE_K, "sixteen end-of-tile records end a screen tile, and a reset restarts the count");
+    for (int block = 0; block < 16; block++) begin
+      write_word(7'(90 + block), plane(32'hb00 + 90 + block), $sformatf("k word of ID %0d", 90 + block));
+    end
+    idle(3);
+    for (int block = 0; block < 16; block++) begin
+      id = 7'(90 + block);
+      if (block == 3) begin
+        settings_func = 3'd6;
+        settings_clear = 16'h5a5a;
+      end
+      send(id, 4'(block), plane(32'hb00 + id), $sformatf("k record before the end of block %0d", block));
+      send(id, 4'(block), plane(32'hb00 + id), $sformatf("k end of block %0d", block), 1'b1);
+    end
+    settings_func = 3'd0;
+    settings_clear = 16'h6b6b;
+    send(7'd90, 4'd0, plane(32'hb5a), "k first record of the next screen tile");
+    send(7'd91, 4'd1, plane(32'hb5b), "k second record of the next screen tile");
+    settle();
+
+    // five ends, a reset, then sixteen more
+    for (int block = 0; block < 5; block++) begin
+      id = 7'(90 + block);
+      send(id, 4'(block), plane(32'hb00 + id), $sformatf("k end of block %0d before the reset", block), 1'b1);
+    end
+    settle();
+    settings_func = 3'd7;
+    settings_clear = 16'h7c7c;
+    reset(2);
+    idle(1);
+    for (int block = 0; block < 16; block++) begin
+      if (block == 11) begin
+        settings_func = 3'd2;
+        settings_clear = 16'h2d2d;
+      end
+      id = 7'(90 + block);
+      send(id, 4'(block), plane(32'hb00 + id), $sformatf("k end of block %0d after the reset", block), 1'b1);
+    end
+    send(7'd92, 4'd2, plane(32'hb5c), "k first record after sixteen ends since the reset");
+    settle();
+    settings_func = 3'd1;
+    settings_clear = 16'hffff;
 
     // Verdict
     failed_cases = "";

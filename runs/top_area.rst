@@ -648,3 +648,146 @@ The comparison fails on a bad input: with one line of the flow's report
 garbled it stops at that line with exit 2, and with eight ends taken out
 of sign-off's table it stops with exit 2 on the ends that one side alone
 times.
+
+Output ports, flow against sign-off
+-----------------------------------
+
+Every output budget of the top counts from a reference register, the
+register nearest the mean clock arrival at the corner being timed
+(``set_output_delay -clock clk -reference_pin``). The flow and sign-off
+read the same constraints and time the same data path to within 0.1 ps,
+but their timers take the clock arrival at the reference pin from opposite
+sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term of the required time at an output
+     - layout tool
+     - sign-off's timer
+   * - reference pin's arrival, setup
+     - early
+     - late
+   * - reference pin's arrival, hold
+     - late
+     - early
+   * - credit for the clock path shared with the launching register
+     - counted
+     - none
+
+On an output, the flow therefore read less slack than sign-off by the
+reference register's spread from early to late arrival, 5% each way of
+its insertion delay, less that credit. The paths below are from release
+1.3's routed top, built again from the release commit, which gives
+``top-route-22``'s figures. The flow's side is the layout tool on
+``final.odb`` and ``final.spef`` as ``make flow-vs-signoff`` reads them, and
+sign-off's side is OpenROAD on the database, parasitics and constraints of
+``signoff run signoff/zru.toml --only timing``, both with
+``report_checks -format full_clock_expanded``. Setup at SS into
+``scan_out[1]``, launched by ``u_tile_0``, whose data arrives at 799.35 ps
+in the flow and 799.26 ps at sign-off. The flow::
+
+  1296.91 ^ u_wb_stage_2.u_north_buffer.g_slot[0].g_lane[0].lane_data[8]$_DFF_P_/CLK
+   -27.00 1269.91   clock uncertainty
+    14.21 1284.12   clock reconvergence pessimism
+  -444.00  840.12   output external delay
+            40.78   slack (MET)
+
+Sign-off::
+
+  1367.23 ^ u_wb_out.skid_data[172]$_DFF_P_/CLK
+   -27.00 1340.23   clock uncertainty
+     0.00 1340.23   clock reconvergence pessimism
+  -444.00  896.23   output external delay
+            96.98   slack (MET)
+
+The flow's reference register arrives 408.9 ps after the edge early and
+478.4 ps late, and sign-off's 479.2 ps late. The flow counts the early
+arrival and 14.2 ps of credit for the clock root and trunk, so its
+required time is 56.1 ps earlier. Hold at FF into ``scan_out[183]``, the
+flow's worst output, launched from writeback stage 3::
+
+  flow:      276.59 ^ u_wb_stage_1.u_north_buffer.g_slot[1].g_lane[0].lane_data[22]$_DFF_P_/CLK
+               8.00  284.59   clock uncertainty
+              -7.27  277.32   clock reconvergence pessimism
+                      20.34   slack (MET)
+  sign-off:  238.47 ^ u_wb_stage_1.g_skid.skid_beat[159]$_DFF_P_/CLK
+               8.00  246.47   clock uncertainty
+               0.00  246.47   clock reconvergence pessimism
+                      51.12   slack (MET)
+
+Here the flow counted the late arrival (276.6 ps against 238.8 ps early)
+less 7.3 ps of credit, 30.8 ps more pessimistic. Sign-off's worst output
+hold is ``scan_out[190]`` on ``ring_clk`` at 48.7 ps, where the reference
+arrives at about 35 ps and both sides agree, so the group differed by
+28.4 ps.
+
+The flow now reads each output budget that names a reference pin against
+the clock's edge, less that pin's late arrival for ``-max`` and its early
+arrival for ``-min`` at the corner of the mode being read
+(``read_corner_constraints`` in ``flow/top/corners.tcl``). The
+constraints are unchanged, so sign-off judges what it judged before. Read
+so on the same layout, the output ports come to 96.0 ps of setup and
+48.7 ps of hold in the flow, against 97.0 ps and 48.7 ps at sign-off. The
+0.9 ps that remains at setup is the choice of reference register: the
+flow ranks the registers by its own arrivals, and sign-off's nearest one
+is 0.8 ps later.
+
+The top was then laid out again from the clock tree stage on the same
+placement (``make THREADS=8 -o build/zru/place.odb top-route``). The same
+command with the release's scripts gives the release's netlist again, bit
+for bit, so every difference below comes from the new reading:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - outputs read as sign-off does
+   * - setup buffers on output-port paths (``make repair-groups``)
+     - 230
+     - 155
+   * - setup buffers on scan-port paths
+     - 394
+     - 395
+   * - repair cells, all groups
+     - 7,307
+     - 7,057
+   * - port buffers (``make cell-classes``)
+     - 818
+     - 815
+   * - setup buffers
+     - 6,121
+     - 6,039
+   * - hold buffers
+     - 835
+     - 672
+   * - top cells
+     - 26,969
+     - 26,552
+   * - output ports, setup at SS, flow and sign-off
+     - +40.8 ps, +97.0 ps
+     - +70.2 ps, +69.8 ps
+   * - output ports, hold at FF, flow and sign-off
+     - +20.3 ps, +48.7 ps
+     - +47.9 ps, +47.9 ps
+   * - worst setup and hold at sign-off
+     - +8.3 ps, +5.2 ps
+     - +8.3 ps, +5.6 ps
+
+The 75 buffers that the output paths no longer take were spent on an
+output slack that sign-off never asked for, and sign-off's worst output
+setup falls from 97.0 ps to 69.8 ps. The other groups move both ways
+(drains 969 to 726 setup buffers, scan enable 422 to 539, local writeback
+paths 197 to 321), because repair takes another course once the output
+ports stop reading worst. Hold at the drain buffers (112) and on the
+writeback hops (32) needs no buffer in the new run. The flow's slack of
+every other group still agrees with sign-off's within 1.3 ps, except the
+writeback stages' hold, 3.3 ps under sign-off's (``zru_flow_vs_signoff``).
+
+Only the timing checks of sign-off were run on the new layout (``--only
+timing``, all eight passed). Its DRC, LVS, power and IR, the hand-off
+views, flat timing and the own checks were not run. Flat timing
+(``make flat-timing``) and the tile's flow still read reference pins as
+the layout tool does, so their output ports stay pessimistic in the same
+way.

@@ -18,23 +18,77 @@ proc define_corner_scenes {} {
 
 # Read the constraints into each corner's mode. Their port budgets count
 # from the register nearest the mean clock arrival at that corner.
+#
+# Set each output budget that names a reference pin against its clock's
+# edge instead, less the pin's late clock arrival for -max and its early
+# one for -min, as sign-off's timer counts a reference pin, with no credit
+# for the clock path that the pin shares with the launching register. The
+# layout tool takes the early arrival for setup and the late one for hold,
+# less that credit, and so read the output ports 56 ps under sign-off's
+# setup slack at SS and 28 ps under its hold at FF (runs/top_area.rst).
 proc read_corner_constraints {file} {
     global corner_modes
-    foreach {scene mode} $corner_modes {
-        set ::budget_scene $scene
-        utl::teeStringBegin
-        read_sdc -mode $mode $file
-        set unmatched {}
-        foreach line [split [utl::teeStringEnd] \n] {
-            if {[regexp {not found|does nothing} $line]} {
-                lappend unmatched $line
+    rename ::set_output_delay ::set_output_delay_as_written
+    proc ::set_output_delay {args} {
+        output_delay_at_edge {*}$args
+    }
+    try {
+        foreach {scene mode} $corner_modes {
+            set ::budget_scene $scene
+            utl::teeStringBegin
+            read_sdc -mode $mode $file
+            set unmatched {}
+            foreach line [split [utl::teeStringEnd] \n] {
+                if {[regexp {not found|does nothing} $line]} {
+                    lappend unmatched $line
+                }
+            }
+            if {[llength $unmatched] > 0} {
+                error "constraints: [llength $unmatched] lines of $file match nothing in mode $mode"
             }
         }
-        if {[llength $unmatched] > 0} {
-            error "constraints: [llength $unmatched] lines of $file match nothing in mode $mode"
+    } finally {
+        rename ::set_output_delay {}
+        rename ::set_output_delay_as_written ::set_output_delay
+        unset -nocomplain ::budget_scene
+    }
+}
+
+# Set an output delay that names a reference pin against its clock's edge,
+# shifted by the pin's clock arrival at the budget's scene
+proc output_delay_at_edge {args} {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at < 0} {
+        return [::set_output_delay_as_written {*}$args]
+    }
+    set pin [lindex $args $at+1]
+    set args [lreplace $args $at $at+1]
+    set clock_at [lsearch -exact $args -clock]
+    if {$clock_at < 0} {
+        error "constraints: an output delay from [get_full_name $pin] names no clock"
+    }
+    set clock [lindex $args $clock_at+1]
+    set arrival [pin_clock_arrival $pin $clock $::budget_scene]
+    if {![llength $arrival]} {
+        error "constraints: $clock has no arrival at [get_full_name $pin] at $::budget_scene"
+    }
+    lassign $arrival early late
+    lassign [lrange $args end-1 end] delay ports
+    set options [lrange $args 0 end-2]
+    set sides {}
+    foreach side {-max -min} {
+        if {$side in $options} {
+            lappend sides $side
         }
     }
-    unset ::budget_scene
+    if {![llength $sides]} {
+        set sides {-max -min}
+    }
+    set options [lsearch -all -inline -not -regexp $options {^-(max|min)$}]
+    foreach side $sides {
+        set shift [expr {$side eq "-max" ? $late : $early}]
+        ::set_output_delay_as_written {*}$options $side [expr {$delay - $shift}] $ports
+    }
 }
 
 # Run a script in each corner's mode
@@ -56,8 +110,6 @@ proc scene_reference {clock scene} {
         return [list -clock $clock]
     }
     set mean [mean_clock_arrival $clock $scene]
-    set head "($clock ^) r "
-    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
     set ranked {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
@@ -73,19 +125,34 @@ proc scene_reference {clock scene} {
         if {$gates} {
             continue
         }
-        with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
-        set at [string first $head $text]
-        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        set arrival [pin_clock_arrival $pin $clock $scene]
+        if {![llength $arrival]} {
             continue
         }
-        lappend ranked [list [expr {abs(($early + $late) / 2 - $rise - $mean)}] [get_full_name $pin] $pin]
+        lassign $arrival early late
+        lappend ranked [list [expr {abs(($early + $late) / 2 - $mean)}] [get_full_name $pin] $pin]
     }
     if {![llength $ranked]} {
         error "scene_reference: $clock reaches no register at $scene"
     }
     lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
-    puts [format "constraints: %s budgets at %s from %s, %.1f from the mean of %.1f" $clock $scene $name $off $mean]
+    lassign [pin_clock_arrival $pin $clock $scene] early late
+    puts [format "constraints: %s budgets at %s from %s, %.1f from the mean of %.1f, early %.1f and late %.1f" \
+        $clock $scene $name $off $mean $early $late]
     return [list -clock $clock -reference_pin $pin]
+}
+
+# Early and late arrival of a clock's rising edge at a pin at one scene,
+# counted from the edge, or nothing where the edge does not reach it
+proc pin_clock_arrival {pin clock scene} {
+    set head "($clock ^) r "
+    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return {}
+    }
+    return [list [expr {$early - $rise}] [expr {$late - $rise}]]
 }
 
 # Estimate wires from the extraction rules, so that timing on placed and

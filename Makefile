@@ -305,22 +305,30 @@ $(TOP_GDS): $(TOP_DIR)/final.def $(TILE_VIEWS)/zru_tile.gds flow/gds.py
 		> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
 
 # Flat timing of the routed top with every tile's netlist and parasitics,
-# one session for each corner and mode
+# one session for each corner and mode, each with the top's hand-off
+# constraints of its own corner
 FLAT_DIR := build/flat_timing
 HANDOFF_DIR := build/handoff
-FLAT_RUNS := $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT_DIR)/$(corner)_$(mode).txt))
+FLAT_CORNERS := SS FF
+FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,func shift,$(FLAT_DIR)/$(corner)_$(mode).txt))
+flat_corner = $(word 1,$(subst _, ,$(1)))
+flat_mode = $(word 2,$(subst _, ,$(1)))
+flat_sdc = $(HANDOFF_DIR)/zru/zru.$(call flat_mode,$(1)).$(call flat_corner,$(1)).sdc
 
 flat-timing: $(FLAT_RUNS)
 
+# Each run's own constraints
+$(foreach run,$(FLAT_RUNS),$(eval $(run): $(call flat_sdc,$(basename $(notdir $(run))))))
+
 $(FLAT_DIR)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TILE_DIR)/final.v $(TILE_VIEWS)/zru_tile.spef \
-		$(HANDOFF_DIR)/zru/zru.func.sdc $(HANDOFF_DIR)/zru/zru.shift.sdc scripts/flat_timing.tcl
+		scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	@echo "flat timing: $*"
-	FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) \
-	FLAT_LIBS="$(call corner_libs,$(word 1,$(subst _, ,$*))) $(MACRO_LIBS)" \
+	FLAT_CORNER=$(call flat_corner,$*) FLAT_MODE=$(call flat_mode,$*) \
+	FLAT_LIBS="$(call corner_libs,$(call flat_corner,$*)) $(MACRO_LIBS)" \
 	FLAT_TOP_NETLIST=$(TOP_DIR)/final.v FLAT_TOP_SPEF=$(TOP_DIR)/final.spef \
 	FLAT_TILE_NETLIST=$(TILE_DIR)/final.v FLAT_TILE_SPEF=$(TILE_VIEWS)/zru_tile.spef FLAT_REPORT=$@ \
-	FLAT_SDC=$(HANDOFF_DIR)/zru/zru.$(word 2,$(subst _, ,$*)).sdc \
+	FLAT_SDC=$(call flat_sdc,$*) \
 	$(PNR) -log $(FLAT_DIR)/$*.log scripts/flat_timing.tcl > /dev/null \
 		|| { tail -30 $(FLAT_DIR)/$*.log; exit 1; }
 
@@ -823,8 +831,9 @@ bench-lanes:
 TOP_VIEWS := $(TOP_DIR)/views
 MODES := func shift
 handoff = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),$(2))
-handoff_views = $(call handoff,$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v _all_corners.spef \
-	$(foreach mode,$(MODES),.$(mode).sdc))
+handoff_sdcs = $(call handoff,$(1),$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),.$(mode).$(corner).sdc)))
+handoff_views = $(call handoff,$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v _all_corners.spef) \
+	$(call handoff_sdcs,$(1))
 
 .PHONY: views top-views
 
@@ -869,26 +878,37 @@ $(HANDOFF_DIR)/zru/zru.gds: $(TOP_GDS)
 $(HANDOFF_DIR)/zru/zru.v: $(TOP_DIR)/final.v
 	$(copy_view)
 
-# Constraints of each mode with every number resolved, because the
-# project's constraints source the sign-off command's helper, which an
-# integrator does not have. The reference pins of the port budgets follow
-# the routed layout's clock arrivals at SS.
+# Constraints of each mode at each corner with every number resolved,
+# because the project's constraints source a procedure of the sign-off
+# command, which an integrator does not have. Each corner has a session and
+# a file of its own, because that procedure counts the port budgets from the
+# register nearest the mean clock arrival of the corner that it times, and
+# the register differs between corners.
 
-# $(1) level, $(2) results, $(3) libraries, $(4) parasitics
+# $(1) level, $(2) results, $(3) corner, $(4) parasitics
 define handoff_sdc
 	@mkdir -p $(@D) $(2)/logs
-	@echo "views: $(1) $* constraints"
-	SDC_DB=$(2)/final.odb SDC_LIBS="$(3)" SDC_SPEF="$(4)" SDC_SOURCE=constraints/$(1).$*.sdc SDC_OUT=$@ \
-	$(PNR) -log $(2)/logs/sdc_$*.log flow/handoff_sdc.tcl > /dev/null \
-		|| { tail -5 $(2)/logs/sdc_$*.log; exit 1; }
+	@echo "views: $(1) $* constraints at $(3)"
+	SDC_DB=$(2)/final.odb SDC_CORNER=$(3) SDC_LIBS="$(call corner_libs,$(3)) $(call level_libs_$(1),$(3))" \
+	SDC_SPEF=$(4) SDC_SOURCE=constraints/$(1).$*.sdc SDC_OUT=$@ \
+	$(PNR) -log $(2)/logs/sdc_$*_$(3).log flow/handoff_sdc.tcl > /dev/null \
+		|| { tail -5 $(2)/logs/sdc_$*_$(3).log; exit 1; }
 endef
 
-$(HANDOFF_DIR)/zru_tile/zru_tile.%.sdc: $(TILE_DIR)/final.odb $(TILE_VIEWS)/zru_tile.spef constraints/zru_tile.%.sdc \
-		flow/handoff_sdc.tcl
-	$(call handoff_sdc,zru_tile,$(TILE_DIR),$(SLOW_LIBS),$(TILE_VIEWS)/zru_tile.spef)
-$(HANDOFF_DIR)/zru/zru.%.sdc: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TILE_VIEWS)/zru_tile_SS.lib \
+# $(1) corner
+define handoff_sdc_rules
+$(HANDOFF_DIR)/zru_tile/zru_tile.%.$(1).sdc: $(TILE_DIR)/final.odb $(TILE_VIEWS)/zru_tile.spef \
+		constraints/zru_tile.%.sdc flow/handoff_sdc.tcl
+	$$(call handoff_sdc,zru_tile,$(TILE_DIR),$(1),$(TILE_VIEWS)/zru_tile.spef)
+$(HANDOFF_DIR)/zru/zru.%.$(1).sdc: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TILE_VIEWS)/zru_tile_$(1).lib \
 		constraints/zru.%.sdc flow/handoff_sdc.tcl
-	$(call handoff_sdc,zru,$(TOP_DIR),$(SLOW_LIBS) $(MACRO_LIBS) $(TILE_VIEWS)/zru_tile_SS.lib,$(TOP_DIR)/final.spef)
+	$$(call handoff_sdc,zru,$(TOP_DIR),$(1),$(TOP_DIR)/final.spef)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc_rules,$(corner))))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(call handoff_sdcs,zru_tile) $(call handoff_sdcs,zru)
 
 # Checks of the hand-off views: the LEF against the GDS, the netlist's and
 # the Liberty views' ports, each Liberty view against the routed layout's
@@ -960,24 +980,31 @@ define check_spef
 	@grep "^spef check" $(VIEW_CHECK_DIR)/$(1)_spef.log
 endef
 
-# $(1) level, $(2) mode, $(3) hand-off or project, $(4) constraints
+# $(1) level, $(2) mode, $(3) corner of the hand-off file, or project,
+# $(4) constraints, $(5) corner of the libraries. The blank line ends the
+# last command, so that several calls can follow one another in a foreach.
 define read_sdc_back
-	CHECK_LIBS="$(SLOW_LIBS) $(call level_libs_$(1),SS)" CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_TOP=$(1) \
-	CHECK_SDC=$(4) CHECK_OUT=$(VIEW_CHECK_DIR)/$(1).$(2).$(3).sdc CHECK_ALONE=$(if $(filter hand-off,$(3)),1,0) \
+	CHECK_LIBS="$(call corner_libs,$(5)) $(call level_libs_$(1),$(5))" CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	CHECK_TOP=$(1) CHECK_SDC=$(4) CHECK_OUT=$(VIEW_CHECK_DIR)/$(1).$(2).$(3).sdc \
+	CHECK_ALONE=$(if $(filter project,$(3)),0,1) CHECK_CORNER=$(filter-out project,$(3)) \
 	timeout $(CHECK_TIMEOUT) $(STA) scripts/check_sdc.tcl > $(VIEW_CHECK_DIR)/$(1)_$(2)_$(3).log 2>&1 \
 		|| { grep -v "^Warning 1212" $(VIEW_CHECK_DIR)/$(1)_$(2)_$(3).log | tail -10; exit 1; }
 	@grep "^sdc check" $(VIEW_CHECK_DIR)/$(1)_$(2)_$(3).log
+
 endef
 
-# Each mode's file must read alone, and hold the project's constraints
-# apart from the register that each session takes for the mean clock
-# arrival. $(1) level, $(2) mode
+# Each corner's file of a mode must read alone with that corner's libraries,
+# and hold the project's constraints apart from the register that each
+# session takes for the mean clock arrival. The project's constraints hold
+# no number that changes with the corner, so they are read once, at SS.
+# $(1) level, $(2) mode
 define check_sdc
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@echo "check views: $(1) $(2) SDC"
-	$(call read_sdc_back,$(1),$(2),hand-off,$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc)
-	$(call read_sdc_back,$(1),$(2),project,constraints/$(1).$(2).sdc)
-	python3 scripts/compare_sdc.py $(VIEW_CHECK_DIR)/$(1).$(2).hand-off.sdc $(VIEW_CHECK_DIR)/$(1).$(2).project.sdc
+	$(call read_sdc_back,$(1),$(2),project,constraints/$(1).$(2).sdc,SS)
+	$(foreach corner,$(VIEW_CORNERS),$(call read_sdc_back,$(1),$(2),$(corner),$(call handoff,$(1),.$(2).$(corner).sdc),$(corner)))
+	python3 scripts/compare_sdc.py --project $(VIEW_CHECK_DIR)/$(1).$(2).project.sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/$(1).$(2).$(corner).sdc)
 endef
 
 check-lef-zru_tile: $(call handoff,zru_tile,.lef .gds .v) $(call view_libs,zru_tile) scripts/check_lef.py \
@@ -1002,11 +1029,12 @@ check-spef-zru_tile: $(call handoff,zru_tile,.v _all_corners.spef) scripts/check
 check-spef-zru: $(call handoff,zru,.v _all_corners.spef) $(TILE_VIEWS)/zru_tile_SS.lib scripts/check_spef.tcl
 	$(call check_spef,zru)
 
-check-sdc-zru_tile: $(call handoff,zru_tile,.v .func.sdc .shift.sdc) constraints/zru_tile.func.sdc \
+check-sdc-zru_tile: $(call handoff,zru_tile,.v) $(call handoff_sdcs,zru_tile) constraints/zru_tile.func.sdc \
 		constraints/zru_tile.shift.sdc scripts/check_sdc.tcl scripts/compare_sdc.py
 	$(call check_sdc,zru_tile,func)
 	$(call check_sdc,zru_tile,shift)
-check-sdc-zru: $(call handoff,zru,.v .func.sdc .shift.sdc) $(TILE_VIEWS)/zru_tile_SS.lib constraints/zru.func.sdc \
+check-sdc-zru: $(call handoff,zru,.v) $(call handoff_sdcs,zru) \
+		$(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/zru_tile_$(corner).lib) constraints/zru.func.sdc \
 		constraints/zru.shift.sdc scripts/check_sdc.tcl scripts/compare_sdc.py
 	$(call check_sdc,zru,func)
 	$(call check_sdc,zru,shift)

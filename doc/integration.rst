@@ -477,8 +477,9 @@ Views
 Both levels come as the same set of views. ``make views`` builds them from a
 clean checkout and collects them in ``build/handoff``, with a folder for each
 level. The tile's views are those of ``make tile-views``. The top's LEF and
-Liberty are written by ``flow/top/views.tcl``, and the SDC of each mode of
-both levels by ``flow/handoff_sdc.tcl``. No view is kept in the repository.
+Liberty are written by ``flow/top/views.tcl``, and the SDC of each mode and
+corner of both levels by ``flow/handoff_sdc.tcl``. No view is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +512,12 @@ both levels by ``flow/handoff_sdc.tcl``. No view is kept in the repository.
      - ``zru_all_corners.spef``
      - parasitics of the routed layout
    * - SDC
-     - ``zru_tile.func.sdc``, ``zru_tile.shift.sdc``
-     - ``zru.func.sdc``, ``zru.shift.sdc``
-     - constraints of the functional and scan-shift modes
+     - ``zru_tile.func.SS.sdc``, ``zru_tile.func.TT.sdc``,
+       ``zru_tile.func.FF.sdc``, and ``zru_tile.shift.*.sdc`` for the same
+       corners
+     - ``zru.func.SS.sdc``, ``zru.func.TT.sdc``, ``zru.func.FF.sdc``, and
+       ``zru.shift.*.sdc`` for the same corners
+     - constraints of the functional and scan-shift modes at SS, TT and FF
 
 ASAP7 has a single RC corner, so one SPEF serves SS, TT and FF.
 
@@ -531,10 +535,20 @@ views, so their figures are estimates. The timing model cannot carry the
 their budgets from the SDC.
 
 The SDC files read without any file of the project. The project's own
-constraints measure the port budgets from a register near the mean clock
-arrival, which the hand-off files name as the reference pin, with every
-number resolved. Each level's register is chosen on its extracted wires at
-SS, and the first lines of each file say which.
+constraints measure the port budgets from the register nearest the mean
+clock arrival of the level's registers, and the hand-off files name that
+register as the reference pin, with every number resolved. Each file is
+resolved on the extracted wires with the libraries of one corner, and at the
+top with the tile's view of that corner, and its first line names the
+corner. Read the file of the corner that you time, such as
+``zru.func.FF.sdc`` in a fast-corner run. The clock tree does not speed up
+by the same share on every branch, so the register nearest the mean is not
+the same at each corner, and a file of another corner counts the input and
+output budgets from a register clocked earlier or later than that corner's
+mean. On release 1.3 the SS file's ``clk`` register is clocked 3.2 ps
+before the FF file's at FF, which takes 3.2 ps off the hold of the top's
+input ports in a fast-corner run (record Releases, section Flat worst ends
+of release 1.3). No file without a corner in its name is handed off.
 
 ``make -k check-views`` checks every view and reads each one back in a fresh
 session. The table gives the results of the release run (record Release

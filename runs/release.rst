@@ -166,6 +166,330 @@ release's targets, measured again in this run.
      - 6 of 6 directed cases pass, 7 of 7 fault copies caught
      - ``make link-tests``, release run
 
+Flat worst ends of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing fell from +5.3 ps of hold in release 1.2 to +2.5 ps, while the
+top's hold at sign-off rose to +5.2 ps. To find the cause, ``make THREADS=8
+flat-timing`` was run on a fresh build of commit ``cdaacce`` (``make
+power-unit``), whose routed top reports the same final slack as
+``top-route-22`` (+9.2 ps setup, +5.2 ps hold). Flat timing reads both
+routed netlists, every tile's parasitics in its place and the top's
+hand-off constraints, and times SS and FF only. Its worst ends are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - slack
+     - start
+     - end
+   * - func
+     - SS
+     - setup
+     - +9.2 ps
+     - ``scan_en``
+     - ``u_tile_7/u_slot_store.g_store[2].g_slot[2].u_slot.dzdy[28]$_DFF_P_``
+   * - func
+     - FF
+     - hold
+     - +2.5 ps
+     - ``wb_ready``
+     - ``u_wb_out.skid_valid$_SDFF_PP0_``
+   * - shift
+     - SS
+     - setup
+     - +667.8 ps
+     - ``u_ring_node.offer_clear[5]$_SDFFE_PP1P_``
+     - ``u_ring_node.clear[5]$_DFFE_PP_``
+   * - shift
+     - FF
+     - hold
+     - +2.5 ps
+     - ``wb_ready``
+     - ``u_wb_out.skid_valid$_SDFF_PP0_``
+
+The shift mode's worst setup end is the ring crossing's bound of 888 ps,
+and its worst end on ``clk`` has +5,517.5 ps. The worst hold end is the
+same path in both modes. It runs from the writeback ready input to the
+skid register of the writeback output and crosses no tile. The top's
+worst hold end in the layout flow's final report is another path,
+``lane_data[30]`` of ``u_wb_stage_0.u_south_buffer.g_slot[1].g_lane[2]`` to
+``u_wb_stage_0.g_skid.skid_beat[158]``.
+
+To separate the tile's views from the constraints, the routed top was
+also timed at FF with its netlist, its SPEF and ``zru_tile_FF.lib`` in
+place of the tiles, once with the hand-off constraints and once with
+``constraints/zru.func.sdc`` read as sign-off reads it. A fourth session
+timed the flat design with hand-off constraints resolved at FF instead of
+SS. Hold slack at FF, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end
+     - flat, hand-off constraints
+     - tile view, hand-off constraints
+     - tile view, project constraints
+     - flat, constraints resolved at FF
+   * - ``wb_ready`` to ``skid_valid``
+     - +2.53 ps
+     - +2.53 ps
+     - +5.75 ps
+     - +5.75 ps
+   * - ``lane_data[30]`` to ``skid_beat[158]``
+     - +5.19 ps
+     - +5.19 ps
+     - +5.19 ps
+     - +5.19 ps
+   * - worst through a tile input (``u_tile_7/scan_in[10]``)
+     - +5.05 ps
+     - +4.97 ps
+     - +8.20 ps
+     - +8.27 ps
+   * - worst through a tile output (``u_tile_6/dr_data[25]``)
+     - +29.86 ps
+     - +30.02 ps
+     - +30.02 ps
+     - +29.86 ps
+   * - worst of the top
+     - +2.53 ps
+     - +2.53 ps
+     - +5.19 ps
+     - +5.19 ps
+
+The tile's view and flat timing agree wherever they read the same
+constraints, and the 2.7 ps follow the constraints alone. In shift mode,
+flat timing with the constraints resolved at FF also gives +5.2 ps of hold
+at FF. The two reports
+of the worst flat end differ only in the register that the input's budget
+counts from (delay and time columns, two digits):
+
+::
+
+  flat, hand-off constraints
+   21.03  228.54 ^ clkbuf_leaf_2__10474_/Y (BUFx8_ASAP7_75t_L)
+    6.99  235.53 ^ u_wb_stage_2.u_north_buffer.g_slot[0].g_lane[0].lane_data[8]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+    0.00  235.53 ^ input external delay
+    0.09  283.82 v u_wb_out.skid_valid$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
+    0.16  272.98 ^ u_wb_out.skid_valid$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+    8.00  280.98   clock uncertainty
+    0.00  280.98   clock reconvergence pessimism
+    0.31  281.29   library hold time
+          2.53   slack (MET)
+
+  top with the tile's FF view, project constraints
+   15.89  236.82 ^ clkbuf_leaf_0__10496_/Y (BUFx6f_ASAP7_75t_L)
+    1.93  238.75 ^ u_wb_stage_1.u_north_buffer.g_slot[1].g_lane[0].lane_data[22]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    0.00  238.75 ^ input external delay
+    0.09  287.04 v u_wb_out.skid_valid$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
+    0.16  272.98 ^ u_wb_out.skid_valid$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+    8.00  280.98   clock uncertainty
+    0.00  280.98   clock reconvergence pessimism
+    0.31  281.29   library hold time
+          5.75   slack (MET)
+
+Term by term, the 3.22 ps on this end are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - flat
+     - tile view, as sign-off
+     - difference
+   * - early arrival at the budget's reference register
+     - 235.53 ps
+     - 238.75 ps
+     - 3.22 ps
+   * - input to ``skid_valid/D``
+     - 48.29 ps
+     - 48.29 ps
+     - 0
+   * - capture clock, uncertainty and hold
+     - 281.29 ps
+     - 281.29 ps
+     - 0
+   * - tile boundary model, tile latency, boundary parasitics
+     - not on this path
+     - not on this path
+     - 0
+
+The hand-off constraints name one reference register for each clock,
+chosen from the arrivals at SS. Sign-off reads the project's constraints in
+a session for each corner and chooses the register nearest that corner's
+mean. At FF the hand-off's register for ``clk`` lies 3.0 ps before the mean
+of the top's 8,483 registers (254.7 against 257.7 ps, midway between early
+and late), so every input port's hold at FF in flat timing counts from an
+arrival 3.2 ps earlier than sign-off's. At SS the same register lies on the
+mean, so setup is unchanged. For ``ring_clk`` the hand-off register lies on
+the mean at both corners. Register-to-register ends are not affected, so
+sign-off's worst end reads +5.19 ps in all four sessions.
+
+The views were checked at every boundary pin of the eight tiles (3,624
+pins). The worst hold through each pin at FF differs between flat timing
+and the view by -0.53 to +0.81 ps (inputs +0.02 to +0.10 ps), and the worst
+setup at SS by -0.06 to +2.22 ps, where the 154 pins over 1 ps are timed
+more pessimistically by the view and have at least 147.9 ps of slack. At
+``u_tile_7/scan_in[10]`` the view's hold arc gives 101.47 ps, and the flat
+terms that it stands for (late clock from the pin to the register
+143.25 ps, the register's hold 8.28 ps, less early data from the pin
+50.14 ps) give 101.39 ps. The slews that the top brings to the tiles' pins
+(6.1 to 102.6 ps on data, 8.7 to 12.3 ps on ``clk``) and the loads on their
+outputs (0.92 to 29.3 fF) lie inside the view's tables.
+
+No view or view script was changed, because the views model the boundary
+within 1 ps. The difference lies in the hand-off constraints, and a view
+cannot carry it. ``scripts/flat_timing.tcl`` now prints, for each clock,
+the register that the port budgets count from and its offset from the mean
+of the top's registers at the corner it times, and adds the lines to its
+report::
+
+  flat: clk ports count from u_wb_stage_2.u_north_buffer.g_slot[0].g_lane[0].lane_data[8]$_DFF_P_/CLK: early 235.5 ps, midpoint 254.7 ps, -3.0 ps from the mean 257.7 ps of 8483 registers
+
+The slacks of ``make flat-timing`` are unchanged by it. The script was seen
+to stop on a copy of the hand-off constraints that counts ``wb_ready`` from
+a ``ring_clk`` register. Release 1.2 was not rebuilt, so its reference
+register and offset are not known here. Sign-off was not run for this
+section.
+
+Hand-off constraints at each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off constraints are now written for each mode at each corner of
+the views (SS, TT and FF), and each file in a layout session of its own.
+The session reads the routed layout with that corner's libraries alone,
+and at the top with the tile's view of the same corner, so the project's
+constraints take the register nearest that corner's mean clock arrival, as
+sign-off's session for the corner does. Both levels name their files
+``<level>.<mode>.<corner>.sdc`` (``zru.func.FF.sdc``,
+``zru_tile.shift.TT.sdc``), and the first line of each names its corner.
+No file without a corner is written, so that the SS file cannot be read at
+another corner by its name. ``make handoff-sdc`` writes the twelve files,
+and ``make views`` collects them with the other views.
+
+Flat timing reads each corner's own file and stops before it reads the
+design if that file is missing or its first line names another corner.
+``check-sdc-zru`` and ``check-sdc-zru_tile`` read each corner's file back
+with that corner's libraries and fail where its first line names another
+corner. ``scripts/compare_sdc.py`` now compares every corner's file with
+the project's constraints, keeps the reference option in the comparison,
+so that a budget that has lost its register differs, fails where the
+budgets of one clock count from more than one register, and lists the
+register of each clock. The registers that the files name are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - SS
+     - TT
+     - FF
+   * - ``zru``, ``clk``
+     - ``u_wb_stage_2.u_north_buffer.g_slot[0].g_lane[0].lane_data[8]``
+     - ``u_wb_stage_2.u_south_buffer.g_slot[0].g_lane[3].lane_data[11]``
+     - ``u_wb_stage_1.u_north_buffer.g_slot[1].g_lane[0].lane_data[22]``
+   * - ``zru``, ``ring_clk``
+     - ``u_ring_node.zcfg_clear[12]``
+     - ``u_ring_node.zcfg_clear[12]``
+     - ``u_ring_node.ring_out_data[6]``
+   * - ``zru_tile``, ``clk``
+     - ``u_index_store.g_store[2].store_index[28]``
+     - ``u_queue.g_entry[2].dzdy[11]``
+     - ``u_slot_store.g_store[1].g_slot[1].u_slot.dzdy[31]``
+
+Both modes name the same registers. The SS files hold the same commands as
+the former single files, and the top's FF files the same as those of the
+fourth session above. ``make THREADS=8 handoff-sdc`` and ``make THREADS=8
+flat-timing`` were run on the build of this section. Flat timing now
+counts the port budgets at FF from the register on the mean::
+
+  flat: clk ports count from u_wb_stage_1.u_north_buffer.g_slot[1].g_lane[0].lane_data[22]$_DFF_P_/CLK: early 238.8 ps, midpoint 257.7 ps, +0.0 ps from the mean 257.7 ps of 8483 registers
+
+Worst slack of ``make flat-timing`` before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+   * - func
+     - SS
+     - +9.2 ps
+     - +9.2 ps
+     - +5.9 ps
+     - +5.9 ps
+   * - func
+     - FF
+     - +164.6 ps
+     - +161.8 ps
+     - +2.5 ps
+     - +5.2 ps
+   * - shift
+     - SS
+     - +667.8 ps
+     - +667.8 ps
+     - +5.9 ps
+     - +5.9 ps
+   * - shift
+     - FF
+     - +784.2 ps
+     - +784.2 ps
+     - +2.5 ps
+     - +5.2 ps
+
+The worst hold end at FF is now ``lane_data[30]`` to ``skid_beat[158]``
+with +5.19 ps in both modes, the top's worst hold end in the layout
+flow's final report. A
+separate session with the same inputs as flat timing gives +5.75 ps from
+``wb_ready`` to ``skid_valid`` at FF, as sign-off, and +8.27 ps at the
+worst tile input (``u_tile_7/scan_in[10]``). The func mode's worst setup
+end at FF, ``scan_en`` into ``u_tile_3``, loses 2.8 ps, because its budget
+now also counts from the later register. The SS figures are unchanged.
+
+``make THREADS=8 views`` and ``make -k THREADS=8 check-views`` were then run
+once on the same build. The tile's TT view, the top's three Liberty views
+and both GDS files, which that build had not yet made, were built first by
+naming them to make, and ``make views`` then found every view in place.
+The README's picture of the routed top was kept out of the run (``-o
+doc/images/zru.png``), because make would have drawn it again.
+``check-views`` ended with ``check views: all passed`` after 11 minutes. Every corner's file of both modes read back
+alone at its corner, and compared with the project's constraints::
+
+  sdc: build/checks/views/zru.func.FF.sdc: 2768 commands agree, the reference registers aside
+  sdc: build/checks/views/zru.func.FF.sdc: clk budgets count from u_wb_stage_1.u_north_buffer.g_slot[1].g_lane[0].lane_data[22]$_DFF_P_/CLK
+  sdc: build/checks/views/zru.func.FF.sdc: ring_clk budgets count from u_ring_node.ring_out_data[6]$_DFF_P_/CLK
+
+The top's files hold 2,768 commands in func mode and 2,766 in shift mode,
+and the tile's 1,367 and 1,366. The LEF and SPEF checks gave the figures
+of release 1.0 (456 and 920 pins, 4 and 33 drivers without a load left
+unannotated). The Liberty checks' largest differences were 0.42, 0.29 and
+0.24 ps on the tile and 1.29, 0.96 and 0.72 ps on the top, at SS, TT and
+FF.
+
+Each new check was seen to fail on a bad input. Flat timing at FF stopped
+on the SS file (``flat: build/handoff/zru/zru.func.SS.sdc was written at
+SS, not at FF``), on a missing file and on a file whose first line had been
+removed. ``scripts/check_sdc.tcl`` failed on the tile's FF file read at SS
+(``FAIL written at FF, read at SS``). ``scripts/compare_sdc.py`` failed on a
+copy of the tile's FF read-back in which one budget had lost its reference
+register (``command 6 differs``) and on one in which one budget counted
+from another register (``the budgets of clk count from 2 registers``).
+
+After a last change to the Makefile's hand-off rules, which left their
+commands as they were, the hand-off SDC targets, flat timing and the two
+SDC checks were run again with the same results.
+
+Flat timing still times SS and FF alone, so no TT file was timed flat.
+Sign-off was not run, and the table of check results in the integration
+guide still gives the release 1.0 run.
+
 Release 1.2
 -----------
 

@@ -12,7 +12,14 @@ foreach file [list $::env(CHECK_NETLIST) $::env(CHECK_SDC)] {
 }
 set sdc $::env(CHECK_SDC)
 set alone [expr {[info exists ::env(CHECK_ALONE)] && $::env(CHECK_ALONE)}]
-puts "sdc check: $sdc on $::env(CHECK_NETLIST)"
+if {$alone} {
+    if {![info exists ::env(CHECK_CORNER)] || $::env(CHECK_CORNER) eq ""} {
+        error "sdc check: CHECK_CORNER is not set"
+    }
+    puts "sdc check: $sdc on $::env(CHECK_NETLIST) at $::env(CHECK_CORNER)"
+} else {
+    puts "sdc check: $sdc on $::env(CHECK_NETLIST)"
+}
 
 set failures 0
 proc fail {message} {
@@ -22,12 +29,21 @@ proc fail {message} {
 }
 
 # Refuse a hand-off file that sources anything or calls a procedure of
-# its own, since an integrator reads it with none of the project's files
+# its own, since an integrator reads it with none of the project's files.
+# Refuse one written at another corner than the one it is read at, since its
+# port budgets count from that corner's reference register.
 if {$alone} {
     set file [open $sdc]
     set number 0
     foreach line [split [read $file] \n] {
         incr number
+        if {$number == 1} {
+            if {![regexp {^# \S+ constraints at (\S+),} $line -> written]} {
+                fail "line 1 names no corner: [string trim $line]"
+            } elseif {$written ne $::env(CHECK_CORNER)} {
+                fail "written at $written, read at $::env(CHECK_CORNER)"
+            }
+        }
         if {[regexp {^\s*(source|proc|package)\s} $line] || [regexp {at_mean_arrival|mean_clock_arrival} $line]} {
             fail "line $number needs a file or procedure of the project: [string trim $line]"
         }

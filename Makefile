@@ -739,6 +739,59 @@ $(UNIT_POWER_DIR)/%.activity: $(UNIT_POWER_DEPS)
 			$(addprefix --scope ,$(TILE_INSTANCES)) --from-ns $$from --to-ns $$to --period-ns $(CLK_PERIOD_NS) \
 			--output $@
 
+# Power of the whole unit by group over the unit check's windows: the plane
+# RAMs' reads and writes, the raw RAMs, the top's clock tree, the registers
+# and logic of each top unit, the buffers that the layout adds, and the
+# tiles. The groups must add up to the totals in the unit check's log, so
+# make power-unit runs first.
+power-groups: $(UNIT_POWER_ACTIVITY) $(TOP_DIR)/final.spef $(TILE_DIR)/final.spef constraints/zru.func.sdc \
+		scripts/power_groups.tcl
+	@echo "power groups: zru, $(TOP_DIR)/final.v with $(TOP_DIR)/final.spef, against $(UNIT_POWER_DIR)/power.log"
+	set -o pipefail; POWER_LIBS="$(TT_LIBS)" POWER_RAM_LIBS="$(MACRO_LIBS)" POWER_TOP_NETLIST=$(TOP_DIR)/final.v \
+		POWER_TOP_SPEF=$(TOP_DIR)/final.spef POWER_TILE_NETLIST=$(TILE_DIR)/final.v POWER_TILE_SPEF=$(TILE_DIR)/final.spef \
+		POWER_SDC=constraints/zru.func.sdc POWER_PERIOD_NS=$(CLK_PERIOD_NS) POWER_THREADS=$(THREADS) \
+		POWER_ACTIVITY="full $(UNIT_POWER_DIR)/workload.activity quarter $(UNIT_POWER_DIR)/quarter.activity idle $(UNIT_POWER_DIR)/idle.activity" \
+		POWER_UNIT_LOG=$(UNIT_POWER_DIR)/power.log \
+		timeout $(UNIT_POWER_TIMEOUT) $(STA) scripts/power_groups.tcl 2>&1 | tee $(UNIT_POWER_DIR)/groups.log
+
+# Plane-table and register counts of the RTL over the same windows: reads,
+# reads whose plane ID was read lately with no write since, forwards,
+# writes and writes of unchanged coefficients, and for each top unit its
+# flops, the clock edges that reach them and the edges after which they
+# hold their value. A first bench run finds the window, as for the power
+# checks, and a second counts over it.
+COUNTS_DIR := $(CHECK_DIR)/power_counts
+COUNTS_TESTS := workload quarter idle
+COUNTS_FILES := $(TOP_RTL) $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v model/zru_model.sv tb/zru_tb_pkg.sv \
+	tb/zru_tb.sv
+COUNTS_LOGS := $(foreach test,$(COUNTS_TESTS),$(COUNTS_DIR)/$(test).log)
+counts_window_args = $(power_args) +counts_from_ns=$$from +counts_to_ns=$$to
+
+.PHONY: power-groups power-counts
+power-counts: $(COUNTS_LOGS) scripts/power_counts.py
+	set -o pipefail; python3 scripts/power_counts.py \
+		$(foreach test,$(COUNTS_TESTS),$(window_$(test))=$(COUNTS_DIR)/$(test).log) | tee $(COUNTS_DIR)/counts.log
+	python3 scripts/power_counts.py --groups \
+		$(foreach test,$(COUNTS_TESTS),$(window_$(test))=$(COUNTS_DIR)/$(test).log) > $(COUNTS_DIR)/groups.log
+	@echo "power counts: every register group in $(COUNTS_DIR)/groups.log"
+
+$(COUNTS_LOGS): CHECK_INCLUDES := tb model
+$(COUNTS_LOGS): $(COUNTS_DIR)/%.log: $(COUNTS_FILES) $(wildcard model/*.svh tb/*.svh) scripts/power_counts.sv
+	@mkdir -p $(@D)
+	@echo "power counts: +test=$* on the RTL, for its $(window_$*) window"
+	@timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,zru_tb,$(COUNTS_FILES),,$(power_args)) > $(@D)/$*.window.log 2>&1; \
+		test "$$(tail -n 1 $(@D)/$*.window.log)" = "BENCH PASS" || { tail -5 $(@D)/$*.window.log; exit 1; }
+	@from=$(call figure,$(window_$*)_start_ns,$(@D)/$*.window.log); \
+		to=$(call figure,$(window_$*)_end_ns,$(@D)/$*.window.log); \
+		test -n "$$from" && test -n "$$to" || { echo "power counts: no $(window_$*) window in $(@D)/$*.window.log"; exit 1; }; \
+		echo "power counts: counting from $$from to $$to ns"; \
+		timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,power_counts,$(COUNTS_FILES) scripts/power_counts.sv,,$(counts_window_args)) \
+			> $(@D)/$*.run.log 2>&1; \
+		test "$$(tail -n 1 $(@D)/$*.run.log)" = "BENCH PASS" || { tail -5 $(@D)/$*.run.log; exit 1; }; \
+		test "$(call figure,$(window_$*)_start_ns,$(@D)/$*.run.log)" = "$$from" \
+			|| { echo "power counts: the window moved between the two runs"; exit 1; }; \
+		cp $(@D)/$*.run.log $@
+
 # SLVT share of each level, with the cell counts of synthesis's report
 slvt-share: $(TILE_DIR)/final.v $(TOP_DIR)/final.v scripts/check_slvt.tcl scripts/cell_report.tcl
 	REPORT_NETLIST=$(TILE_DIR)/final.v REPORT_TOP=zru_tile REPORT_LIBS= REPORT_MACROS="$(MACROS)" \

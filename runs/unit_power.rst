@@ -22,6 +22,381 @@ minutes for the three windows. The log is
 ``build/checks/power_unit/power.log``, and make fails if the check fails or
 if any of its ``FIGURE`` lines is missing or not a number.
 
+Release 1.4: where the power goes
+---------------------------------
+
+The whole unit with its RAMs draws 40.5% of its full-load power at quarter
+coverage in release 1.3, against a target of 40%. Two checks find where
+that power goes and which change can remove enough of it.
+``make power-groups`` prices the unit by group, on the netlists, parasitics
+and activity of ``make power-unit``. ``make power-counts`` counts the
+plane-table accesses and the register loads of the RTL over the same bench
+windows. Neither changes what ``make power-unit`` judges.
+
+Power by group
+~~~~~~~~~~~~~~
+
+You run ``make power-groups THREADS=4`` after ``make power-unit``, whose
+log it reads. It takes about 40 minutes and writes
+``build/checks/power_unit/groups.log``. The top's netlist is flat. Its
+registers and clock gates keep their RTL path (such as
+``u_link_in.g_entry[0].coeff[5]$_DFF_P_``), but its 9,391 synthesized gates
+do not (``_12345_``). The groups are formed as follows:
+
+* The top's clock tree holds every clock gate and every cell that drives a
+  net on the way back from a clock pin of a flop, clock gate, RAM or tile.
+  These are 878 cells, as many as the unit check's three clock classes.
+* Hold, repair, port and scan-enable buffers are told apart by the names
+  that the layout gives them, as in ``scripts/cell_classes.tcl``.
+* A named register or gate belongs to the unit of its path. The writeback
+  stages include their drain buffers, and the credit pipes, the reset
+  synchronizers and the RAM wrappers' tie cells are ``other``.
+* A synthesized gate takes the unit that most of the named cells it feeds
+  belong to, through further gates and buffers. A gate that feeds only
+  tiles, RAMs and ports, such as the inverter after a flop's inverted
+  output, takes the unit that most of its drivers belong to.
+* The plane RAMs' internal power is split between reads and writes in
+  proportion to the edges of ``rclk`` and ``ren_in`` against those of
+  ``wclk`` and ``wen_in``, at the views' 1.345 and 0.013 pJ an edge, as the
+  unit check prices them. Their leakage is a group of its own.
+
+The run fails if an activity file or a window is missing, if a group has no
+cell or a cell has no group, or if the groups' sum differs by more than
+0.5% from the report's total or from the unit check's totals of the whole
+unit and of the standard cells.
+
+It ran on the baseline of release 1.3 (commit ``cdaacce``, the routed top
+and tile with their parasitics and the activity of its own
+``make power-unit``, whose figures equal those of release 1.3 to the fourth
+decimal). The run took 38 minutes, and the groups add up in every
+window::
+
+  ok   idle groups sum to 6.0498 mW, the report's total is 6.0496 mW (0.003%)
+  ok   full groups sum to 74.0296 mW, the unit check's total is 74.0298 mW (0.000%)
+  ok   full groups sum to 65.5330 mW, the unit check's standard cells is 65.5333 mW (0.000%)
+  ok   quarter groups sum to 29.9749 mW, the unit check's total is 29.9732 mW (0.006%)
+  ok   quarter groups sum to 22.4818 mW, the unit check's standard cells is 22.4800 mW (0.008%)
+  ok   idle groups sum to 6.0498 mW, the unit check's total is 6.0496 mW (0.003%)
+  ok   idle groups sum to 4.7608 mW, the unit check's standard cells is 4.7606 mW (0.004%)
+  power groups: every window adds up
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - cells
+     - full
+     - quarter
+     - idle
+   * - plane RAM reads
+     - 2
+     - 3.036
+     - 3.034
+     - 0
+   * - plane RAM writes
+     - 2
+     - 2.147
+     - 2.147
+     - 0
+   * - plane RAM leakage
+     - 2
+     - 0.258
+     - 0.258
+     - 0.258
+   * - raw RAMs
+     - 8
+     - 3.057
+     - 2.054
+     - 1.031
+   * - top clock tree
+     - 878
+     - 2.155
+     - 2.143
+     - 1.569
+   * - link input, registers and logic
+     - 855 + 774
+     - 0.507
+     - 0.512
+     - 0.128
+   * - feeders
+     - 775 + 1,269
+     - 0.600
+     - 0.611
+     - 0.018
+   * - writeback stages and drain buffers
+     - 6,260 + 5,927
+     - 1.698
+     - 1.320
+     - 0.530
+   * - output stage
+     - 527 + 1,120
+     - 0.284
+     - 0.185
+     - 0.006
+   * - ring node
+     - 122 + 263
+     - 0.083
+     - 0.083
+     - 0.083
+   * - other
+     - 24 + 220
+     - 0.045
+     - 0.045
+     - 0.032
+   * - hold buffers
+     - 835
+     - 0.027
+     - 0.026
+     - 0.000
+   * - repair buffers
+     - 6,472
+     - 1.271
+     - 0.968
+     - 0.055
+   * - port buffers
+     - 818
+     - 0.078
+     - 0.040
+     - 0.004
+   * - scan-enable buffers
+     - 14
+     - 0.001
+     - 0.001
+     - 0.001
+   * - tiles (8)
+     - 209,880
+     - 58.785
+     - 16.549
+     - 2.335
+   * - whole unit
+     - 237,043
+     - 74.030
+     - 29.975
+     - 6.050
+
+The quarter window's lines for the largest groups::
+
+  power groups: quarter  group                      cells   internal  switching    leakage total (mW)
+  power groups: quarter  plane RAM reads                2     3.0343     0.0000     0.0000     3.0343
+  power groups: quarter  plane RAM writes               2     2.1467     0.0000     0.0000     2.1467
+  power groups: quarter  top clock tree               878     0.9672     1.1726     0.0034     2.1431
+  power groups: quarter  writeback registers         6260     1.0466     0.0679     0.0285     1.1430
+  power groups: quarter  tiles (8)                 209880    10.6472     5.4756     0.4261    16.5489
+
+The plane RAMs draw 5.44 mW in both windows, 3.04 mW of it in reads and
+2.15 mW in writes. With the top's clock tree (2.14 mW at quarter coverage),
+the link input, the feeders, the ring node and ``other``, some 8.8 mW do
+not fall with coverage. In every unit of the top the registers draw most
+of the power and the synthesized gates the rest. At idle the registers of
+the writeback stages and drain buffers still draw 0.49 mW and those of the
+link input 0.13 mW, which is the clock of their flops on the free clock.
+
+Counts
+~~~~~~
+
+You run ``make power-counts``. It needs no layout and takes under a
+minute. For each of ``+test=workload``, ``+test=quarter`` and
+``+test=idle`` a first bench run on the RTL prints the window, and a second
+run with ``scripts/power_counts.sv`` counts over it, with counters bound
+into the link input and into every unit of the top. The summary is
+``build/checks/power_counts/counts.log`` and every register group is in
+``groups.log`` beside it. The run fails if a bench run does not pass, a
+window is missing or moved between the two runs, or a count is missing.
+
+A read repeats a recent one if its plane ID was among the last N distinct
+IDs read and no setup wrote that entry since. N = 1 is the read that a held
+plane-table read would skip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plane table
+     - full
+     - quarter
+   * - records
+     - 1,344
+     - 672
+   * - reads (``plane_ren`` cycles)
+     - 1,344
+     - 672
+   * - forwarded records (``read_forward``)
+     - 0
+     - 0
+   * - reads whose ID equals the last read's
+     - 0
+     - 0
+   * - reads within the last 2, 4, 8 or 16 IDs
+     - 0
+     - 0
+   * - reads within the last 32 IDs
+     - 196 (14.6%)
+     - 98 (14.6%)
+   * - reads within the last 64 IDs
+     - 392 (29.2%)
+     - 196 (29.2%)
+   * - writes (``plane_wen`` cycles)
+     - 952
+     - 476
+   * - writes of the coefficients that the entry holds
+     - 0
+     - 0
+
+From the quarter window's summary::
+
+  counts: quarter  reads                            672  100.0%
+  counts: quarter  reads_same_as_last                 0    0.0%
+  counts: quarter  reads_in_last_16                   0    0.0%
+  counts: quarter  reads_in_last_32                  98   14.6%
+  counts: quarter  unit            flops  gated     edges no change  share free edges no change
+  counts: quarter  drain_buffers    4384   4096    454720    388177  85.4%     387072    358673
+  counts: quarter  top              8565   8011   1593024    598896  37.6%     645126    569392
+
+The reads and writes agree with the RAM clocks in the unit check, where
+``rclk`` takes 2,687 edges and ``wclk`` 1,904 in the full window. The
+workload gives each block its own planes and sends the records of a screen
+tile in six rounds over its 16 blocks, so a plane ID comes back only after
+the records of the other blocks. Its first reuse is some 48 records later,
+which is where the last 32 and 64 IDs begin to hit.
+
+A register group is the flops that share a clock and a load condition. A
+group behind a clock gate takes an edge in each cycle with the gate's enable
+or test enable, and a group on the free clock in every cycle of its clock
+(the ring node's ring-side flops on ``ring_clk``). An edge brings no change
+when the whole group holds the value that it had. Edges are counted once a
+flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - on the free clock
+     - full, edges
+     - full, no change on the free clock
+     - quarter, edges
+     - quarter, no change on the free clock
+   * - link input
+     - 855
+     - 76
+     - 592,592
+     - 145,780 of 204,288
+     - 296,296
+     - 72,890 of 102,144
+   * - feeders 0 to 3
+     - 775
+     - 11
+     - 671,328
+     - 16,128 of 29,568
+     - 335,664
+     - 8,064 of 14,784
+   * - writeback stages 0 to 3
+     - 1,878
+     - 30
+     - 636,624
+     - 71,478 of 80,640
+     - 315,672
+     - 35,763 of 40,320
+   * - drain buffers (8)
+     - 4,384
+     - 288
+     - 915,712
+     - 715,187 of 774,144
+     - 454,720
+     - 358,673 of 387,072
+   * - output stage
+     - 527
+     - 3
+     - 191,464
+     - 7,896 of 8,064
+     - 93,898
+     - 3,948 of 4,032
+   * - ring node
+     - 122
+     - 122
+     - 133,456
+     - 133,456 of 133,456
+     - 66,728
+     - 66,728 of 66,728
+   * - other
+     - 24
+     - 24
+     - 60,092
+     - 46,652 of 60,092
+     - 30,046
+     - 23,326 of 30,046
+
+The RTL holds 8,565 flops. The routed top has 8,563, because synthesis
+drops the constant turn counter of writeback stage 0 (2 flops). The flops
+behind the existing gates change at every edge they take at full load, and
+at 97% of them at quarter coverage, since those gates open only on a load. The flops on the free clock hold their
+value in 88% of their edges at full load and in the same share at quarter
+coverage, and the drain buffers' slot, position, credit and parity
+registers in 92% to 93%.
+
+Which change the counts support
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With Q = 29.973 mW at quarter coverage and F = 74.030 mW at full load
+(whole unit, unit check of the baseline), the target (Q - x_q) / (F - x_f)
+<= 40% needs x_q >= Q - 0.4 F = 0.361 mW at quarter coverage alone, or
+x >= (Q - 0.4 F) / 0.6 = 0.602 mW if the same x leaves both windows.
+
+* A held plane-table read, which skips a read whose ID equals the last
+  read's, would skip none of the 1,344 reads at full load and none of the
+  672 at quarter coverage, so it removes nothing on this workload. A cache
+  of up to 16 IDs removes nothing either. Skipping a setup's write of
+  unchanged coefficients would also remove nothing, since there is none.
+* Clock gates on the top's registers that load only on a transfer can
+  remove at most the clock of the free flops in the edges where they hold
+  their value. The idle window prices that clock, since there every
+  register holds and the gated flops take no edge. The bound is the idle
+  register power of each unit times its share of free edges with no
+  change. At quarter coverage it is 0.456 mW for the writeback stages and
+  drain buffers (0.494 mW x 92.3%), 0.091 mW for the link input (0.128 x
+  71.4%), 0.009 mW for the feeders and 0.004 mW for the output stage,
+  0.560 mW in all. At full load it is 0.559 mW. The ring node and
+  ``other`` (synchronizers, credit pipes and the ring side) are left out.
+  The share would then be (29.973 - 0.560) / (74.030 - 0.559) = 40.03%.
+
+The counts therefore support the clock gates on the top's free registers
+and not the held plane-table read. The gates alone reach 40.0% at best and
+do not meet the target. The bound leaves out the new gates' own clock power
+and the load that the free clock tree no longer drives once those flops
+hang behind gates, which the layout has to show. The drain buffers carry
+0.42 mW of the 0.56 mW, in 36 free flops of each of the eight buffers.
+
+Check on a bad input
+~~~~~~~~~~~~~~~~~~~~
+
+A copy of ``scripts/power_groups.tcl`` with the link input's pattern
+changed to ``^u_link_input\.`` stopped before it read the parasitics, and
+the run exited with an error::
+
+  power groups: link_input_registers         0 cells
+  power groups: 855 cells fit no group, such as u_link_in.coeff_on_ram[0]$_SDFF_PP0_
+  Error: power_groups_bad.tcl, 247 power groups: no cells in link_input_registers, link_input_logic and 855 cells without a group
+
+A missing activity file and a list of windows without ``quarter`` failed
+as well (``power groups: ... quarter.activity is missing``, ``no quarter
+window in POWER_ACTIVITY``). The counts failed on a bench run without a
+window (``+test=backpressure``: ``power counts: no  window``), on a missing
+log (``counts: no log for the quarter window``) and on a log with a count
+taken out (``has no plane-table count writes``).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The synthesized gates' unit is inferred from their connections and is
+  not in the netlist. Only the registers and clock gates are named.
+* The bound for the clock gates comes from the counts and the idle window,
+  not from a layout with the gates. No RTL was changed.
+* The counts come from the RTL, the power from the routed netlists. Their
+  reads, writes and windows agree, but the RTL has the two flops that
+  synthesis drops.
+* ``make power-groups`` copies the unit check's reading of the libraries,
+  netlists, constraints, parasitics and activity instead of sourcing a
+  common file, because that check was left unchanged.
+
 Release 1.2
 -----------
 

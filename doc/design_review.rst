@@ -21,7 +21,14 @@ before its RTL was written. Beside the cases on paper, that review ran the
 drain buffer, link input and ring node of release 1.3 in lockstep with
 copies gated as the text says, in a scratch simulation outside the project
 (twelve seeds of 200,000 cycles with random traffic and resets of 1 to 6
-cycles), and found no port that differed. The fix column gives the change that the specification takes
+cycles), and found no port that differed. Rows K10 to K14 come from a
+second round, on a gate for the drain buffer's remaining free-clock
+registers, held the same way before its RTL was written. It ran the drain
+buffer in lockstep with a copy gated as the text says (twelve seeds of
+200,000 cycles, with resets and random states loaded under ``scan_en``), and
+a copy with each enable term removed in turn, each of which differed. With
+this gate, rows F5 and K3 no longer describe the drain buffer, whose
+pointers, credit counter and write slot now run behind it. The fix column gives the change that the specification takes
 for each. Work that changes the
 architecture later is reviewed the same way and its findings are added here.
 
@@ -562,3 +569,54 @@ that verification could read two ways. Testbench runs are named by their
      - none
      - None.
      - ``make link-tests`` (the reset case of K1)
+   * - K10
+     - "A credit given or under way on ``dr_credit``" could be read as two
+       states of the credit pulse, which leaves ``give_credit`` out of the
+       enable. With eight words of a raw block in both slots and the tile's
+       credits used up, slot 0's head is taken with no word arriving. In the
+       next cycle ``give_credit`` is 1 with no word, no head taken and
+       ``dr_credit`` low, so the gate stays shut, and the buffer returns no
+       credit until the next head is taken, eight cycles later. The bench
+       passes such a copy.
+     - low
+     - The specification names the five terms apart: a drain word, a head
+       taken, ``give_credit``, ``dr_credit`` and reset.
+     - ``make bound-assertions`` (shadow of the group), fault copy without
+       ``give_credit`` in the enable
+   * - K11
+     - The list's lead-in said "registers that load only on a transfer", but
+       the credit count and pulse also change in a cycle in which nothing
+       crosses a port, as in K10.
+     - low
+     - The lead-in reads "change only on a transfer or a credit".
+     - review of the text
+   * - K12
+     - Rows F5 and K3 say that the drain buffer's pointers, credit counter
+       and write slot stay on the free clock, which this change reverses.
+       F5's own case, a beat leaving with no word arriving, now rests on
+       the ``head_take`` term.
+     - low
+     - The introduction above says that F5 and K3 no longer describe the
+       drain buffer.
+     - ``make bound-assertions`` (shadow of the group)
+   * - K13
+     - No fault in function, reset, power-up or scan. Whenever the enable is
+       low, every register of the group keeps its value in every state,
+       including states that only a scan load reaches. Idle from reset,
+       ``give_credit`` is 0, since 12 lanes are needed against 8 free, so the
+       enable is low from the first cycle after reset. At power-up it is 1 at
+       the first edge through ``~rst_n``.
+     - none
+     - None.
+     - the bench's runs, ``make x-reset-top``, ``make bound-assertions``
+   * - K14
+     - No deadlock. ``give_credit`` depends only on registers that change at
+       an edge of this gate or of the word gate, with the enable high at
+       each, and ``head_take`` only on registers outside this gate or held.
+       The risk is timing: ``head_take`` now runs through the stage's grant
+       and push to the enables of both buffers' gates, and ``give_credit``
+       through an adder and a compare, to a clock gate's enable, which must
+       arrive earlier than a flop's data.
+     - risk
+     - None in the RTL. The layout must meet setup at these enables at SS.
+     - sign-off setup at SS of the top

@@ -552,18 +552,22 @@ gates of scan flops take their test enable from ``scan_en``. They stand on:
   free clock, so no credit is lost while the core is gated;
 * at the top, each feeder stage, drain buffer and writeback stage, on its
   payload registers, enabled by the valid that loads them;
-* at the top, on registers that load only on a transfer: each drain buffer's
-  beat tags (block, form, last flag, word count and screen-tile parity), one
-  gate a slot, enabled by a drain word into that slot, and its lane, word
-  and form registers, enabled by any drain word or reset; the link input's
+* at the top, on registers that change only on a transfer or a credit:
+  each drain buffer's beat tags (block, form, last flag, word count and
+  screen-tile parity), one gate a slot, enabled by a drain word into that
+  slot, its lane, word and form registers, enabled by any drain word or
+  reset, and its slot flags, write and read slots, drain credit count,
+  credit pulse and block parity, enabled by any of a drain word, a head
+  taken, a credit given (``give_credit``), a credit pulse still high on
+  ``dr_credit``, or reset; the link input's
   screen-tile start flag and end-of-tile count, enabled by an accepted record
   or reset, with the screen-tile settings behind the same gate and loaded on
   an accepted record alone, and its read-cycle ID and entry, enabled by an
   accepted record; the ring node's captured settings and acknowledgement,
   enabled by a capture.
 
-Every other register of the top runs on the free clock, the write slot of a
-drain buffer and the write entry of the link input included. A gated
+Every other register of the top runs on the free clock, the write entry of
+the link input included. A gated
 register with a synchronous reset has ``~rst_n`` in its gate's enable, so
 that the reset acts whether or not a transfer is under way.
 

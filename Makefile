@@ -542,6 +542,7 @@ DRAIN_BUSY_RUNS := idle backpressure
 FEEDER_EAST_RUNS := workload hazards
 RAM_STUCK_RUNS := idle hazards
 TAG_ON_TAKE_RUNS := idle backpressure
+STATE_NO_CREDIT_RUNS := idle backpressure
 assert_logs = $(addprefix $(ASSERT_DIR)/$(1)/,$(addsuffix .log,$(2)))
 
 # random-N runs the random test with seed N
@@ -577,6 +578,16 @@ $(ASSERT_DIR)/ram_stuck/zru.sv: rtl/top/zru.sv
 	sed "s/^  zru_raw_ram u_raw_ram_2 (/  zru_raw_ram #(.READ_GATE_STUCK(1'b1)) u_raw_ram_2 (/" $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "assertions: the mutation of $< did not change exactly one line"; exit 1; }
 
+# The state gate of every drain buffer leaves out a credit given alone, so a
+# buffer returns no credit until its next word or head. The bench still
+# passes, since the credits come back later.
+STATE_NO_CREDIT_RTL := $(patsubst rtl/top/zru_drain_buffer.sv,$(ASSERT_DIR)/state_no_credit/zru_drain_buffer.sv,$(TOP_RTL))
+$(ASSERT_DIR)/state_no_credit/zru_drain_buffer.sv: rtl/top/zru_drain_buffer.sv
+	@mkdir -p $(@D)
+	sed "s/\.enable      (dr_valid | head_take | give_credit | dr_credit | ~rst_n),/.enable      (dr_valid | head_take | dr_credit | ~rst_n),/" \
+		$< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "assertions: the mutation of $< did not change exactly one line"; exit 1; }
+
 # The tag gate of a drain buffer's write slot also opens when a beat leaves.
 # The beat's last word writes the tags again, so the writeback is unchanged.
 TAG_ON_TAKE_RTL := $(patsubst rtl/top/zru_drain_buffer.sv,$(ASSERT_DIR)/tag_on_take/zru_drain_buffer.sv,$(TOP_RTL))
@@ -607,15 +618,18 @@ $(ASSERT_DIR)/ram_stuck/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/ram_stuck/zru_raw_ra
 	$(call assert_run,$*,$(RAM_STUCK_RTL),ram)
 $(ASSERT_DIR)/tag_on_take/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/tag_on_take/zru_drain_buffer.sv
 	$(call assert_run,$*,$(TAG_ON_TAKE_RTL),hold)
+$(ASSERT_DIR)/state_no_credit/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/state_no_credit/zru_drain_buffer.sv
+	$(call assert_run,$*,$(STATE_NO_CREDIT_RTL),hold)
 
 bound-assertions: $(call assert_logs,rtl,$(ASSERT_RUNS)) $(call assert_logs,drain_busy,$(DRAIN_BUSY_RUNS)) \
 		$(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) $(call assert_logs,ram_stuck,$(RAM_STUCK_RUNS)) \
-		$(call assert_logs,tag_on_take,$(TAG_ON_TAKE_RUNS))
+		$(call assert_logs,tag_on_take,$(TAG_ON_TAKE_RUNS)) $(call assert_logs,state_no_credit,$(STATE_NO_CREDIT_RUNS))
 	@set -o pipefail; python3 scripts/assertion_runs.py summary --clean $(call assert_logs,rtl,$(ASSERT_RUNS)) \
 		--drain-busy $(call assert_logs,drain_busy,$(DRAIN_BUSY_RUNS)) \
 		--feeder-east $(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) \
 		--ram-stuck $(call assert_logs,ram_stuck,$(RAM_STUCK_RUNS)) \
-		--tag-on-take $(call assert_logs,tag_on_take,$(TAG_ON_TAKE_RUNS)) | tee $(ASSERT_DIR)/summary.log
+		--tag-on-take $(call assert_logs,tag_on_take,$(TAG_ON_TAKE_RUNS)) \
+		--state-no-credit $(call assert_logs,state_no_credit,$(STATE_NO_CREDIT_RUNS)) | tee $(ASSERT_DIR)/summary.log
 
 # Directed cases of the link input and the plane table, on the RTL and on
 # copies with one fault each, which the script writes under build/link_tests

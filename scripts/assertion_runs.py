@@ -8,7 +8,7 @@ import sys
 TILES = 8
 STAGES = 4
 RAMS = 10
-HOLDS = 28
+HOLDS = 36
 CLOSE_CYCLES = 4
 MESSAGES = {"gate": "gate check ", "feeder": "feeder check ", "ram": "ram clock check ", "hold": "hold check "}
 FAILED_FIELD = {"gate": 1, "feeder": 1, "ram": 4, "hold": 4}
@@ -156,9 +156,11 @@ def summary(arguments):
     for scope, rows in sorted(ram.items()):
         print(f"assertions: {scope} read {sum(row[1] for row in rows)} edges in {sum(row[0] for row in rows)} cycles, "
               f"write {sum(row[3] for row in rows)} edges in {sum(row[2] for row in rows)} cycles")
-    kinds = {"drain_busy": "gate", "feeder_east": "feeder", "ram_stuck": "ram", "tag_on_take": "hold"}
+    kinds = {"drain_busy": "gate", "feeder_east": "feeder", "ram_stuck": "ram", "tag_on_take": "hold",
+             "state_no_credit": "hold"}
     for name, paths in (("drain_busy", arguments.drain_busy), ("feeder_east", arguments.feeder_east),
-                        ("ram_stuck", arguments.ram_stuck), ("tag_on_take", arguments.tag_on_take)):
+                        ("ram_stuck", arguments.ram_stuck), ("tag_on_take", arguments.tag_on_take),
+                        ("state_no_credit", arguments.state_no_credit)):
         kind = kinds[name]
         caught = [read_run(path) for path in paths]
         print(f"FIGURE assertions_{name}_failures {sum(failures(run, kind) for run in caught)}")
@@ -182,6 +184,7 @@ def main():
     every.add_argument("--feeder-east", nargs="+", required=True)
     every.add_argument("--ram-stuck", nargs="+", required=True)
     every.add_argument("--tag-on-take", nargs="+", required=True)
+    every.add_argument("--state-no-credit", nargs="+", required=True)
     arguments = parser.parse_args()
     return verdict(arguments) if arguments.command == "verdict" else summary(arguments)
 

@@ -47,6 +47,7 @@ module zru_drain_buffer
   logic         give_credit;
   logic [1:0]   block_parity;
   logic         word_clk;
+  logic         state_clk;
 
   // write each word into its lane
   assign close_beat = dr_valid & (dr_last | (write_lane == 2'd3));
@@ -92,8 +93,18 @@ module zru_drain_buffer
                                | (close_beat & (write_slot == slot[0]));
   end
 
+  // Clock the slot flags, slot pointers, credits and parity only when a word
+  // arrives, a head leaves or a credit is given or under way, and in reset.
+  // Nothing else changes them.
+  zru_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (dr_valid | head_take | give_credit | dr_credit | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   // advance the slot pointers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       slot_complete <= 2'b00;
       write_slot <= 1'b0;
@@ -143,7 +154,7 @@ module zru_drain_buffer
   assign lanes_needed = {1'b0, tile_credits} + 5'd1 + (short_ahead ? 5'(EMPTY_LANES) : 5'd0);
   assign give_credit = lanes_needed <= {1'b0, free_lanes};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       tile_credits <= 4'(DRAIN_WORDS);
       dr_credit <= 1'b0;
@@ -165,7 +176,7 @@ module zru_drain_buffer
 
   // Flip a block's parity at its last word. Each beat keeps the parity that
   // its block had when it was written, so the head needs no lookup.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       block_parity <= 2'b00;
     end else if (dr_valid & dr_last) begin

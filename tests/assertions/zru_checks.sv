@@ -68,6 +68,22 @@ bind zru_drain_buffer zru_hold_check #(.WIDTH(7), .HAS_RESET(1'b1), .RESET_VALUE
   .value   ({write_lane, block_word, block_raw})
 );
 
+bind zru_drain_buffer zru_hold_check #(.WIDTH(11), .HAS_RESET(1'b1), .RESET_VALUE({2'b00, 1'b0, 1'b0, 4'd8, 1'b0, 2'b00}))
+    u_state_hold (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .scan_en (scan_en),
+  .enable  (dr_valid | head_take | give_credit | dr_credit | ~rst_n),
+  .load    ({(slot_complete & ~({head_take & read_slot, head_take & ~read_slot}))
+                 | ({2{dr_valid & (dr_last | (write_lane == 2'd3))}} & {write_slot, ~write_slot}),
+             write_slot ^ (dr_valid & (dr_last | (write_lane == 2'd3))),
+             read_slot ^ head_take,
+             tile_credits + {3'b0, give_credit} - {3'b0, dr_valid},
+             give_credit,
+             (dr_valid & dr_last) ? block_parity ^ {dr_block[3], ~dr_block[3]} : block_parity}),
+  .value   ({slot_complete, write_slot, read_slot, tile_credits, dr_credit, block_parity})
+);
+
 bind zru_link_in zru_hold_check #(.WIDTH(5), .HAS_RESET(1'b1), .RESET_VALUE(5'b10000)) u_count_hold (
   .clk     (clk),
   .rst_n   (rst_n),

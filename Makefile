@@ -858,8 +858,61 @@ define bench_runs
 		--out $(BENCH_DIR)/$(3) --jobs $(BENCH_JOBS) --timeout $(BENCH_TIMEOUT) -- $(call BENCH_SIM,$(2))
 endef
 
-bench-sim: $(BENCH_DEPS)
+bench-sim: $(BENCH_DEPS) bench-faults
 	$(call bench_runs,$(RTL_LANES),$(BENCH_FILES),rtl)
+
+# Copies of the RTL with one fault each, on which one bench run must fail
+# and report the fault named in its rule. bench-sim fails if a copy passes.
+BENCH_FAULT_DIR := $(BENCH_DIR)/faults
+
+# The write slot of column 2's south drain buffer loses its reset. It still
+# takes the reset while it is unknown, that is at power-on, so that the
+# four-state simulator shows the fault only where a later core reset does.
+WRITE_SLOT_RTL := $(patsubst rtl/top/zru_drain_buffer.sv,$(BENCH_FAULT_DIR)/write_slot/zru_drain_buffer.sv,\
+	$(patsubst rtl/top/zru_wb_stage.sv,$(BENCH_FAULT_DIR)/write_slot/zru_wb_stage.sv,$(BENCH_FILES)))
+$(BENCH_FAULT_DIR)/write_slot/zru_drain_buffer.sv: rtl/top/zru_drain_buffer.sv
+	@mkdir -p $(@D)
+	sed -e "s/^  import zru_pkg::\*;$$/  import zru_pkg::*; #(parameter bit WRITE_SLOT_RESET = 1'b1)/" \
+		-e "s/^      write_slot <= 1'b0;$$/      write_slot <= WRITE_SLOT_RESET || \$$isunknown(write_slot ^ close_beat) ? 1'b0 : write_slot ^ close_beat;/" \
+		$< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 2 || { echo "bench faults: the mutation of $< did not change exactly two lines"; exit 1; }
+$(BENCH_FAULT_DIR)/write_slot/zru_wb_stage.sv: rtl/top/zru_wb_stage.sv
+	@mkdir -p $(@D)
+	sed "s/^  zru_drain_buffer u_south_buffer ($$/  zru_drain_buffer #(.WRITE_SLOT_RESET(COLUMN != 2)) u_south_buffer (/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "bench faults: the mutation of $< did not change exactly one line"; exit 1; }
+
+# The ring node raises a request whenever it is idle
+REQUEST_IDLE_RTL := $(patsubst rtl/top/zru_ring_node.sv,$(BENCH_FAULT_DIR)/request_idle/zru_ring_node.sv,$(BENCH_FILES))
+$(BENCH_FAULT_DIR)/request_idle/zru_ring_node.sv: rtl/top/zru_ring_node.sv
+	@mkdir -p $(@D)
+	sed "s/^  assign toggle = idle & (repost | write_zcfg);$$/  assign toggle = idle \& 1'b1;/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "bench faults: the mutation of $< did not change exactly one line"; exit 1; }
+
+# $(1) run, $(2) files, $(3) text that the bench's fault report must hold
+define bench_fault
+	@mkdir -p $(@D)
+	@echo "bench faults: +test=$(1) on $(notdir $(@D))"
+	@timeout $(BENCH_TIMEOUT) $(call BENCH_SIM,$(2)) +test=$(1) +lanes=$(RTL_LANES) +period_ns=$(CLK_PERIOD_NS) \
+		> $(@:.log=.out) 2>&1; \
+		out=$(@:.log=.out); \
+		if grep -q "^BENCH PASS" $$out; then echo "bench faults: $(notdir $(@D)) passes +test=$(1)"; exit 1; fi; \
+		if ! grep -q "^BENCH FAIL" $$out || ! grep -q "$(3)" $$out; then \
+			tail -5 $$out; echo "bench faults: +test=$(1) on $(notdir $(@D)) did not report '$(3)'"; exit 1; fi; \
+		grep -m 1 "$(3)" $$out
+	@cp $(@:.log=.out) $@
+endef
+
+BENCH_FAULT_LOGS := $(BENCH_FAULT_DIR)/write_slot/core_reset.log $(BENCH_FAULT_DIR)/request_idle/idle.log
+
+$(BENCH_FAULT_DIR)/write_slot/core_reset.log: $(BENCH_DEPS) $(BENCH_FAULT_DIR)/write_slot/zru_drain_buffer.sv \
+		$(BENCH_FAULT_DIR)/write_slot/zru_wb_stage.sv
+	$(call bench_fault,core_reset,$(WRITE_SLOT_RTL),cycle [0-9]*: block 6 \|cycle [0-9]*: block 14 )
+$(BENCH_FAULT_DIR)/request_idle/idle.log: $(BENCH_DEPS) $(BENCH_FAULT_DIR)/request_idle/zru_ring_node.sv
+	$(call bench_fault,idle,$(REQUEST_IDLE_RTL),rs_cv_ready 0 with no record waiting)
+
+.PHONY: bench-faults
+bench-faults: $(BENCH_FAULT_LOGS)
+	@echo "bench faults: $(words $^) of $(words $^) copies failed their run"
 
 # Copy the tile with its default lane count changed, and check that the
 # copy differs from the RTL in that one line
@@ -1107,7 +1160,7 @@ check-sdc-zru: $(call handoff,zru,.v) $(call handoff_sdcs,zru) \
 	$(call check_sdc,zru,shift)
 
 # Continuous integration: the testbench, its coverage and its mutants on the
-# frozen RTL, the link input's directed cases, the bound assertions and the
+# frozen RTL, the bench's fault copies, the link input's directed cases, the bound assertions and the
 # four-state reset check of the top's RTL, the tile through placement with its equivalence and floorplan
 # checks, and early sign-off of both levels. The top is judged on its floorplan after the scan
 # swap, with the tile's placement-grade views, since its exceptions on the
@@ -1122,7 +1175,7 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run signoff/zru.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_zru
 	signoff run signoff/zru_tile.toml --only lock,design,bench,coverage --out build/signoff_ci_tile
-	$(MAKE) link-tests bound-assertions x-reset-top x-reset-fault
+	$(MAKE) bench-faults link-tests bound-assertions x-reset-top x-reset-fault
 
 # Release: every level from a clean checkout to GDS, the sign-off command on
 # each, and the own checks. Every step runs even when an earlier one fails,

@@ -74,6 +74,11 @@ rising edge.
        and the readies are registered behind it. ``rs_pl_ready`` is high in
        the fourth cycle. ``ring_out_valid`` is low while the ring is in reset
        and for the two packets after the release, which are dropped.
+   * - settings validity
+     - Once a run's traffic has drained and ``ZSTAT`` reads busy clear,
+       ``rs_cv_ready`` stays high for 100 cycles. The settings lose their
+       validity only at a capture, and the ring node raises a request for
+       one only after a ``ZCFG`` write or when the core becomes ready.
    * - unknown values
      - ``rs_pl_ready``, ``rs_cv_ready``, ``wb_valid`` and ``ring_out_valid``
        are never unknown after the first edge in reset, nor are ``wb_block``,
@@ -127,8 +132,13 @@ The review IDs are those of :doc:`design_review`.
        ``ZCFG`` write during the reset, then with a ``ZCFG`` write as
        ``rst_n`` rises. Each time a setup and a record wait on the links for
        the first cycle after the release, and the first screen tile must run
-       with the ring's values. ``ZSTAT`` is polled until busy clears.
-     - R9, S1, F8, F13
+       with the ring's values. ``ZSTAT`` is polled until busy clears. Two
+       resets at idle follow. Between them, a screen tile of one record a
+       block and one in which blocks 0 to 7 go raw and 8 to 15 stay
+       compressed send 13 beats through every drain buffer, so each buffer
+       is reset with its write slot at the second slot. A screen tile of one
+       record a block must then leave in order.
+     - R9, S1, F8, F13; extended for a surviving mutant (Results)
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone for four ring cycles during a full workload that
        never stops. A ``ZCFG`` write in the first ring cycle after the release
@@ -298,7 +308,10 @@ the ``zru_tile`` module, so each one is present in every tile. Its
 instantiates the whole top. To run every entry in the four-state simulator,
 use ``make bench-sim``, and ``make bench-lanes`` for three and five lanes. A
 single run can be repeated with its plusargs, for example ``+test=random
-+seed=2``.
++seed=2``. ``make bench-sim`` first runs ``make bench-faults``, which builds
+two copies of the RTL under ``build/bench/faults``, each with one mutant of
+the Results, and fails unless each copy fails its run with the fault that
+the rule names.
 
 The mutant check takes about 12 minutes at the top and 3 minutes for the
 tile with four cores (``-j 4``), and the coverage check about 1.5 minutes.
@@ -449,6 +462,57 @@ A RAM gate's enable stuck at 1 changes only power, as the design review
 noted, so the bench cannot see it. None was drawn. The RAM clock checker of
 ``make bound-assertions`` fails on a copy of the RTL with the read gate of
 ``u_raw_ram_2`` always enabled, while the bench passes it.
+
+Release 1.4 gated the clocks of the top's transfer registers. The mutant
+check on its RTL with seed 4 left two control mutants alive in modules that
+the release changed. Both are now killed by the bench, and ``make bench-sim``
+runs a copy of the RTL with each of them, which must fail the named run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - mutant
+     - fate
+     - test or argument
+   * - ``write_slot`` of the south drain buffer of writeback stage 2
+       without its reset (``rst_n`` stuck at 1 in the pointer block, top)
+     - killed by ``+test=core_reset``
+     - The write slot keeps its value through a core reset while the read
+       slot returns to 0. After a reset that finds it at 1, the next beat
+       waits in slot 1 until a second beat fills slot 0 and leaves first, so
+       block 6 leaves with its first two beats swapped. None of the run's
+       earlier resets exposed it. The run now resets at idle after 13 beats
+       in every buffer, and both the mutant and the copy of the RTL fail on
+       block 6 of the next screen tile.
+   * - ``repost | write_zcfg`` of the ring node stuck at 1 in ``toggle``
+       (top)
+     - killed by the end check of every run
+     - The node raises a new request whenever the last one has been
+       acknowledged. Each capture clears the settings' validity, so
+       ``rs_cv_ready`` is low for three cycles in every 17 with nothing in
+       the link buffer (four-state simulator, ``+test=idle``). The link
+       buffer still takes records faster than the tiles, so no figure moved
+       and no block changed. The bench now holds ``rs_cv_ready`` high for
+       100 cycles at the end of every run. The mutant check caught the
+       mutant there in ``+test=hazards``, and the copy of the RTL fails the
+       same check in ``+test=idle``.
+
+The mutant check with seed 4 was run again on the same RTL with the changed
+bench (``signoff run signoff/zru.toml --only mutants --seed 4``). Its draw was
+unchanged, and both mutants were caught: 28 of 30 over all modules and 17 of
+20 in control logic, where the run before had 28 and 15. The other five
+survivors of that draw, all in the tile, were not addressed here.
+
+The draws of seeds 2 and 3 were also run on release 1.4's RTL as a probe,
+with the bench before these two tests. Seed 2 fell below the bar over all
+modules and left eight survivors, seed 3 nine and seed 4 five more, all
+in modules that release 1.4 did not change: the tile's index store, slot
+update, slot store, sequencer, record queue, drain, lanes, step registers,
+compressors and top module, the raw RAM's write mask and the writeback stage's ``advance``
+of the last column. They are listed here as open. No test was written for
+them in this release, and the release's own mutant check uses the default
+draw.
 
 Lane counts
 ~~~~~~~~~~~

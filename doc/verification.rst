@@ -74,11 +74,6 @@ rising edge.
        and the readies are registered behind it. ``rs_pl_ready`` is high in
        the fourth cycle. ``ring_out_valid`` is low while the ring is in reset
        and for the two packets after the release, which are dropped.
-   * - settings validity
-     - Once a run's traffic has drained and ``ZSTAT`` reads busy clear,
-       ``rs_cv_ready`` stays high for 100 cycles. The settings lose their
-       validity only at a capture, and the ring node raises a request for
-       one only after a ``ZCFG`` write or when the core becomes ready.
    * - unknown values
      - ``rs_pl_ready``, ``rs_cv_ready``, ``wb_valid`` and ``ring_out_valid``
        are never unknown after the first edge in reset, nor are ``wb_block``,
@@ -132,13 +127,8 @@ The review IDs are those of :doc:`design_review`.
        ``ZCFG`` write during the reset, then with a ``ZCFG`` write as
        ``rst_n`` rises. Each time a setup and a record wait on the links for
        the first cycle after the release, and the first screen tile must run
-       with the ring's values. ``ZSTAT`` is polled until busy clears. Two
-       resets at idle follow. Between them, a screen tile of one record a
-       block and one in which blocks 0 to 7 go raw and 8 to 15 stay
-       compressed send 13 beats through every drain buffer, so each buffer
-       is reset with its write slot at the second slot. A screen tile of one
-       record a block must then leave in order.
-     - R9, S1, F8, F13; extended for a surviving mutant (Results)
+       with the ring's values. ``ZSTAT`` is polled until busy clears.
+     - R9, S1, F8, F13
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone for four ring cycles during a full workload that
        never stops. A ``ZCFG`` write in the first ring cycle after the release
@@ -308,10 +298,7 @@ the ``zru_tile`` module, so each one is present in every tile. Its
 instantiates the whole top. To run every entry in the four-state simulator,
 use ``make bench-sim``, and ``make bench-lanes`` for three and five lanes. A
 single run can be repeated with its plusargs, for example ``+test=random
-+seed=2``. ``make bench-sim`` first runs ``make bench-faults``, which builds
-two copies of the RTL under ``build/bench/faults``, each with one mutant of
-the Results, and fails unless each copy fails its run with the fault that
-the rule names.
++seed=2``.
 
 The mutant check takes about 12 minutes at the top and 3 minutes for the
 tile with four cores (``-j 4``), and the coverage check about 1.5 minutes.
@@ -464,9 +451,11 @@ noted, so the bench cannot see it. None was drawn. The RAM clock checker of
 ``u_raw_ram_2`` always enabled, while the bench passes it.
 
 Release 1.4 gated the clocks of the top's transfer registers. The mutant
-check on its RTL with seed 4 left two control mutants alive in modules that
-the release changed. Both are now killed by the bench, and ``make bench-sim``
-runs a copy of the RTL with each of them, which must fail the named run.
+check with the default draw caught the five mutants drawn in the changed
+modules (commit ``2e8e5cf``). As a probe, the draws of seeds 2, 3 and 4 were also run on
+release 1.4's RTL (``signoff run signoff/zru.toml --only mutants --seed N``).
+Two survivors of seed 4 lie in changed modules, and each now has a test
+outside the bench, which is locked and may not change:
 
 .. list-table::
    :header-rows: 1
@@ -477,42 +466,31 @@ runs a copy of the RTL with each of them, which must fail the named run.
      - test or argument
    * - ``write_slot`` of the south drain buffer of writeback stage 2
        without its reset (``rst_n`` stuck at 1 in the pointer block, top)
-     - killed by ``+test=core_reset``
+     - killed by ``make drain-tests``
      - The write slot keeps its value through a core reset while the read
        slot returns to 0. After a reset that finds it at 1, the next beat
-       waits in slot 1 until a second beat fills slot 0 and leaves first, so
-       block 6 leaves with its first two beats swapped. None of the run's
-       earlier resets exposed it. The run now resets at idle after 13 beats
-       in every buffer, and both the mutant and the copy of the RTL fail on
-       block 6 of the next screen tile.
+       waits in slot 1 until a second beat fills slot 0 and leaves first.
+       No reset of the bench finds that buffer's slot at 1. The drain tests
+       reset a buffer after a block of three beats and fail on the swapped
+       beats.
    * - ``repost | write_zcfg`` of the ring node stuck at 1 in ``toggle``
        (top)
-     - killed by the end check of every run
+     - killed by the request check of ``make bound-assertions``
      - The node raises a new request whenever the last one has been
-       acknowledged. Each capture clears the settings' validity, so
-       ``rs_cv_ready`` is low for three cycles in every 17 with nothing in
-       the link buffer (four-state simulator, ``+test=idle``). The link
-       buffer still takes records faster than the tiles, so no figure moved
-       and no block changed. The bench now holds ``rs_cv_ready`` high for
-       100 cycles at the end of every run. The mutant check caught the
-       mutant there in ``+test=hazards``, and the copy of the RTL fails the
-       same check in ``+test=idle``.
+       acknowledged, and the core captures the same settings again. Each
+       capture clears the settings' validity for a few cycles, which the
+       link buffer hides from the bench's figures. The request check fails
+       on the first request without a cause (168 failures in
+       ``+test=idle``).
 
-The mutant check with seed 4 was run again on the same RTL with the changed
-bench (``signoff run signoff/zru.toml --only mutants --seed 4``). Its draw was
-unchanged, and both mutants were caught: 28 of 30 over all modules and 17 of
-20 in control logic, where the run before had 28 and 15. The other five
-survivors of that draw, all in the tile, were not addressed here.
-
-The draws of seeds 2 and 3 were also run on release 1.4's RTL as a probe,
-with the bench before these two tests. Seed 2 fell below the bar over all
-modules and left eight survivors, seed 3 nine and seed 4 five more, all
-in modules that release 1.4 did not change: the tile's index store, slot
+The sign-off mutant check reads the bench alone, so with seed 4 it still
+counts these two as survivors. The other survivors of the three draws lie in
+modules that release 1.4 did not change: the tile's index store, slot
 update, slot store, sequencer, record queue, drain, lanes, step registers,
-compressors and top module, the raw RAM's write mask and the writeback stage's ``advance``
-of the last column. They are listed here as open. No test was written for
-them in this release, and the release's own mutant check uses the default
-draw.
+compressors and top module, the raw RAM's write mask and the last
+writeback stage's ``advance``. Seed 2 fell below the bar over all modules
+(25 of 30). They are listed here as open, no test was written for them in
+this release, and the release's own check uses the default draw.
 
 Lane counts
 ~~~~~~~~~~~
@@ -613,6 +591,11 @@ stops at the first failing check. Their outputs go to ``build/checks``.
      - every run on the RTL ends with ``BENCH PASS`` and no failed
        assertion, and every mutant run ends with ``BENCH PASS`` and fails
        the assertion of its rule
+   * - ``drain-tests``
+     - Runs the reset cases of one drain buffer in a testbench of its own,
+       on the RTL and on two copies whose write or read slot loses its reset
+       (Drain buffer reset cases).
+     - the RTL passes and each copy fails
    * - ``link-tests``
      - Runs eleven directed cases on ``zru_link_in`` and the plane RAMs in a
        testbench of their own, on the RTL and on nineteen copies with one
@@ -954,6 +937,11 @@ gating gives, and with the value that the transfer writes:
    * - ``u_pointer_hold`` in each ``zru_drain_buffer``
      - write lane, word of the block, form of the block
      - any drain word, and is cleared while ``rst_n`` is low
+   * - ``u_state_hold`` in each ``zru_drain_buffer``
+     - slot flags, write and read slots, drain credit count, credit pulse,
+       block parity
+     - a drain word, a head taken, a credit given or a credit pulse, and is
+       reset while ``rst_n`` is low
    * - ``u_count_hold`` in ``zru_link_in``
      - screen-tile start and end-of-tile count
      - an accepted record, and is set to a tile start with a count of zero
@@ -978,11 +966,48 @@ line, which the script reads:
 
    ASSERT hold SCOPE width N compared N loads N holds N failed N
 
-Every run must report all 28 checkers, and over the twelve runs each one must
-have been compared, loaded and held at least once. The mutated copy opens the
-tag gate of each drain buffer's write slot also when a beat leaves. The
-beat's last word writes the tags again, so the bench passes the copy, and
-the hold checkers of the tags must fail.
+Every run must report all 36 checkers, and over the twelve runs each one must
+have been compared, loaded and held at least once. The first mutated copy
+opens the tag gate of each drain buffer's write slot also when a beat
+leaves. The beat's last word writes the tags again, so the bench passes the
+copy, and the hold checkers of the tags must fail. The second leaves
+``give_credit`` out of each drain buffer's state gate (design review, K10),
+so a credit given with no word or head waits for the next one. The bench
+passes it, and the state checkers must fail.
+
+Ring node requests
+~~~~~~~~~~~~~~~~~~
+
+``make bound-assertions`` also binds ``tests/assertions/zru_request_check.sv``
+into the ring node. The node may raise a request only for a cause: its own
+reset, a ``ZCFG`` write, or the core becoming ready. Writes that arrive
+while a request is in flight share the next one. The checker counts the
+causes since the last request and fails on a request with none. It prints
+``ASSERT request SCOPE causes N requests N failed N``, and the twelve runs
+must raise at least one request. The mutated copy raises a request whenever
+the node is idle. The core then takes the same settings again, so the bench
+passes it, and the request check must fail.
+
+Drain buffer reset cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make drain-tests`` runs a testbench of its own
+(``tests/drain/zru_drain_tb.sv``) around one ``zru_drain_buffer``. It
+sends blocks' words under the eight drain credits, takes every beat that the
+buffer offers and compares it with the beats that the words make: the used
+lanes, block, form, last flag and word count, in order. It counts the
+returned credits, which must never exceed eight and must all be home once a
+block has left. The cases reset the buffer for one and for three cycles
+after a compressed block, whose three beats leave both slots on the second,
+and then send a compressed and a raw block, and reset it once with a beat
+half written and a complete beat held back. The target runs the RTL, which
+must print ``DRAIN PASS``, and two copies whose write slot or read slot
+loses its reset, which must print ``DRAIN FAIL``. The copies still reset
+while the slot is unknown, at power-on, so that the four-state simulator
+shows the fault only where a later reset finds the slot at 1. A copy that
+passes, or a mutation that does not change exactly one line, fails the
+target. On the RTL it gave 257 checks and 24 beats, and both copies failed
+on the fourth beat, the second of a block leaving before the first.
 
 Unknown RAM clocks
 ~~~~~~~~~~~~~~~~~~
@@ -1078,9 +1103,9 @@ every tile (``build/zru/final.*``), with the RTL top of the same checkout.
 
 The link cases, the RAM clock assertions and the RAM clocks of ``x-reset``
 were first run on the release 1.2 RTL (commit ``bc08a64``), and the release
-run gave the same figures. The link cases g to k and the gated register
-assertions were added in release 1.4 and run on its RTL (commit
-``2e0b640``). ``make link-tests`` took 2 s, ``make bound-assertions`` 43 s
+run gave the same figures. The link cases g to k, the gated register
+assertions, the request check and the drain buffer cases were added in
+release 1.4 and run on its RTL (commit ``f019013``). ``make link-tests`` took 2 s, ``make bound-assertions`` 43 s
 with one make job, and
 ``make x-reset-top`` and ``make x-reset-fault`` under a second each.
 
@@ -1101,14 +1126,32 @@ with one make job, and
      - all copies
      - pass
    * - gated register assertions, RTL
-     - 28 checkers in 12 runs, 1,169,009 cycles compared, 102,488 loads and
-       1,120,628 closed cycles, no failure
+     - 36 checkers in 12 runs, 1,518,457 cycles compared, 158,773 loads and
+       1,413,887 closed cycles, no failure
      - none
      - pass
    * - gated register assertions, tag gate open on a leaving beat
      - ``BENCH PASS``, 19,568 failures in ``+test=idle`` and 21,033 in
        ``+test=backpressure``, all in the tag checkers
      - caught
+     - pass
+   * - gated register assertions, state gate without ``give_credit``
+     - ``BENCH PASS``, 3,769 failures in ``+test=idle`` and 12,344 in
+       ``+test=backpressure``, all in the state checkers
+     - caught
+     - pass
+   * - ring node requests, RTL
+     - 33 requests for 40 causes in 12 runs, no failure
+     - none
+     - pass
+   * - ring node requests, request whenever idle
+     - ``BENCH PASS``, 168 failures in ``+test=idle``
+     - caught
+     - pass
+   * - drain buffer reset cases
+     - RTL 257 checks, 24 beats, no fault; both copies fail on the fourth
+       beat
+     - RTL passes, copies fail
      - pass
    * - RAM clock assertions, RTL
      - 10 wrappers in 12 runs, 436,738 read and 436,906 write cycles with

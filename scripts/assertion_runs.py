@@ -10,19 +10,22 @@ STAGES = 4
 RAMS = 10
 HOLDS = 36
 CLOSE_CYCLES = 4
-MESSAGES = {"gate": "gate check ", "feeder": "feeder check ", "ram": "ram clock check ", "hold": "hold check "}
-FAILED_FIELD = {"gate": 1, "feeder": 1, "ram": 4, "hold": 4}
+REQUESTS = 1
+MESSAGES = {"gate": "gate check ", "feeder": "feeder check ", "ram": "ram clock check ", "hold": "hold check ",
+            "request": "request check "}
+FAILED_FIELD = {"gate": 1, "feeder": 1, "ram": 4, "hold": 4, "request": 2}
 GATE = re.compile(r"^ASSERT gate (\S+) checked (\d+) failed (\d+) closes (\d+) largest (-?\d+) "
                   r"drain_open (\d+) drain_largest (-?\d+)$")
 FEEDER = re.compile(r"^ASSERT feeder (\S+) records (\d+) failed (\d+)$")
 RAM = re.compile(r"^ASSERT ram (\S+) read_cycles (\d+) read_edges (\d+) write_cycles (\d+) write_edges (\d+) "
                  r"failed (\d+)$")
 HOLD = re.compile(r"^ASSERT hold (\S+) width (\d+) compared (\d+) loads (\d+) holds (\d+) failed (\d+)$")
+REQUEST = re.compile(r"^ASSERT request (\S+) causes (\d+) requests (\d+) failed (\d+)$")
 
 
 def read_run(path):
-    run = {"path": path, "gate": {}, "feeder": {}, "ram": {}, "hold": {}, "verdicts": [], "last": None,
-           "messages": {}}
+    run = {"path": path, "gate": {}, "feeder": {}, "ram": {}, "hold": {}, "request": {}, "verdicts": [],
+           "last": None, "messages": {}}
     with open(path) as log:
         for line in log:
             line = line.rstrip("\n")
@@ -31,6 +34,7 @@ def read_run(path):
                 feeder = FEEDER.match(line)
                 ram = RAM.match(line)
                 hold = HOLD.match(line)
+                request = REQUEST.match(line)
                 if gate:
                     run["gate"][gate.group(1)] = [int(value) for value in gate.groups()[1:]]
                 elif feeder:
@@ -39,6 +43,8 @@ def read_run(path):
                     run["ram"][ram.group(1)] = [int(value) for value in ram.groups()[1:]]
                 elif hold:
                     run["hold"][hold.group(1)] = [int(value) for value in hold.groups()[1:]]
+                elif request:
+                    run["request"][request.group(1)] = [int(value) for value in request.groups()[1:]]
                 else:
                     sys.exit(f"assertions: cannot read line of {path}: {line}")
                 continue
@@ -62,6 +68,8 @@ def complete(run):
         problems.append(f"{len(run['ram'])} of {RAMS} RAM wrappers reported a clock check")
     if len(run["hold"]) != HOLDS:
         problems.append(f"{len(run['hold'])} of {HOLDS} gated register groups reported a hold check")
+    if len(run["request"]) != REQUESTS:
+        problems.append(f"{len(run['request'])} of {REQUESTS} ring nodes reported a request check")
     if run["verdicts"] != ["BENCH PASS"] or run["last"] != "BENCH PASS":
         problems.append(f"the bench's verdict is {' '.join(run['verdicts']) or 'missing'}")
     return problems
@@ -150,6 +158,11 @@ def summary(arguments):
     print(f"FIGURE assertions_ram_write_cycles {sum(row[2] for row in ram_rows)}")
     print(f"FIGURE assertions_ram_write_edges {sum(row[3] for row in ram_rows)}")
     hold_rows = [row for scope_rows in hold.values() for row in scope_rows]
+    request_rows = [values for run in runs for values in run["request"].values()]
+    if sum(row[1] for row in request_rows) == 0:
+        sys.exit(f"assertions: the ring node raised no request in {len(runs)} runs")
+    print(f"FIGURE assertions_request_causes {sum(row[0] for row in request_rows)}")
+    print(f"FIGURE assertions_requests {sum(row[1] for row in request_rows)}")
     print(f"FIGURE assertions_hold_compared_cycles {sum(row[1] for row in hold_rows)}")
     print(f"FIGURE assertions_hold_loads {sum(row[2] for row in hold_rows)}")
     print(f"FIGURE assertions_hold_closed_cycles {sum(row[3] for row in hold_rows)}")
@@ -157,10 +170,11 @@ def summary(arguments):
         print(f"assertions: {scope} read {sum(row[1] for row in rows)} edges in {sum(row[0] for row in rows)} cycles, "
               f"write {sum(row[3] for row in rows)} edges in {sum(row[2] for row in rows)} cycles")
     kinds = {"drain_busy": "gate", "feeder_east": "feeder", "ram_stuck": "ram", "tag_on_take": "hold",
-             "state_no_credit": "hold"}
+             "state_no_credit": "hold", "request_idle": "request"}
     for name, paths in (("drain_busy", arguments.drain_busy), ("feeder_east", arguments.feeder_east),
                         ("ram_stuck", arguments.ram_stuck), ("tag_on_take", arguments.tag_on_take),
-                        ("state_no_credit", arguments.state_no_credit)):
+                        ("state_no_credit", arguments.state_no_credit),
+                        ("request_idle", arguments.request_idle)):
         kind = kinds[name]
         caught = [read_run(path) for path in paths]
         print(f"FIGURE assertions_{name}_failures {sum(failures(run, kind) for run in caught)}")
@@ -176,7 +190,7 @@ def main():
     one = commands.add_parser("verdict", help="judge one run")
     one.add_argument("log")
     one.add_argument("--status", type=int, required=True, help="exit status of the simulator")
-    one.add_argument("--expect", choices=["clean", "gate", "feeder", "ram", "hold"], required=True,
+    one.add_argument("--expect", choices=["clean", "gate", "feeder", "ram", "hold", "request"], required=True,
                      help="clean RTL, or the assertion that must catch the mutant")
     every = commands.add_parser("summary", help="figures over the runs")
     every.add_argument("--clean", nargs="+", required=True)
@@ -185,6 +199,7 @@ def main():
     every.add_argument("--ram-stuck", nargs="+", required=True)
     every.add_argument("--tag-on-take", nargs="+", required=True)
     every.add_argument("--state-no-credit", nargs="+", required=True)
+    every.add_argument("--request-idle", nargs="+", required=True)
     arguments = parser.parse_args()
     return verdict(arguments) if arguments.command == "verdict" else summary(arguments)
 

@@ -131,33 +131,6 @@ class zru_generator;
     tiles++;
   endfunction
 
-  // Blocks 0 to 7 go raw as in raw_tile and blocks 8 to 15 keep four planes, so that every tile sends seven beats
-  function void half_raw_tile();
-    logic [6:0] id[BLOCKS][6];
-    int raw_tenths[6] = '{5, 20, 35, 50, 65, 30};
-    int compressed_tenths[4] = '{5, 25, 45, 65};
-    int compressed_order[6] = '{0, 1, 2, 3, 1, 3};
-    int base;
-    int dzdy;
-
-    for (int b = 0; b < BLOCKS; b++) begin
-      base = random.range(18000, 30000);
-      dzdy = random.range(-20, 20) * 4096;
-      if (b < 8) begin
-        for (int p = 0; p < 6; p++)
-          id[b][p] = traffic.new_plane(tangent(b, raw_tenths[p], p == 5 ? base - 40 : base, dzdy, random.range(0, 65535)));
-      end else begin
-        for (int p = 0; p < 4; p++)
-          id[b][p] = traffic.new_plane(tangent(b, compressed_tenths[p], base, dzdy, random.range(0, 65535)));
-      end
-    end
-
-    for (int round = 0; round < 6; round++)
-      for (int b = 0; b < BLOCKS; b++)
-        traffic.record(id[b][b < 8 ? round : compressed_order[round]], b, '1, round == 5);
-    tiles++;
-  endfunction
-
   // one full-coverage record per block
   function void sparse_tile();
     for (int b = 0; b < BLOCKS; b++)

@@ -660,18 +660,12 @@ module zru_tb;
     end
   endtask
 
-  // The settings lose their validity only at a capture, and the ring node raises a request for one only after a
-  // ZCFG write or when the core becomes ready. Once busy has cleared, an empty link buffer must keep rs_cv_ready high.
   task automatic finish_run();
     wait_drained();
-    ring_settle();
     repeat (100) begin
       @(tick);
       if (wb_valid === 1'b1)
         fail($sformatf("cycle %0d: wb_valid with no block outstanding (block %0d)", cycle, wb_block));
-      if (rs_cv_ready !== 1'b1)
-        fail($sformatf("cycle %0d: rs_cv_ready %b with no record waiting, no ZCFG write pending and no reset",
-                       cycle, rs_cv_ready));
     end
     if (board.blocks_checked == 0)
       fail("no block record was checked");
@@ -850,22 +844,6 @@ module zru_tb;
     check_first_tile(32'hffff_0001);
     ring_settle();
     feed(2, 0);
-    wait_drained();
-
-    // Reset with an odd number of beats sent through every drain buffer since the last one. The reset before
-    // starts the count, and the record that it holds gets a screen tile of its own.
-    core_reset(4, '0, 0);
-    check_first_tile(32'hffff_0001);
-    generator.fill(traffic.new_plane(flat_plane(16'hffff)));
-    wait_links();
-    for (int b = 0; b < BLOCKS; b++)
-      leaves_form[b] = b < 8;
-    generator.half_raw_tile();
-    wait_drained();
-    $display("[%.3f ns] every drain buffer has sent 13 beats since the last reset", $realtime);
-    core_reset(4, '0, 0);
-    check_first_tile(32'hffff_0001);
-    feed(1, 2);
     finish_run();
   endtask
 

@@ -119,3 +119,12 @@ bind zru_ring_node zru_hold_check #(.WIDTH(20)) u_capture_hold (
   .load    ({offer_func, offer_clear, request_sync}),
   .value   ({func, clear, ack})
 );
+
+bind zru_ring_node zru_request_check u_request_check (
+  .ring_clk   (ring_clk),
+  .ring_rst_n (ring_rst_n),
+  .write_zcfg (write_zcfg),
+  .core_ready (core_ready),
+  .ready_seen (ready_seen),
+  .toggle     (toggle)
+);

@@ -28,7 +28,9 @@ buffer in lockstep with a copy gated as the text says (twelve seeds of
 200,000 cycles, with resets and random states loaded under ``scan_en``), and
 a copy with each enable term removed in turn, each of which differed. With
 this gate, rows F5 and K3 no longer describe the drain buffer, whose
-pointers, credit counter and write slot now run behind it. The fix column gives the change that the specification takes
+pointers, credit counter and write slot now run behind it. Rows V1 and V2
+come from the review of release 1.3's results and change the flow and the
+checks, not the design. The fix column gives the change that the specification takes
 for each. Work that changes the
 architecture later is reviewed the same way and its findings are added here.
 
@@ -620,3 +622,30 @@ that verification could read two ways. Testbench runs are named by their
      - risk
      - None in the RTL. The layout must meet setup at these enables at SS.
      - sign-off setup at SS of the top
+   * - V1
+     - The flow read the top's output ports 56 ps under sign-off's setup
+       slack at SS and 28 ps under its hold at FF, and repaired ends that
+       sign-off passed. Both read the same constraints, but the layout tool
+       takes a budget's reference register at its early arrival for setup
+       and its late one for hold, less a credit for the clock path that it
+       shares with the launching register, and sign-off's timer the other
+       way round with no credit.
+     - medium
+     - The flow sets each output budget that names a reference register
+       against the clock's edge, less that register's late arrival for
+       setup and its early one for hold at the corner read, as sign-off
+       counts it. The constraints are unchanged.
+     - ``make flow-vs-signoff`` (record Top area recovery, Output ports,
+       flow against sign-off)
+   * - V2
+     - Flat timing read hold at FF 2.7 ps under the top's hold with the
+       tiles' views. The hand-off constraints, which flat timing reads,
+       named one reference register for each clock, chosen at SS, which is
+       clocked 3.2 ps before the register that sign-off picks at FF. The
+       tiles' views agree with flat timing within 1 ps at every pin.
+     - medium
+     - The hand-off constraints are written once for each mode and corner,
+       each resolved with that corner's libraries, and flat timing reads
+       each corner's file.
+     - ``make flat-timing``, ``make -k check-views`` (record Releases, Flat
+       worst ends of release 1.3)

@@ -102,3 +102,11 @@ top-route-22,grt,-160.4,-5846.9,,5204,,
 top-route-22,final,9.2,0.0,5.2,0,0,
 tile-signoff-8,signoff,27.5,0.0,8.5,,0,4365
 top-signoff-10,signoff,8.3,0.0,5.2,,0,5332
+top-route-23,grt,-139.3,-5207.1,,5953,,
+top-route-23,final,7.9,0.0,5.6,0,0,
+top-route-24,grt,-205.6,-4975.2,,5742,,
+top-route-24,final,8.6,0.0,5.5,0,0,
+top-route-25,grt,-190.9,-39073.8,,5751,,
+top-route-25,final,11.5,0.0,5.3,0,0,
+top-route-26,grt,-197.3,-8325.2,,5965,,
+top-route-26,final,20.1,0.0,5.1,0,0,

@@ -734,7 +734,8 @@ flow ranks the registers by its own arrivals, and sign-off's nearest one
 is 0.8 ps later.
 
 The top was then laid out again from the clock tree stage on the same
-placement (``make THREADS=8 -o build/zru/place.odb top-route``). The same
+placement (``make THREADS=8 -o build/zru/place.odb top-route``, run
+``top-route-23``). The same
 command with the release's scripts gives the release's netlist again, bit
 for bit, so every difference below comes from the new reading:
 
@@ -791,3 +792,59 @@ views, flat timing and the own checks were not run. Flat timing
 (``make flat-timing``) and the tile's flow still read reference pins as
 the layout tool does, so their output ports stay pessimistic in the same
 way.
+
+Release 1.4 layouts
+-------------------
+
+Release 1.4 gates the clocks of the top's registers that load only on a
+transfer (specification, Clock gating) and reads the output budgets as
+sign-off does. Four layouts were run on the way, each from the floorplan
+but ``top-route-23``, with the tile of release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - first global route, tracks over
+     - its worst setup, failing ends
+     - final setup and hold (flow)
+   * - ``top-route-22``
+     - release 1.3
+     - 5,204, none short
+     - -160.4 ps, 143
+     - +9.2 ps, +5.2 ps
+   * - ``top-route-23``
+     - output budgets as sign-off reads them, from release 1.3's placement
+     - 5,953, none short
+     - -139.3 ps, 467
+     - +7.9 ps, +5.6 ps
+   * - ``top-route-24``
+     - first clock gates (drain buffer tags and write pointers, link input,
+       ring node)
+     - 5,742, none short
+     - -205.6 ps, 120
+     - +8.6 ps, +5.5 ps
+   * - ``top-route-25``
+     - both
+     - 5,751, none short
+     - -190.9 ps, 1,694
+     - +11.5 ps, +5.3 ps
+   * - ``top-route-26``
+     - both, and the drain buffers' state gates
+     - 5,965, none short
+     - -197.3 ps, 346
+     - +20.1 ps, +5.1 ps
+
+Every change moved the first global route's overflow up by 540 to 760
+tracks, the output budgets alone as much as the gates. The overflow stays
+at the raw-RAM pairs of columns 0 to 2, where the spine is short of tracks
+(floorplan, Routing budget at a raw-RAM pair). Summed over 20 um slices of
+the die, release 1.3 had 687 tracks over around column 0's pair, 647
+around column 1's and 3,862 around column 2's, and ``top-route-26`` 1,045,
+1,291 and 3,616. No new kind of net crowds the pairs: the clock nets' share
+of the overflowing edges' nets around column 1's pair is 5% in both runs,
+and the cells of each slice of the spine differ by some 100 either way
+between ``top-route-25`` and ``top-route-26``. Release 1.3's 5,204 tracks was one outcome of a
+spread that any change to the netlist or to repair shifts by about a tenth,
+and the target of not exceeding it is missed (record Releases).

@@ -71,8 +71,16 @@ module zru_drain_buffer
       assign slot_data[slot][64*lane +: 64] = lane_data;
     end
 
-    // keep the beat's block, form and length
-    logic tag_clk;
+    // Keep the beat's block, form and length. Each slot's tags are registers
+    // of their own, not elements of an array, because the two slots load on
+    // clocks of their own and an array written on two clocks reads as a
+    // memory.
+    logic       tag_clk;
+    logic [3:0] tag_block;
+    logic       tag_raw;
+    logic       tag_last;
+    logic [1:0] tag_words;
+    logic       tag_parity;
 
     zru_clock_gate u_tag_gate (
       .clk         (clk),
@@ -82,12 +90,18 @@ module zru_drain_buffer
     );
 
     always_ff @(posedge tag_clk) begin
-      slot_block[slot] <= dr_block;
-      slot_raw[slot] <= dr_raw;
-      slot_last[slot] <= dr_last;
-      slot_words[slot] <= write_lane;
-      slot_parity[slot] <= block_parity[dr_block[3]];
+      tag_block <= dr_block;
+      tag_raw <= dr_raw;
+      tag_last <= dr_last;
+      tag_words <= write_lane;
+      tag_parity <= block_parity[dr_block[3]];
     end
+
+    assign slot_block[slot] = tag_block;
+    assign slot_raw[slot] = tag_raw;
+    assign slot_last[slot] = tag_last;
+    assign slot_words[slot] = tag_words;
+    assign slot_parity[slot] = tag_parity;
 
     assign next_complete[slot] = (slot_complete[slot] & ~(head_take & (read_slot == slot[0])))
                                | (close_beat & (write_slot == slot[0]));

@@ -1,6 +1,181 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``8870f0b``. It lowers the unit's power by gating
+the clocks of the top's registers that load only on a transfer, and closes
+three findings of the review of release 1.3:
+
+* The drain buffers' beat tags (one gate a slot), write pointers and, behind
+  a third gate, slot flags, slot pointers, drain credits and block parity,
+  the link input's screen-tile state and read-cycle ID, and the ring node's
+  captured settings run on gated clocks (specification, Clock gating; design
+  review, K1 to K14). 341 flops that ran on the free clock now sit behind 35
+  new gates. A held plane-table read was the other candidate and was dropped
+  on its count: no read of the locked bench repeats the last one (record
+  Unit power).
+* The flow reads the top's output budgets as sign-off does (record Top area
+  recovery, Output ports, flow against sign-off; design review, V1).
+* The hand-off constraints are written for each corner, and flat timing
+  reads each corner's file (Flat worst ends of release 1.3 below; design
+  review, V2).
+* The README keeps the design, its status and one table of targets, and the
+  release narrative moved here.
+
+``make power-groups``, ``make power-counts``, ``make drain-tests`` and
+``make handoff-sdc`` are new. The link cases grew from six to eleven, and
+the bound assertions check every register behind the new gates against a
+shadow on the free clock and every ring node request against its cause.
+
+A fresh clone of it, with ``build`` linked to an empty folder, ran once,
+with ``THREADS=8``::
+
+  make signoff SIGNOFF_FLAGS=--record
+  make views
+  make -k check-views
+
+``make signoff`` ended with ``signoff: failed: signoff-top`` after about
+140 minutes, every other step passed (``own checks: all passed``), with the CI run of the same commit beside it (``.ci/run`` with an
+empty ``HOME`` passed in 21 minutes). The sign-off runs are
+``tile-signoff-9`` and ``top-signoff-11``; the top's layout is
+``top-route-27``. The tile came out identical to release 1.3: its
+synthesized netlist, routed DEF and routed netlist have the same SHA-256
+sums as a build of release 1.3's documents commit (``cdaacce``) on the same
+machine, and every sign-off figure of the tile equals 1.3's. Its hand-off
+constraints changed, one file a corner (design review, V2). ``make views``
+and ``make -k check-views`` were started in the same clone beside
+``make signoff`` once the top's layout existed. ``make views`` ended with
+every view of both levels in ``build/handoff``, and ``make -k check-views``
+with ``check views: all passed``: each Liberty view agrees with its routed
+layout within 0.42 ps at the tile and 1.38 ps at the top, against 2 ps.
+
+::
+
+  SIGNOFF PASS zru_tile: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, faults, record
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 3 pins over; worst clkbuf_leaf_8__10490_/A 0.3274 ns
+        (at most 0.32), clkbuf_leaf_6__10490_/A 0.3273 ns (at most 0.32)
+  PASS  slack        42 of 42 items passed
+  PASS  ir           2 of 2 items passed
+  FAIL  clocks       13 of 16 items passed
+        fail port_skew/func/SS/clk: 0.11265 ns (at most 0.0444),
+        u_wb_stage_2.u_south_buffer.g_slot[0].g_lane[1].lane_data[41]$_DFF_P_/CLK
+        at 0.5833, mean 0.4707; 26 of 8471 port registers over
+  PASS  drc          3 of 3 items passed
+  OPEN  goals        1 of 2 items passed
+  SIGNOFF FAIL zru (not signed off): 26 passed; failed: clocks, electrical;
+  open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Two earlier release runs were stopped. The first, of ``1d79c69``, ran a
+bench that the previous commit had changed, which the lock check refused:
+the bench is locked, so the two mutants that it was changed for got tests
+of their own instead (``make drain-tests`` and the request check; record
+Verification, Mutants). The second, of ``2341a7a``, passed the tile, and
+its top failed sign-off's RTL check alone: the drain buffer's beat tags, an
+array written on two gated clocks, read there as a memory. Its layout was
+``top-route-26`` bit for bit. Commit ``8870f0b`` keeps the tags in
+registers of their own, and the RTL check passes on it. Neither run's
+reports were kept, so they have no row in the run table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - top setup at SS and hold at FF, with the tiles' views
+     - +8.3 ps, +5.2 ps
+     - +11.0 ps, +5.5 ps
+   * - flat timing, setup at SS and hold at FF, both modes
+     - +9.2 ps, +2.5 ps
+     - +11.1 ps, +5.6 ps
+   * - whole unit with its RAMs, quarter coverage and idle
+     - 40.5%, 8.2%
+     - 40.3%, 7.8%
+   * - standard cells, quarter coverage and idle
+     - 34.3%, 7.3%
+     - 34.0%, 6.8%
+   * - standard cells at full load
+     - 65.53 mW
+     - 65.23 mW
+   * - placed top cells (make cell-classes total)
+     - 27,153 (26,969)
+     - 29,811 (29,627)
+   * - setup and hold buffers at the top
+     - 6,121 and 835
+     - 8,980 and 555
+   * - first global route of the top
+     - 5,204 tracks on 4,141 edges, none short
+     - 21,683 tracks on 13,391 edges, none short
+   * - clock slew at TT, port-register skew
+     - 51.1 ps, 26.8 ps
+     - 41.4 ps; 112.7 ps at 26 registers, **fail**
+   * - static IR drop of the top
+     - 1.44%
+     - 1.32% (9.2 mV at writeback stage 2's tap)
+   * - scan chains
+     - 30 x 282-283 and 1 x 88, all flushed
+     - 30 x 282-283 and 1 x 88, all 191 flushed
+   * - flow against sign-off, worst end of each group
+     - within 1.1 ps but the output ports (56 and 28 ps) and the
+       writeback stages' hold (6 ps)
+     - every group within 0.2 ps (met)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - slack
+     - start
+     - end
+   * - func, SS, setup
+     - +11.1 ps
+     - ``scan_en``
+     - ``u_wb_stage_2.u_north_buffer.g_slot[0].g_lane[3].lane_data[44]``
+   * - func, FF, hold
+     - +5.6 ps
+     - ``u_wb_stage_2.u_south_buffer.g_slot[0].g_lane[1].lane_data[37]``
+     - ``u_wb_stage_2.u_south_buffer.g_slot[0].g_lane[1].lane_data[22]``
+   * - shift, SS, setup
+     - +707.7 ps (ring crossing bound)
+     - ``u_ring_node.request``
+     - ``u_ring_node.u_request_sync.meta``
+   * - shift, FF, hold
+     - +5.6 ps
+     - as func
+     - as func
+   * - func and shift, SS, hold
+     - +5.9 ps
+     - ``u_plane_ram_1.u_macro``
+     - ``u_link_in.g_entry[0].coeff[74]``
+   * - func, FF, setup
+     - +163.0 ps
+     - ``scan_en``
+     - ``u_tile_4/u_slot_store.g_store[1].g_slot[3].u_slot.dzdx[15]``
+
+These are the flat worst ends of the release, each corner read with its own
+hand-off constraints. Flat timing and sign-off now agree on the top's
+worst ends within 0.1 ps (+11.1 against +11.0 ps at setup, +5.6 against
++5.5 ps at hold), where release 1.3's flat hold read 2.7 ps under.
+
+The top fails two checks, both on one branch of the clock tree. The gate of
+lane 1 of slot 0 in writeback stage 2's south drain buffer clocks 64 flops,
+which placement spread over 80 um of the spine (x = 240 to 319 um). The
+tree builder hung ten leaf buffers on one root buffer beside the gate, and
+the far leaves' inputs see 327 ps of slew against the limit of 320 ps, and
+26 of the flops behind them arrive 112.7 ps after the mean, where the bound
+is 44.4 ps. Release 1.3's layout passed both checks with the same gate and
+flops, and the trial layouts of release 1.4 were not signed off. The release is therefore not signed off
+at the top. The fix is a scripted step on the routed top, or before the
+tree, that splits that branch: a second root buffer for the far leaves, or
+a placement region that keeps each lane's flops beside their gate. It was
+not made in this release, because the sign-off run, the power runs and the
+own checks take about two hours and the session ended first.
+
 Release 1.3
 -----------
 

@@ -110,3 +110,7 @@ top-route-25,grt,-190.9,-39073.8,,5751,,
 top-route-25,final,11.5,0.0,5.3,0,0,
 top-route-26,grt,-197.3,-8325.2,,5965,,
 top-route-26,final,20.1,0.0,5.1,0,0,
+top-route-27,grt,-258.7,-7703.1,,21683,,
+top-route-27,final,11.0,0.0,5.6,0,0,
+tile-signoff-9,signoff,27.5,0.0,8.5,,0,4365
+top-signoff-11,signoff,11.0,0.0,5.5,,0,5311

@@ -848,3 +848,20 @@ and the cells of each slice of the spine differ by some 100 either way
 between ``top-route-25`` and ``top-route-26``. Release 1.3's 5,204 tracks was one outcome of a
 spread that any change to the netlist or to repair shifts by about a tenth,
 and the target of not exceeding it is missed (record Releases).
+
+The release's RTL (commit ``8870f0b``) keeps each drain buffer slot's beat
+tags in registers of their own instead of array elements, which sign-off's
+RTL check needs (record Releases). Synthesis gives the same cells as for
+``top-route-26`` (17,819, 8,563 flops, 140 clock gates) under other names,
+and the release's layout, ``top-route-27``, placed them differently. Its
+first global route overflowed by 21,683 tracks on 13,391 edges, none short,
+four times ``top-route-26``'s, on the same raw-RAM pairs and now also
+along the spine between columns 0 and 1, and the worst setup there was
+-258.7 ps with 144 failing ends (``doc/images/zru_congestion.png``, drawn
+from ``top-route-27`` by ``make congestion-picture``). Repair then took 8,980 setup buffers
+against 6,309, and the top came to 29,627 cells against 26,855. Detailed
+routing ended clean and the flow's final slack was +11.0 ps at setup and
++5.6 ps at hold. That a renaming alone moves the overflow by a factor of
+four shows how narrow the spine at the raw-RAM pairs is. Both release
+targets on the top's cells and on the first global route are missed
+(``zru_top_cells``, ``zru_first_route_overflow``).

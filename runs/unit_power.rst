@@ -365,6 +365,243 @@ and the load that the free clock tree no longer drives once those flops
 hang behind gates, which the layout has to show. The drain buffers carry
 0.42 mW of the 0.56 mW, in 36 free flops of each of the eight buffers.
 
+The change and its figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three attempts were made, in this order:
+
+#. The held plane-table read was dropped on its count before any RTL was
+   written: it would skip none of the 2,016 reads of the two windows.
+#. Clock gates on the registers that the counts showed idle: the drain
+   buffers' beat tags (one gate a slot) and write pointers, the link
+   input's screen-tile state and read-cycle ID, and the ring node's
+   captured settings, 253 flops behind 27 new gates (``top-route-24``).
+#. A further gate in each drain buffer on its last 11 free flops, the slot
+   flags, slot pointers, drain credits and block parity, 88 flops behind 8
+   gates (``top-route-26``). With it no drain buffer register is left on the
+   free clock.
+
+Each ran ``make power-unit`` on its routed top, with the routed tile of
+release 1.3 in every tile (whole unit with its RAMs, TT, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (``top-route-22``)
+     - first gates (``top-route-24``)
+     - all gates (``top-route-26``)
+   * - standard cells, full load
+     - 65.53
+     - 65.16
+     - 65.00
+   * - standard cells, quarter coverage
+     - 22.48 (34.3%)
+     - 22.13 (34.0%)
+     - 21.99 (33.8%)
+   * - standard cells, idle
+     - 4.76 (7.3%)
+     - 4.54 (7.0%)
+     - 4.31 (6.6%)
+   * - whole unit, full load
+     - 74.03
+     - 73.65
+     - 73.50
+   * - whole unit, quarter coverage
+     - 29.97 (40.5%)
+     - 29.62 (40.2%)
+     - 29.48 (40.1%)
+   * - whole unit, idle
+     - 6.05 (8.2%)
+     - 5.83 (7.9%)
+     - 5.60 (7.6%)
+
+The gates remove 0.53 mW at full load, 0.49 mW at quarter coverage and
+0.45 mW idle, close to the counts' bound of 0.56 mW and in every window
+alike, as a clock saving must be. The whole unit's quarter share falls from
+40.5% to 40.1%, 0.08 mW at quarter coverage short of the target of 40%,
+which stays open (``zru_unit_power_quarter``). The standard cells give back
+no full-load power: 65.00 mW against 65.53 mW.
+
+The release run of 1.4 (``top-route-27``, the same logic as
+``top-route-26`` under other register names, placed differently, with
+2,700 more setup buffers; record Top area recovery) gave 65.23 mW of
+standard cells at full load, 22.19 mW (34.0%) at quarter coverage and
+4.47 mW (6.8%) idle, and the whole unit 73.73 mW, 29.68 mW (40.3%) and
+5.76 mW (7.8%). The extra repair buffers cost 0.23 mW at full load and
+0.20 mW at quarter coverage against ``top-route-26``, so the release's
+share is 40.3%, and 40.1% remains the best that the gates gave.
+
+``make power-groups`` splits the change by group, before (release 1.3's
+baseline) and after (``top-route-26``, all gates). Cells count registers
+and logic together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - cells, before / after
+     - full, before
+     - full, after
+     - quarter, before
+     - quarter, after
+     - idle, before
+     - idle, after
+   * - plane RAM reads
+     - 2 / 2
+     - 3.035
+     - 3.035
+     - 3.034
+     - 3.034
+     - 0.000
+     - 0.000
+   * - plane RAM writes
+     - 2 / 2
+     - 2.147
+     - 2.147
+     - 2.147
+     - 2.147
+     - 0.000
+     - 0.000
+   * - plane RAM leakage
+     - 2 / 2
+     - 0.258
+     - 0.258
+     - 0.258
+     - 0.258
+     - 0.258
+     - 0.258
+   * - raw RAMs
+     - 8 / 8
+     - 3.057
+     - 3.057
+     - 2.054
+     - 2.054
+     - 1.031
+     - 1.031
+   * - top clock tree
+     - 878 / 1,284
+     - 2.155
+     - 2.369
+     - 2.143
+     - 2.355
+     - 1.569
+     - 1.689
+   * - link input
+     - 1,629 / 1,607
+     - 0.507
+     - 0.423
+     - 0.512
+     - 0.427
+     - 0.128
+     - 0.061
+   * - feeders
+     - 2,044 / 2,044
+     - 0.600
+     - 0.542
+     - 0.611
+     - 0.551
+     - 0.018
+     - 0.018
+   * - writeback stages and drain buffers
+     - 12,187 / 11,902
+     - 1.698
+     - 1.235
+     - 1.320
+     - 0.871
+     - 0.530
+     - 0.071
+   * - output stage
+     - 1,647 / 1,619
+     - 0.284
+     - 0.244
+     - 0.185
+     - 0.156
+     - 0.006
+     - 0.005
+   * - ring node
+     - 385 / 365
+     - 0.083
+     - 0.043
+     - 0.083
+     - 0.043
+     - 0.083
+     - 0.043
+   * - other
+     - 244 / 241
+     - 0.045
+     - 0.042
+     - 0.045
+     - 0.042
+     - 0.032
+     - 0.031
+   * - hold buffers
+     - 835 / 446
+     - 0.026
+     - 0.012
+     - 0.026
+     - 0.014
+     - 0.000
+     - 0.000
+   * - repair buffers
+     - 6,472 / 6,725
+     - 1.271
+     - 1.216
+     - 0.968
+     - 0.940
+     - 0.055
+     - 0.055
+   * - port buffers
+     - 818 / 792
+     - 0.078
+     - 0.082
+     - 0.040
+     - 0.039
+     - 0.004
+     - 0.002
+   * - scan-enable buffers
+     - 14 / 14
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+   * - tiles (8)
+     - 209,880 / 209,880
+     - 58.785
+     - 58.791
+     - 16.549
+     - 16.550
+     - 2.335
+     - 2.335
+   * - whole unit
+     - 
+     - 74.030
+     - 73.497
+     - 29.975
+     - 29.483
+     - 6.050
+     - 5.599
+
+The gated registers save 0.43 mW in the writeback stages and drain
+buffers at full load, 0.09 mW in the link input and 0.04 mW in the ring
+node, and a little in the output stage and the repair buffers. The top's
+clock tree takes 0.21 mW of that back: the tree builder gave each new gated
+net a tree of its own, so the tree grew from 878 to 1,284 cells, and the 35
+new gates add their clock pins to the free tree, which rose from 1.57 to
+1.69 mW idle. Driving the small gated nets straight from their gates would
+return most of that, within the clock slew limit, and is the first
+candidate for a later release.
+
+What limits the share is power that does not follow coverage: the plane
+RAMs' 5.18 mW, which every record's read and every setup's write draw, the
+free clock tree's 1.57 mW to the tiles, the RAM gates and the clock gates,
+and the tiles' own clocks. Candidates left for a later release are smaller
+RAM clock gates (the 20 ``ICGx8DC`` cells, about 0.07 mW by their views'
+pin capacitance and clock energy) and a gate on the ring node's free
+registers (about 0.02 mW). Neither was built or run.
+
 Check on a bad input
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -388,8 +625,8 @@ What was not run
 
 * The synthesized gates' unit is inferred from their connections and is
   not in the netlist. Only the registers and clock gates are named.
-* The bound for the clock gates comes from the counts and the idle window,
-  not from a layout with the gates. No RTL was changed.
+* The bound for the clock gates comes from the counts and the idle window
+  of release 1.3. The layouts with the gates give the figures above.
 * The counts come from the RTL, the power from the routed netlists. Their
   reads, writes and windows agree, but the RTL has the two flops that
   synthesis drops.

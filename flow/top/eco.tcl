@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
+source flow/top/query.tcl
 
 read_db $results/drt.odb
 set ::clock_tree_built 1
@@ -14,6 +15,55 @@ foreach lib [concat $::env(FAST_LIBS) $::env(FLOW_MACRO_FAST_LIBS)] {
 }
 set_dont_use $::env(DONT_USE)
 define_corner_scenes
+
+# Route again, and first, each clock net that the router sent far round the
+# crowded spine, at most half as long again as the box of its pins and
+# 10 um, on the clock layers. In release 1.4 the root net of one drain buffer
+# lane's gated branch, whose pins span 80 x 20 um, ran 402 um over the south
+# tiles: its leaf buffers took a 327 ps edge, over the cells' limit of
+# 320 ps, and the lane's registers their clock 113 ps after the mean of the
+# port registers, where sign-off allows 44 ps. The next longest clock net
+# against its box ran 2.4 times the box and 10 um (runs/top_cts.rst).
+# Routing all 1,364 clock nets first from the global route instead left 38
+# routing markers that three passes of the detailed router did not clear.
+set detoured [detoured_clock_nets 2.5]
+if {[llength $detoured] > 0} {
+    global_route -start_incremental
+    foreach net $detoured {
+        hook_route_nets [get_nets [$net getName]] $clock_layers [expr {1.5 * [pin_box_length $net] + 10}]
+        odb::dbWire_destroy [$net getWire]
+        # Take a sink off the net and back, so that the incremental route
+        # takes the net up again
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} {
+                $pin disconnect
+                $pin connect $net
+                break
+            }
+        }
+    }
+    global_route -end_incremental
+    connect_supplies
+    for {set pass 1} {$pass <= $route_passes} {incr pass} {
+        detailed_route -output_drc $results/reports/eco_violations.rpt \
+            -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
+        drt::check_drc -output_file $results/reports/eco_check.rpt
+        set report [open $results/reports/eco_check.rpt]
+        set markers [regexp -all {violation type} [read $report]]
+        close $report
+        puts "eco: $markers routing markers after pass $pass of the clock nets' new routes"
+        if {$markers == 0} {
+            break
+        }
+    }
+    foreach net $detoured {
+        if {[$net getWire] eq "NULL"} {
+            error "eco: clock net [$net getName] has no route"
+        }
+        puts [format "eco: clock net %s now routed %.1f um" [$net getName] \
+            [expr {double([[$net getWire] getLength]) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+    }
+}
 
 # Time the routed wires. Extraction refuses a layout whose accepted routing
 # markers short two nets, and the routed repair is then skipped, so that the
@@ -42,20 +92,35 @@ if {$extracted} {
 }
 
 # Find the clock buffers that leave a register's clock pin slower than the
-# bound, which stands for sign-off's 60 ps at the typical corner
-proc slow_clock_drivers {bound} {
+# bound, which stands for sign-off's 60 ps at the typical corner, or an
+# input of the tree itself, a buffer's or a clock gate's, slower than the
+# second bound
+proc slow_clock_drivers {bound {tree_bound 0}} {
     set drivers {}
+    set pins {}
     foreach pin [get_pins -hierarchical */CLK] {
-        if {![get_property $pin is_register_clock] || [get_property $pin slew_max] <= $bound} {
-            continue
+        if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $bound} {
+            lappend pins $pin
         }
+    }
+    if {$tree_bound > 0} {
+        foreach pin [get_pins -hierarchical *] {
+            if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]
+                    && ![get_property $pin is_register_clock]
+                    && ![get_property [get_cells -of_objects $pin] is_macro]
+                    && [get_property $pin slew_max] > $tree_bound} {
+                lappend pins $pin
+            }
+        }
+    }
+    foreach pin $pins {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             lappend drivers [get_name [get_cells -of_objects $driver]]
         }
     }
     return [lsort -unique $drivers]
 }
-set slow_drivers [slow_clock_drivers $clock_slew_bound]
+set slow_drivers [slow_clock_drivers $clock_slew_bound $clock_net_slew_bound]
 
 # Split a leaf buffer's sinks across the longer side of their box, and give
 # the half that holds the slowest sink a buffer of its own on the same input
@@ -128,13 +193,20 @@ proc sink_span {inst} {
 # buffers. Where its sinks spread wider than a leaf should, or it has no
 # larger size, its sinks are split between two buffers instead, since the
 # wire and not the driver then sets the slew, and a larger driver only
-# looked faster on the wires that the resizing had taken out.
+# looked faster on the wires that the resizing had taken out. A clock gate
+# that leaves its tree's first buffers too slow takes the next drive of the
+# gate: in the routed layout of release 1.4, splitting the root of one
+# drain buffer lane's branch in three left the ICGx1 driving three BUFx16f
+# inputs over the tree's bound.
 set leaf_span 15
 if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_margin * 1e-12
         || [llength $slow_drivers] > 0} {
     global_route -start_incremental
     set db [ord::get_db]
     set sizes [concat $clock_buffers $clock_trunk_cell]
+    # Drives of the kit's clock gates that a slow gate may take, the same
+    # function and pins as the ICGx1 that synthesis instantiates
+    set gate_drives {1 2 3 4 5}
     while {[llength $slow_drivers] > 0} {
         set resized 0
         foreach name $slow_drivers {
@@ -143,6 +215,23 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
                 error "eco: clock driver $name is not in the database"
             }
             set master [[$inst getMaster] getName]
+            if {[regexp {^ICGx(\d+)_(ASAP7_75t_\w+)$} $master -> drive flavour]} {
+                set next ""
+                foreach size [lsort -integer $gate_drives] {
+                    if {$size > $drive} {
+                        set next ICGx${size}_$flavour
+                        break
+                    }
+                }
+                if {$next eq "" || [$db findMaster $next] eq "NULL"} {
+                    puts "eco: clock gate $name ($master) has no larger size, and stays"
+                    continue
+                }
+                $inst swapMaster [$db findMaster $next]
+                puts "eco: clock gate $name from $master to $next"
+                incr resized
+                continue
+            }
             set index [lsearch $sizes $master]
             if {$index < 0} {
                 puts "eco: clock driver $name ($master) is no tree buffer, and stays"
@@ -160,7 +249,7 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
         if {$resized == 0} {
             break
         }
-        set slow_drivers [slow_clock_drivers $clock_slew_bound]
+        set slow_drivers [slow_clock_drivers $clock_slew_bound $clock_net_slew_bound]
     }
     if {$setup_slack < $routed_setup_margin * 1e-12} {
         repair_timing -setup -setup_margin $routed_setup_margin

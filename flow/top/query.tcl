@@ -168,3 +168,45 @@ proc time_tiles_early {} {
     set_clock_latency [expr {-$latency}] $pins
     puts [format "placement: %d tile clock pins timed %.1f ps early" [llength $pins] $latency]
 }
+
+# Half perimeter in microns of the box of a net's pins and ports
+proc pin_box_length {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+        set box [$pin getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach port [$net getBTerms] {
+        set box [$port getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] < 4} {
+        return 0
+    }
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# Clock nets whose routed wire is longer than a multiple of the box of their
+# pins and 10 um
+proc detoured_clock_nets {ratio} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set length [expr {double([[$net getWire] getLength]) / $dbu}]
+        set box [pin_box_length $net]
+        if {$length > $ratio * ($box + 10)} {
+            puts [format "clock net %s routed %.1f um for a box of %.1f um" [$net getName] $length $box]
+            lappend nets $net
+        }
+    }
+    return $nets
+}

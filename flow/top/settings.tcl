@@ -109,6 +109,13 @@ set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_
 # one), so 55 ps leaves some 10% at the typical corner.
 set clock_slew_bound 55
 
+# Slew bound at the slow corner on the tree's own inputs (buffers and clock
+# gates) in the routed repair. Sign-off holds them to the cells' limit of
+# 320 ps. In the routed layout of release 1.4 every such input but those of
+# one detoured branch (310 to 327 ps) took at most 120 ps, the trunk's and
+# the plane RAM gates' inputs from 100 to 120 ps.
+set clock_net_slew_bound 150
+
 # Tile columns that take their clock a buffer later, and that buffer
 set tile_clock_late_columns {0 3}
 set tile_clock_late_cell BUFx4f_ASAP7_75t_L

@@ -457,6 +457,20 @@ forward flag with 60 ps to spare, and the read data reaches the first feeder
 stage with 548 ps against 402 ps before (``top-route-20`` against
 ``top-route-17``, the flow's own extraction at SS).
 
+The routed repair (``flow/top/eco.tcl``) first routes again each clock net
+that the router sent longer than 2.5 times the box of its pins and 10 um,
+bounded to 1.5 times the box and 10 um on M4 to M7 and routed ahead of the
+signals. In the crowded spine of release 1.4 the root of one drain buffer
+lane's gated branch had gone 402 um round over the south tiles for a
+98 um box, which left the lane's 64 registers 113 ps after the mean clock
+arrival and its leaf buffers' inputs at 327 ps of slew; rerouted, it runs
+165 um. Routing every clock net first from the global route instead left
+the detailed router with shorts that it did not clear (record Top clock
+tree). The repair then sizes up or splits any clock buffer that leaves a
+register clock pin over 55 ps at SS, and any buffer or clock gate whose
+tree inputs see over 150 ps; the tree's inputs otherwise stay under
+120 ps.
+
 ``ring_clk`` has its own small tree at the ring node, with 15 ps of skew.
 
 Scan enable

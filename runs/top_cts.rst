@@ -123,3 +123,80 @@ wires: in ``top-route-2`` the same path went from +7.1 ps at the tree to
 nearly all on input ports. Their delay counts from a reference register on
 another tap, with no common clock path to take the 5% derates back, so each
 input needs about 45 ps of hold at the fast corner.
+
+Detoured gated root, release 1.4
+--------------------------------
+
+The release run of ``8870f0b`` (``top-signoff-11``, layout ``top-route-27``)
+failed two checks on one branch of the tree::
+
+  fail port_skew/func/SS/clk: 0.11265 ns (at most 0.0444),
+       u_wb_stage_2.u_south_buffer.g_slot[0].g_lane[1].lane_data[41]$_DFF_P_/CLK
+       at 0.5833, mean 0.4707; 26 of 8471 port registers over
+  fail slew/func/SS: 3 pins over; worst clkbuf_leaf_8__10490_/A 0.3274 ns
+       (at most 0.32), clkbuf_leaf_6__10490_/A 0.3273 ns (at most 0.32)
+
+The gate of that lane (``ICGx1``) drives one ``BUFx16f`` root beside it,
+which drives ten leaf buffers spread from x = 240 to 319 um and y = 73 to
+92 um, a box of 97.9 um half perimeter. The routed database showed the
+cause: the root net ``clknet_0__10490_`` was routed 401.9 um, 186 um of it
+on M7 and 200 um on M6, with its route reaching down to y = 27 um over the
+south tiles, where the same root net of the neighbouring lane, with a box
+of the same size, was routed 140.5 um. The global router had reported
+``Disabled NDR (to reduce congestion)`` for that net alone, in the release's
+crowded spine (21,683 tracks over at the first global route, tightest at
+writeback stage 2). Of the top's 1,364 clock nets, no other was routed
+longer than 2.4 times the box of its pins and 10 um. The flow's own
+reports had shown the lane at 626 ps of insertion at SS against some 470 ps,
+but no step acted on it: the routed repair bounded only the slew at
+register clock pins (55 ps), and the leaves' outputs were sharp.
+
+Four trials on that layout followed, each from the release's routed or
+placed database, with ``signoff run --only slack,clocks,electrical`` on the
+result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - ``top-route-28``
+     - routed repair also bounds the slew at the tree's own inputs (buffers
+       and clock gates) to 150 ps at SS; six threads
+     - the root split in three ``BUFx16f`` on the ``ICGx1``, which then left
+       their inputs slow. Electrical passes; port skew fails, 100.2 ps at SS
+       and 61.1 ps at TT on all 64 of the lane's registers; setup +10.4 ps,
+       hold +5.7 ps
+   * - ``top-route-29``
+     - every clock net routed first from the global route, at most 1.25
+       times its box and 10 um; eight threads
+     - first global route 22,189 tracks on 13,607 edges (21,683 on 13,391
+       before); detailed routing left 88 markers and 38 after three passes,
+       shorts on M7 at the raw-RAM pairs of columns 0 and 2; extraction
+       refused the layout (62 faults), stopped
+   * - ``top-route-30``
+     - as ``top-route-28``, and a slow clock gate takes the next drive;
+       six threads
+     - the gate went to ``ICGx3``; the lane's registers at +23 ps from the
+       mean. All three checks pass, but setup fell to +5.06 ps
+       (``scan_en`` to the lane's ``SE`` pins), under the release's target
+       of +5.2 ps; port skew 43.3 ps at writeback stage 0's north slot 0
+       lane 2
+   * - ``top-route-31``
+     - as ``top-route-30``, and first the routed repair routes again each
+       clock net routed over 2.5 times its box and 10 um, bounded to 1.5
+       times the box and 10 um and routed first; eight threads, as the
+       release
+     - the root net rerouted at 165.3 um, no routing marker; routed setup
+       -44.8 ps before the repair, as the lane's capture paths lost the late
+       clock, and +10.9 ps after it; hold +5.7 ps; port skew 43.8 ps at most
+       (the same stage 0 lane, untouched); no slew over; 29,625 cells
+
+The repair of ``top-route-31`` went into the flow (``flow/top/eco.tcl``).
+No other net met the detour bound, and no tree input the slew bound, once
+the root was rerouted; the slew bound and the gate sizes stay as a second
+line. Writeback stage 0's north slot 0 lane 2, 43.8 ps after the mean
+against 44.4 ps, is the closest register group to the skew bound in both
+the release's layout and the repaired one: its gate and tree are the tree
+builder's, and nothing in the routed repair moves them.

@@ -74,8 +74,8 @@ side gains or loses the difference. In the routed top the mean arrival of
 ``clk`` at the top's registers, midway between early and late, lies 444 ps
 after the edge at its pin at the slow corner and 258 ps at the fast one
 in release 1.3 (``top-route-22``, signed off as ``top-signoff-10``), and
-470 and 280 ps in the release run of 1.4 (``top-route-27``), whose top
-is not signed off. The figure moves with every layout, so balance your
+470 and 280 ps in release 1.4 (``top-route-32``, ``top-signoff-12``).
+The figure moves with every layout, so balance your
 tree against the views that you receive, whose constraints name the
 reference register. The tiles' registers run about 15 ps behind the top's.
 Flat timing counts the budgets from the same reference register as the
@@ -402,11 +402,11 @@ the drop in your package and bumps comes on top.
    * - inside a tile
      - 1%
      - 0.32%
-     - ``tile-signoff-9``
+     - ``tile-signoff-10``
    * - top, worst point, at the clock tap of writeback stage 2
      - 2%
-     - 1.32% (9.2 mV; release 1.3: 1.44%)
-     - ``top-signoff-11``
+     - 1.32% (9.25 mV; release 1.3: 1.44%)
+     - ``top-signoff-12``
 
 Sign-off counts each RAM at its typical view's internal power over the
 workload, which follows its gated clocks, plus the specification's 1.0 mW

@@ -4,7 +4,7 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 is commit ``8870f0b``. It lowers the unit's power by gating
+Release 1.4 is commit ``672f103``. It lowers the unit's power by gating
 the clocks of the top's registers that load only on a transfer, and closes
 three findings of the review of release 1.3:
 
@@ -23,6 +23,10 @@ three findings of the review of release 1.3:
   review, V2).
 * The README keeps the design, its status and one table of targets, and the
   release narrative moved here.
+* The top's routed repair routes again a clock net that the router sent far
+  round the spine, and bounds the slew at the clock tree's own inputs
+  (record Top clock tree, Detoured gated root). The first release run, of
+  ``8870f0b``, failed sign-off on such a net (below).
 
 ``make power-groups``, ``make power-counts``, ``make drain-tests`` and
 ``make handoff-sdc`` are new. The link cases grew from six to eleven, and
@@ -36,39 +40,67 @@ with ``THREADS=8``::
   make views
   make -k check-views
 
-``make signoff`` ended with ``signoff: failed: signoff-top`` after about
-140 minutes, every other step passed (``own checks: all passed``), with the CI run of the same commit beside it (``.ci/run`` with an
-empty ``HOME`` passed in 21 minutes). The sign-off runs are
-``tile-signoff-9`` and ``top-signoff-11``; the top's layout is
-``top-route-27``. The tile came out identical to release 1.3: its
-synthesized netlist, routed DEF and routed netlist have the same SHA-256
-sums as a build of release 1.3's documents commit (``cdaacce``) on the same
-machine, and every sign-off figure of the tile equals 1.3's. Its hand-off
-constraints changed, one file a corner (design review, V2). ``make views``
-and ``make -k check-views`` were started in the same clone beside
-``make signoff`` once the top's layout existed. ``make views`` ended with
-every view of both levels in ``build/handoff``, and ``make -k check-views``
-with ``check views: all passed``: each Liberty view agrees with its routed
-layout within 0.42 ps at the tile and 1.38 ps at the top, against 2 ps.
+``make signoff`` ended with ``signoff: every step passed`` after about
+135 minutes (``own checks: all passed``). The CI run of ``42fdcbd``, which
+adds the trials' records to the release commit, passed beside it
+(``.ci/run`` with an empty ``HOME``, 1,120 s). The sign-off runs are
+``tile-signoff-10`` and ``top-signoff-12``; the top's layout is
+``top-route-32``. ``make views`` and ``make -k check-views`` ran in the same
+clone beside ``make signoff`` once the top's layout existed, and ended with
+every view of both levels in ``build/handoff`` and ``check views: all
+passed``: each Liberty view agrees with its routed layout within 0.42 ps at
+the tile and 1.37 ps at the top, against 2 ps.
 
 ::
 
   SIGNOFF PASS zru_tile: 27 passed; not applicable: frozen, macros, antenna,
   rebuilt, levels, faults, record
 
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  goals        1 of 2 items passed
+        fail die_area_um2: 74209 (at most 66600)
+  SIGNOFF OPEN zru (not signed off): 28 passed; open: goals; not applicable:
+  frozen, antenna, rebuilt, faults, record
+
+The tile came out identical to releases 1.3 and 1.4's first run: its
+synthesized netlist, routed DEF and routed netlist have the same SHA-256
+sums as a build of release 1.3's documents commit (``cdaacce``) on the same
+machine, and every sign-off figure of the tile equals 1.3's. Its hand-off
+constraints changed, one file a corner (design review, V2). The top's
+synthesized netlist and its placed, clock tree and globally routed DEFs
+have the same sums as the first release run's (``top-route-27``); only the
+routed repair differs, and its routed DEF has the same sum as the trial
+``top-route-31``.
+
+First release run
+~~~~~~~~~~~~~~~~~
+
+The first release run, of ``8870f0b`` (``tile-signoff-9``,
+``top-signoff-11``, layout ``top-route-27``), ran the same three commands in
+a fresh clone. ``make signoff`` ended with ``signoff: failed:
+signoff-top``; every other step passed, ``make views`` and ``make -k
+check-views`` passed, and ``.ci/run`` passed in 21 minutes. The tile passed
+as above. The top failed two checks on one branch of the clock tree::
+
   FAIL  electrical   7 of 13 items passed
         fail slew/func/SS: 3 pins over; worst clkbuf_leaf_8__10490_/A 0.3274 ns
         (at most 0.32), clkbuf_leaf_6__10490_/A 0.3273 ns (at most 0.32)
-  PASS  slack        42 of 42 items passed
-  PASS  ir           2 of 2 items passed
   FAIL  clocks       13 of 16 items passed
         fail port_skew/func/SS/clk: 0.11265 ns (at most 0.0444),
         u_wb_stage_2.u_south_buffer.g_slot[0].g_lane[1].lane_data[41]$_DFF_P_/CLK
         at 0.5833, mean 0.4707; 26 of 8471 port registers over
-  PASS  drc          3 of 3 items passed
-  OPEN  goals        1 of 2 items passed
   SIGNOFF FAIL zru (not signed off): 26 passed; failed: clocks, electrical;
   open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The gate of lane 1 of slot 0 in writeback stage 2's south drain buffer
+clocks 64 flops, spread over 80 um of the spine, through one root buffer
+and ten leaves. The router had taken the root's net 402 um round over the
+south tiles, for a box of 98 um. Four trials on that layout chose the
+routed repair that release 1.4 adds (record Top clock tree, Detoured gated
+root, ``top-route-28`` to ``top-route-31``).
 
 Two earlier release runs were stopped. The first, of ``1d79c69``, ran a
 bench that the previous commit had changed, which the lock check refused:
@@ -81,49 +113,69 @@ array written on two gated clocks, read there as a memory. Its layout was
 registers of their own, and the RTL check passes on it. Neither run's
 reports were kept, so they have no row in the run table.
 
+Figures
+~~~~~~~
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.3
+     - first run of 1.4 (``8870f0b``)
      - release 1.4
    * - top setup at SS and hold at FF, with the tiles' views
      - +8.3 ps, +5.2 ps
      - +11.0 ps, +5.5 ps
+     - +10.9 ps, +5.7 ps
    * - flat timing, setup at SS and hold at FF, both modes
      - +9.2 ps, +2.5 ps
      - +11.1 ps, +5.6 ps
+     - +11.2 ps, +5.7 ps
    * - whole unit with its RAMs, quarter coverage and idle
      - 40.5%, 8.2%
      - 40.3%, 7.8%
+     - 40.3%, 7.8% (29.69 and 5.76 of 73.73 mW)
    * - standard cells, quarter coverage and idle
      - 34.3%, 7.3%
+     - 34.0%, 6.8%
      - 34.0%, 6.8%
    * - standard cells at full load
      - 65.53 mW
      - 65.23 mW
-   * - placed top cells (make cell-classes total)
+     - 65.23 mW
+   * - placed top cells, sign-off (make cell-classes total)
      - 27,153 (26,969)
      - 29,811 (29,627)
+     - 29,809 (29,625)
    * - setup and hold buffers at the top
      - 6,121 and 835
      - 8,980 and 555
+     - 8,980 and 553
    * - first global route of the top
      - 5,204 tracks on 4,141 edges, none short
      - 21,683 tracks on 13,391 edges, none short
+     - the same, same placement
    * - clock slew at TT, port-register skew
      - 51.1 ps, 26.8 ps
      - 41.4 ps; 112.7 ps at 26 registers, **fail**
+     - 41.9 ps, 43.8 ps
+   * - leaf buffer input slew at SS
+     - within 320 ps
+     - 327 ps at 3 pins, **fail**
+     - within 320 ps (worst pin of any kind 303.9 ps, a scan input)
    * - static IR drop of the top
      - 1.44%
      - 1.32% (9.2 mV at writeback stage 2's tap)
+     - 1.32% (9.25 mV at writeback stage 2's tap)
    * - scan chains
      - 30 x 282-283 and 1 x 88, all flushed
+     - 30 x 282-283 and 1 x 88, all 191 flushed
      - 30 x 282-283 and 1 x 88, all 191 flushed
    * - flow against sign-off, worst end of each group
      - within 1.1 ps but the output ports (56 and 28 ps) and the
        writeback stages' hold (6 ps)
      - every group within 0.2 ps (met)
+     - every group within 0.3 ps (met)
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +185,21 @@ reports were kept, so they have no row in the run table.
      - start
      - end
    * - func, SS, setup
-     - +11.1 ps
+     - +11.2 ps
      - ``scan_en``
-     - ``u_wb_stage_2.u_north_buffer.g_slot[0].g_lane[3].lane_data[44]``
+     - ``u_wb_stage_0.u_south_buffer.g_slot[0].g_lane[2].u_lane_gate.u_icg``
+       (``SE``)
    * - func, FF, hold
-     - +5.6 ps
-     - ``u_wb_stage_2.u_south_buffer.g_slot[0].g_lane[1].lane_data[37]``
-     - ``u_wb_stage_2.u_south_buffer.g_slot[0].g_lane[1].lane_data[22]``
+     - +5.7 ps
+     - ``u_wb_stage_0.u_north_buffer.g_slot[0].g_lane[2].lane_data[22]``
+     - ``u_wb_stage_0.u_north_buffer.g_slot[0].g_lane[2].lane_data[63]``
+       (``SI``)
    * - shift, SS, setup
      - +707.7 ps (ring crossing bound)
      - ``u_ring_node.request``
      - ``u_ring_node.u_request_sync.meta``
    * - shift, FF, hold
-     - +5.6 ps
+     - +5.7 ps
      - as func
      - as func
    * - func and shift, SS, hold
@@ -153,28 +207,23 @@ reports were kept, so they have no row in the run table.
      - ``u_plane_ram_1.u_macro``
      - ``u_link_in.g_entry[0].coeff[74]``
    * - func, FF, setup
-     - +163.0 ps
+     - +162.2 ps
      - ``scan_en``
-     - ``u_tile_4/u_slot_store.g_store[1].g_slot[3].u_slot.dzdx[15]``
+     - ``u_tile_3/u_slot_store.g_store[1].g_slot[3].u_slot.dzdx[15]``
 
-These are the flat worst ends of the release, each corner read with its own
-hand-off constraints. Flat timing and sign-off now agree on the top's
-worst ends within 0.1 ps (+11.1 against +11.0 ps at setup, +5.6 against
-+5.5 ps at hold), where release 1.3's flat hold read 2.7 ps under.
+These are the flat worst ends of the release (``make flat-timing`` in the
+release run), each corner read with its own hand-off constraints. Flat
+timing and sign-off agree on the top's worst ends within 0.3 ps (+11.2
+against +10.9 ps at setup, +5.7 against +5.7 ps at hold), where release
+1.3's flat hold read 2.7 ps under. The first run of 1.4 read +11.1 ps
+(``scan_en`` into writeback stage 2's north lane 3) and +5.6 ps (within
+stage 2's south lane 1, the lane of the detoured clock root).
 
-The top fails two checks, both on one branch of the clock tree. The gate of
-lane 1 of slot 0 in writeback stage 2's south drain buffer clocks 64 flops,
-which placement spread over 80 um of the spine (x = 240 to 319 um). The
-tree builder hung ten leaf buffers on one root buffer beside the gate, and
-the far leaves' inputs see 327 ps of slew against the limit of 320 ps, and
-26 of the flops behind them arrive 112.7 ps after the mean, where the bound
-is 44.4 ps. Release 1.3's layout passed both checks with the same gate and
-flops, and the trial layouts of release 1.4 were not signed off. The release is therefore not signed off
-at the top. The fix is a scripted step on the routed top, or before the
-tree, that splits that branch: a second root buffer for the far leaves, or
-a placement region that keeps each lane's flops beside their gate. It was
-not made in this release, because the sign-off run, the power runs and the
-own checks take about two hours and the session ended first.
+The first global route is the same as in the first run, since the
+placement is: the release's cells and the first run's differ only by the
+routed repair. The top's cells and the first global route stay over the
+release's targets (27,153 plus the cells that the change adds, and 5,204
+tracks), and are listed as open items in ``signoff/pending``.
 
 Release 1.3
 -----------

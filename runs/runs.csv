@@ -119,3 +119,7 @@ top-route-29,grt,,,,22189,,
 top-route-29,drt,,,,,38,
 top-route-30,final,5.1,0.0,5.6,,0,
 top-route-31,final,10.9,0.0,5.7,,0,
+top-route-32,grt,-258.7,-7703.1,,21683,,
+top-route-32,final,10.9,0.0,5.7,0,0,
+tile-signoff-10,signoff,27.5,0.0,8.5,,0,4365
+top-signoff-12,signoff,10.9,0.0,5.7,,0,5311

@@ -865,3 +865,9 @@ routing ended clean and the flow's final slack was +11.0 ps at setup and
 four shows how narrow the spine at the raw-RAM pairs is. Both release
 targets on the top's cells and on the first global route are missed
 (``zru_top_cells``, ``zru_first_route_overflow``).
+
+The release's final layout, ``top-route-32`` (commit ``672f103``), has the
+same placement, clock tree and first global route as ``top-route-27``; only
+its routed repair differs, which rerouted one detoured clock root (record
+Top clock tree) and came to 29,625 cells by ``make cell-classes`` (8,980
+setup and 553 hold buffers) and 29,809 placed cells in sign-off.

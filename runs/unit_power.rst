@@ -431,6 +431,11 @@ standard cells at full load, 22.19 mW (34.0%) at quarter coverage and
 5.76 mW (7.8%). The extra repair buffers cost 0.23 mW at full load and
 0.20 mW at quarter coverage against ``top-route-26``, so the release's
 share is 40.3%, and 40.1% remains the best that the gates gave.
+The release's final layout, ``top-route-32``, differs from ``top-route-27``
+only by the rerouted clock root of one drain buffer lane and the routed
+repair that followed it, and ``make power-unit`` in the release run gave
+the same figures to the hundredth of a milliwatt: 65.23, 22.19 and 4.47 mW
+of standard cells, 73.73, 29.69 and 5.76 mW for the whole unit.
 
 ``make power-groups`` splits the change by group, before (release 1.3's
 baseline) and after (``top-route-26``, all gates). Cells count registers

@@ -33,7 +33,8 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
 
-# Constrain with the functional mode
+# Constrain with the functional mode, as synthesis sees it
+set ::synthesis 1
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
 
 # Build and keep the stages for the equivalence check

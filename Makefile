@@ -440,7 +440,8 @@ TT_LIBS := $(call corner_libs,TT)
 CELL_MODELS := $(CHECK_DIR)/cells.v
 RAM_MODELS := sim/models/fakeregfile_128x64.v sim/models/fakeregfile_64x64.v
 CHECK_INCLUDES :=
-OWN_CHECKS := scan-flush x-reset bound-assertions link-tests drain-tests power-figures power-unit slvt-share size-report
+OWN_CHECKS := scan-flush x-reset bound-assertions link-tests drain-tests reuse-faults power-figures power-unit \
+	slvt-share size-report
 
 .PHONY: own-checks $(OWN_CHECKS) scan-flush-tile scan-flush-top x-reset-top x-reset-tile x-reset-fault
 
@@ -533,18 +534,20 @@ x-reset-tile: $(CELL_MODELS) $(TILE_DIR)/final.v scripts/x_reset_tb.sv
 ASSERT_DIR := $(CHECK_DIR)/assertions
 ASSERT_SOURCES := tests/assertions/zru_gate_check.sv tests/assertions/zru_feeder_check.sv \
 	tests/assertions/zru_ram_clock_check.sv tests/assertions/zru_hold_check.sv tests/assertions/zru_request_check.sv \
-	tests/assertions/zru_checks.sv
+	tests/assertions/zru_operand_check.sv tests/assertions/zru_checks.sv
 ASSERT_BENCH := $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v model/zru_model.sv tb/zru_tb_pkg.sv tb/zru_tb.sv \
 	$(ASSERT_SOURCES)
 ASSERT_DEPS := $(TOP_RTL) $(ASSERT_BENCH) $(wildcard model/*.svh tb/*.svh) tests/cases/hazards.txt tests/cases/carries.txt \
 	scripts/assertion_runs.py
-ASSERT_RUNS := workload quarter idle core_reset ring_reset backpressure share hazards carries random-1 random-2 rounding
+ASSERT_RUNS := workload quarter idle core_reset ring_reset backpressure share hazards carries random-1 random-2 rounding \
+	reuse
 DRAIN_BUSY_RUNS := idle backpressure
 FEEDER_EAST_RUNS := workload hazards
 RAM_STUCK_RUNS := idle hazards
 TAG_ON_TAKE_RUNS := idle backpressure
 STATE_NO_CREDIT_RUNS := idle backpressure
 REQUEST_IDLE_RUNS := idle
+OPERAND_LOAD_RUNS := random-1
 assert_logs = $(addprefix $(ASSERT_DIR)/$(1)/,$(addsuffix .log,$(2)))
 
 # random-N runs the random test with seed N
@@ -607,6 +610,16 @@ $(ASSERT_DIR)/tag_on_take/zru_drain_buffer.sv: rtl/top/zru_drain_buffer.sv
 		$< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "assertions: the mutation of $< did not change exactly one line"; exit 1; }
 
+# The tile's record plane loads at every read step from its edge register,
+# so it can change between the reuse check's slot choice and its compare,
+# which the two-cycle compare of the constraints rules out
+OPERAND_LOAD_RTL := $(patsubst rtl/tile/zru_tile.sv,$(ASSERT_DIR)/operand_load/zru_tile.sv,$(TOP_RTL))
+$(ASSERT_DIR)/operand_load/zru_tile.sv: rtl/tile/zru_tile.sv
+	@mkdir -p $(@D)
+	sed -e "s/^  assign record_load = r_valid & r_first;$$/  assign record_load = r_valid;/" \
+		-e "s/^    e1_record_\([a-z0-9]*\) <= head_\([a-z0-9]*\);$$/    e1_record_\1 <= record_\2;/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 4 || { echo "assertions: the mutation of $< did not change exactly four lines"; exit 1; }
+
 # $(1) run, $(2) RTL files, $(3) clean, or the assertion that must fail
 define assert_run
 	@mkdir -p $(@D)
@@ -632,18 +645,21 @@ $(ASSERT_DIR)/state_no_credit/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/state_no_credi
 	$(call assert_run,$*,$(STATE_NO_CREDIT_RTL),hold)
 $(ASSERT_DIR)/request_idle/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/request_idle/zru_ring_node.sv
 	$(call assert_run,$*,$(REQUEST_IDLE_RTL),request)
+$(ASSERT_DIR)/operand_load/%.log: $(ASSERT_DEPS) $(ASSERT_DIR)/operand_load/zru_tile.sv
+	$(call assert_run,$*,$(OPERAND_LOAD_RTL),operand)
 
 bound-assertions: $(call assert_logs,rtl,$(ASSERT_RUNS)) $(call assert_logs,drain_busy,$(DRAIN_BUSY_RUNS)) \
 		$(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) $(call assert_logs,ram_stuck,$(RAM_STUCK_RUNS)) \
 		$(call assert_logs,tag_on_take,$(TAG_ON_TAKE_RUNS)) $(call assert_logs,state_no_credit,$(STATE_NO_CREDIT_RUNS)) \
-		$(call assert_logs,request_idle,$(REQUEST_IDLE_RUNS))
+		$(call assert_logs,request_idle,$(REQUEST_IDLE_RUNS)) $(call assert_logs,operand_load,$(OPERAND_LOAD_RUNS))
 	@set -o pipefail; python3 scripts/assertion_runs.py summary --clean $(call assert_logs,rtl,$(ASSERT_RUNS)) \
 		--drain-busy $(call assert_logs,drain_busy,$(DRAIN_BUSY_RUNS)) \
 		--feeder-east $(call assert_logs,feeder_east,$(FEEDER_EAST_RUNS)) \
 		--ram-stuck $(call assert_logs,ram_stuck,$(RAM_STUCK_RUNS)) \
 		--tag-on-take $(call assert_logs,tag_on_take,$(TAG_ON_TAKE_RUNS)) \
 		--state-no-credit $(call assert_logs,state_no_credit,$(STATE_NO_CREDIT_RUNS)) \
-		--request-idle $(call assert_logs,request_idle,$(REQUEST_IDLE_RUNS)) | tee $(ASSERT_DIR)/summary.log
+		--request-idle $(call assert_logs,request_idle,$(REQUEST_IDLE_RUNS)) \
+		--operand-load $(call assert_logs,operand_load,$(OPERAND_LOAD_RUNS)) | tee $(ASSERT_DIR)/summary.log
 
 # Directed cases of the link input and the plane table, on the RTL and on
 # copies with one fault each, which the script writes under build/link_tests
@@ -688,6 +704,78 @@ drain-tests: $(DRAIN_FILES) rtl/top/zru_drain_buffer.sv tests/drain/zru_drain_tb
 	$(call drain_run,write_slot,$(DRAIN_DIR)/write_slot/zru_drain_buffer.sv,FAIL)
 	$(call drain_run,read_slot,$(DRAIN_DIR)/read_slot/zru_drain_buffer.sv,FAIL)
 	@echo "drain tests: PASS, the RTL passes and $(words $(DRAIN_FAULTS)) fault copies fail"
+
+# Faults of the reuse check, each one line changed in a copy of the RTL under
+# build/reuse_faults/NAME, which the bench's reuse run must fail while the RTL
+# passes it. Each verdict names the step that caught the fault and its check.
+REUSE_FAULT_DIR := build/reuse_faults
+REUSE_BENCH := $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v model/zru_model.sv tb/zru_tb_pkg.sv tb/zru_tb.sv
+REUSE_FAULTS := bits64 not_sticky clear_wins raw enable_ignored free_slot core_reset_clears ring_reset_keeps
+
+# compare z0 and dzdx alone
+reuse_source_bits64 := rtl/tile/zru_reuse_check.sv
+reuse_fault_bits64 := s/(slot_plane != record_plane)/(slot_plane[63:0] != record_plane[63:0])/
+# the bit holds only in the cycle of a report
+reuse_source_not_sticky := rtl/top/zru_ring_node.sv
+reuse_fault_not_sticky := s/reuse <= (reuse & ~clear_reuse) | (report_sync & ~report_ack);/reuse <= report_sync \& ~report_ack;/
+# a clear wins over a report in its cycle
+reuse_source_clear_wins := rtl/top/zru_ring_node.sv
+reuse_fault_clear_wins := s/reuse <= (reuse & ~clear_reuse) | (report_sync & ~report_ack);/reuse <= (reuse | (report_sync \& ~report_ack)) \& ~clear_reuse;/
+# raw blocks are checked too
+reuse_source_raw := rtl/tile/zru_reuse_check.sv
+reuse_fault_raw := s/check <= c_valid & c_first & ~c_raw & |slot_match;/check <= c_valid \& c_first \& |slot_match;/
+# the enable is ignored
+reuse_source_enable_ignored := rtl/top/zru_reuse_collect.sv
+reuse_fault_enable_ignored := s/mismatch <= enable & |flag;/mismatch <= |flag;/
+# A free slot of the record's ID counts as a match. The IDs of slots never
+# written are unknown, which the copy takes as no match, so that it fails on a
+# check of the bit and not on an unknown read.
+reuse_source_free_slot := rtl/tile/zru_reuse_check.sv
+reuse_fault_free_slot := s/assign slot_match\[slot\] = id_match\[slot\] & |live\[c_store\]\[slot\];/assign slot_match[slot] = id_match[slot] === 1'b1;/
+# a core reset clears the bit
+reuse_source_core_reset_clears := rtl/top/zru_ring_node.sv
+reuse_fault_core_reset_clears := s/reuse <= (reuse & ~clear_reuse) |/reuse <= (reuse \& ~clear_reuse \& rst_n) |/
+# A ring reset leaves the bit as it is. The copy still resets the bit while
+# it is unknown, at power-on.
+reuse_source_ring_reset_keeps := rtl/top/zru_ring_node.sv
+reuse_fault_ring_reset_keeps := s/^      reuse <= 1'b0;$$/      reuse <= \$$isunknown(reuse) ? 1'b0 : reuse;/
+
+reuse_copy = $(REUSE_FAULT_DIR)/$(1)/$(notdir $(reuse_source_$(1)))
+reuse_rtl = $(patsubst $(reuse_source_$(1)),$(call reuse_copy,$(1)),$(TOP_RTL))
+
+# $(1) fault
+define reuse_fault_copy
+$(call reuse_copy,$(1)): $(reuse_source_$(1)) Makefile
+	@mkdir -p $$(@D)
+	sed "$$(reuse_fault_$(1))" $$< > $$@
+	@test "$$$$(diff $$< $$@ | grep -c '^>')" = 1 \
+		|| { echo "reuse faults: the copy $$@ does not change exactly one line of $$<"; exit 1; }
+endef
+
+$(foreach fault,$(REUSE_FAULTS),$(eval $(call reuse_fault_copy,$(fault))))
+
+# $(1) name, $(2) RTL files, $(3) verdict that the run must give. The blank
+# line ends the last command, so that calls can follow one another.
+define reuse_run
+	@mkdir -p $(REUSE_FAULT_DIR)/$(1)
+	@echo "reuse faults: $(1)"
+	@log=$(REUSE_FAULT_DIR)/$(1)/reuse.log; \
+	timeout $(BENCH_TIMEOUT) $(call BENCH_SIM,$(2) $(REUSE_BENCH)) +test=reuse +lanes=$(RTL_LANES) \
+		+period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	if [ $(3) = PASS ]; then test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS"; \
+	else grep -q "^BENCH FAIL" $$log; fi \
+		|| { tail -5 $$log; echo "reuse faults: $(1) did not give BENCH $(3)"; exit 1; }; \
+	awk '/^BENCH FAIL/ { print "  after: " step; print "  " last; exit } \
+		{ if (last ~ /\] (case line [0-9]+|reuse): /) step = last; last = $$0 }' $$log
+
+endef
+
+.PHONY: reuse-faults
+reuse-faults: $(TOP_RTL) $(REUSE_BENCH) $(wildcard model/*.svh tb/*.svh) tests/cases/reuse.txt \
+		$(foreach fault,$(REUSE_FAULTS),$(call reuse_copy,$(fault)))
+	$(call reuse_run,rtl,$(TOP_RTL),PASS)
+	$(foreach fault,$(REUSE_FAULTS),$(call reuse_run,$(fault),$(call reuse_rtl,$(fault)),FAIL))
+	@echo "reuse faults: PASS, the RTL passes and $(words $(REUSE_FAULTS)) fault copies fail"
 
 # Power of the routed tile over the windows of three bench runs. Every tile
 # of the top runs the routed netlist, and the nets of dut.u_tile_0 are dumped

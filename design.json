@@ -21,11 +21,13 @@
     "rtl/tile/zru_slot_store.sv",
     "rtl/tile/zru_slot_update.sv",
     "rtl/tile/zru_step_register.sv",
+    "rtl/tile/zru_reuse_check.sv",
     "rtl/tile/zru_tile.sv",
     "rtl/top/zru.sv",
     "rtl/top/zru_drain_buffer.sv",
     "rtl/top/zru_feeder.sv",
     "rtl/top/zru_link_in.sv",
+    "rtl/top/zru_reuse_collect.sv",
     "rtl/top/zru_ring_node.sv",
     "rtl/top/zru_wb_out.sv",
     "rtl/top/zru_wb_stage.sv"
@@ -68,7 +70,8 @@
     ],
     "data": [
       "tests/cases/hazards.txt",
-      "tests/cases/carries.txt"
+      "tests/cases/carries.txt",
+      "tests/cases/reuse.txt"
     ],
     "plusargs": [
       "+test=workload",
@@ -80,9 +83,9 @@
       "+test=share",
       "+test=hazards",
       "+test=carries",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=rounding"
+      "+test=random +seed=1 +seeds=2",
+      "+test=rounding",
+      "+test=reuse"
     ]
   },
   "spec": "doc/specification.rst",

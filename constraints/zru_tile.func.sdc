@@ -62,6 +62,22 @@ set_input_delay {*}$outside -min 0 [get_ports dr_credit]
 set_output_delay {*}$outside -max $channel $drain_out
 set_output_delay {*}$outside -min 0 $drain_out
 
+# The reuse check's operands, the select of the matched slot, that slot and
+# the record plane, hold from the slot choice until the next record's, so its
+# compare has two cycles; a bound assertion (zru_operand_check) checks that
+# they hold. Synthesis maps the compare for one cycle, which keeps its
+# multiplexer on the slots' inverted outputs, 1,037 cells against 2,595 when
+# it is given two.
+if {![info exists ::synthesis]} {
+    set reuse_operands [get_cells {u_reuse_check.check_store* u_reuse_check.check_slot* e1_record_* u_slot_store.*}]
+    set_multicycle_path -setup 2 -from $reuse_operands -to [get_cells u_reuse_check.mismatch*]
+    set_multicycle_path -hold 1 -from $reuse_operands -to [get_cells u_reuse_check.mismatch*]
+}
+
+# Reuse flag to the top's collector register
+set_output_delay {*}$outside -max $channel [get_ports reuse_flag]
+set_output_delay {*}$outside -min 0 [get_ports reuse_flag]
+
 # Scan
 set_input_delay {*}$outside -max $broadcast [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

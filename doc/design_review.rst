@@ -34,6 +34,19 @@ checks, not the design. The fix column gives the change that the specification t
 for each. Work that changes the
 architecture later is reviewed the same way and its findings are added here.
 
+Rows P1 to P12 come from the review of the plane-ID reuse check (``ZCFG``
+bit 3 and ``ZSTAT`` bit 1). That review read the changed specification,
+interface and integration notes together with their RTL, after the RTL had
+been written. Beside the cases on paper, it ran scratch simulations outside
+the project: the changed top in lockstep with release 1.4's with the check
+off, the ring node's report path alone with random resets and start states,
+and directed cases on the changed top. It also ran the project's synthesis
+of the changed tile and of release 1.4's, and the release's bench runs on the
+changed RTL, all of which passed. The bench had no run of the check then,
+so the tests named for these rows were proposals, which ``+test=reuse`` and
+the cases of ``tests/cases/reuse.txt`` now carry out (:doc:`verification`).
+Row P13 comes from the ECO layout of the tile, after the review.
+
 Severity is high for wrong data, a deadlock or a missed target, medium for a
 wrong figure or an outcome that was left undefined, and low for a statement
 that verification could read two ways. Testbench runs are named by their
@@ -649,3 +662,225 @@ that verification could read two ways. Testbench runs are named by their
        each corner's file.
      - ``make flat-timing``, ``make -k check-views`` (record Releases, Flat
        worst ends of release 1.3)
+   * - P1
+     - The change adds three crossings that the top's sign-off configuration
+       does not list: the report request into ``ring_clk``
+       (``u_ring_node.report_request``), its acknowledgement back into
+       ``clk`` (``u_ring_node.report_ack``) and the offered enable, which the
+       core captures with the compare function and clear value
+       (``u_ring_node.offer_enable``). The crossings check of the first top
+       sign-off run finds them unlisted and fails.
+     - medium
+     - Add a ``synchroniser`` entry for ``u_ring_node.report_request`` and
+       ``u_ring_node.report_ack`` (four-phase reuse report into ``ring_clk``
+       and its acknowledgement back into ``clk``) and a ``qualified`` entry
+       for ``u_ring_node.offer_enable`` with the reason of the offered pair's
+       entry. Both synchronizers are plain two-stage chains, and the 888 ps
+       bound between the clocks in both modes already covers all three.
+     - sign-off crossings check of the top
+   * - P2
+     - The interface states outcomes without the live-slot condition. Record
+       A (ID 10, flat at 0xFFFF) allocates slot 1 of block 1 and wins no
+       sample against the clear value 0xFFFF, ID 10 is set up again at
+       0x4000, and record B of ID 10 to block 1 is accepted in the next
+       cycle. Slot 1 is free at B's first compare, so B allocates it and the
+       bit stays 0, as a scratch run showed, while the interface's row for
+       two records in consecutive cycles says that B sets it. The ``ZSTAT``
+       field reads as if the setup again set the bit, but a setup again with
+       no later record of the ID to that block sets nothing.
+     - low
+     - The row says that B sets the bit only if A's slot is still live at
+       B's first compare (A matched it, or allocated it and won a sample),
+       and that B otherwise allocates and sets nothing. The field says that
+       a record found a live slot of its ID with other coefficients.
+     - ``+test=reuse`` (A winning a sample and A winning none, each followed
+       by B after a setup again)
+   * - P3
+     - The interface counts a record whose first compare falls before a
+       ``ZCFG`` write under the old enable. The flag reaches the top's report
+       logic four cycles after the first compare, and the core captures the
+       new enable two to three ``clk`` cycles after the ring edge that takes
+       the write, so a record compared in the two cycles before that edge
+       can be counted under the new value. In a scratch run that cleared the
+       enable, a record whose first-compare cycle ended 0.84 ns before that
+       edge had its mismatch dropped.
+     - low
+     - The interface takes the specification's rule and gives its times. A
+       record compared at least three ``clk`` cycles before the edge that
+       takes the write is counted under the old value, one compared after
+       busy clears under the new value, and one in between under either.
+     - ``+test=reuse`` (enable written at offsets of -4 to +4 cycles from a
+       record's first compare)
+   * - P4
+     - Neither text bounds in time which mismatches a reset loses, and the
+       interface's two sentences on a ring reset can be read against each
+       other. In scratch runs of the ring node with random resets,
+       mismatches that reached the report logic from 40 ns before
+       ``ring_rst_n`` fell until 2.5 ns after it were lost, although the
+       interface says that mismatches the core finds before the defaults
+       reach it are reported after the reset. A mismatch that waits for a
+       previous round can still be crossing 13 ``ring_clk`` cycles after it
+       reached the report logic (P11). A report raised just before ``rst_n``
+       fell still set the bit 10 ns later, while the interface says that a
+       core reset drops a mismatch not yet reported. The specification also
+       calls the report's acknowledgement the ring node's acknowledgement,
+       beside the settings' acknowledgement, which has no reset.
+     - low
+     - The specification gives the windows. A mismatch whose flag reaches
+       the report logic from 16 ``ring_clk`` cycles before ``ring_rst_n``
+       falls until two ``ring_clk`` cycles after it may be lost, and later
+       ones found while the core's enable is set are reported once the node
+       has left its reset. One that reaches it within 16 ``ring_clk`` cycles
+       before ``rst_n`` falls may or may not be reported. The report's
+       acknowledgement gets a name of its own.
+     - ``+test=reuse`` (mismatches before, during and after each reset, a
+       record and a ``ZSTAT`` read in the first cycle after each)
+   * - P5
+     - A record with an empty mask counts too. ID 11 named block 2 (slot 1
+       at 0x8000) and was set up again at 0x3000 for block 5, and block 2's
+       end-of-tile record then carried ID 11 with an empty mask. In a
+       scratch run it matched slot 1 and set the bit, though no sample of
+       block 2 changed. Neither text says whether such a record counts, so a
+       driver that gives its empty end-of-tile records a reused ID gets
+       reports with no wrong depth behind them.
+     - low
+     - The specification says that a record counts whatever its mask, so
+       an end-of-tile record with an empty mask must carry an ID that its
+       block has not met under another setup. The RTL is unchanged.
+     - ``+test=reuse`` (empty end-of-tile record with a reused ID)
+   * - P6
+     - Nothing says that both resets must follow a scan test. With ``rst_n``
+       pulsed alone after shift, the ring node keeps the shifted values of
+       ``ZCFG`` and ``ZSTAT``, so bit 1 can read 1 with no mismatch, and a
+       shifted 1 in ``ZCFG`` bit 3 reaches the core with the request that
+       the node raises when the core becomes ready, so the check runs for
+       software that never set it. The compare function and clear value had
+       the same gap, but the new bits turn it into a report that software
+       takes for a driver fault. In shift the new flops shift like any
+       others, and in capture the two new synchronizers can take a changing
+       input, which does no harm once both resets have acted.
+     - low
+     - The integration notes' Scan section says to apply both resets in the
+       power-on order after a scan test.
+     - review of the text
+   * - P7
+     - The check costs about 5% of the tile. The project's synthesis of the
+       changed tile, run outside the project, gives 23,622 cells, 5,058
+       flops and 3,736.3 um², against 22,499 cells, 5,049 flops and
+       3,596.2 um² for release 1.4, most of the difference in choosing the
+       matched slot's 96 coefficient bits from the tile's 16 slots. Scaled
+       the same way, the placed tile holds about 27,100 cells against the
+       planned 26,000, and a new floorplan at 58% would need a die of about
+       7,300 um² against the goal of 7,050 um². The worst path at synthesis
+       stays in the drain (-13.7 ps before repair, -11.4 ps for release
+       1.4).
+     - risk
+     - None in the RTL for function. The specification gives the tile's
+       size with the check, and either the layout is redone with the planned
+       cell count and die goal raised for a stated reason, or the outline is
+       kept and the higher utilization is stated.
+     - the tile's next synthesis and layout runs (record Tile placement)
+   * - P8
+     - With the check disabled the tiles still run it, because the enable
+       drops flags only at the top. Every record's first compare loads
+       ``check_store`` and ``check_slot``, the slot choice and the 96-bit
+       compare evaluate once a record, and ``check`` pulses for every record
+       that case 1 gives a slot. The clock tree gains 21 flops on the free
+       ``clk`` (one output flop in each tile, the top's nine collector
+       registers, the report request, the held mismatch and two
+       acknowledgement synchronizer stages), eight on ``ring_clk``, and eight
+       on each tile's core clock. With legal traffic the flag path beyond
+       ``mismatch`` stays still. The leakage of the 1,123 added cells of each tile adds to the
+       part of full-load power that does not scale with coverage, and
+       release 1.4's quarter-coverage figure (40.3% against 40%) was taken
+       without them.
+     - risk
+     - The check's registers, the tile's flag among them, run behind a clock
+       gate of their own that opens from a record's first compare until its
+       flag has gone, and the top's collector behind another that opens
+       while a flag is on its way, so that only the report handshake and its
+       synchronizers stay on the free clocks. The next power run measures
+       the unit with the check off.
+     - ``make power-figures``, ``make power-unit`` (record Unit power)
+   * - P9
+     - No fault in the tile's compare. Worked: two records of one ID to one
+       block with a setup again in the first one's cycle (only the second
+       sets the bit), a first record that wins no sample, a slot freed by the
+       last step of the record before, a record flagged at issue that finds
+       its ID's slot at its first compare (it is not a fifth plane, so it
+       sets the bit), a fifth plane and raw blocks (no compare). The compare
+       takes the ID match and live counts that the slot choice uses. A
+       record takes at least 13 steps, so ``e1_record_*`` holds it for at
+       least ten cycles after the compare, and no slot of its store can be
+       written between its first compare and the compare, since only its own
+       allocation or a fresh store's setup writes one. The flag is a
+       one-cycle pulse because the core clock runs through the record's
+       third step. The scratch runs of these cases on the top agreed.
+     - none
+     - None.
+     - ``+test=reuse`` (these cases)
+   * - P10
+     - No fault in the report path. The node sets the bit on a request that
+       it sees high with its own acknowledgement low, and a clear in the same
+       cycle leaves the bit set. Each side waits only for a level that the
+       other side's register drives, so no order of resets leaves the
+       handshake stuck. A scratch run of the ring node alone (12 seeds of
+       200,000 ``clk`` cycles with drifting clock phase, bursts of
+       mismatches and clears in 10% of ring cycles, once without resets and
+       once with resets of both domains) lost no mismatch away from a reset.
+       Another 36 runs, started from random, all-ones and unknown states,
+       with resets and no mismatch, never set the bit or left it unknown
+       after both resets.
+     - none
+     - None.
+     - ``+test=reuse``, ``make x-reset-top`` (with a ``ZSTAT`` read after
+       release)
+   * - P11
+     - No fault in the bound of 16 ``ring_clk`` cycles. The flag reaches the
+       report request six ``clk`` cycles after the first compare. A report
+       that waits for a previous round takes at most nine ``ring_clk`` and
+       six ``clk`` cycles (10.1 ``ring_clk`` cycles), or 12 and eight
+       (13.4) if every synchronizer takes an extra cycle, so the bit is set
+       at most 14.5 ``ring_clk`` cycles after the first compare. With four
+       lanes the first compare comes at least the 15 remaining steps of the
+       block's end-of-tile record before the block's last beat, which leaves
+       more than four cycles of the bound spare. The scratch runs of the
+       ring node gave at most 8.8 ``ring_clk`` cycles from the report logic
+       to the bit.
+     - none
+     - None.
+     - ``+test=reuse`` (a report that waits for a previous round,
+       ``ZSTAT`` read 16 ``ring_clk`` cycles after the last beat)
+   * - P12
+     - No port differs with the check off. A scratch lockstep of release
+       1.4's RTL with the changed RTL, driven alike (12 seeds of 200,000
+       ``clk`` cycles, setups and records that break the ID rule with about
+       2,500 cycles of tile flags a run, ``ZCFG`` writes with bit 3 clear,
+       ``ZSTAT`` writes with random data, reads, random ``wb_ready`` and
+       resets of either domain), compared every output in every cycle of
+       its clock and found no difference. The same run with bit 3 set
+       differed, as it must. ``ring_out_data`` bits 1 and 3 now pass an OR
+       gate after their registers, which the output budget of 2,250 ps
+       leaves room for.
+     - none
+     - None.
+     - the bench's runs, ``+test=reuse`` (check never enabled)
+   * - P13
+     - Found in layout, after the rows above. The compare as first written,
+       from the matched slot's select to ``mismatch`` in one cycle, missed
+       setup by 737 ps at the slow corner in the tile's first ECO layout.
+       The select drives 96 multiplexer cells a bit group over the slot
+       store, and once buffered the path still takes about 900 ps of the
+       888 ps cycle through the 16-to-1 multiplexer, the 96 exclusive ORs
+       and their reduction.
+     - high
+     - A ``compare`` register delays the sample by a cycle, and the
+       constraints give the path from the select, the slots and the record
+       plane to ``mismatch`` two cycles. The operands hold from the slot
+       choice to the next record's, at least 16 cycles. The flag now reaches
+       the report logic a cycle later, so the enable's bound in P3 becomes
+       four ``clk`` cycles and P11's worst case 14.7 ``ring_clk`` cycles.
+       Synthesis still maps the compare for one cycle, which keeps it at
+       1,037 cells against 2,595.
+     - bound assertion ``zru_operand_check`` in every assertion run, and its
+       fault copy ``operand_load``; the tile's sign-off slack

@@ -229,6 +229,22 @@ the compare function or the clear value:
 A screen tile never mixes two pairs, so you can write ``ZCFG`` during a pass.
 The reset values are function 1 (less) and clear value 0xFFFF.
 
+The unit can also report a broken plane-ID rule (specification, Plane-ID
+reuse), which is useful in driver bring-up and debug builds:
+
+1. Set ``ZCFG`` bit 3 with the other fields, and wait for busy to clear as
+   above.
+2. Read ``ZSTAT`` once the last beat of a screen tile has left on ``wb_``
+   and 16 more ``ring_clk`` cycles have passed. Bit 1 set means that a
+   record met a slot of its ID that had been set up with other
+   coefficients, since the bit was last cleared.
+3. Clear the bit by writing ``ZSTAT`` with bit 1 set.
+
+The bit does not say which ID or block it was. The check is off at reset,
+and with it off the unit behaves exactly as release 1.4 did. Change the
+enable between passes, since a record that is compared while the change is
+in flight is counted under either value.
+
 Rasterizer
 ----------
 
@@ -277,7 +293,10 @@ of a scan flop is open, since ``scan_en`` is also its test enable. The RAMs'
 clock gates have their test enable tied low, so in shift the RAM clocks
 follow the RAM enables, which come from scan flops, and the RAM contents are
 not observed. Hold both resets inactive while you shift. In functional mode
-``scan_en`` must be 0.
+``scan_en`` must be 0. After a scan test, apply both resets in the power-on
+order before functional use: a flop that shifted in a 1 can otherwise leave
+``ZCFG`` bit 3 or ``ZSTAT`` bit 1 set, which turns on the reuse check or
+reports a mismatch that never happened.
 
 Every flop but the four of the two reset synchronizers, which have no scan
 twin, is on a chain (record Top-level synthesis). ``scan_in`` and

@@ -158,17 +158,21 @@ below and passed on. Any other packet is passed on unchanged.
    * - 0x60
      - ``ZCFG``
      - read, write
-     - [2:0] compare function, [31:16] clear value, others 0
-     - function 1 (less), clear 0xFFFF
+     - [2:0] compare function, [3] reuse check enable, [31:16] clear value,
+       others 0
+     - function 1 (less), check 0, clear 0xFFFF
    * - 0x61
      - ``ZSTAT``
-     - read
-     - [0] busy: a ``ZCFG`` write not yet in force in ``clk``
+     - read, write 1 to clear bit 1
+     - [0] busy: a ``ZCFG`` write not yet in force in ``clk``; [1] reuse: a
+       record met a live slot of its ID that holds other coefficients
+       (sticky), others 0
      - 0
 
 A write packet (``ring_in_write`` 1) to ``ZCFG`` updates the register and sets
 busy. A read packet (``ring_in_write`` 0) to either register leaves with its
-data replaced by the register's value. Writes to ``ZSTAT`` are ignored. Busy
+data replaced by the register's value. A write to ``ZSTAT`` clears the reuse
+bit if its data has bit 1 set, and changes nothing else. Busy
 clears once the core has captured the new value and the acknowledgement has
 crossed back, which takes about three ``ring_clk`` cycles. A screen tile that
 starts after busy clears uses the new values. One that starts while busy is
@@ -226,7 +230,36 @@ Where requests meet
        busy clears uses the new ones
    * - plane ID set up again within a screen tile after a record named it
      - see plane-ID reuse in the specification: the slot keeps its old
-       coefficients
+       coefficients. With the reuse check enabled, a later record of the ID
+       that case 1 gives the slot sets ``ZSTAT`` bit 1 if any of the 96
+       coefficient bits differ, and leaves it as it is if they are equal
+   * - reuse check: the reported mismatch
+     - ``ZSTAT`` bit 1 reads 1 from no later than 16 ``ring_clk`` cycles after
+       the last beat of the record's block has left on ``wb_``
+   * - reuse check: a ``ZSTAT`` write with bit 1 set in the ``ring_clk``
+       cycle in which a report reaches the node
+     - the bit stays set
+   * - reuse check: a report that reaches the node after a clear, for a
+       mismatch found before it
+     - the bit is set again
+   * - reuse check enabled or disabled by a ``ZCFG`` write while blocks are
+       open
+     - a record whose first compare ends at least four ``clk`` cycles
+       before the ``ring_clk`` edge that takes the write is counted under
+       the old value, one compared after busy clears under the new value,
+       and one in between under either
+   * - two records of one ID to one block, accepted in consecutive cycles,
+       with a setup of the ID with other coefficients between them
+     - the first is checked as it would be alone. If the first matched a
+       slot, or allocated one and won at least one sample, the slot is live
+       at the second's first compare, holds the first's coefficients, and
+       the second sets the bit. If the first allocated a slot and won
+       nothing, the slot is free again, and the second allocates it and
+       sets nothing
+   * - record whose ID's slot was freed by the last step of the record before
+       it in the block
+     - the slot is free at the record's first compare, so the record
+       allocates and sets nothing
    * - two ring writes in quick succession
      - the last value written is applied; an earlier one may be skipped
    * - transfer at the first edge after ``rst_n`` falls
@@ -256,6 +289,16 @@ A ring reset (``ring_rst_n`` low) restores ``ZCFG`` and ``ZSTAT`` to their
 reset values, drops packets, and holds ``ring_out_valid`` low until it has
 left its synchronizer. The core keeps running with the settings it holds and
 takes the defaults from the next screen tile that starts after their capture.
+A ring reset can lose a mismatch whose flag reaches the core's report
+logic from 16 ``ring_clk`` cycles before ``ring_rst_n`` falls until two
+``ring_clk`` cycles after it. Later mismatches that the core finds while its
+enable is still set, before the defaults reach it, are reported once the
+node has left its reset.
+
+A core reset leaves the reuse bit as it is. A mismatch whose flag reaches
+the report logic within 16 ``ring_clk`` cycles before ``rst_n`` falls may or
+may not be reported, and one found later in the core reset is dropped. The core captures the enable again
+with the other settings before ``rs_cv_ready`` rises.
 
 Tile partition ports
 --------------------
@@ -321,6 +364,12 @@ Every port of ``zru_tile`` is registered inside the tile.
      - in
      - 1
      - one pulse per word freed in the writeback buffer (eight at reset)
+   * - ``reuse_flag``
+     - out
+     - 1
+     - one-cycle pulse for each record that case 1 of record processing gives
+       a slot whose coefficients differ from its own, on the spine-facing
+       edge
    * - ``scan_en``
      - in
      - 1

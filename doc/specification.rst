@@ -131,8 +131,40 @@ tile may use more than 128 planes. If the rule is broken, a later
 record with that ID still matches the slot allocated under the old setup. Its
 own samples are tested with the new coefficients that it carries, but the
 samples that it wins point to the slot, whose coefficients stay the old ones,
-so they read back and leave the unit with the old plane's depth. The unit
-neither detects nor reports this case.
+so they read back and leave the unit with the old plane's depth.
+
+The unit can report the case to the driver. While the reuse check is
+enabled (``ZCFG`` bit 3), a record sets the reuse bit of ``ZSTAT`` (bit 1)
+when all of these hold:
+
+* its block is compressed and case 1 gives it a slot, which is not free and
+  holds the record's ID;
+* its ``z0``, ``dzdx`` and ``dzdy`` differ from the slot's in at least one of
+  the 96 bits.
+
+A slot keeps the coefficients as they arrived on the setup link, and the
+record carries them in the same form, so the two are compared bit for bit.
+A record counts whatever its mask, so an end-of-tile record with an empty
+mask must not carry an ID that its block met under another setup, or it
+reports a mismatch behind which no depth changed.
+A setup of the ID again with the same coefficients, a record that allocates
+a slot or is a fifth plane, a record to a raw block, and every record while
+the check is disabled leave the bit as it is. The bit is sticky. A ring
+write to ``ZSTAT`` with bit 1 set clears it, and nothing else does but a
+ring reset.
+
+The tile notes the matched slot at the record's first compare and compares
+the two over the next two cycles, from the slot and the record plane that
+it already holds. Both hold until the next record's first compare, at least
+16 cycles later, so the compare is a two-cycle path, and the slot update
+keeps its one-cycle schedule. It reports a mismatch as a
+one-cycle pulse on its ``reuse_flag`` output. The top registers the flags
+of all tiles along the spine, drops them while the check is disabled in
+``clk``, and reports them to the ring node, which sets the bit (Clocks,
+resets and settings). A mismatch is in ``ZSTAT`` no later than 16
+``ring_clk`` cycles after the last beat of the record's block has left on
+``wb_``. With the check disabled the unit behaves as release 1.4 did, cycle
+for cycle, at every port.
 
 Throughput and step schedule
 ----------------------------
@@ -486,9 +518,11 @@ synchronizer or to the acknowledgement below, so no control output is unknown
 once both resets have acted. The tile takes the synchronized core reset on its
 ``rst_n``.
 
-The ring node holds the compare function and clear value in ``ZCFG`` and offers
-a copy of them to the core. To apply a write, the node copies ``ZCFG`` into the
-offered pair and toggles a request in the same cycle, and a two-stage
+The ring node holds the compare function, the clear value and the reuse
+check's enable in ``ZCFG`` and offers a copy of them to the core. In what
+follows, the offered pair stands for all three. To apply a write, the node
+copies ``ZCFG`` into the offered pair and toggles a request in the same cycle,
+and a two-stage
 synchronizer carries the request into ``clk``. Each change of the synchronized
 request captures the offered pair into the core. The core returns the level of
 the synchronized request at its last capture as the acknowledgement, through a
@@ -535,6 +569,48 @@ before, or together with, ``rst_n`` at power-on.
 The core keeps the settings of screen tiles already started when the ring
 node is reset alone. The defaults then reach the core through the request that
 the node raises after its reset, and apply from the next screen tile.
+
+Reuse reports
+~~~~~~~~~~~~~
+
+Unlike the compare function and clear value, the reuse check's enable acts
+in ``clk`` as soon as the core has captured it, and not from the next screen
+tile. A tile's mismatch is counted if the core's enable is set when the
+flag reaches the core's report logic, five cycles after the record's first
+compare. The core captures a new enable two to three ``clk`` cycles after
+the ``ring_clk`` edge that takes the write, so a record whose first compare
+ends at least four ``clk`` cycles before that edge is counted under the old
+value, one compared after busy clears under the new value, and one in
+between under either. Since a record's
+first compare can fall anywhere between its acceptance and the last beat of
+its block, software that needs an exact report changes the enable while no
+block is open.
+
+A mismatch crosses into ``ring_clk`` by a four-phase handshake. The core
+raises a report request and holds it. A two-stage synchronizer carries it
+into ``ring_clk``, and the node sets the reuse bit in the cycle in which it
+sees the request high and its own acknowledgement low. The acknowledgement
+follows the request in the next cycle and returns through a two-stage
+synchronizer into ``clk``. The core lowers the request once the
+acknowledgement is high, and raises it again only when the acknowledgement
+is low, for the mismatches that arrived in the meantime, which make one
+report together. A clear and a report in the same ``ring_clk`` cycle leave
+the bit set, so no mismatch is lost to a clear.
+
+The report request and the held mismatches of the core have synchronous
+resets in ``clk``. A core reset drops a mismatch that has not reached the
+node. A mismatch that waits for a previous round can still be crossing 13
+``ring_clk`` cycles after its flag reached the report logic, so one whose
+flag arrives within 16 ``ring_clk`` cycles before ``rst_n`` falls may or may
+not be reported. The report acknowledgement, unlike the settings'
+acknowledgement, has a reset, to 1, and the core raises no request while it
+is high. A ring reset therefore clears the bit and can drop only a report
+that is crossing at that moment, a mismatch whose flag arrives from 16
+``ring_clk`` cycles before ``ring_rst_n`` falls until two cycles after it.
+The mismatches that the core holds then are reported once the node has left
+its reset. The core keeps
+its enable through a ring reset until the defaults reach it, so mismatches
+that it finds meanwhile are reported after the reset too.
 
 Clock gating
 ------------

@@ -16,6 +16,7 @@ class zru_block_model;
   outcome_t last_outcome;
   int last_slot;
   int last_wins;
+  bit last_reuse;
 
   function new(int block, settings_t settings);
     this.block = block;
@@ -60,6 +61,7 @@ class zru_block_model;
     records++;
     last_wins = 0;
     last_slot = -1;
+    last_reuse = 1'b0;
 
     // test a raw block sample by sample
     if (raw) begin
@@ -80,6 +82,8 @@ class zru_block_model;
         slot = i;
     end
     last_outcome = MATCHED;
+    if (slot >= 0)
+      last_reuse = slot_plane[slot] != plane;
 
     // allocate the lowest free slot
     if (slot < 0) begin

@@ -78,6 +78,7 @@ package zru_model_pkg;
   `include "zru_block_model.svh"
   `include "zru_block_record.svh"
   `include "zru_ring_model.svh"
+  `include "zru_reuse_model.svh"
   `include "zru_unit_model.svh"
 
 endpackage

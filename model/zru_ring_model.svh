@@ -24,8 +24,12 @@ class zru_ring_model;
   function void write(logic [7:0] addr, logic [31:0] data);
     if (addr != ADDR_ZCFG)
       return;
-    zcfg = {data[31:16], 13'b0, data[2:0]};
+    zcfg = {data[31:16], 12'b0, data[3:0]};
     history.push_back(settings_of(zcfg));
+  endfunction
+
+  function bit reuse_enable();
+    return zcfg[3];
   endfunction
 
   // data of a read packet leaving the node

@@ -10,6 +10,7 @@ class zru_unit_model;
   bit block_ended[BLOCKS];
   int setting[$];
   zru_block_model blocks[BLOCKS][$];
+  int last_reuse;
   string fault;
 
   function new(zru_ring_model ring);
@@ -32,6 +33,7 @@ class zru_unit_model;
     zru_block_record done;
 
     done = null;
+    last_reuse = 0;
     if (record_valid)
       done = take_record(record);
     if (setup_valid) begin
@@ -70,8 +72,13 @@ class zru_unit_model;
     if (block_ended[b])
       fault = $sformatf("record to block %0d after its end of tile in screen tile %0d", b, screen_tile);
 
-    for (int c = 0; c < blocks[b].size(); c++)
+    // reuse of the ID under no candidate setting (0), some (1) or all (2)
+    for (int c = 0; c < blocks[b].size(); c++) begin
       blocks[b][c].apply(record.id, record.mask, plane_table[record.id]);
+      last_reuse += blocks[b][c].last_reuse;
+    end
+    if (last_reuse != 0)
+      last_reuse = last_reuse == blocks[b].size() ? 2 : 1;
     if (!record.eot)
       return null;
 

@@ -12,8 +12,8 @@ HOLDS = 36
 CLOSE_CYCLES = 4
 REQUESTS = 1
 MESSAGES = {"gate": "gate check ", "feeder": "feeder check ", "ram": "ram clock check ", "hold": "hold check ",
-            "request": "request check "}
-FAILED_FIELD = {"gate": 1, "feeder": 1, "ram": 4, "hold": 4, "request": 2}
+            "request": "request check ", "operand": "operand check "}
+FAILED_FIELD = {"gate": 1, "feeder": 1, "ram": 4, "hold": 4, "request": 2, "operand": 1}
 GATE = re.compile(r"^ASSERT gate (\S+) checked (\d+) failed (\d+) closes (\d+) largest (-?\d+) "
                   r"drain_open (\d+) drain_largest (-?\d+)$")
 FEEDER = re.compile(r"^ASSERT feeder (\S+) records (\d+) failed (\d+)$")
@@ -21,10 +21,11 @@ RAM = re.compile(r"^ASSERT ram (\S+) read_cycles (\d+) read_edges (\d+) write_cy
                  r"failed (\d+)$")
 HOLD = re.compile(r"^ASSERT hold (\S+) width (\d+) compared (\d+) loads (\d+) holds (\d+) failed (\d+)$")
 REQUEST = re.compile(r"^ASSERT request (\S+) causes (\d+) requests (\d+) failed (\d+)$")
+OPERAND = re.compile(r"^ASSERT operand (\S+) compares (\d+) failed (\d+)$")
 
 
 def read_run(path):
-    run = {"path": path, "gate": {}, "feeder": {}, "ram": {}, "hold": {}, "request": {}, "verdicts": [],
+    run = {"path": path, "gate": {}, "feeder": {}, "ram": {}, "hold": {}, "request": {}, "operand": {}, "verdicts": [],
            "last": None, "messages": {}}
     with open(path) as log:
         for line in log:
@@ -35,6 +36,7 @@ def read_run(path):
                 ram = RAM.match(line)
                 hold = HOLD.match(line)
                 request = REQUEST.match(line)
+                operand = OPERAND.match(line)
                 if gate:
                     run["gate"][gate.group(1)] = [int(value) for value in gate.groups()[1:]]
                 elif feeder:
@@ -45,6 +47,8 @@ def read_run(path):
                     run["hold"][hold.group(1)] = [int(value) for value in hold.groups()[1:]]
                 elif request:
                     run["request"][request.group(1)] = [int(value) for value in request.groups()[1:]]
+                elif operand:
+                    run["operand"][operand.group(1)] = [int(value) for value in operand.groups()[1:]]
                 else:
                     sys.exit(f"assertions: cannot read line of {path}: {line}")
                 continue
@@ -70,6 +74,8 @@ def complete(run):
         problems.append(f"{len(run['hold'])} of {HOLDS} gated register groups reported a hold check")
     if len(run["request"]) != REQUESTS:
         problems.append(f"{len(run['request'])} of {REQUESTS} ring nodes reported a request check")
+    if len(run["operand"]) != TILES:
+        problems.append(f"{len(run['operand'])} of {TILES} tiles reported an operand check")
     if run["verdicts"] != ["BENCH PASS"] or run["last"] != "BENCH PASS":
         problems.append(f"the bench's verdict is {' '.join(run['verdicts']) or 'missing'}")
     return problems
@@ -82,6 +88,9 @@ def failures(run, kind):
 def verdict(arguments):
     run = read_run(arguments.log)
     problems = complete(run)
+    if arguments.expect == "operand":
+        # operands that move also move the result, so the bench may fail too
+        problems = [problem for problem in problems if not problem.startswith("the bench's verdict")]
     if arguments.expect == "clean":
         if arguments.status != 0:
             problems.append(f"the simulator exited {arguments.status}")
@@ -104,7 +113,7 @@ def verdict(arguments):
         print(f"assertions: pass, {checked} quiet tile cycles, {records} feeder records, {ram_cycles} RAM clock "
               f"cycles and {compared} gated register cycles checked")
     else:
-        print(f"assertions: caught with BENCH PASS, {failures(run, arguments.expect)} {arguments.expect} "
+        print(f"assertions: caught with {' '.join(run['verdicts']) or 'no verdict'}, {failures(run, arguments.expect)} {arguments.expect} "
               f"assertion failures, simulator exit {arguments.status}, first: {run['messages'][arguments.expect][0]}")
     return 0
 
@@ -158,6 +167,10 @@ def summary(arguments):
     print(f"FIGURE assertions_ram_write_cycles {sum(row[2] for row in ram_rows)}")
     print(f"FIGURE assertions_ram_write_edges {sum(row[3] for row in ram_rows)}")
     hold_rows = [row for scope_rows in hold.values() for row in scope_rows]
+    operand_rows = [values for run in runs for values in run["operand"].values()]
+    if sum(row[0] for row in operand_rows) == 0:
+        sys.exit(f"assertions: no reuse check compared in {len(runs)} runs")
+    print(f"FIGURE assertions_operand_compares {sum(row[0] for row in operand_rows)}")
     request_rows = [values for run in runs for values in run["request"].values()]
     if sum(row[1] for row in request_rows) == 0:
         sys.exit(f"assertions: the ring node raised no request in {len(runs)} runs")
@@ -170,11 +183,12 @@ def summary(arguments):
         print(f"assertions: {scope} read {sum(row[1] for row in rows)} edges in {sum(row[0] for row in rows)} cycles, "
               f"write {sum(row[3] for row in rows)} edges in {sum(row[2] for row in rows)} cycles")
     kinds = {"drain_busy": "gate", "feeder_east": "feeder", "ram_stuck": "ram", "tag_on_take": "hold",
-             "state_no_credit": "hold", "request_idle": "request"}
+             "state_no_credit": "hold", "request_idle": "request", "operand_load": "operand"}
     for name, paths in (("drain_busy", arguments.drain_busy), ("feeder_east", arguments.feeder_east),
                         ("ram_stuck", arguments.ram_stuck), ("tag_on_take", arguments.tag_on_take),
                         ("state_no_credit", arguments.state_no_credit),
-                        ("request_idle", arguments.request_idle)):
+                        ("request_idle", arguments.request_idle),
+                        ("operand_load", arguments.operand_load)):
         kind = kinds[name]
         caught = [read_run(path) for path in paths]
         print(f"FIGURE assertions_{name}_failures {sum(failures(run, kind) for run in caught)}")
@@ -190,7 +204,7 @@ def main():
     one = commands.add_parser("verdict", help="judge one run")
     one.add_argument("log")
     one.add_argument("--status", type=int, required=True, help="exit status of the simulator")
-    one.add_argument("--expect", choices=["clean", "gate", "feeder", "ram", "hold", "request"], required=True,
+    one.add_argument("--expect", choices=["clean", "gate", "feeder", "ram", "hold", "request", "operand"], required=True,
                      help="clean RTL, or the assertion that must catch the mutant")
     every = commands.add_parser("summary", help="figures over the runs")
     every.add_argument("--clean", nargs="+", required=True)
@@ -200,6 +214,7 @@ def main():
     every.add_argument("--tag-on-take", nargs="+", required=True)
     every.add_argument("--state-no-credit", nargs="+", required=True)
     every.add_argument("--request-idle", nargs="+", required=True)
+    every.add_argument("--operand-load", nargs="+", required=True)
     arguments = parser.parse_args()
     return verdict(arguments) if arguments.command == "verdict" else summary(arguments)
 

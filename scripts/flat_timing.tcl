@@ -52,6 +52,18 @@ foreach tile $tiles {
 # off with.
 read_sdc $sdc
 
+# The tiles' own multicycle path, the reuse check's two-cycle compare, as the
+# tile's functional constraints give it
+if {$mode eq "func"} {
+    foreach tile $tiles {
+        current_instance [get_name $tile]
+        set operands [get_cells {u_reuse_check.check_store* u_reuse_check.check_slot* e1_record_* u_slot_store.*}]
+        set_multicycle_path -setup 2 -from $operands -to [get_cells u_reuse_check.mismatch*]
+        set_multicycle_path -hold 1 -from $operands -to [get_cells u_reuse_check.mismatch*]
+        current_instance
+    }
+}
+
 # Fail on a loaded net that no parasitics reach. Drivers of nets without
 # a load, such as unused RAM outputs and carry outputs, have no wire.
 utl::redirectStringBegin

@@ -52,8 +52,14 @@ reason = "toggle request into clk, acknowledgement and the core's awake level ba
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.offer_func", "u_ring_node.offer_clear"]
+from = ["u_ring_node.offer_func", "u_ring_node.offer_clear", "u_ring_node.offer_enable"]
 reason = "held while a request is in flight and captured on a change of the synchronized request"
+
+# Reuse reports and their acknowledgement
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.report_request", "u_ring_node.report_ack"]
+reason = "four-phase handshake: the report request into ring_clk and its acknowledgement back into clk, each through two stages, each level held until the other side has answered"
 
 [[crossing]]
 scheme = "reset"

@@ -134,6 +134,54 @@
         understood = size == 3 && (words[2] == "raw" || words[2] == "compressed");
         leaves_form[words[1].atoi()] = words[2] == "raw";
       end
+
+      // reuse check
+      "clear": begin
+        understood = size == 1;
+        reuse_clear();
+      end
+      "zstat": begin
+        understood = size == 2 && (words[1] == "0" || words[1] == "1");
+        reuse_expect(words[1] == "1");
+      end
+      "reuse": begin
+        understood = size == 3 && (words[2] == "yes" || words[2] == "no");
+        block = words[1].atoi();
+        state = model.state(block);
+        if (state == null || state.last_reuse != (words[2] == "yes"))
+          fail($sformatf("case line %0d: block %0d expected %s reuse, the model gives %s", number, block,
+                         words[2] == "yes" ? "a" : "no", state != null && state.last_reuse ? "one" : "none"));
+      end
+      "consecutive": begin
+        if (last_record_cycle != previous_record_cycle + 1 || last_setup_cycle != previous_record_cycle)
+          fail($sformatf("case line %0d: records accepted in cycles %0d and %0d and setup in cycle %0d, not the first two consecutive with the setup beside the first",
+                         number, previous_record_cycle, last_record_cycle, last_setup_cycle));
+      end
+      "clears": begin
+        understood = size == 2 && (words[1] == "on" || words[1] == "off");
+        if (words[1] == "on")
+          stream_start();
+        else
+          stream_stop();
+      end
+      "seen": begin
+        if (stream_hits == 0)
+          fail($sformatf("case line %0d: no ZSTAT read right after a clear saw the reuse bit", number));
+      end
+      "corereset": begin
+        understood = size == 2 && (words[1] == "0" || words[1] == "1");
+        core_reset(10, '0, 0);
+        ring_send({1'b1, 1'b0, ADDR_ZSTAT, words[1] == "1" ? PROBE_ONE : PROBE_ZERO});
+      end
+      "ringreset": begin
+        understood = size == 4 && (words[3] == "0" || words[3] == "1");
+        release_record.id = 7'(words[1].atoi());
+        release_record.block = 4'(words[2].atoi());
+        release_record.mask = '1;
+        release_record.eot = 1'b0;
+        release_record_valid = 1'b1;
+        ring_reset(4, {1'b1, 1'b0, ADDR_ZSTAT, 32'h0}, words[3] == "1" ? PROBE_ONE : PROBE_ZERO);
+      end
       default: understood = 1'b0;
     endcase
   endtask
@@ -145,6 +193,10 @@
     int hash;
     string line;
     bit understood;
+    string words[$];
+    string body[$];
+    int body_number[$];
+    int rounds;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -153,6 +205,7 @@
     end
     number = 0;
     commands = 0;
+    rounds = 0;
     while (!$feof(file)) begin
       line = "";
       if ($fgets(line, file) == 0)
@@ -170,6 +223,32 @@
         line = line.len() == 1 ? "" : line.substr(0, line.len() - 2);
       if (line.len() == 0)
         continue;
+
+      // lines between repeat N and end run N times
+      words.delete();
+      split(line, words);
+      if (words[0] == "repeat" && words.size() == 2) begin
+        rounds = words[1].atoi();
+        body.delete();
+        body_number.delete();
+        continue;
+      end
+      if (rounds != 0 && words[0] == "end" && words.size() == 1) begin
+        repeat (rounds)
+          foreach (body[i]) begin
+            case_line(body[i], body_number[i], understood);
+            if (!understood)
+              fail($sformatf("%s line %0d cannot be read: %s", path, body_number[i], body[i]));
+            commands++;
+          end
+        rounds = 0;
+        continue;
+      end
+      if (rounds != 0) begin
+        body.push_back(line);
+        body_number.push_back(number);
+        continue;
+      end
 
       case_line(line, number, understood);
       if (!understood)

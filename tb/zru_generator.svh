@@ -326,6 +326,34 @@ class zru_generator;
     tiles++;
   endfunction
 
+  // PLANE with one bit of {z0, dzdx, dzdy} inverted, bit 0 being the lowest of dzdy
+  function plane_t flip(plane_t plane, int bit_number);
+    logic [95:0] bits;
+    bits = plane;
+    bits[bit_number] = ~bits[bit_number];
+    return plane_t'(bits);
+  endfunction
+
+  // Every block takes a plane, that plane set up again unchanged, and two more records of it, so that no
+  // record reports a reuse
+  function void equal_tile();
+    logic [6:0] id[BLOCKS];
+    plane_t plane[BLOCKS];
+
+    for (int b = 0; b < BLOCKS; b++) begin
+      plane[b] = tangent(b, random.range(0, 70), random.range(10000, 40000), random.range(-20, 20) * 4096);
+      id[b] = traffic.new_plane(plane[b]);
+      traffic.record(id[b], b, random_mask(), 1'b0);
+    end
+    for (int b = 0; b < BLOCKS; b++) begin
+      traffic.setup(id[b], plane[b]);
+      traffic.record(id[b], b, random_mask(), 1'b0);
+    end
+    for (int b = 0; b < BLOCKS; b++)
+      traffic.record(id[b], b, random_mask(), 1'b1);
+    tiles++;
+  endfunction
+
   // end-of-tile records with empty masks for the blocks still open, but one
   function void fill(logic [6:0] id, int except = -1);
     bit ended[BLOCKS];

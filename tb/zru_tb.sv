@@ -18,6 +18,10 @@ module zru_tb;
   localparam int SHARE_SKIP = 16;
   localparam int SHARE_WINDOW = 40;
   localparam int SHARE_BOUND = 1;
+  localparam logic [31:0] ZSTAT_CLEAR = 32'h0000_0002;
+  localparam logic [31:0] PROBE_ZERO = 32'h7e57_0000;
+  localparam logic [31:0] PROBE_ONE = 32'h7e57_0001;
+  localparam logic [31:0] STREAM_READ = 32'h7e57_0002;
 
   // clocks and resets
   real period_ns = 0.888;
@@ -108,6 +112,7 @@ module zru_tb;
   string test = "workload";
   string case_file = "";
   int seed = 1;
+  int seeds = 1;
   int lanes = 4;
   int max_errors = 1;
   int errors = 0;
@@ -116,6 +121,7 @@ module zru_tb;
   // models and stimulus
   zru_ring_model ring_model;
   zru_unit_model model;
+  zru_reuse_model reuse;
   zru_scoreboard board;
   zru_traffic traffic;
   zru_generator generator;
@@ -134,6 +140,7 @@ module zru_tb;
   int setups_accepted = 0;
   longint last_setup_cycle = -1;
   longint last_record_cycle = -1;
+  longint previous_record_cycle = -1;
   int leaves_form[BLOCKS];
   bit wb_stalled = 1'b0;
   logic [261:0] wb_held;
@@ -176,6 +183,30 @@ module zru_tb;
   int defaults_index = 0;
   int settle_countdown = -1;
   int ring_packets_checked = 0;
+
+  // reuse bit checks
+  zru_reuse_model::level_t ring_expect_reuse = zru_reuse_model::REUSE_ZERO;
+  int ring_expect_want = -1;
+  bit ring_expect_stream = 1'b0;
+  bit reuse_reset_open = 1'b0;
+  bit reuse_reads = 1'b0;
+  int reuse_polls = 0;
+  real reuse_deadlines[$];
+  int reuse_checked[3] = '{0, 0, 0};
+  int reuse_deadline_reads = 0;
+  bit clear_stream = 1'b0;
+  bit stream_clears[longint];
+  longint stream_target = -1;
+  longint stream_clear_at = -1;
+  longint stream_ignore_until = -1;
+  longint stream_report = -1;
+  longint stream_period = 0;
+  int stream_reads = 0;
+  int stream_located = 0;
+  int stream_hits = 0;
+  zru_random reuse_pace;
+  bit release_record_valid = 1'b0;
+  record_t release_record;
 
   // stop the run at the first fault unless told otherwise
   task automatic fail(string text);
@@ -255,12 +286,14 @@ module zru_tb;
     zru_traffic::setup_item_t setup;
     zru_traffic::record_item_t record;
     string text;
+    int screen_tile;
 
     // lose everything in reset; outputs are low once an edge has passed
     if (!rst_n) begin
       if (!in_reset) begin
         in_reset = 1'b1;
         lose_core_state();
+        reuse.core_reset($realtime);
       end else begin
         check_quiet("while rst_n is low");
       end
@@ -275,6 +308,8 @@ module zru_tb;
 
       // the core takes the ring's values before it accepts a record
       ring_model.settle();
+      if (!busy_pending)
+        reuse.enable_settled(ring_model.reuse_enable(), $realtime);
     end else begin
       since_release++;
     end
@@ -307,10 +342,13 @@ module zru_tb;
         setups_accepted++;
         last_setup_cycle = cycle + 1;
       end
+      if (cv_fire && model.last_reuse != 0)
+        reuse.accept(model.screen_tile * BLOCKS + record.record.block, model.last_reuse == 2, $realtime);
       if (cv_fire) begin
         traffic.record_taken();
         cv_shown = 1'b0;
         records_accepted++;
+        previous_record_cycle = last_record_cycle;
         last_record_cycle = cycle + 1;
       end
       if (done != null)
@@ -321,9 +359,12 @@ module zru_tb;
     if (wb_fire) begin
       if (share_counting)
         share_order.push_back(wb_block % 8);
+      screen_tile = board.current;
       text = board.beat(wb_data, wb_block, wb_raw, wb_last, int'(cycle + 1));
       if (text != "")
         fail(text);
+      else if (wb_last)
+        block_left(screen_tile * BLOCKS + int'(wb_block));
       if (board.tiles_checked != tiles_reported) begin
         tiles_reported = board.tiles_checked;
         $display("[%.3f ns] screen tile %0d checked: %0d blocks, %0d raw so far", $realtime, board.current - 1,
@@ -388,6 +429,27 @@ module zru_tb;
 
   // Ring domain
 
+  // reuse bit of a ZSTAT read against the model
+  task automatic check_reuse(logic seen);
+    reuse_checked[int'(ring_expect_reuse)]++;
+    if (ring_expect_want >= 0 && ring_expect_reuse != zru_reuse_model::level_t'(ring_expect_want))
+      fail($sformatf("ring cycle %0d: the case expects ZSTAT bit 1 to read %0d, the model gives %s", ring_cycle,
+                     ring_expect_want, zru_reuse_model::level_text(ring_expect_reuse)));
+    if (ring_expect_reuse == zru_reuse_model::REUSE_ZERO && seen !== 1'b0)
+      fail($sformatf("ring cycle %0d: ZSTAT reuse bit set with no mismatch that may have reached it", ring_cycle));
+    if (ring_expect_reuse == zru_reuse_model::REUSE_ONE && seen !== 1'b1)
+      fail($sformatf("ring cycle %0d: ZSTAT reuse bit clear, though a mismatch must be in it", ring_cycle));
+    if (ring_expect_stream)
+      stream_result(ring_cycle, seen);
+  endtask
+
+  // last beat of a block, whose reports must be in ZSTAT 16 ring cycles later
+  task automatic block_left(int key);
+    reuse.block_left(key, $realtime + period_ns / 2.0);
+    if (reuse_reads)
+      reuse_deadlines.push_back($realtime + period_ns / 2.0 + zru_reuse_model::REPORT_CYCLES * 2.0 * RING_HALF_NS);
+  endtask
+
   task automatic check_ring_out();
     bit late_reset;
     logic [31:0] data;
@@ -414,8 +476,9 @@ module zru_tb;
     // busy may read either way while a write crosses
     data = ring_out_data;
     if (!ring_expect.write && ring_expect.addr == ADDR_ZSTAT) begin
-      if (data[31:1] !== 31'b0 || $isunknown(data[0]))
+      if (data[31:2] !== 30'b0 || $isunknown(data[1:0]))
         fail($sformatf("ring cycle %0d: ZSTAT read %08h", ring_cycle, data));
+      check_reuse(data[1]);
       if (ring_expect_busy == BUSY_ONE && data[0] !== 1'b1)
         fail($sformatf("ring cycle %0d: ZSTAT busy clear in the cycle after a ZCFG write", ring_cycle));
       if (ring_expect_busy == BUSY_ZERO && data[0] !== 1'b0)
@@ -424,6 +487,7 @@ module zru_tb;
       if (busy_pending && data[0] === 1'b0) begin
         busy_pending = 1'b0;
         ring_model.settle();
+        reuse.enable_settled(ring_model.reuse_enable(), $realtime);
       end
     end else if (data !== ring_expect.data) begin
       fail($sformatf("ring cycle %0d: %s packet to %02h left with data %08h, expected %08h", ring_cycle,
@@ -443,6 +507,8 @@ module zru_tb;
       if (!ring_in_reset) begin
         ring_in_reset = 1'b1;
         ring_model.ring_reset();
+        reuse.ring_reset_start($realtime);
+        reuse_reset_open = 1'b1;
         defaults_index = ring_model.history.size() - 1;
         busy_pending = 1'b0;
         settle_countdown = -1;
@@ -460,11 +526,20 @@ module zru_tb;
         ring_drop--;
     end
 
+    // the node handles packets again with the reuse bit clear
+    if (!dropped && reuse_reset_open) begin
+      reuse_reset_open = 1'b0;
+      reuse.ring_reset_end($realtime + RING_HALF_NS);
+    end
+
     // defaults reach the core a few cycles after the reset
     if (settle_countdown > 0) begin
       settle_countdown--;
-      if (settle_countdown == 0)
+      if (settle_countdown == 0) begin
         ring_model.settle_from(defaults_index);
+        if (!busy_pending)
+          reuse.enable_settled(ring_model.reuse_enable(), $realtime);
+      end
     end
 
     // busy may stay set while the core is in reset
@@ -474,12 +549,19 @@ module zru_tb;
     // what the packet on ring_in will leave as
     ring_expect = '0;
     ring_expect_busy = BUSY_ZERO;
+    ring_expect_reuse = zru_reuse_model::REUSE_ZERO;
+    ring_expect_want = -1;
+    ring_expect_stream = 1'b0;
     if (dropped || ring_in_valid !== 1'b1)
       return;
     ring_expect = {1'b1, ring_in_write, ring_in_addr, ring_in_data};
     if (!ring_in_write) begin
       ring_expect.data = ring_model.read_data(ring_in_addr, ring_in_data, 1'b0);
       if (ring_in_addr == ADDR_ZSTAT) begin
+        ring_expect_reuse = reuse.predict($realtime + RING_HALF_NS);
+        if (ring_in_data == PROBE_ZERO || ring_in_data == PROBE_ONE)
+          ring_expect_want = int'(ring_in_data[0]);
+        ring_expect_stream = ring_in_data == STREAM_READ;
         if (busy_pending && ring_cycle + 1 - busy_write_cycle == 1)
           ring_expect_busy = BUSY_ONE;
         else if (busy_pending && (ring_cycle + 1 - busy_write_cycle <= BUSY_LIMIT || ring_cycle < busy_hold_until))
@@ -489,8 +571,11 @@ module zru_tb;
       end
     end else if (ring_in_addr == ADDR_ZCFG) begin
       ring_model.write(ring_in_addr, ring_in_data);
+      reuse.enable_written(ring_in_data[3], $realtime);
       busy_pending = 1'b1;
       busy_write_cycle = ring_cycle + 1;
+    end else if (ring_in_addr == ADDR_ZSTAT && ring_in_data[1]) begin
+      reuse.clear($realtime + RING_HALF_NS);
     end
   endtask
 
@@ -508,6 +593,56 @@ module zru_tb;
     return packet;
   endfunction
 
+  // a block whose report must be in ZSTAT by the coming ring edge
+  function automatic bit reuse_read_due();
+    real edge_time;
+    bit due;
+
+    edge_time = $realtime - RING_DRIVE_NS + 2.0 * RING_HALF_NS;
+    due = 1'b0;
+    while (reuse_reads && ring_drop == 0 && reuse_deadlines.size() != 0 && reuse_deadlines[0] < edge_time) begin
+      void'(reuse_deadlines.pop_front());
+      due = 1'b1;
+    end
+    return due;
+  endfunction
+
+  // ZSTAT read in every ring cycle, but a clear after each report seen and one where the next report is due
+  function automatic packet_t stream_packet(longint edge_index);
+    stream_clears[edge_index] = edge_index == stream_target || edge_index == stream_clear_at;
+    if (stream_clears[edge_index])
+      return {1'b1, 1'b1, ADDR_ZSTAT, ZSTAT_CLEAR};
+    stream_reads++;
+    return {1'b1, 1'b0, ADDR_ZSTAT, STREAM_READ};
+  endfunction
+
+  // A read that sees the bit rise places the report in the cycle before it. A read that follows a clear and
+  // sees the bit shows a report that came in the clear's own cycle.
+  task automatic stream_result(longint read_edge, logic seen);
+    if (read_edge <= stream_ignore_until)
+      return;
+    if (seen === 1'b1) begin
+      if (stream_clears.exists(read_edge - 1) && stream_clears[read_edge - 1])
+        stream_hits++;
+      if (stream_report >= 0)
+        stream_period = read_edge - 1 - stream_report;
+      stream_report = read_edge - 1;
+      stream_located++;
+
+      // clear at the first cycle still to be driven, and aim a clear at the next report
+      stream_clear_at = read_edge + 2;
+      stream_ignore_until = read_edge + 2;
+      stream_target = -1;
+      if (stream_period > 2) begin
+        stream_target = stream_report + stream_period;
+        while (stream_target <= read_edge + 1)
+          stream_target += stream_period;
+      end
+    end else if (read_edge - 1 == stream_target) begin
+      stream_target = -1;
+    end
+  endtask
+
   task automatic ring_drive();
     packet_t packet;
 
@@ -523,8 +658,19 @@ module zru_tb;
       ring_rst_n = 1'b1;
       if (ring_queue.size() != 0)
         packet = ring_queue.pop_front();
+      if (release_record_valid) begin
+        release_record_valid = 1'b0;
+        traffic.record(release_record.id, int'(release_record.block), release_record.mask, release_record.eot);
+      end
+    end else if (reuse_read_due()) begin
+      packet = {1'b1, 1'b0, ADDR_ZSTAT, 32'h0};
+      reuse_deadline_reads++;
     end else if (ring_queue.size() != 0) begin
       packet = ring_queue.pop_front();
+    end else if (clear_stream) begin
+      packet = stream_packet(ring_cycle + 1);
+    end else if (reuse_polls != 0 && reuse_pace.chance(reuse_polls)) begin
+      packet = {1'b1, 1'b0, ADDR_ZSTAT, 32'h0};
     end else if (ring_noise != 0 && pace.chance(ring_noise)) begin
       packet = foreign_packet();
     end
@@ -725,11 +871,12 @@ module zru_tb;
   endtask
 
   // ring_rst_n alone; a ZCFG write in the first cycle after it must be dropped
-  task automatic ring_reset(int hold);
-    ring_queue.push_back({1'b1, 1'b1, ADDR_ZCFG, 32'h1234_0003});
+  task automatic ring_reset(int hold, packet_t first = {1'b1, 1'b1, ADDR_ZCFG, 32'h1234_0003},
+                            logic [31:0] zstat_data = 32'h0);
+    ring_queue.push_back(first);
     ring_queue.push_back('0);
     ring_queue.push_back({1'b1, 1'b0, ADDR_ZCFG, 32'h5a5a_5a5a});
-    ring_queue.push_back({1'b1, 1'b0, ADDR_ZSTAT, 32'h0});
+    ring_queue.push_back({1'b1, 1'b0, ADDR_ZSTAT, zstat_data});
     ring_reset_hold = hold;
     ring_reset_request = 1'b1;
     $display("[%.3f ns] ring reset for %0d ring cycles", $realtime, hold);
@@ -1010,10 +1157,58 @@ module zru_tb;
     finish_run();
   endtask
 
+  // Both resets as at power-on, and the stimulus of seed NEXT, so that it runs as it would alone
+  task automatic next_seed(int next);
+    wait_drained();
+    repeat (100) begin
+      @(tick);
+      if (wb_valid === 1'b1)
+        fail($sformatf("cycle %0d: wb_valid with no block outstanding (block %0d)", cycle, wb_block));
+    end
+    $display("[%.3f ns] %s seed %0d: %0d setups, %0d records, %0d blocks checked (%0d raw) in %0d screen tiles so far",
+             $realtime, test, next - 1, setups_accepted, records_accepted, board.blocks_checked, board.raw_blocks,
+             board.tiles_checked);
+    gap_percent = 0;
+    ring_noise = 0;
+    wb_mode = WB_ON;
+    while (ring_queue.size() != 0)
+      @(ring_tick);
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    ring_reset_hold = 3;
+    ring_reset_request = 1'b1;
+    @(negedge ring_rst_n);
+    source = new(next);
+    pace = new(next + 1000);
+    traffic = new();
+    generator = new(source, traffic);
+    $display("[%.3f ns] %s: seed %0d from both resets", $realtime, test, next);
+    start();
+  endtask
+
   task automatic run_random();
-    logic [31:0] value;
+    int checked;
 
     start();
+    for (int run = 0; run < seeds; run++) begin
+      if (run != 0) begin
+        if (board.blocks_checked == checked)
+          fail($sformatf("no block record was checked with seed %0d", seed + run - 1));
+        next_seed(seed + run);
+      end
+      checked = board.blocks_checked;
+      random_tiles();
+    end
+    if (seeds > 1 && board.blocks_checked == checked)
+      fail($sformatf("no block record was checked with seed %0d", seed + seeds - 1));
+    finish_run();
+  endtask
+
+  task automatic random_tiles();
+    logic [31:0] value;
+
     gap_percent = 15;
     ring_noise = 30;
     for (int t = 0; t < 12; t++) begin
@@ -1038,20 +1233,23 @@ module zru_tb;
       end
       feed(1, 3);
     end
-    finish_run();
   endtask
 
   `include "zru_case_reader.svh"
+  `include "zru_reuse_run.svh"
 
   initial begin : main
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("seeds=%d", seeds));
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("case=%s", case_file));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("limit_ns=%f", limit_ns));
     ring_model = new();
     model = new(ring_model);
+    reuse = new(2.0 * RING_HALF_NS);
+    reuse_pace = new(seed + 2000);
     board = new();
     traffic = new();
     source = new(seed);
@@ -1071,6 +1269,7 @@ module zru_tb;
       "share": run_share();
       "random": run_random();
       "rounding": run_rounding();
+      "reuse": run_reuse();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end

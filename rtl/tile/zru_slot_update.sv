@@ -33,14 +33,13 @@ module zru_slot_update #(
   output logic [3:0]            allocate_slot,
   output logic                  won_before,
   output logic                  won,
+  output logic [3:0]            id_match,
 
   // live counts, indexed by {block select, bank} and slot
   output logic [3:0][3:0][6:0]  live
 );
 
   // match the record ID one stage ahead, the IDs are settled by then
-  logic [3:0] id_match;
-
   always_ff @(posedge clk) begin
     if (e2_valid && e2_first) begin
       for (int slot = 0; slot < 4; slot++) begin

@@ -32,6 +32,8 @@ module zru_tile #(
   output logic                           dr_last,
   input  logic                           dr_credit,
 
+  output logic                           reuse_flag,
+
   input  logic                           scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [zru_pkg::TILE_CHAINS-1:0] scan_in,
@@ -194,6 +196,7 @@ module zru_tile #(
   logic [3:0] c_allocate_slot;
   logic       c_won_before;
   logic       c_won;
+  logic [3:0] c_id_match;
 
   // queue stage
   logic                  issue_valid;
@@ -561,6 +564,7 @@ module zru_tile #(
     .allocate_slot  (c_allocate_slot),
     .won_before     (c_won_before),
     .won            (c_won),
+    .id_match       (c_id_match),
     .live           (live)
   );
 
@@ -587,6 +591,26 @@ module zru_tile #(
     .slot_dzdy      (slot_dzdy),
     .slot_id        (slot_id),
     .slot_id_valid  (slot_id_valid)
+  );
+
+  // report a plane ID set up again with other coefficients
+  zru_reuse_check u_reuse_check (
+    .clk         (core_clk),
+    .rst_n       (reset_n),
+    .scan_en     (scan_en),
+    .c_valid     (c_valid),
+    .c_first     (c_first),
+    .c_raw       (c_raw),
+    .c_store     (c_store),
+    .id_match    (c_id_match),
+    .live        (live),
+    .slot_z0     (slot_z0),
+    .slot_dzdx   (slot_dzdx),
+    .slot_dzdy   (slot_dzdy),
+    .record_z0   (e1_record_z0),
+    .record_dzdx (e1_record_dzdx),
+    .record_dzdy (e1_record_dzdy),
+    .flag        (reuse_flag)
   );
 
   logic [1:0]   drain_index_store;

@@ -46,6 +46,12 @@ module zru
   logic [2:0]   settings_func;
   logic [15:0]  settings_clear;
   logic         settings_valid;
+  logic         check_enable;
+  logic         reuse_mismatch;
+  logic         read_enable;
+  logic         read_reuse;
+  logic [31:0]  node_data;
+  logic [7:0]   reuse_flag;
   logic         plane_ren;
   logic [6:0]   plane_raddr;
   logic [63:0]  plane_rdata_0;
@@ -125,13 +131,30 @@ module zru
     .ring_out_valid (ring_out_valid),
     .ring_out_write (ring_out_write),
     .ring_out_addr  (ring_out_addr),
-    .ring_out_data  (ring_out_data),
+    .ring_out_data  (node_data),
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .func           (settings_func),
     .clear          (settings_clear),
-    .settings_valid (settings_valid)
+    .settings_valid (settings_valid),
+    .check_enable   (check_enable),
+    .reuse_mismatch (reuse_mismatch),
+    .read_enable    (read_enable),
+    .read_reuse     (read_reuse)
+  );
+
+  // The reuse bits of ZCFG and ZSTAT are read into registers of their own
+  // and merged at the port, so that the passed data keeps its registers.
+  assign ring_out_data = node_data | {28'd0, read_enable, 1'b0, read_reuse, 1'b0};
+
+  zru_reuse_collect u_reuse_collect (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .tile_flag (reuse_flag),
+    .enable    (check_enable),
+    .mismatch  (reuse_mismatch)
   );
 
   zru_link_in u_link_in (
@@ -364,6 +387,7 @@ module zru
     .dr_raw     (dr_raw[0]),
     .dr_last    (dr_last[0]),
     .dr_credit  (dr_credit[0]),
+    .reuse_flag (reuse_flag[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[0*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out   (scan_out[0*TILE_CHAINS +: TILE_CHAINS])
@@ -408,6 +432,7 @@ module zru
     .dr_raw     (dr_raw[1]),
     .dr_last    (dr_last[1]),
     .dr_credit  (dr_credit[1]),
+    .reuse_flag (reuse_flag[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[1*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out   (scan_out[1*TILE_CHAINS +: TILE_CHAINS])
@@ -452,6 +477,7 @@ module zru
     .dr_raw     (dr_raw[2]),
     .dr_last    (dr_last[2]),
     .dr_credit  (dr_credit[2]),
+    .reuse_flag (reuse_flag[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[2*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out   (scan_out[2*TILE_CHAINS +: TILE_CHAINS])
@@ -496,6 +522,7 @@ module zru
     .dr_raw     (dr_raw[3]),
     .dr_last    (dr_last[3]),
     .dr_credit  (dr_credit[3]),
+    .reuse_flag (reuse_flag[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out   (scan_out[3*TILE_CHAINS +: TILE_CHAINS])
@@ -540,6 +567,7 @@ module zru
     .dr_raw     (dr_raw[4]),
     .dr_last    (dr_last[4]),
     .dr_credit  (dr_credit[4]),
+    .reuse_flag (reuse_flag[4]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[4*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out   (scan_out[4*TILE_CHAINS +: TILE_CHAINS])
@@ -584,6 +612,7 @@ module zru
     .dr_raw     (dr_raw[5]),
     .dr_last    (dr_last[5]),
     .dr_credit  (dr_credit[5]),
+    .reuse_flag (reuse_flag[5]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[5*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out   (scan_out[5*TILE_CHAINS +: TILE_CHAINS])
@@ -628,6 +657,7 @@ module zru
     .dr_raw     (dr_raw[6]),
     .dr_last    (dr_last[6]),
     .dr_credit  (dr_credit[6]),
+    .reuse_flag (reuse_flag[6]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[6*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out   (scan_out[6*TILE_CHAINS +: TILE_CHAINS])
@@ -672,6 +702,7 @@ module zru
     .dr_raw     (dr_raw[7]),
     .dr_last    (dr_last[7]),
     .dr_credit  (dr_credit[7]),
+    .reuse_flag (reuse_flag[7]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out   (scan_out[7*TILE_CHAINS +: TILE_CHAINS])

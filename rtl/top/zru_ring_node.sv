@@ -17,13 +17,20 @@ module zru_ring_node
   input  logic        scan_en,
   output logic [2:0]  func,
   output logic [15:0] clear,
-  output logic        settings_valid
+  output logic        settings_valid,
+  output logic        check_enable,
+  input  logic        reuse_mismatch,
+  output logic        read_enable,
+  output logic        read_reuse
 );
 
   logic [2:0]  zcfg_func;
   logic [15:0] zcfg_clear;
   logic [2:0]  next_func;
   logic [15:0] next_clear;
+  logic        zcfg_enable;
+  logic        next_enable;
+  logic        offer_enable;
   logic [2:0]  offer_func;
   logic [15:0] offer_clear;
   logic        request;
@@ -55,6 +62,7 @@ module zru_ring_node
 
   assign next_func = write_zcfg ? ring_in_data[2:0] : zcfg_func;
   assign next_clear = write_zcfg ? ring_in_data[31:16] : zcfg_clear;
+  assign next_enable = write_zcfg ? ring_in_data[3] : zcfg_enable;
 
   // Raise the request only when the last one has been acknowledged, and hold
   // a write that arrives meanwhile for later. Two requests in flight could make
@@ -79,17 +87,21 @@ module zru_ring_node
     if (!ring_rst_n) begin
       zcfg_func <= FUNC_LESS;
       zcfg_clear <= 16'hffff;
+      zcfg_enable <= 1'b0;
       offer_func <= FUNC_LESS;
       offer_clear <= 16'hffff;
+      offer_enable <= 1'b0;
       request <= 1'b0;
       repost <= 1'b1;
       busy <= 1'b0;
     end else begin
       zcfg_func <= next_func;
       zcfg_clear <= next_clear;
+      zcfg_enable <= next_enable;
       if (toggle) begin
         offer_func <= next_func;
         offer_clear <= next_clear;
+        offer_enable <= next_enable;
       end
       request <= request ^ toggle;
       repost <= (repost | write_zcfg | (core_ready & ~ready_seen)) & ~toggle;
@@ -157,6 +169,7 @@ module zru_ring_node
   always_ff @(posedge capture_clk) begin
     func <= offer_func;
     clear <= offer_clear;
+    check_enable <= offer_enable;
   end
 
   // The acknowledgement is not reset, so that a core reset never changes it
@@ -204,6 +217,62 @@ module zru_ring_node
         end
       end
     end
+  end
+
+  // Report reuse mismatches to the ring domain by a four-phase handshake.
+  // Mismatches that arrive while a report is in flight wait and go together
+  // in the next one.
+  logic report_request;
+  logic report_pending;
+  logic report_raise;
+  logic report_sync;
+  logic report_ack;
+  logic report_ack_sync;
+  logic reuse;
+  logic clear_reuse;
+
+  assign report_raise = ~report_request & ~report_ack_sync & (report_pending | reuse_mismatch);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_request <= 1'b0;
+      report_pending <= 1'b0;
+    end else begin
+      report_request <= report_raise | (report_request & ~report_ack_sync);
+      report_pending <= (report_pending | reuse_mismatch) & ~report_raise;
+    end
+  end
+
+  zru_sync u_report_sync (
+    .clk (ring_clk),
+    .d   (report_request),
+    .q   (report_sync)
+  );
+
+  // The acknowledgement resets high, so the core holds its mismatches while
+  // the node is in reset and reports them afterwards.
+  assign clear_reuse = hit_zstat & ring_in_write & ring_in_data[1];
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      report_ack <= 1'b1;
+      reuse <= 1'b0;
+    end else begin
+      report_ack <= report_sync;
+      reuse <= (reuse & ~clear_reuse) | (report_sync & ~report_ack);
+    end
+  end
+
+  zru_sync u_report_ack_sync (
+    .clk (clk),
+    .d   (report_ack),
+    .q   (report_ack_sync)
+  );
+
+  // read the new bits beside the passed data
+  always_ff @(posedge ring_clk) begin
+    read_enable <= hit_zcfg & ~ring_in_write & zcfg_enable;
+    read_reuse <= hit_zstat & ~ring_in_write & reuse;
   end
 
 endmodule

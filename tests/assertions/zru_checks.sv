@@ -1,4 +1,4 @@
-// Bound checks of the tile gate, the feeders, the RAM clocks and gated registers
+// Bound checks of the tile gate, the reuse check's operands, the feeders, the RAM clocks and gated registers
 bind zru_tile zru_gate_check u_gate_check (
   .clk         (clk),
   .rst_n       (rst_n),
@@ -11,6 +11,16 @@ bind zru_tile zru_gate_check u_gate_check (
   .dr_last     (dr_last),
   .dr_credit   (dr_credit),
   .core_enable (core_enable)
+);
+
+bind zru_reuse_check zru_operand_check u_operand_check (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .compare      (compare),
+  .check_store  (check_store),
+  .check_slot   (check_slot),
+  .slot_plane   (slot_plane),
+  .record_plane (record_plane)
 );
 
 bind zru_feeder zru_feeder_check #(.COLUMN(COLUMN)) u_feeder_check (

@@ -10,9 +10,10 @@ proc hook_estimate_from_rules {rules} {
 }
 
 # Repair hold only at the ends that miss the margin; repair_timing -hold
-# alone also pads the ends that meet it narrowly
-proc hook_repair_hold_missed {margin} {
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+# alone also pads the ends that meet it narrowly. Further options of
+# repair_timing may follow.
+proc hook_repair_hold_missed {margin {options {}}} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only {*}$options
 }
 
 # Keep nets to a range of routing layers and, with a length, route them

@@ -29,6 +29,25 @@ core may have taken. Where the interface lets the core use either of two
 settings, the model opens the screen tile with every setting still possible
 and gives one block record for each.
 
+The reuse part of the model (``model/zru_reuse_model.svh``) predicts bit 1
+of ``ZSTAT`` for every read, as 0, 1 or either. The block model decides at
+acceptance whether a record reports a mismatch: the block is compressed,
+case 1 of record processing gives it a live slot of its ID, and the slot's
+coefficients differ from the record's in any of the 96 bits. Where the
+candidate settings disagree on that, the mismatch counts as a maybe. Each
+mismatch may reach ``ZSTAT`` from its acceptance until 16 ``ring_clk``
+cycles after the last beat of its block has left. The bit must read 1 once
+a sure mismatch has passed that deadline, if it was found with the enable
+surely set and accepted after the last clear. It may read either way while
+a mismatch may still arrive, or after one whose enable or report was
+uncertain. Otherwise it must read 0.
+
+A mismatch becomes uncertain in three windows. After a ``ZCFG`` write that
+changes the enable, the enable is either until a read sees busy clear. From
+the assertion of ``ring_rst_n`` an enable that was set is either until the
+defaults are surely in the core, 12 ring cycles after the release. A core
+reset turns every pending mismatch into a maybe.
+
 Checks
 ------
 
@@ -37,8 +56,8 @@ record is presented only after the setup of its plane has been accepted in an
 earlier cycle, and a setup of an ID only after every earlier record with that
 ID, unless a case asks for them together. The ``wb_ready`` pattern is always
 high, always low, high one cycle in N, or random. One ring packet goes out per
-``ring_clk`` cycle: ``ZCFG`` writes and reads, ``ZSTAT`` reads, and packets to
-other addresses with random data.
+``ring_clk`` cycle: ``ZCFG`` writes and reads, ``ZSTAT`` reads and clears, and
+packets to other addresses with random data.
 
 Outputs are sampled on the falling edge of ``clk`` and inputs change 0.2 of a
 period after the rising edge, so both simulators see the same transfers. The
@@ -82,7 +101,11 @@ rising edge.
    * - ring
      - Every packet leaves one cycle later, unchanged, except a read of
        ``ZCFG`` or ``ZSTAT``, which carries the register. A ``ZCFG`` read
-       returns bits [31:16] and [2:0] of the last write and zeros elsewhere.
+       returns bits [31:16] and [3:0] of the last write and zeros elsewhere.
+       A ``ZSTAT`` read has bits [31:2] at 0 and bits [1:0] known.
+   * - reuse bit
+     - Every ``ZSTAT`` read gives bit 1 as the reuse model predicts it,
+       wherever the model gives 0 or 1.
    * - plane setups
      - No record is accepted before a setup of its ID since the last core
        reset.
@@ -161,12 +184,14 @@ The review IDs are those of :doc:`design_review`.
        along diagonals then write their own. A carry lost or gained in any
        column of either evaluator moves the depth by one on those samples.
      - R1; written for a surviving mutant (Results)
-   * - ``+test=random +seed=1`` and ``+seed=2``
+   * - ``+test=random +seed=1 +seeds=2``
      - Twelve screen tiles of one to six records a block in random order, with
        random planes (steep ones that clamp at both ends, flat ones at the
        clear value), random masks, IDs matched and set up again, random gaps
        on the links, random ``wb_ready``, and ``ZCFG`` writes of all eight
-       functions, half of them without waiting for busy.
+       functions, half of them without waiting for busy. This runs for seed
+       1 and then for seed 2. Between the two the bench drains the unit and
+       applies both resets as at power-on, and every check stays in force.
      - R1, F1, F7
    * - ``+test=rounding``
      - Planes whose sums sit on a rounding step, one unit below it or exactly
@@ -184,6 +209,36 @@ The review IDs are those of :doc:`design_review`.
        99% of the step schedule's ceiling or more (100% of peak at four
        lanes, 96.97% at three and 98.46% at five).
      - R1, R2, F3
+   * - ``+test=reuse``
+     - The reuse check, enabled at the start. The directed cases of
+       ``tests/cases/reuse.txt`` come first (next section). Then every block
+       of every tile takes a plane and the same plane set up again, and one
+       block after another takes its plane with one bit changed and must
+       report alone. The changed bits are both ends and the middle of
+       ``z0``, ``dzdx`` and ``dzdy``, and the last records of three blocks
+       cover only the last sample, no sample and only the first sample.
+       Next, every block fills its four slots, goes raw by a fifth plane and
+       takes its first ID again after that ID is set up with one bit
+       changed. The ID's slot is still live with the old coefficients, so
+       only the raw form keeps the bit at 0 in all eight tiles.
+       Records that must not report follow, each ending its block: an equal
+       re-setup, a raw block whose first plane is set up again with other
+       coefficients, a fifth plane of an ID set up again, a slot freed by
+       the previous record's last step, and an ID of an ended block taken
+       by another block. The check is turned off, on and off within a screen
+       tile, once without waiting for busy. All eight tiles then report
+       while ``ZSTAT`` is cleared in the cycle where the next report is due
+       (Reuse bit reads). Each reset is applied alone, ``rst_n`` with the bit
+       set and with it clear and ``ring_rst_n`` with the bit set, and two
+       random screen tiles with their own re-setups end the run, with
+       clears and enable changes at random.
+     - P2, P3, P4, P5, P9, P10, P11
+
+The bench's run list holds at most twelve entries, so the two random runs
+of earlier releases became one to make room for ``+test=reuse``. Its seed-2
+half reproduces the former run of ``+test=random +seed=2`` exactly: 770
+setups, 924 records and 192 blocks (31 raw) in 607 beats, as that run gave
+alone.
 
 Directed cases
 --------------
@@ -236,6 +291,96 @@ The tangent planes follow ``depth = BASE + 0.4*T*T - 8*T*u``, with ``u`` the
 column from the block corner. Planes of different ``T`` are each nearest in
 their own band of columns, so a case controls exactly which planes win where.
 
+``tests/cases/reuse.txt`` holds the directed cases of the reuse check, which
+``+test=reuse`` runs before its generated steps. It uses the same commands
+and these as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - command
+     - meaning
+   * - ``clear``
+     - ``ZSTAT`` write with bit 1 set
+   * - ``zstat VALUE``
+     - ``ZSTAT`` read once every ended block has left and had its 16 ring
+       cycles. Bit 1 must read VALUE, and the model must give that value
+       for sure
+   * - ``reuse BLOCK yes|no``
+     - the block's last record met a live slot of its ID with other
+       coefficients, or did not
+   * - ``consecutive``
+     - the last two records were accepted in consecutive cycles, and the
+       last setup beside the first of them
+   * - ``clears on|off``
+     - start or stop the clear stream of Reuse bit reads
+   * - ``seen``
+     - a read right after a clear has seen bit 1 since ``clears on``
+   * - ``corereset VALUE``
+     - ``rst_n`` alone, with a setup and a record waiting for the release.
+       The ``ZSTAT`` read in the first ring cycle after the release must
+       give VALUE
+   * - ``ringreset ID BLOCK VALUE``
+     - ``ring_rst_n`` alone. A ``ZSTAT`` read in the first ring cycle after
+       it, which the node drops, a full record of ID to BLOCK in the first
+       ``clk`` cycle after it, and a ``ZSTAT`` read once the node handles
+       packets again, which must give VALUE
+   * - ``repeat N`` ... ``end``
+     - the lines in between, N times (not nested)
+
+There is one case for each hazard that the design review lists for the check,
+and each begins with a ``note`` that the run prints with its line number. The
+cases are given with the faults that they catch under Reuse check faults.
+Scan is not in the bench. ``scan_en`` stays at 0, so no case checks the
+reuse logic in shift.
+
+Reuse bit reads
+---------------
+
+The bench takes the time of every block's last beat and reads ``ZSTAT`` at
+the first ring edge after the block's deadline, 16 ``ring_clk`` cycles
+later. Between those reads it also reads ``ZSTAT`` in 40% of the ring cycles
+that are otherwise free. Every read is checked against the model (Checks).
+Where a generated step enables or disables the check, it waits for busy to
+clear and reads ``ZCFG`` back. The writes made in mid-traffic, one in the
+toggle step and those of the random screen tiles, are not read back.
+
+A clear and a report in the same ``ring_clk`` cycle must leave the bit set.
+To reach that cycle, the bench sends a ``ZSTAT`` read in every ring cycle
+while tiles report the same mismatch over and over. A read that sees the
+bit places the report in the cycle before it, and the bench clears the bit
+in the next cycle that it can still drive. From two reports in a row it
+learns the report period, 6 ring cycles in the case file and in the
+generated step alike, and aims a clear at the cycle where the next report is
+due. A read right after that clear that sees the bit shows a report that
+survived a clear of its own cycle. A node in which the clear wins can never score such a read, so the
+case file and the generated step each fail without one.
+
+The figures of ``+test=reuse`` on the RTL (the RTL run of ``make
+reuse-faults``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - ``ZSTAT`` reads that had to give 0
+     - 355
+   * - ``ZSTAT`` reads that had to give 1
+     - 180
+   * - ``ZSTAT`` reads that could give either
+     - 374
+   * - reads at a block's deadline
+     - 130
+   * - blocks that reported alone after one changed bit
+     - 16 of 16
+   * - reports in the cycle of a clear, case file
+     - 4 of 6 placed
+   * - reports in the cycle of a clear, generated step
+     - 10 of 12 placed
+
 Throughput and power windows
 ----------------------------
 
@@ -278,6 +423,20 @@ The bench is tolerant only where the documents leave the outcome open.
   lost.
 * Blocks of a screen tile may leave in any order, and their beats may
   interleave.
+* ``ZSTAT`` bit 1 may read either way while a mismatch may still be on its
+  way, from the record's acceptance until 16 ``ring_clk`` cycles after the
+  last beat of its block.
+* A mismatch counts either way if the core's enable may be changing while it
+  is pending: after a ``ZCFG`` write that changes the enable until a read
+  sees busy clear, and after ``ring_rst_n`` falls with the check enabled
+  until the defaults are surely in the core.
+* After a ring reset, a mismatch that was pending at the assertion may or may
+  not be reported, until 16 ``ring_clk`` cycles after the node handles
+  packets again.
+* A core reset may drop every mismatch pending at that time, or still report
+  it within three ``ring_clk`` cycles.
+* A mismatch accepted before a clear and reported after it may set the bit
+  again.
 
 Running the bench
 -----------------
@@ -357,7 +516,7 @@ is 1.2's, gave the same figures.
      - 14 of 20
 
 Each run prints how many beats arrived while another block was half sent.
-It is about nine in ten in most runs and four in ten in the random ones, so
+It is about nine in ten in most runs and four in ten in the random run, so
 the interleaved writeback is exercised throughout.
 
 No code is excluded from coverage. The lines and branches that no run reaches
@@ -564,8 +723,9 @@ stops at the first failing check. Their outputs go to ``build/checks``.
      - no control output and no RAM clock is unknown after the release, and
        the copy fails on its two RAM clocks alone
    * - ``bound-assertions``
-     - Runs all twelve bench tests on the RTL top at a 0.888 ns clock, with
-       checkers bound into every ``zru_tile`` and every feeder stage. A tile
+     - Runs the bench tests on the RTL top at a 0.888 ns clock, thirteen
+       runs with the random test run once for each seed, with checkers bound
+       into every ``zru_tile`` and every feeder stage. A tile
        checker counts records (``rec_valid`` against ``rec_credit``), drain
        words (``dr_valid`` against ``dr_credit``) and ended blocks
        (``rec_eot`` against ``dr_last``). Once all three are home, the tile
@@ -581,21 +741,31 @@ stops at the first failing check. Their outputs go to ``build/checks``.
        enable (RAM clock assertions). A hold checker on every register behind
        a transfer gate in ``zru_drain_buffer``, ``zru_link_in`` and
        ``zru_ring_node`` compares it with a shadow on the free clock (Gated
-       register assertions). Four mutated copies of the RTL are also run: a
-       drain that is always busy (``+test=idle`` and
-       ``+test=backpressure``), a feeder 1 that passes its own column east
-       (``+test=workload`` and ``+test=hazards``), a read gate of
-       ``u_raw_ram_2`` that is always enabled (``+test=idle`` and
-       ``+test=hazards``), and drain buffer tag gates that also open when a
-       beat leaves (``+test=idle`` and ``+test=backpressure``).
+       register assertions). An operand checker in every
+       ``zru_reuse_check`` holds the compare's operands steady (Reuse check
+       operands). Seven mutated copies of the RTL are also run: a drain
+       that is always busy (``+test=idle`` and ``+test=backpressure``), a
+       feeder 1 that passes its own column east (``+test=workload`` and
+       ``+test=hazards``), a read gate of ``u_raw_ram_2`` that is always
+       enabled (``+test=idle`` and ``+test=hazards``), drain buffer tag
+       gates that also open when a beat leaves and state gates without
+       ``give_credit`` (both ``+test=idle`` and ``+test=backpressure``), a
+       ring node that raises a request whenever it is idle
+       (``+test=idle``), and a tile whose record plane loads at every read
+       step (``+test=random +seed=1``).
      - every run on the RTL ends with ``BENCH PASS`` and no failed
-       assertion, and every mutant run ends with ``BENCH PASS`` and fails
-       the assertion of its rule
+       assertion, and every mutant run fails the assertion of its rule and
+       ends with ``BENCH PASS``, except the operand copy, which may also
+       fail the bench
    * - ``drain-tests``
      - Runs the reset cases of one drain buffer in a testbench of its own,
        on the RTL and on two copies whose write or read slot loses its reset
        (Drain buffer reset cases).
      - the RTL passes and each copy fails
+   * - ``reuse-faults``
+     - Runs ``+test=reuse`` on the RTL and on eight copies with one line of
+       the reuse check changed each (Reuse check faults).
+     - the RTL ends with ``BENCH PASS`` and each copy with ``BENCH FAIL``
    * - ``link-tests``
      - Runs eleven directed cases on ``zru_link_in`` and the plane RAMs in a
        testbench of their own, on the RTL and on nineteen copies with one
@@ -908,7 +1078,7 @@ after that fails. Each wrapper prints one line, which the script reads:
 
    ASSERT ram SCOPE read_cycles N read_edges N write_cycles N write_edges N failed N
 
-Every run must report all ten wrappers, and over the twelve runs each of the
+Every run must report all ten wrappers, and over the thirteen runs each of the
 20 clocks must have run at least once. The mutated copy enables the read
 gate of ``u_raw_ram_2`` alone in every cycle. It is made from a copy of the
 wrapper with a parameter ``READ_GATE_STUCK`` and a copy of ``zru.sv`` that
@@ -966,7 +1136,7 @@ line, which the script reads:
 
    ASSERT hold SCOPE width N compared N loads N holds N failed N
 
-Every run must report all 36 checkers, and over the twelve runs each one must
+Every run must report all 36 checkers, and over the thirteen runs each one must
 have been compared, loaded and held at least once. The first mutated copy
 opens the tag gate of each drain buffer's write slot also when a beat
 leaves. The beat's last word writes the tags again, so the bench passes the
@@ -983,10 +1153,30 @@ into the ring node. The node may raise a request only for a cause: its own
 reset, a ``ZCFG`` write, or the core becoming ready. Writes that arrive
 while a request is in flight share the next one. The checker counts the
 causes since the last request and fails on a request with none. It prints
-``ASSERT request SCOPE causes N requests N failed N``, and the twelve runs
+``ASSERT request SCOPE causes N requests N failed N``, and the thirteen runs
 must raise at least one request. The mutated copy raises a request whenever
 the node is idle. The core then takes the same settings again, so the bench
 passes it, and the request check must fail.
+
+Reuse check operands
+~~~~~~~~~~~~~~~~~~~~
+
+The tile's constraints give the reuse check's compare two cycles, since its
+operands hold from the slot choice of a record's first compare until the
+next record's. ``make bound-assertions`` binds
+``tests/assertions/zru_operand_check.sv`` into every ``zru_reuse_check`` to
+stand behind that exception. Whenever the compare samples, the matched
+slot's select (``check_store``, ``check_slot``), the slot's coefficients and
+the record plane must equal their values of the cycle before. Each checker
+prints ``ASSERT operand SCOPE compares N failed N``, every run must report
+all eight, and the runs together must make at least one compare.
+``+test=reuse`` is among the runs.
+
+The mutated copy (``operand_load``) loads the tile's record plane at every
+read step from the tile's edge register instead of once a record, so the
+plane can change between the slot choice and the compare. It is caught in
+the run of ``+test=random +seed=1``. The moving plane also changes the
+result, so this copy fails the bench as well, which its verdict allows.
 
 Drain buffer reset cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1008,6 +1198,117 @@ shows the fault only where a later reset finds the slot at 1. A copy that
 passes, or a mutation that does not change exactly one line, fails the
 target. On the RTL it gave 257 checks and 24 beats, and both copies failed
 on the fourth beat, the second of a block leaving before the first.
+
+Reuse check faults
+~~~~~~~~~~~~~~~~~~
+
+``make reuse-faults`` runs ``+test=reuse`` on the RTL and on eight copies
+of it, each with one line of the reuse check changed. The copies are written
+under ``build/reuse_faults``, and a copy that does not differ from its file in
+exactly one line fails the target. The RTL must end with ``BENCH PASS`` and
+every copy with ``BENCH FAIL``. For each copy the target prints the last case
+line or generated step before the failure, and the failing check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - copy
+     - fault
+   * - ``bits64``
+     - The compare takes ``z0`` and ``dzdx`` alone, 64 of the 96 bits.
+   * - ``not_sticky``
+     - The bit holds only in the cycle of a report.
+   * - ``clear_wins``
+     - A clear wins over a report in its own cycle.
+   * - ``raw``
+     - Records to raw blocks are checked too.
+   * - ``enable_ignored``
+     - The collector ignores the enable.
+   * - ``free_slot``
+     - A free slot of the record's ID counts as a match. Slots never written
+       have unknown IDs, which the copy takes as no match, so that it fails
+       on the bit and not on an unknown read.
+   * - ``core_reset_clears``
+     - A core reset clears the bit.
+   * - ``ring_reset_keeps``
+     - A ring reset leaves the bit as it is. The copy still resets the bit
+       while it is unknown, at power-on.
+
+Each case of ``tests/cases/reuse.txt`` catches these copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - line
+     - case
+     - copies that fail it
+   * - 29
+     - Two records of one ID to one block in consecutive cycles, the second
+       after the ID is set up again with bit 31 of ``dzdy`` changed.
+     - ``bits64``, ``not_sticky``
+   * - 43
+     - The slot of the ID is freed in the previous record's last step.
+     - ``free_slot``
+   * - 61
+     - The check is off at the start of the screen tile.
+     - ``enable_ignored``
+   * - 74
+     - The check is turned on within the same screen tile.
+     - ``not_sticky``, ``enable_ignored``
+   * - 88
+     - The check is turned off again.
+     - ``enable_ignored``
+   * - 102 to 142
+     - A clear in the same ring cycle as a new report.
+     - ``clear_wins``
+   * - 144
+     - A report after the last clear.
+     - ``not_sticky``
+   * - 155
+     - ``rst_n`` alone, with a record and a ``ZSTAT`` read in the first cycle
+       after it.
+     - ``core_reset_clears``, ``not_sticky``
+   * - 184
+     - The core takes the enable again after its reset.
+     - ``not_sticky``
+   * - 192
+     - ``ring_rst_n`` alone, with a record and a ``ZSTAT`` read in the first
+       cycle after it.
+     - ``ring_reset_keeps``, ``not_sticky``
+   * - 211
+     - The defaults turn the check off.
+     - ``enable_ignored``, ``ring_reset_keeps``
+
+No case catches ``raw``. The generated step of raw blocks in every tile
+fails it first, and copies with the fault in one tile alone, one for each
+tile and not part of the target, fail in the same step.
+
+The check of the reuse bit has these limits:
+
+* The clear in the cycle of a report is aimed from the report period, so it
+  relies on the period staying steady while the clears run.
+* Some rules the model can only call either, so no run fails if they are
+  broken: reports after a ring reset of mismatches found while the core
+  still had the enable set, a core reset that drops a mismatch not yet
+  reported, and records compared while busy is set. Of the reports that
+  reach the node after a clear, for a mismatch found before it, only the
+  form in the clear's own cycle is checked.
+* No one-line fault makes the enable act only from the next screen tile, so
+  no copy shows that the cases would catch it.
+* With the check off, the unit's behaviour as in release 1.4 is shown only
+  by the eleven earlier runs, which pass unchanged. The design review's row
+  P12 records a lockstep comparison with release 1.4 that was made outside
+  the project.
+* Sign-off's mutant check at first left one survivor in the changed
+  modules, ``c_raw`` stuck at 0 in the check of ``u_tile_4`` alone, because
+  the run set up a raw block's plane again in only some tiles. The run's
+  step for raw blocks now does so in every tile and both of its blocks, and
+  the mutant check caught all 53 mutants of the changed modules after it.
+  The two survivors left (``zru_slot`` ``id_valid`` and ``u_feeder_1``'s
+  ``east_valid``) are the ones listed before the change. Coverage passed on
+  the changed RTL, and gate simulation on the tile's ECO netlist.
 
 Unknown RAM clocks
 ~~~~~~~~~~~~~~~~~~

@@ -91,6 +91,63 @@
     reuse_expect(1'b0);
   endtask
 
+  // the block is raw, and a live slot holds ID with other coefficients than ID's latest setup
+  function automatic bit raw_with_stale_slot(int block, logic [6:0] id);
+    zru_block_model state;
+
+    state = model.state(block);
+    if (state == null || !state.raw || state.last_outcome != zru_block_model::RAW_TESTED)
+      return 1'b0;
+    for (int i = 0; i < SLOTS; i++)
+      if (state.slot_live[i] != 0 && state.slot_id_valid[i] && state.slot_id[i] == id
+          && state.slot_plane[i] != traffic.planes[id])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every block fills its four slots, goes raw by a fifth plane and then takes its first ID, set up again with
+  // one bit changed. The fifth plane leaves the slots as they were, so the ID still names a live slot of the
+  // old coefficients, and only the raw form keeps the check quiet.
+  task automatic reuse_raw_blocks();
+    logic [6:0] id[BLOCKS];
+    plane_t plane[BLOCKS];
+
+    $display("[%.3f ns] reuse: raw blocks in every tile, each taking an ID of a live slot set up again", $realtime);
+
+    // take the first plane over the whole block and three more over a quadrant each
+    for (int b = 0; b < BLOCKS; b++) begin
+      plane[b] = flat_plane(16'h9000);
+      id[b] = traffic.new_plane(plane[b]);
+      traffic.record(id[b], b, '1, 1'b0);
+    end
+    for (int q = 0; q < 3; q++)
+      for (int b = 0; b < BLOCKS; b++)
+        traffic.record(traffic.new_plane(flat_plane(16'h8000)), b, generator.quadrant(q), 1'b0);
+
+    // make the block raw by a fifth plane that wins sample 0
+    for (int b = 0; b < BLOCKS; b++)
+      traffic.record(traffic.new_plane(flat_plane(16'h7000)), b, 64'h1, 1'b0);
+
+    // set up the first ID again and record it to the raw block
+    for (int b = 0; b < BLOCKS; b++) begin
+      traffic.setup(id[b], generator.flip(plane[b], CHANGED_BIT[b]));
+      traffic.record(id[b], b, '1, 1'b0);
+    end
+    wait_links();
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (!raw_with_stale_slot(b, id[b]))
+        fail($sformatf("block %0d is not raw with a live slot of plane %0d under its old coefficients", b, id[b]));
+      leaves_form[b] = 1;
+    end
+
+    // Each block is read at its own deadline, and the read below comes after the last one.
+    reuse_fill();
+    wait_drained();
+    repeat (zru_reuse_model::REPORT_CYCLES + 1)
+      @(ring_tick);
+    reuse_expect(1'b0);
+  endtask
+
   // Records that never report, each on the block's last record, so that ZSTAT must read 0 at every deadline
   task automatic reuse_quiet_blocks();
     logic [6:0] id;
@@ -343,6 +400,7 @@
     run_case(case_file != "" ? case_file : "tests/cases/reuse.txt");
 
     reuse_every_block();
+    reuse_raw_blocks();
     reuse_quiet_blocks();
     reuse_toggle();
     reuse_stream();

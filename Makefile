@@ -124,6 +124,56 @@ $(TILE_DIR)/gplace.odb: $(TILE_DIR)/pins.odb $(TILE_COMMON) flow/tile/gplace.tcl
 $(TILE_DIR)/place.odb: $(TILE_DIR)/gplace.odb $(TILE_COMMON) flow/tile/place.tcl
 	$(call tile_stage,place)
 
+# Release 1.5 is laid out as an ECO on release 1.4's routed layouts, which
+# are built from that release's own commit in a folder of their own, with
+# the thread count of its release run, so that they come out the same. The
+# build checks them against the SHA-256 of that run's routed DEFs.
+BASE_COMMIT := 672f1034ec8e83d7b44ccc5b5f071e7bb84a3873
+BASE_THREADS := 8
+BASE_SRC := build/base/src
+BASE_TILE := $(BASE_SRC)/build/zru_tile
+BASE_TOP := $(BASE_SRC)/build/zru
+ECO_LEFS := $(CELL_LEFS)
+
+$(BASE_SRC)/Makefile:
+	@rm -rf $(BASE_SRC)
+	@mkdir -p $(BASE_SRC)/build
+	@echo "base: release 1.4, commit $(BASE_COMMIT)"
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+
+$(BASE_TILE)/final.odb: | $(BASE_SRC)/Makefile
+	$(MAKE) -C $(BASE_SRC) tile-route THREADS=$(BASE_THREADS)
+	@cd $(BASE_TILE) && grep " zru_tile/final.def$$" $(CURDIR)/flow/eco/base.sha256 | sed 's| zru_tile/|  |' \
+		| sha256sum -c - || { echo "base: the routed tile differs from release 1.4's"; exit 1; }
+$(BASE_TOP)/final.odb: $(BASE_TILE)/final.odb
+	$(MAKE) -C $(BASE_SRC) top-route THREADS=$(BASE_THREADS)
+	@cd $(BASE_TOP) && grep " zru/final.def$$" $(CURDIR)/flow/eco/base.sha256 | sed 's| zru/|  |' \
+		| sha256sum -c - || { echo "base: the routed top differs from release 1.4's"; exit 1; }
+$(BASE_TILE)/final.def $(BASE_TILE)/final.v $(BASE_TILE)/scan_chains.txt: $(BASE_TILE)/final.odb
+	@test -f $@
+$(BASE_TOP)/final.def $(BASE_TOP)/final.v $(BASE_TOP)/scan_chains.txt: $(BASE_TOP)/final.odb
+	@test -f $@
+
+.PHONY: base
+base: $(BASE_TOP)/final.odb
+
+# The reuse-check ECO: the resynthesized tile's new registers and their
+# fan-in, copied into release 1.4's routed tile with spare cells, and routed
+# where it changed. TILE_ROUTED = $(TILE_DIR)/drt.odb lays the tile out
+# again from the RTL instead.
+TILE_ROUTED ?= $(TILE_DIR)/reuse.odb
+
+$(TILE_DIR)/reuse_patch.tcl: $(TILE_NETLIST) $(BASE_TILE)/final.v scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --top zru_tile --new $(TILE_NETLIST) --old $(BASE_TILE)/final.v \
+		--lef $(ECO_LEFS) --out $@
+$(TILE_DIR)/reuse.odb: export FLOW_ECO_START = $(BASE_TILE)/final.odb
+$(TILE_DIR)/reuse.odb: export FLOW_ECO_PATCH = $(TILE_DIR)/reuse_patch.tcl
+$(TILE_DIR)/reuse.odb: export FLOW_ECO_CHAINS = $(BASE_TILE)/scan_chains.txt
+$(TILE_DIR)/reuse.odb: $(BASE_TILE)/final.odb $(TILE_DIR)/reuse_patch.tcl $(TILE_COMMON) flow/tile/reuse.tcl \
+		flow/eco/patch.tcl
+	$(call tile_stage,reuse)
+
 # Clock tree, routing, routed repair and fill. Options of the tree builder
 # beyond OpenROAD's come from the tool layer.
 CTS_OPTIONS ?=
@@ -134,7 +184,8 @@ $(TILE_DIR)/grt.odb: $(TILE_DIR)/cts.odb $(TILE_COMMON) flow/tile/grt.tcl
 	$(call tile_stage,grt)
 $(TILE_DIR)/drt.odb: $(TILE_DIR)/grt.odb $(TILE_COMMON) flow/tile/drt.tcl
 	$(call tile_stage,drt)
-$(TILE_DIR)/eco.odb: $(TILE_DIR)/drt.odb $(TILE_COMMON) flow/tile/eco.tcl
+$(TILE_DIR)/eco.odb: export FLOW_ECO_INPUT = $(notdir $(basename $(TILE_ROUTED)))
+$(TILE_DIR)/eco.odb: $(TILE_ROUTED) $(TILE_COMMON) flow/tile/eco.tcl
 	$(call tile_stage,eco)
 $(TILE_DIR)/final.odb: $(TILE_DIR)/eco.odb $(TILE_COMMON) flow/tile/finish.tcl
 	$(call tile_stage,finish)
@@ -278,7 +329,27 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(TOP_COMMON) flow/top/grt.tcl
 	$(call top_stage,grt)
 $(TOP_DIR)/drt.odb: $(TOP_DIR)/grt.odb $(TOP_COMMON) flow/top/drt.tcl
 	$(call top_stage,drt)
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/drt.odb $(TOP_COMMON) flow/top/eco.tcl
+# The reuse-check ECO of the top, on release 1.4's routed top read from its
+# DEF with the new tile's abstract. TOP_ROUTED = $(TOP_DIR)/drt.odb lays
+# the top out again instead.
+TOP_ROUTED ?= $(TOP_DIR)/reuse.odb
+TOP_MERGES := 'ring_out_data[1]=u_ring_node.read_reuse$$_SDFF_PP0_' \
+	'ring_out_data[3]=u_ring_node.read_enable$$_SDFF_PP0_'
+
+$(TOP_DIR)/reuse_patch.tcl: $(TOP_NETLIST) $(BASE_TOP)/final.v $(TOP_TILE_VIEWS)/zru_tile.lef scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --top zru --new $(TOP_NETLIST) --old $(BASE_TOP)/final.v \
+		--lef $(ECO_LEFS) $(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef --macro zru_tile $(MACROS) \
+		--merge $(TOP_MERGES) --out $@
+$(TOP_DIR)/reuse.odb: export FLOW_ECO_START = $(BASE_TOP)/final.def
+$(TOP_DIR)/reuse.odb: export FLOW_ECO_PATCH = $(TOP_DIR)/reuse_patch.tcl
+$(TOP_DIR)/reuse.odb: export FLOW_ECO_CHAINS = $(BASE_TOP)/scan_chains.txt
+$(TOP_DIR)/reuse.odb: $(BASE_TOP)/final.def $(TOP_DIR)/reuse_patch.tcl $(TOP_COMMON) flow/top/reuse.tcl \
+		flow/eco/patch.tcl
+	$(call top_stage,reuse)
+
+$(TOP_DIR)/eco.odb: export FLOW_ECO_INPUT = $(notdir $(basename $(TOP_ROUTED)))
+$(TOP_DIR)/eco.odb: $(TOP_ROUTED) $(TOP_COMMON) flow/top/eco.tcl
 	$(call top_stage,eco)
 # Routing markers that the finish accepts: none, but for a diagnostic run
 TOP_ACCEPTED_MARKERS ?= 0
@@ -1263,11 +1334,13 @@ ci-function:
 # each, and the own checks. Every step runs even when an earlier one fails,
 # so that each miss is reported, and the target fails if any step did.
 .PHONY: signoff
+# The tile's ECO and sign-off run beside the build of release 1.4's top, and
+# the top's sign-off beside flat timing and the own checks, two jobs at a time
 signoff:
 	@failed=""; \
-	for step in tile-views signoff-tile top-gds signoff-top flat-timing own-checks; do \
+	for step in "signoff-tile base" top-gds "signoff-top flat-timing own-checks"; do \
 		echo "signoff: make $$step"; \
-		$(MAKE) -k $$step || failed="$$failed $$step"; \
+		$(MAKE) -k -j2 $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -937,3 +937,99 @@ repair had built, five to eight levels and 220 ps deep, asked for 79 ps
 (``tile-route-8``, record Top closure). The stage fails unless the enable
 reaches its pins through a buffer tree of at least three levels, with no
 net driving more than 128 loads.
+
+Functional ECO
+--------------
+
+Release 1.5 adds the plane-ID reuse check (specification, Plane-ID reuse) to
+the routed layouts of release 1.4 and lays out neither level again. The top's
+placement moves widely when register names change (record Top area
+recovery), and an ECO keeps every closed path of release 1.4 where it is.
+The build makes release 1.4's routed tile and top from that release's own
+commit (``make base``), checks their DEFs against the SHA-256 of its release
+run (``flow/eco/base.sha256``), and then runs the ECO stage of each level
+(``flow/tile/reuse.tcl``, ``flow/top/reuse.tcl``) ahead of the usual routed
+repair and finish.
+
+The patch
+~~~~~~~~~
+
+No tool computes a functional patch here. Synthesis runs on the new RTL,
+and ``scripts/eco_patch.py`` compares its netlist with the routed netlist of
+release 1.4. Registers keep their names through synthesis and layout, so the
+script takes every register that only the new netlist has, and each new
+output port, and copies the combinational fan-in of their inputs down to
+registers and ports. A leaf register is found in the routed database by its
+name, and the patch connects to the net on its output pin. Cells of the
+patch get new names (``eco_*``). Two of the top's outputs, ``ring_out_data``
+bits 1 and 3, now read their old value OR a new register, and the ECO puts
+an OR gate ahead of each port's output buffer. Every other port of the top
+keeps its driver.
+
+The stage holds every cell of release 1.4 with do-not-touch, so that nothing
+resizes, removes or moves it. Each new cell is placed at the mean of the
+pins that it connects to, by rounds of averaging over the nets, and then
+moved to the nearest square of the core (5 um in the tile, 10 um at the
+top) that still has room under a share of its area (72% in the tile, 50% at
+the top). Legalization moves only the new cells, with two free sites beside
+each in the tile. Repair of slew, load and fanout then buffers the new nets
+alone, since synthesis sized them without wires. A new register takes the
+clock net of the nearest register that shares its clock in the new netlist,
+a leaf of the tree that release 1.4 built. A new clock gate takes the size
+and the test enable of the nearest existing gate.
+
+New registers are scan flops. Each is rebuilt on its scan twin, takes the
+scan enable of the nearest scan flop, and goes into a chain of its clock
+ahead of the nearest scan flop on it, so that no chain's last flop moves
+away from its ``scan_out`` pin and no chain passes 300 flops. The stage
+writes the chain listing again. The nets whose pins changed lose their
+wires, and incremental global routing and the detailed router route them
+and the new nets. In the routed repair that follows, a cell of release 1.4
+may only be swapped for another of its footprint in its place, and only new
+cells move.
+
+The tile's new ``reuse_flag`` pin stands on a free M3 track of the control
+group's stretch of the north edge, nearest its east end, 0.144 um clear of
+every other pin.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries clusters of spare cells, so that a later fix of a few
+gates can be made in the metal layers alone. There is one cluster for each
+unit, at the centre of the unit's registers, so that every unit has one
+within reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters, at the registers of
+     - cells a cluster
+   * - ``zru_tile``
+     - each lane, the slot store, slot update, index store, drain, queue and
+       sequencer (10)
+     - 26
+   * - ``zru``
+     - each drain buffer (8), each feeder (4), the link input, the output
+       stage and the ring node (15)
+     - 21
+
+The mix covers the repairs that a late fix usually needs: inverting gates
+of two inputs to build any small function, complex AOI and OAI gates that
+do in one cell what takes two or three simple ones, AND-OR gates and
+inverters in place of a multiplexer (the kit has none), a buffer, and a
+scan flop. Each cluster of the tile holds three NAND2x1, one NAND2x2, three
+NOR2x1, one NOR2x2, two INVx2, one INVx4, two AOI21x1, two OAI21x1, two
+AOI22x1, two OAI22x1, two AO22x1, one XOR2x1, one BUFx2 and two SDFHx1; a
+cluster of the top holds one fewer NAND2x1, NOR2x1, AOI22x1, OAI22x1 and
+SDFHx1. All are of the regular threshold, for their leakage. Every input of
+a cluster, the flops' clocks included, is tied low through the cluster's
+own TIELOx1, and every output is open. The cells carry do-not-touch, so no
+repair uses them, and their names begin with ``spare_``.
+
+The spare flops stand on no chain. A spare that a fix takes into use gets
+its clock and data by metal, and joins a chain then if it needs to. On a
+chain now, it would shift through a constant input and test nothing, and
+taking it off later would need the chain's wires changed. The project's scan
+flush leaves the spare flops out of its count.

@@ -60,12 +60,17 @@ def main():
 
     expected = read_listing(arguments.chains)
 
-    # Check that the listed chains hold every scan flop of the level
+    # Check that the listed chains hold every scan flop of the level but the
+    # spare cells, which stand on no chain
     flops = 0
+    spares = 0
     with open(arguments.netlist) as netlist:
         for line in netlist:
-            if re.match(r"\s*SDF\w+_ASAP7_75t_\w+\s", line):
+            if re.match(r"\s*SDF\w+_ASAP7_75t_\w+\s+spare_", line):
+                spares += 1
+            elif re.match(r"\s*SDF\w+_ASAP7_75t_\w+\s", line):
                 flops += 1
+    print(f"scan: {spares} spare scan flops left out")
     listed = sum(length for length, _ in expected.values())
     print(f"scan: {flops} scan flops in {arguments.netlist}, {listed} on the listed chains")
     if flops != listed:

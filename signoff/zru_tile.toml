@@ -6,6 +6,14 @@ synth = "build/synth/zru_tile/zru_tile.v"
 def = "build/zru_tile/final.def"
 gds = "build/zru_tile/views/zru_tile.gds"
 
+
+# Release 1.5 adds the plane-ID reuse check and spare cells as an ECO on
+# release 1.4's routed layout, which the build makes from that release's
+# commit (make base)
+[frozen]
+start = "build/base/src/build/zru_tile/final.def"
+keep = ["placement", "outline"]
+reason = "a late functional change to a closed block: every cell of release 1.4 keeps its place, and the tile gains its reuse_flag pin"
 [[mode]]
 name = "func"
 sdc = ["constraints/zru_tile.func.sdc"]

@@ -59,3 +59,33 @@ set enable_gate_inset 2.0
 set enable_root_cell BUFx24_ASAP7_75t_SL
 set enable_level_cells {BUFx8_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set enable_fanout 24
+
+# Functional ECO: the new reuse_flag pin sits on a free M3 track of the
+# control group's stretch, nearest its east end
+set eco_pin_stretch {0.42 0.52}
+set eco_pin_gap 0.144
+
+# Sites left free beside each new cell, for the new wires in a routed area,
+# and the share of each 5 um square that the new cells may fill up to
+set eco_padding 2
+set eco_bin 5.0
+set eco_bin_share 0.72
+set eco_route_passes 4
+
+# Setup margin of the ECO's routed repair. The flow read the routed tile of
+# the first ECO 9.7 ps worse than sign-off (-0.7 against +9.0 ps on one
+# drain path), and sign-off is to keep 25 ps.
+set eco_setup_margin 20
+
+# Spare cells: one cluster a unit, named by the prefix of its registers. The
+# kit has no multiplexer, so AO22 with an inverter stands in for one.
+set spare_units {
+    {g_lane\[0\].} {g_lane\[1\].} {g_lane\[2\].} {g_lane\[3\].}
+    u_slot_store. u_slot_update. u_index_store. u_drain. u_queue. u_sequencer.
+}
+set spare_mix {
+    NAND2x1_ASAP7_75t_R 3 NAND2x2_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 3 NOR2x2_ASAP7_75t_R 1
+    INVx2_ASAP7_75t_R 2 INVx4_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2
+    AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1
+    BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+}

@@ -170,10 +170,10 @@ hook_estimate_from_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # Only ends that miss the margin are repaired. By default the repair also
 # pads ends that meet it narrowly: on the global routes, 1,347 hold cells
 # came for 3 ends that missed.
-proc repair_hold {margin} {
+proc repair_hold {margin {options {}}} {
     global hold_cells
     unset_dont_use [get_lib_cells $hold_cells]
-    hook_repair_hold_missed $margin
+    hook_repair_hold_missed $margin $options
     set_dont_use [get_lib_cells $hold_cells]
 }
 

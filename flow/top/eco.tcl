@@ -4,8 +4,9 @@ source flow/platform.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
 source flow/top/query.tcl
+source flow/eco/patch.tcl
 
-read_db $results/drt.odb
+read_db $results/$::env(FLOW_ECO_INPUT).odb
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -26,7 +27,7 @@ define_corner_scenes
 # against its box ran 2.4 times the box and 10 um (runs/top_cts.rst).
 # Routing all 1,364 clock nets first from the global route instead left 38
 # routing markers that three passes of the detailed router did not clear.
-set detoured [detoured_clock_nets 2.5]
+set detoured [detoured_clock_nets $clock_detour_ratio]
 if {[llength $detoured] > 0} {
     global_route -start_incremental
     foreach net $detoured {
@@ -36,8 +37,8 @@ if {[llength $detoured] > 0} {
         # takes the net up again
         foreach pin [$net getITerms] {
             if {[$pin isInputSignal]} {
-                $pin disconnect
-                $pin connect $net
+                eco_connect $pin ""
+                eco_connect $pin $net
                 break
             }
         }
@@ -158,6 +159,9 @@ proc split_leaf {inst} {
     [$split findITerm A] connect $input
     [$split findITerm Y] connect $net
     foreach part [list $moved $kept] buffer [list $split $inst] {
+        if {[$buffer isDoNotTouch]} {
+            continue
+        }
         set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]]] / [llength $part])}]
         set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]]] / [llength $part])}]
         $buffer setLocation $x $y
@@ -185,6 +189,27 @@ proc sink_span {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+# Legalise after a repair. On the ECO's start every cell of release 1.4 is
+# held, and only the cells that the ECO and the repair add move.
+proc legalize {} {
+    global start
+    if {$::env(FLOW_ECO_INPUT) eq "drt"} {
+        detailed_placement
+    } else {
+        eco_detailed_placement $start
+    }
+}
+
+# After a functional ECO, setup repair may swap a cell of the start for
+# another threshold, which keeps it in its place and size, and hold repair
+# only adds cells
+set repair_options {}
+set start {}
+if {$::env(FLOW_ECO_INPUT) ne "drt"} {
+    set start [eco_release_start]
+    set repair_options {-sequence {vt_swap buffer}}
 }
 
 # Repair only a routed layout that misses, and route what changed. Hold is
@@ -215,6 +240,10 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
                 error "eco: clock driver $name is not in the database"
             }
             set master [[$inst getMaster] getName]
+            if {[$inst isDoNotTouch] && [regexp {^ICG} $master]} {
+                puts "eco: clock gate $name ($master) is held by the ECO's start, and stays"
+                continue
+            }
             if {[regexp {^ICGx(\d+)_(ASAP7_75t_\w+)$} $master -> drive flavour]} {
                 set next ""
                 foreach size [lsort -integer $gate_drives] {
@@ -237,7 +266,7 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
                 puts "eco: clock driver $name ($master) is no tree buffer, and stays"
                 continue
             }
-            if {$index == [llength $sizes] - 1 || [sink_span $inst] > $leaf_span} {
+            if {$index == [llength $sizes] - 1 || [sink_span $inst] > $leaf_span || [$inst isDoNotTouch]} {
                 split_leaf $inst
                 incr resized
                 continue
@@ -252,10 +281,11 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
         set slow_drivers [slow_clock_drivers $clock_slew_bound $clock_net_slew_bound]
     }
     if {$setup_slack < $routed_setup_margin * 1e-12} {
-        repair_timing -setup -setup_margin $routed_setup_margin
+        repair_timing -setup -setup_margin $routed_setup_margin {*}$repair_options
     }
+    eco_hold $start
     repair_hold $routed_hold_margin
-    detailed_placement
+    legalize
     check_placement -verbose
     global_route -end_incremental
     connect_supplies
@@ -283,10 +313,12 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
     if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_margin * 1e-12} {
         global_route -start_incremental
         if {$setup_slack < $routed_setup_margin * 1e-12} {
-            repair_timing -setup -setup_margin $routed_setup_margin
+            eco_release $start
+            repair_timing -setup -setup_margin $routed_setup_margin {*}$repair_options
         }
+        eco_hold $start
         repair_hold $routed_hold_margin
-        detailed_placement
+        legalize
         check_placement -verbose
         global_route -end_incremental
         connect_supplies

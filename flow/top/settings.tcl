@@ -116,6 +116,14 @@ set clock_slew_bound 55
 # the plane RAM gates' inputs from 100 to 120 ps.
 set clock_net_slew_bound 150
 
+# A clock net routed longer than this many times its pin box and 10 um is
+# routed again in the routed repair, held to 1.5 times the box and 10 um. At
+# 2.5 in release 1.4 the root net of drain buffer stage 0 north's slot 0,
+# lane 2 gate kept its 215 um for a box of 81 um, and its east leaves took
+# their clock 44 ps after the mean of the port registers, against sign-off's
+# 44.4 ps (runs/reuse_eco.rst).
+set clock_detour_ratio 2.0
+
 # Tile columns that take their clock a buffer later, and that buffer
 set tile_clock_late_columns {0 3}
 set tile_clock_late_cell BUFx4f_ASAP7_75t_L
@@ -131,3 +139,27 @@ set ram_pin_cut_margin 0.03
 
 # Detailed routing passes at most
 set route_passes 3
+
+# Functional ECO: sites left free beside each new cell, the share of each
+# 10 um square that the new cells may fill up to, and the router's passes
+set eco_padding 0
+set eco_bin 10.0
+set eco_bin_share 0.5
+set eco_route_passes 4
+set eco_upper_layers M6-M7
+set eco_upper_length 20
+
+# Spare cells: one cluster a unit, named by the prefix of its registers. The
+# kit has no multiplexer, so AO22 with an inverter stands in for one.
+set spare_units {
+    u_wb_stage_0.u_north_buffer. u_wb_stage_1.u_north_buffer. u_wb_stage_2.u_north_buffer.
+    u_wb_stage_3.u_north_buffer. u_wb_stage_0.u_south_buffer. u_wb_stage_1.u_south_buffer.
+    u_wb_stage_2.u_south_buffer. u_wb_stage_3.u_south_buffer.
+    u_feeder_0. u_feeder_1. u_feeder_2. u_feeder_3. u_link_in. u_wb_out. u_ring_node.
+}
+set spare_mix {
+    NAND2x1_ASAP7_75t_R 2 NAND2x2_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 2 NOR2x2_ASAP7_75t_R 1
+    INVx2_ASAP7_75t_R 2 INVx4_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2
+    AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1
+    BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
+}

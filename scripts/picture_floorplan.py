@@ -17,6 +17,9 @@ TILE = "zru_tile"
 PLANE_RAM = "fakeregfile_128x64"
 RAW_RAM = "fakeregfile_64x64"
 PHYSICAL_CELLS = ("FILLER*", "DECAP*", "TAPCELL*")
+SPARE_PREFIX = "spare_"
+PATCH_PREFIX = "eco_"
+CHECK_PREFIXES = ("u_reuse_check.", "u_reuse_collect.", "reuse_flag")
 ROUTING_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 
 # Colours and opacities
@@ -32,6 +35,10 @@ RAW_FILL = ((120, 196, 110), 1.0)
 RAW_EDGE = ((24, 100, 40), 1.0)
 KEEPOUT_FILL = ((214, 40, 40), 1.0)
 KEEPOUT_EDGE = ((120, 0, 0), 1.0)
+SPARE_FILL = ((255, 214, 0), 1.0)
+SPARE_EDGE = ((120, 90, 0), 1.0)
+PATCH_FILL = ((230, 30, 170), 1.0)
+PATCH_EDGE = ((110, 0, 80), 1.0)
 ROUTING = ((110, 60, 180), 0.3)
 TEXT = ((20, 20, 20), 1.0)
 LABEL = ((20, 40, 70), 1.0)
@@ -118,11 +125,27 @@ missing = [layout.cell(index).name for index in top.each_child_cell()
 if missing:
     fail(f"no LEF gives an outline of {len(missing)} masters, {' '.join(sorted(missing)[:5])}")
 
-# Collect the tiles and RAMs with their names
+# Collect the tiles and RAMs with their names, and the spare and patch cells.
+# A layout placed from scratch holds the check's registers too, so they
+# count as patch only beside eco_* cells.
 macros = {TILE: [], PLANE_RAM: [], RAW_RAM: []}
+spares = db.Region()
+clusters = set()
+patch = db.Region()
+check_registers = db.Region()
 for inst in top.each_inst():
+    name = inst.property(1) or ""
     if inst.cell.name in macros:
-        macros[inst.cell.name].append((inst.property(1), inst.bbox(outline)))
+        macros[inst.cell.name].append((name, inst.bbox(outline)))
+    elif name.startswith(SPARE_PREFIX):
+        spares.insert(inst.bbox(outline))
+        clusters.add(name.split("_")[1])
+    elif name.startswith(PATCH_PREFIX):
+        patch.insert(inst.bbox(outline))
+    elif name.startswith(CHECK_PREFIXES):
+        check_registers.insert(inst.bbox(outline))
+if not patch.is_empty():
+    patch += check_registers
 for master, found in macros.items():
     if not found or any(box.empty() for name, box in found):
         fail(f"{args.layout_def} places no {master} with an outline")
@@ -135,7 +158,8 @@ cell_outlines.max_depth = 1
 for pattern in list(macros) + list(PHYSICAL_CELLS):
     cell_outlines.unselect_cells(pattern)
 cells = db.Region(cell_outlines)
-print(f"picture: {cells.count()} standard cells")
+print(f"picture: {cells.count()} standard cells, {spares.count()} spare cells in {len(clusters)} clusters, "
+      f"{patch.count()} ECO patch cells")
 
 # Keep-out: the placement blockage, and the layers blocked over it
 keepout = db.Region(top.begin_shapes_rec(shapes("PLACEMENT"))).merged()
@@ -162,11 +186,13 @@ halos = db.Region(row_area.bbox()) - row_area - macro_area - keepout
 routing = [db.Region(top.begin_shapes_rec(shapes(name))) for name in ROUTING_LAYERS]
 print(f"picture: {sum(region.count() for region in routing)} wires on {' '.join(ROUTING_LAYERS)}")
 
-# Lay a pixel grid over the die, with a strip below it for the legend
+# Lay a pixel grid over the die, with a strip below it for the legend, which
+# takes a third line for the spare and patch cells
 die_box = db.Box(*[int(value) for value in die.groups()])
 pixel = -(-die_box.width() // (args.width - 16))
 margin = 8 * pixel
-legend_height = 62 * pixel
+legend_lines = 2 if spares.is_empty() and patch.is_empty() else 3
+legend_height = (6 + 28 * legend_lines) * pixel
 origin = db.Point(die_box.left - margin, die_box.bottom - margin - legend_height)
 size_x = args.width
 size_y = -(-(die_box.height() + 2 * margin + legend_height) // pixel)
@@ -217,6 +243,11 @@ for region in routing:
     clear *= 1 - coverage(region)
 paint(1 - clear, ROUTING)
 
+# Mark the spare and patch cells over the wires. A cell is a pixel or less
+# at this scale, so each is grown by two pixels a side to show as a dot.
+block(patch.sized(2 * pixel), PATCH_FILL, PATCH_EDGE, pixel)
+block(spares.sized(2 * pixel), SPARE_FILL, SPARE_EDGE, pixel)
+
 # Name the tiles and RAMs
 labels = db.Region()
 for name, box in macros[TILE]:
@@ -227,8 +258,8 @@ for master, kind in ((PLANE_RAM, "plane"), (RAW_RAM, "raw")):
         labels += text(f"{kind} {index}", 11, box.center(), centred=True, upright=True)
 paint(coverage(labels), LABEL)
 
-# Draw the legend in two lines below the die, with a scale bar. The wires'
-# swatch is twice as opaque as the wires, so that it can be told apart.
+# Draw the legend in up to three lines below the die, with a scale bar. The
+# wires' swatch is twice as opaque as the wires, so that it can be told apart.
 legend = [
     [(TILE_FILL, TILE_EDGE, "zru_tile partition"),
      (PLANE_FILL, PLANE_EDGE, "plane-table RAM 128x64"),
@@ -237,7 +268,13 @@ legend = [
     [(KEEPOUT_FILL, KEEPOUT_EDGE, f"monitor keep-out, cells and {blocked[0]}-{blocked[-1]}"),
      (HALO, TEXT, "macro halo, no rows"),
      ((ROUTING[0], 2 * ROUTING[1]), TEXT, f"top wires {ROUTING_LAYERS[0]}-{ROUTING_LAYERS[-1]}")],
+    [],
 ]
+if not spares.is_empty():
+    legend[2].append((SPARE_FILL, SPARE_EDGE, f"spare cells, {len(clusters)} clusters"))
+if not patch.is_empty():
+    legend[2].append((PATCH_FILL, PATCH_EDGE, "ECO patch cells"))
+legend = [entries for entries in legend if entries]
 swatch = 16 * pixel
 captions = db.Region()
 for number, entries in enumerate(legend):

@@ -31,6 +31,8 @@ set detoured [detoured_clock_nets $clock_detour_ratio]
 if {[llength $detoured] > 0} {
     global_route -start_incremental
     foreach net $detoured {
+        # a held net keeps its route in the incremental route
+        $net setDoNotTouch 0
         hook_route_nets [get_nets [$net getName]] $clock_layers [expr {1.5 * [pin_box_length $net] + 10}]
         odb::dbWire_destroy [$net getWire]
         # Take a sink off the net and back, so that the incremental route

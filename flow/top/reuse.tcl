@@ -3,8 +3,6 @@
 source flow/platform.tcl
 source flow/top/settings.tcl
 source flow/eco/patch.tcl
-source flow/top/query.tcl
-source flow/top/corners.tcl
 
 # Start from the routed release, read from its DEF so that the tiles take
 # the abstract with their new pin
@@ -63,16 +61,8 @@ check_placement -verbose
 eco_scan_stitch $registers $::env(FLOW_ECO_CHAINS) $results/scan_chains.txt $scan_chain_limit
 connect_supplies
 
-# Route what changed. The new signal nets that cross the spine keep to M6
-# and M7, over the crowded rows at the raw-RAM pairs.
+# Route what changed
 eco_unroute
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[string match eco_* $name] && [$net getSigType] eq "SIGNAL" && [pin_box_length $net] > $eco_upper_length} {
-        hook_route_nets [get_nets $name] $eco_upper_layers
-        puts [format "eco: %s on %s, a box of %.1f um" $name $eco_upper_layers [pin_box_length $net]]
-    }
-}
 global_route -end_incremental
 eco_route $results/reports $signal_layers $top_layer $eco_route_passes
 

@@ -118,11 +118,12 @@ set clock_net_slew_bound 150
 
 # A clock net routed longer than this many times its pin box and 10 um is
 # routed again in the routed repair, held to 1.5 times the box and 10 um. At
-# 2.5 in release 1.4 the root net of drain buffer stage 0 north's slot 0,
-# lane 2 gate kept its 215 um for a box of 81 um, and its east leaves took
-# their clock 44 ps after the mean of the port registers, against sign-off's
-# 44.4 ps (runs/reuse_eco.rst).
-set clock_detour_ratio 2.0
+# 2.5 the root net of drain buffer stage 0 north's slot 0, lane 2 gate keeps
+# its 215 um for a box of 81 um, and its east leaves take their clock 44 ps
+# after the mean of the port registers, against sign-off's 44.4 ps. At 2.3
+# and 2.0, on the ECO's layout read from its DEF, that net came out of the
+# detailed router with no route (runs/reuse_eco.rst).
+set clock_detour_ratio 2.5
 
 # Tile columns that take their clock a buffer later, and that buffer
 set tile_clock_late_columns {0 3}
@@ -146,8 +147,6 @@ set eco_padding 0
 set eco_bin 10.0
 set eco_bin_share 0.5
 set eco_route_passes 4
-set eco_upper_layers M6-M7
-set eco_upper_length 20
 
 # Spare cells: one cluster a unit, named by the prefix of its registers. The
 # kit has no multiplexer, so AO22 with an inverter stands in for one.

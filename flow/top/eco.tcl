@@ -209,8 +209,8 @@ proc legalize {} {
 # only adds cells
 set repair_options {}
 set start {}
-if {$::env(FLOW_ECO_INPUT) ne "drt"} {
-    set start [eco_release_start]
+set frozen [expr {$::env(FLOW_ECO_INPUT) ne "drt"}]
+if {$frozen} {
     set repair_options {-sequence {vt_swap buffer}}
 }
 
@@ -283,6 +283,9 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
         set slow_drivers [slow_clock_drivers $clock_slew_bound $clock_net_slew_bound]
     }
     if {$setup_slack < $routed_setup_margin * 1e-12} {
+        if {$frozen} {
+            set start [eco_release_start]
+        }
         repair_timing -setup -setup_margin $routed_setup_margin {*}$repair_options
     }
     eco_hold $start
@@ -315,7 +318,9 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
     if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_margin * 1e-12} {
         global_route -start_incremental
         if {$setup_slack < $routed_setup_margin * 1e-12} {
-            eco_release $start
+            if {$frozen} {
+                set start [eco_release_start]
+            }
             repair_timing -setup -setup_margin $routed_setup_margin {*}$repair_options
         }
         eco_hold $start

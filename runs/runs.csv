@@ -123,3 +123,13 @@ top-route-32,grt,-258.7,-7703.1,,21683,,
 top-route-32,final,10.9,0.0,5.7,0,0,
 tile-signoff-10,signoff,27.5,0.0,8.5,,0,4365
 top-signoff-12,signoff,10.9,0.0,5.7,,0,5311
+tile-eco-1,eco,,,,,2308,
+tile-eco-2,eco,,,,,363,
+tile-eco-3,eco,-737.0,,,,0,
+tile-eco-4,final,-147.3,,,,0,
+tile-eco-5,final,-0.7,,-28.5,,0,
+tile-eco-6,signoff,29.0,0.0,9.5,,0,4551
+tile-eco-7,final,20.4,0.0,9.4,,0,
+top-eco-1,eco,,,,,,
+top-eco-2,eco,,,,,7320,
+top-eco-3,eco,,,,,0,

@@ -158,8 +158,8 @@ proc split_leaf {inst} {
     set split [odb::dbInst_create $block [$inst getMaster] $label]
     set net [odb::dbNet_create $block ${label}_net]
     $net setSigType CLOCK
-    [$split findITerm A] connect $input
-    [$split findITerm Y] connect $net
+    eco_connect [$split findITerm A] $input
+    eco_connect [$split findITerm Y] $net
     foreach part [list $moved $kept] buffer [list $split $inst] {
         if {[$buffer isDoNotTouch]} {
             continue
@@ -170,9 +170,7 @@ proc split_leaf {inst} {
         $buffer setPlacementStatus PLACED
     }
     foreach sink $moved {
-        set pin [lindex $sink 0]
-        $pin disconnect
-        $pin connect $net
+        eco_connect [lindex $sink 0] $net
     }
     puts "eco: clock driver [$inst getName] split, [llength $moved] of [llength $sinks] sinks on $label"
 }

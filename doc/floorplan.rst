@@ -972,8 +972,11 @@ pins that it connects to, by rounds of averaging over the nets, and then
 moved to the nearest square of the core (5 um in the tile, 10 um at the
 top) that still has room under a share of its area (72% in the tile, 50% at
 the top). Legalization moves only the new cells, with two free sites beside
-each in the tile. Repair of slew, load and fanout then buffers the new nets
-alone, since synthesis sized them without wires. A new register takes the
+each in the tile. Repair of slew, load and fanout then buffers the new nets,
+since synthesis sized them without wires, and at the top also the nets that
+gained pins, among them the scan inputs of the new flops. A new cell that
+reads an input port takes the port's input buffer, as the rest of the level
+does. A new register takes the
 clock net of the nearest register that shares its clock in the new netlist,
 a leaf of the tree that release 1.4 built. A new clock gate takes the size
 and the test enable of the nearest existing gate.
@@ -1026,7 +1029,9 @@ cluster of the top holds one fewer NAND2x1, NOR2x1, AOI22x1, OAI22x1 and
 SDFHx1. All are of the regular threshold, for their leakage. Every input of
 a cluster, the flops' clocks included, is tied low through the cluster's
 own TIELOx1, and every output is open. The cells carry do-not-touch, so no
-repair uses them, and their names begin with ``spare_``.
+repair uses them, and their names begin with ``spare_``. Neither sign-off
+check that lists exceptions needs them listed: ``structure`` passes their
+tied inputs and open outputs, and ``frozen`` counts them as added cells.
 
 The spare flops stand on no chain. A spare that a fix takes into use gets
 its clock and data by metal, and joins a chain then if it needs to. On a

@@ -57,6 +57,8 @@ proc eco_apply {} {
         if {$net eq "NULL"} {
             error "eco: no net $net_name for $inst_name/$pin"
         }
+        set net [eco_past_port_buffer $net]
+        set net_name [$net getName]
         eco_connect [[$block findInst $inst_name] findITerm $pin] $net
         if {$kind eq "old"} {
             dict set ::eco_touched $net_name 1
@@ -73,6 +75,27 @@ proc eco_apply {} {
         $bterm setSigType SIGNAL
     }
     puts "eco: [llength $eco_nets] nets and [llength $::eco_insts] cells added, [dict size $::eco_touched] existing nets gain pins"
+}
+
+# An input port's net that feeds a buffer: the buffer's output, so that the
+# patch reads the port through it as the rest of the level does
+proc eco_past_port_buffer {net} {
+    set port ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set port $bterm
+        }
+    }
+    if {$port eq ""} {
+        return $net
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
 }
 
 # Port merge: the port reads its old value OR a new register (through its QN)
@@ -702,12 +725,14 @@ proc eco_release {cells} {
     }
 }
 
-# Repair the slew, load and fanout of the new nets alone, which synthesis
-# sized without wires: every net that the start had is held meanwhile
-proc eco_repair_new_nets {} {
+# Repair the slew, load and fanout of the new nets, which synthesis sized
+# without wires, and unless told otherwise of the start's nets that gained
+# pins: every other net of the start is held meanwhile
+proc eco_repair_new_nets {{touched 1}} {
     set held {}
     foreach net [[ord::get_db_block] getNets] {
-        if {![$net isDoNotTouch] && ![string match eco_* [$net getName]] && ![$net isSpecial]} {
+        if {![$net isDoNotTouch] && ![string match eco_* [$net getName]] && ![$net isSpecial]
+                && !($touched && [dict exists $::eco_touched [$net getName]])} {
             $net setDoNotTouch 1
             lappend held $net
         }

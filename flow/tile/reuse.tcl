@@ -61,7 +61,7 @@ eco_gate_enables
 
 # Buffer the new nets, which synthesis sized without wires
 read_constraints $sdc
-eco_repair_new_nets
+eco_repair_new_nets 0
 eco_detailed_placement
 check_placement -verbose
 

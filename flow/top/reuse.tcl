@@ -51,14 +51,15 @@ check_placement -verbose
 # Give the new clock gates the test enable of their neighbours
 eco_gate_enables
 
-# Buffer the new nets, which synthesis sized without wires
+# Append the new registers to the nearest chains of their clocks
+eco_scan_stitch $registers $::env(FLOW_ECO_CHAINS) $results/scan_chains.txt $scan_chain_limit
+
+# Buffer the new nets and those that gained pins, which synthesis sized
+# without wires
 read_constraints $sdc
 eco_repair_new_nets
 eco_detailed_placement
 check_placement -verbose
-
-# Append the new registers to the nearest chains of their clocks
-eco_scan_stitch $registers $::env(FLOW_ECO_CHAINS) $results/scan_chains.txt $scan_chain_limit
 connect_supplies
 
 # Route what changed

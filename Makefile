@@ -149,9 +149,11 @@ $(BASE_TOP)/final.odb: $(BASE_TILE)/final.odb
 	$(MAKE) -C $(BASE_SRC) top-route THREADS=$(BASE_THREADS)
 	@cd $(BASE_TOP) && grep " zru/final.def$$" $(CURDIR)/flow/eco/base.sha256 | sed 's| zru/|  |' \
 		| sha256sum -c - || { echo "base: the routed top differs from release 1.4's"; exit 1; }
-$(BASE_TILE)/final.def $(BASE_TILE)/final.v $(BASE_TILE)/scan_chains.txt: $(BASE_TILE)/final.odb
+$(BASE_TILE)/final.def $(BASE_TILE)/final.v $(BASE_TILE)/scan_chains.txt $(BASE_TILE)/pins.def \
+		$(BASE_TILE)/place.def: $(BASE_TILE)/final.odb
 	@test -f $@
-$(BASE_TOP)/final.def $(BASE_TOP)/final.v $(BASE_TOP)/scan_chains.txt: $(BASE_TOP)/final.odb
+$(BASE_TOP)/final.def $(BASE_TOP)/final.v $(BASE_TOP)/scan_chains.txt $(BASE_TOP)/pins.def \
+		$(BASE_TOP)/place.def: $(BASE_TOP)/final.odb
 	@test -f $@
 
 .PHONY: base
@@ -345,11 +347,11 @@ $(TOP_DIR)/reuse.odb: export FLOW_ECO_START = $(BASE_TOP)/final.def
 $(TOP_DIR)/reuse.odb: export FLOW_ECO_PATCH = $(TOP_DIR)/reuse_patch.tcl
 $(TOP_DIR)/reuse.odb: export FLOW_ECO_CHAINS = $(BASE_TOP)/scan_chains.txt
 $(TOP_DIR)/reuse.odb: $(BASE_TOP)/final.def $(TOP_DIR)/reuse_patch.tcl $(TOP_COMMON) flow/top/reuse.tcl \
-		flow/eco/patch.tcl
+		flow/eco/patch.tcl $(TOP_TILE_VIEWS)/zru_tile_FF.lib
 	$(call top_stage,reuse)
 
 $(TOP_DIR)/eco.odb: export FLOW_ECO_INPUT = $(notdir $(basename $(TOP_ROUTED)))
-$(TOP_DIR)/eco.odb: $(TOP_ROUTED) $(TOP_COMMON) flow/top/eco.tcl
+$(TOP_DIR)/eco.odb: $(TOP_ROUTED) $(TOP_COMMON) $(TOP_TILE_VIEWS)/zru_tile_FF.lib flow/top/eco.tcl
 	$(call top_stage,eco)
 # Routing markers that the finish accepts: none, but for a diagnostic run
 TOP_ACCEPTED_MARKERS ?= 0
@@ -899,6 +901,8 @@ UNIT_POWER_FILES := $(PKG) $(CELL_MODELS) $(TILE_DIR)/final.v $(TOP_DIR)/final.v
 UNIT_POWER_DEPS := $(UNIT_POWER_FILES) $(wildcard model/*.svh tb/*.svh) scripts/power_unit_activity.sv \
 	scripts/vcd_unit_activity.py
 UNIT_POWER_ACTIVITY := $(addprefix $(UNIT_POWER_DIR)/,workload.activity quarter.activity idle.activity)
+UNIT_POWER_WINDOWS := full $(UNIT_POWER_DIR)/workload.activity quarter $(UNIT_POWER_DIR)/quarter.activity \
+	idle $(UNIT_POWER_DIR)/idle.activity
 UNIT_POWER_TIMEOUT := 5400
 TILE_INSTANCES := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile))
 UNIT_POWER_FIGURES := $(foreach window,full quarter idle,power_unit_$(window)_pins_pct power_unit_$(window)_rams_bus_pins_mw \
@@ -906,24 +910,23 @@ UNIT_POWER_FIGURES := $(foreach window,full quarter idle,power_unit_$(window)_pi
 	power_unit_quarter_pct power_unit_idle_pct power_unit_quarter_unit_pct power_unit_idle_unit_pct \
 	power_unit_idle_rams_above_leakage_mw
 
-# $(1) top's parasitics, $(2) log
+# $(1) top's parasitics, $(2) log, $(3) windows and their activity, $(4) figures
 define unit_power
 	@echo "power: zru, $(TOP_DIR)/final.v with $(1), and $(TILE_DIR)/final.v with $(TILE_DIR)/final.spef in every tile"
 	set -o pipefail; POWER_LIBS="$(TT_LIBS)" POWER_RAM_LIBS="$(MACRO_LIBS)" POWER_TOP_NETLIST=$(TOP_DIR)/final.v \
 		POWER_TOP_SPEF=$(1) POWER_TILE_NETLIST=$(TILE_DIR)/final.v POWER_TILE_SPEF=$(TILE_DIR)/final.spef \
 		POWER_SDC=constraints/zru.func.sdc POWER_PERIOD_NS=$(CLK_PERIOD_NS) POWER_THREADS=$(THREADS) \
-		POWER_ACTIVITY="full $(UNIT_POWER_DIR)/workload.activity quarter $(UNIT_POWER_DIR)/quarter.activity idle $(UNIT_POWER_DIR)/idle.activity" \
-		timeout $(UNIT_POWER_TIMEOUT) $(STA) scripts/power_unit.tcl 2>&1 | tee $(2)
-	@for name in $(UNIT_POWER_FIGURES); do \
+		POWER_ACTIVITY="$(3)" timeout $(UNIT_POWER_TIMEOUT) $(STA) scripts/power_unit.tcl 2>&1 | tee $(2)
+	@for name in $(4); do \
 		value=$$(awk -v name=$$name '$$1 == "FIGURE" && $$2 == name {print $$3}' $(2)); \
 		[[ "$$value" =~ ^-?[0-9]+(\.[0-9]+)?$$ ]] || { echo "power: $$name is missing or unreadable in $(2)"; exit 1; }; \
 	done; \
-	echo "power: $(words $(UNIT_POWER_FIGURES)) figures read from $(2)"
+	echo "power: $(words $(4)) figures read from $(2)"
 endef
 
 power-unit: $(UNIT_POWER_ACTIVITY) $(TOP_DIR)/final.spef $(TILE_DIR)/final.spef constraints/zru.func.sdc \
 		scripts/power_unit.tcl
-	$(call unit_power,$(TOP_DIR)/final.spef,$(UNIT_POWER_DIR)/power.log)
+	$(call unit_power,$(TOP_DIR)/final.spef,$(UNIT_POWER_DIR)/power.log,$(UNIT_POWER_WINDOWS),$(UNIT_POWER_FIGURES))
 
 # The same run with the top's wires estimated from its global routes, for
 # development only while the top has no extracted parasitics
@@ -931,7 +934,7 @@ power-unit: $(UNIT_POWER_ACTIVITY) $(TOP_DIR)/final.spef $(TILE_DIR)/final.spef 
 power-unit-estimated-top-wires: $(UNIT_POWER_ACTIVITY) $(UNIT_POWER_DIR)/zru_estimated.spef $(TILE_DIR)/final.spef \
 		constraints/zru.func.sdc scripts/power_unit.tcl
 	@echo "power: development run, with the top's wires estimated and not extracted"
-	$(call unit_power,$(UNIT_POWER_DIR)/zru_estimated.spef,$(UNIT_POWER_DIR)/power_estimated.log)
+	$(call unit_power,$(UNIT_POWER_DIR)/zru_estimated.spef,$(UNIT_POWER_DIR)/power_estimated.log,$(UNIT_POWER_WINDOWS),$(UNIT_POWER_FIGURES))
 
 $(UNIT_POWER_DIR)/zru_estimated.spef: $(TOP_DIR)/final.odb scripts/power_unit_wires.tcl
 	@mkdir -p $(@D)
@@ -940,8 +943,9 @@ $(UNIT_POWER_DIR)/zru_estimated.spef: $(TOP_DIR)/final.odb scripts/power_unit_wi
 	$(PNR) -log $(@D)/zru_estimated.log scripts/power_unit_wires.tcl > /dev/null \
 		|| { tail -20 $(@D)/zru_estimated.log; exit 1; }
 
-$(UNIT_POWER_DIR)/%.activity: CHECK_INCLUDES := tb model
-$(UNIT_POWER_DIR)/%.activity: $(UNIT_POWER_DEPS)
+# Activity of a bench run over its window, which a first run finds and a
+# second dumps
+define unit_activity
 	@mkdir -p $(@D)
 	@echo "power: +test=$* on the routed top and tiles, for its $(window_$*) window"
 	@timeout $(CHECK_TIMEOUT) $(call CHECK_SIM,zru_tb,$(UNIT_POWER_FILES),,$(power_args)) > $(@D)/$*.window.log 2>&1; \
@@ -958,6 +962,32 @@ $(UNIT_POWER_DIR)/%.activity: $(UNIT_POWER_DEPS)
 		python3 scripts/vcd_unit_activity.py $(@D)/$*.vcd --root power_unit_activity.bench.dut \
 			$(addprefix --scope ,$(TILE_INSTANCES)) --from-ns $$from --to-ns $$to --period-ns $(CLK_PERIOD_NS) \
 			--output $@
+endef
+
+$(UNIT_POWER_DIR)/%.activity: CHECK_INCLUDES := tb model
+$(UNIT_POWER_DIR)/%.activity: $(UNIT_POWER_DEPS)
+	$(unit_activity)
+
+# Full load with the reuse check enabled, which the release must state
+# beside power-unit's figures with the check at its reset value
+UNIT_POWER_CHECK_DIR := $(CHECK_DIR)/power_unit_check
+UNIT_POWER_CHECK_WINDOWS := check_full $(UNIT_POWER_CHECK_DIR)/workload.activity
+UNIT_POWER_CHECK_FIGURES := $(addprefix power_unit_check_full_,pins_pct rams_bus_pins_mw \
+	$(foreach part,cells rams unit,$(foreach kind,internal switching leakage total,$(part)_$(kind)_mw)))
+
+.PHONY: power-unit-check
+power-unit-check: $(UNIT_POWER_CHECK_DIR)/workload.activity $(TOP_DIR)/final.spef $(TILE_DIR)/final.spef \
+		constraints/zru.func.sdc scripts/power_unit.tcl
+	$(call unit_power,$(TOP_DIR)/final.spef,$(UNIT_POWER_CHECK_DIR)/power.log,$(UNIT_POWER_CHECK_WINDOWS),$(UNIT_POWER_CHECK_FIGURES))
+	@echo "power: full load with the reuse check enabled," \
+		"$(call figure,power_unit_check_full_cells_total_mw,$(UNIT_POWER_CHECK_DIR)/power.log) mW in the standard cells," \
+		"$(call figure,power_unit_check_full_unit_total_mw,$(UNIT_POWER_CHECK_DIR)/power.log) mW in the whole unit"
+
+$(UNIT_POWER_CHECK_DIR)/%.activity: CHECK_INCLUDES := tb model
+$(UNIT_POWER_CHECK_DIR)/%.activity: power_args = +test=$* +period_ns=$(CLK_PERIOD_NS) +reuse_check
+$(UNIT_POWER_CHECK_DIR)/%.activity: $(UNIT_POWER_DEPS)
+	@echo "power: with +reuse_check, which enables the reuse check before the traffic"
+	$(unit_activity)
 
 # Power of the whole unit by group over the unit check's windows: the plane
 # RAMs' reads and writes, the raw RAMs, the top's clock tree, the registers
@@ -1021,17 +1051,20 @@ slvt-share: $(TILE_DIR)/final.v $(TOP_DIR)/final.v scripts/check_slvt.tcl script
 
 # Outline, utilization, channels and cell counts of both levels: the
 # floorplan checks at the floorplan and after placement, and the cell report
-# of each level's last DEF
-size-report: $(TILE_DIR)/pins.def $(TILE_DIR)/place.def $(TILE_DIR)/final.def $(TOP_DIR)/pins.def \
-		$(TOP_DIR)/place.def scripts/check_floorplan.tcl scripts/check_floorplan_top.tcl scripts/cell_report.tcl
-	CHECK_STAGE=floorplan CHECK_DEF=$(TILE_DIR)/pins.def $(OPENROAD) scripts/check_floorplan.tcl
-	CHECK_STAGE=placed CHECK_DEF=$(TILE_DIR)/place.def $(OPENROAD) scripts/check_floorplan.tcl
+# of each level's last DEF. After the ECO, floorplan and placement are
+# release 1.4's, whose build holds their DEFs.
+TILE_PLACED_DIR := $(if $(filter %/reuse.odb,$(TILE_ROUTED)),$(BASE_TILE),$(TILE_DIR))
+TOP_PLACED_DIR := $(if $(filter %/reuse.odb,$(TOP_ROUTED)),$(BASE_TOP),$(TOP_DIR))
+size-report: $(TILE_PLACED_DIR)/pins.def $(TILE_PLACED_DIR)/place.def $(TILE_DIR)/final.def $(TOP_PLACED_DIR)/pins.def \
+		$(TOP_PLACED_DIR)/place.def scripts/check_floorplan.tcl scripts/check_floorplan_top.tcl scripts/cell_report.tcl
+	CHECK_STAGE=floorplan CHECK_DEF=$(TILE_PLACED_DIR)/pins.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(TILE_PLACED_DIR)/place.def $(OPENROAD) scripts/check_floorplan.tcl
 	REPORT_DEF=$(TILE_DIR)/final.def REPORT_LIBS= REPORT_MACROS="$(MACROS)" $(OPENROAD) scripts/cell_report.tcl
-	CHECK_STAGE=floorplan CHECK_DEF=$(TOP_DIR)/pins.def CHECK_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
+	CHECK_STAGE=floorplan CHECK_DEF=$(TOP_PLACED_DIR)/pins.def CHECK_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
 		$(OPENROAD) scripts/check_floorplan_top.tcl
-	CHECK_STAGE=placed CHECK_DEF=$(TOP_DIR)/place.def CHECK_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
+	CHECK_STAGE=placed CHECK_DEF=$(TOP_PLACED_DIR)/place.def CHECK_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
 		$(OPENROAD) scripts/check_floorplan_top.tcl
-	REPORT_DEF=$(TOP_DIR)/place.def REPORT_LIBS="$(MACRO_LIBS)" REPORT_MACROS="$(MACROS)" \
+	REPORT_DEF=$(TOP_PLACED_DIR)/place.def REPORT_LIBS="$(MACRO_LIBS)" REPORT_MACROS="$(MACROS)" \
 		CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" $(OPENROAD) scripts/cell_report.tcl
 
 # Testbench runs outside sign-off

@@ -391,6 +391,16 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
     }
 }
 
+# Judge only the RAMs after a run of one window, which has no ratios
+if {[dict size $figures] == 1} {
+    if {$ram_faults > 0} {
+        puts "power: $ram_faults checks failed"
+        exit 1
+    }
+    puts "power: one window given, so no ratio is judged"
+    exit 0
+}
+
 # Judge the ratios against full load
 foreach window {full quarter idle} {
     if {![dict exists $figures $window]} {

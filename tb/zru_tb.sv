@@ -117,6 +117,7 @@ module zru_tb;
   int max_errors = 1;
   int errors = 0;
   real limit_ns = 60000.0;
+  bit reuse_check = 1'b0;
 
   // models and stimulus
   zru_ring_model ring_model;
@@ -893,6 +894,11 @@ module zru_tb;
     longint first;
 
     start();
+
+    // enable the reuse check first if +reuse_check is given
+    if (reuse_check)
+      reuse_enable(1'b1);
+
     fork
       feed(20, 0);
       window("full", 3 * WORKLOAD_RECORDS, 17 * WORKLOAD_RECORDS, 1'b1);
@@ -1246,6 +1252,7 @@ module zru_tb;
     void'($value$plusargs("case=%s", case_file));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("limit_ns=%f", limit_ns));
+    reuse_check = $test$plusargs("reuse_check");
     ring_model = new();
     model = new(ring_model);
     reuse = new(2.0 * RING_HALF_NS);

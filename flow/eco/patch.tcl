@@ -806,3 +806,64 @@ proc eco_gate_enables {} {
         puts "eco: [$inst getName] takes [[$best getMaster] getName] and its test enable from [$net getName], as [$best getName] does"
     }
 }
+
+# Give the new registers that legalization left farther than reach_um from
+# their clock leaf's buffer a buffer of their own beside them, of the leaf's
+# size and on the leaf's input net, so that no leaf of the start stretches
+proc eco_clock_reach {reach_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set groups [dict create]
+    foreach inst $::eco_insts {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [[$clock getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [eco_iterm_xy $clock] x y
+        lassign [eco_iterm_xy [$driver findITerm A]] dx dy
+        if {abs($x - $dx) + abs($y - $dy) > $reach_um * $dbu} {
+            dict lappend groups [$driver getName] $inst
+        }
+    }
+    set buffers {}
+    set index 0
+    dict for {driver_name insts} $groups {
+        set driver [$block findInst $driver_name]
+        set buffer [odb::dbInst_create $block [$driver getMaster] eco_clock_$index]
+        set net [odb::dbNet_create $block eco_clock_${index}_net]
+        $net setSigType CLOCK
+        set input [[$driver findITerm A] getNet]
+        eco_connect [$buffer findITerm A] $input
+        eco_connect [$buffer findITerm Y] $net
+        set xs {}
+        set ys {}
+        foreach inst $insts {
+            eco_connect [$inst findITerm CLK] $net
+            lassign [eco_iterm_xy [$inst findITerm CLK]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set width [[$buffer getMaster] getWidth]
+        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $buffer setPlacementStatus PLACED
+        dict set ::eco_touched [$input getName] 1
+        dict set ::eco_touched [[[$driver findITerm Y] getNet] getName] 1
+        lappend buffers $buffer
+        lappend ::eco_insts $buffer
+        puts "eco: [llength $insts] new registers far from $driver_name take their clock from eco_clock_$index"
+        incr index
+    }
+    if {[llength $buffers] > 0} {
+        eco_legalize $buffers
+    }
+}

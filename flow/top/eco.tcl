@@ -202,14 +202,15 @@ proc legalize {} {
     }
 }
 
-# After a functional ECO, setup repair may swap a cell of the start for
-# another threshold, which keeps it in its place and size, and hold repair
-# only adds cells
+# After a functional ECO every cell of the start stays held: repair sizes and
+# adds new cells alone. Releasing the start for threshold swaps let the hold
+# repair inside the setup repair resize a start flop, which legalization
+# then moved.
 set repair_options {}
 set start {}
 set frozen [expr {$::env(FLOW_ECO_INPUT) ne "drt"}]
 if {$frozen} {
-    set repair_options {-sequence {vt_swap buffer}}
+    set repair_options {-sequence {size buffer}}
 }
 
 # Repair only a routed layout that misses, and route what changed. Hold is
@@ -281,9 +282,6 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
         set slow_drivers [slow_clock_drivers $clock_slew_bound $clock_net_slew_bound]
     }
     if {$setup_slack < $routed_setup_margin * 1e-12} {
-        if {$frozen} {
-            set start [eco_release_start]
-        }
         repair_timing -setup -setup_margin $routed_setup_margin {*}$repair_options
     }
     eco_hold $start
@@ -316,9 +314,6 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
     if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_margin * 1e-12} {
         global_route -start_incremental
         if {$setup_slack < $routed_setup_margin * 1e-12} {
-            if {$frozen} {
-                set start [eco_release_start]
-            }
             repair_timing -setup -setup_margin $routed_setup_margin {*}$repair_options
         }
         eco_hold $start

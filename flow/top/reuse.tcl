@@ -48,6 +48,10 @@ set place [eco_spread $place [concat $::eco_insts $spares] $eco_bin $eco_bin_sha
 eco_place [concat $::eco_insts $spares] $place $eco_padding
 check_placement -verbose
 
+# Clock the new registers that legalization left far from their leaf from
+# a buffer of their own
+eco_clock_reach $eco_clock_reach
+
 # Give the new clock gates the test enable of their neighbours
 eco_gate_enables
 

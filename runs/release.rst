@@ -10,6 +10,58 @@ Each release is checked by one run of a fresh clone of its commit::
 From release 1.1 on, ``build`` was linked to an empty folder and the runs
 used ``THREADS=8``.
 
+Release 1.5, not released
+-------------------------
+
+Release 1.5 adds the plane-ID reuse check and spare cells as an ECO on
+release 1.4's routed layouts (record Reuse check ECO). Four release runs
+started from fresh clones with empty build folders. Three were stopped by
+hand once a trial of the same flow showed a fault in the top's ECO that the
+run would meet later: ``ac94e41`` (a held clock gate resized and split
+leaves moved in the top's slow-clock repair), ``3c7654c`` (a split leaf's
+sink was a held flop, which stopped the repair) and ``208654f`` (the patch
+read input ports ahead of their buffers, and new scan inputs were slow).
+The fourth, ``fad744e``, built release 1.4's tile and top from their commit,
+whose routed DEFs matched ``flow/eco/base.sha256``, laid out and signed off
+the tile, and stopped at the top's routed repair, whose stage did not wait
+for the tile's fast view::
+
+  SIGNOFF PASS zru_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  PASS  frozen       2 of 2 items passed, 289 s
+  PASS  equiv        5 of 5 items passed, 291 s
+  PASS  rtl          5 of 5 items passed, 336 s
+  [ERROR STA-1000] build/zru_tile/views/zru_tile_FF.lib can't be read: No such file or directory
+
+The tile's figures from that run (``tile-signoff-11``) went to
+``runs/signoff.csv``. Its flow has not changed since, so they stand for
+release 1.5's tile. The top has no release run yet, and its trials are in
+the record Reuse check ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (``tile-signoff-10``)
+     - release 1.5 (``tile-signoff-11``)
+   * - setup at SS, hold at FF
+     - +27.5 ps, +8.5 ps
+     - +27.1 ps, +9.5 ps
+   * - placed cells
+     - 26,235
+     - 27,718
+   * - cell area
+     - 4,364.8 um2
+     - 4,554.2 um2
+   * - wire length
+     - 169,325 um
+     - 217,010 um
+   * - power (sign-off's workload)
+     - 7.07 mW
+     - 7.19 mW
+   * - static IR drop
+     - 0.32%
+     - 0.35% (2.43 mV)
+
 Release 1.4
 -----------
 

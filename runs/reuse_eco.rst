@@ -99,12 +99,64 @@ Top
 ---
 
 The top's patch holds 89 cells, 22 of them registers, and its 15 spare
-clusters 315. A DEF keeps no rules for the supply pins, so the first trial
-left 808 of them open, and the stage now gives the grid stage's two rules
-again. The second ran on the tile's abstract of ``tile-eco-5``, whose pin
-37 nm past the die left 7,320 routing markers. With the abstract of
-``tile-eco-7`` the patch routed clean, in one pass of 42 rounds over the
-crowded spine at the raw-RAM pair of column 0.
+clusters 315. The trials ran on release 1.4's routed top with the tile's
+abstract of the tile trials above.
+
+* ``top-eco-1``. A DEF keeps no rules for the supply pins, so 808 of them
+  stayed open. The stage now gives the grid stage's two rules again.
+* ``top-eco-2``. The abstract of ``tile-eco-5``, whose pin stood 37 nm past
+  the die, left 7,320 routing markers along the tile edges.
+* ``top-eco-3``. With the abstract of ``tile-eco-7`` the patch routed clean,
+  in one pass of 42 rounds over the crowded spine at the raw-RAM pair of
+  column 0. The routed repair then stopped twice on the held start cells:
+  once disconnecting a sink of a detoured clock net, once moving a sink of
+  a split clock leaf. Both now pass the do-not-touch marks.
+* ``top-eco-4``. The top closed at +8.7 ps setup and +5.9 ps hold in the
+  flow, and sign-off's logic and timing groups ran on it. Equivalence, RTL,
+  structure, crossings, frozen placement and slack passed. ``electrical``
+  failed on two counts. The patch read ``ring_in_addr`` and other input
+  ports ahead of their input buffers, and the new ring-domain flops, which
+  legalization had left up to 53 um from their targets in the crowded
+  south-west, had scan inputs with a 586 ps edge. The patch now reads a
+  port through its buffer, and repair also covers the nets that gained
+  pins.
+* ``top-eco-5``. Electrical then failed on the slew at the inputs of the
+  ring clock's root buffers (402 ps): the slow-clock repair had split the
+  ring clock's leaves and then its root for the far new flops. One start
+  flop had moved 1.1 um, because the hold repair inside the setup repair
+  resized it while the start was released for threshold swaps. A new flop
+  more than 15 um from its clock leaf's buffer now gets a buffer of its own
+  on the leaf's input net, and the top's start stays held throughout, so
+  that repair sizes and adds new cells alone.
+* ``top-eco-6``. Flow setup +10.7 ps and hold +5.9 ps, and the four far
+  groups of new flops took buffers of their own (seven ring-domain flops on
+  one). The buffers stood beside the flops, at the far end of the net from
+  their leaf. Sign-off's whole run, with the tile not judged in the same
+  build, gave::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 3 pins over; worst eco_clock_1/A 0.4271 ns (at most 0.32)
+    FAIL  frozen       2 of 3 items passed
+          fail placement: 1 changes: u_wb_stage_1.u_south_buffer.g_slot[0].g_lane[3].lane_data[56]$_DFF_P_
+    FAIL  clocks       13 of 16 items passed
+          fail port_skew/func/SS/clk: 0.2091 ns (at most 0.0444), u_ring_node.check_enable$_DFF_P_/CLK at 0.6807
+
+  Setup +10.3 ps, hold +5.6 ps, IR 1.34%, and equivalence, RTL,
+  structure, crossings, routing, DRC, LVS, power, gate simulation and
+  mutants passed. 474 cells were added (89 of the check, 315 spare and the
+  repair's), none removed, and 4,125 nets routed again. The flop moved in
+  the routed repair, between ``reuse.def`` and ``eco.def``. Hold repair
+  there may move cells to make room for its buffers, which is the likely
+  cause, not yet shown. The new ``check_enable`` flop,
+  on the ring node's capture gate, which the ECO holds at ICGx1, was placed
+  where its data pulls it, far from that gate.
+* ``top-eco-7``, running at the close of this record. A far flop's new
+  buffer now stands beside its leaf and drives the long wire, hold repair
+  at the top may not move cells (``-skip_cell_moves -skip_placing_again``),
+  and the slow-clock repair leaves a driver with one sink as it is, since
+  the first try split such a buffer and stopped. The late ``check_enable``
+  is not addressed yet: it needs a place near its gate, or the gate's own
+  branch.
 
 Port skew
 ~~~~~~~~~
@@ -120,5 +172,9 @@ routed repair reroutes a clock net longer than a set multiple of its box and
 10 um, held to 1.5 times the box and 10 um, and release 1.4 set that
 multiple at 2.5. At 2.0 it also took ``clknet_0__10445_`` (180 um for a box
 of 76 um): the detailed router cleared its markers, but that net came out
-with no route, and the stage stopped. The trial at 2.3 takes the lane's
-root alone.
+with no route, and the stage stopped. At 2.3, with the lane's root alone,
+the root came out with no route in the same way. The multiple stays at 2.5
+in release 1.5, so the cause is named but not fixed, and the skew stays
+where release 1.4 left it. Why the rerouted nets lose their wires on the
+ECO's layout, which is read from its DEF, and not on release 1.4's own
+database is not known yet.

@@ -133,3 +133,7 @@ tile-eco-7,final,20.4,0.0,9.4,,0,
 top-eco-1,eco,,,,,,
 top-eco-2,eco,,,,,7320,
 top-eco-3,eco,,,,,0,
+top-eco-4,signoff-partial,9.4,0.0,6.1,,0,
+top-eco-5,final,9.7,0.0,5.7,,0,
+top-eco-6,signoff,10.3,0.0,5.6,,0,
+tile-signoff-11,signoff,27.1,0.0,9.5,,0,4554

@@ -28,15 +28,16 @@ zru_tile,bench_quarter_end_ns,1720.94
 zru_tile,bench_quarter_start_ns,527.472
 zru_tile,bench_sparse_tile_cycles,48
 zru_tile,bench_throughput_pct,100
-zru_tile,cell_area_um2,4364.77
+zru_tile,cell_area_um2,4554.17
 zru_tile,core_area_um2,6817.93
 zru_tile,die_area_um2,7001.23
-zru_tile,excepted_endpoints,0
-zru_tile,exceptions,1
-zru_tile,hold_slack_ns,0.008472
+zru_tile,excepted_endpoints,2
+zru_tile,exceptions,3
+zru_tile,hold_slack_ns,0.009526
+zru_tile,multicycles,3
 zru_tile,period_ns,0.888
-zru_tile,power_mw,7.06563
-zru_tile,setup_slack_ns,0.027525
-zru_tile,synth_cells,22499
-zru_tile,timed_endpoints,25642
-zru_tile,wire_length_um,169325
+zru_tile,power_mw,7.18663
+zru_tile,setup_slack_ns,0.027073
+zru_tile,synth_cells,23331
+zru_tile,timed_endpoints,25697
+zru_tile,wire_length_um,217010

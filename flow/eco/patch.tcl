@@ -808,8 +808,9 @@ proc eco_gate_enables {} {
 }
 
 # Give the new registers that legalization left farther than reach_um from
-# their clock leaf's buffer a buffer of their own beside them, of the leaf's
-# size and on the leaf's input net, so that no leaf of the start stretches
+# their clock leaf's buffer a buffer of their own, of the leaf's size, on the
+# leaf's input net and beside the leaf, so that neither the leaf nor the net
+# ahead of it stretches: the new buffer drives the long wire
 proc eco_clock_reach {reach_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -844,17 +845,11 @@ proc eco_clock_reach {reach_um} {
         set input [[$driver findITerm A] getNet]
         eco_connect [$buffer findITerm A] $input
         eco_connect [$buffer findITerm Y] $net
-        set xs {}
-        set ys {}
         foreach inst $insts {
             eco_connect [$inst findITerm CLK] $net
-            lassign [eco_iterm_xy [$inst findITerm CLK]] x y
-            lappend xs $x
-            lappend ys $y
         }
-        set width [[$buffer getMaster] getWidth]
-        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2}] \
-            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         dict set ::eco_touched [$input getName] 1
         dict set ::eco_touched [[[$driver findITerm Y] getNet] getName] 1

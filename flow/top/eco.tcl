@@ -203,14 +203,16 @@ proc legalize {} {
 }
 
 # After a functional ECO every cell of the start stays held: repair sizes and
-# adds new cells alone. Releasing the start for threshold swaps let the hold
+# adds new cells alone, and hold repair moves no cell to make room. Releasing the start for threshold swaps let the hold
 # repair inside the setup repair resize a start flop, which legalization
 # then moved.
 set repair_options {}
 set start {}
 set frozen [expr {$::env(FLOW_ECO_INPUT) ne "drt"}]
+set hold_options {}
 if {$frozen} {
     set repair_options {-sequence {size buffer}}
+    set hold_options {-skip_cell_moves -skip_placing_again}
 }
 
 # Repair only a routed layout that misses, and route what changed. Hold is
@@ -267,6 +269,12 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
                 puts "eco: clock driver $name ($master) is no tree buffer, and stays"
                 continue
             }
+            set sinks [llength [lsearch -all -inline [lmap pin [[[$inst findITerm Y] getNet] getITerms] \
+                {$pin isInputSignal}] 1]]
+            if {($index == [llength $sizes] - 1 || [$inst isDoNotTouch]) && $sinks < 2} {
+                puts "eco: clock driver $name ($master) has one sink and no larger size, and stays"
+                continue
+            }
             if {$index == [llength $sizes] - 1 || [sink_span $inst] > $leaf_span || [$inst isDoNotTouch]} {
                 split_leaf $inst
                 incr resized
@@ -285,7 +293,7 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
         repair_timing -setup -setup_margin $routed_setup_margin {*}$repair_options
     }
     eco_hold $start
-    repair_hold $routed_hold_margin
+    repair_hold $routed_hold_margin $hold_options
     legalize
     check_placement -verbose
     global_route -end_incremental
@@ -317,7 +325,7 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
             repair_timing -setup -setup_margin $routed_setup_margin {*}$repair_options
         }
         eco_hold $start
-        repair_hold $routed_hold_margin
+        repair_hold $routed_hold_margin $hold_options
         legalize
         check_placement -verbose
         global_route -end_incremental

@@ -150,13 +150,40 @@ abstract of the tile trials above.
   cause, not yet shown. The new ``check_enable`` flop,
   on the ring node's capture gate, which the ECO holds at ICGx1, was placed
   where its data pulls it, far from that gate.
-* ``top-eco-7``, running at the close of this record. A far flop's new
-  buffer now stands beside its leaf and drives the long wire, hold repair
-  at the top may not move cells (``-skip_cell_moves -skip_placing_again``),
-  and the slow-clock repair leaves a driver with one sink as it is, since
-  the first try split such a buffer and stopped. The late ``check_enable``
-  is not addressed yet: it needs a place near its gate, or the gate's own
-  branch.
+* ``top-eco-7``. A far flop's new buffer stood beside its leaf and drove
+  the long wire, hold repair at the top could not move cells
+  (``-skip_cell_moves -skip_placing_again``), and the slow-clock repair left
+  a driver with one sink as it was, since the first try split such a buffer
+  and stopped. Flow setup +10.8 ps and hold +5.1 ps after the first round.
+  Sign-off passed 21 checks and failed three::
+
+    FAIL  electrical   9 of 13 items passed
+          fail slew/func/SS: 6 pins over; worst clkbuf_0_ring_clk_split_split_split/A 0.4453 ns (at most 0.32)
+    FAIL  frozen       2 of 3 items passed
+          fail placement: 1 changes: u_wb_stage_1.u_south_buffer.g_slot[0].g_lane[3].lane_data[56]$_DFF_P_
+    FAIL  clocks       11 of 16 items passed
+          fail port_skew/func/SS/clk: 0.098809 ns (at most 0.0444), u_reuse_collect.flag[3]$_SDFF_PP0_/CLK at 0.5712
+          fail slew/func/TT: 77.863 ps (at most 60), u_ring_node.check_enable$_DFF_P_/CLK
+
+  The start flop moved in the first round of the routed repair again
+  (``eco_start.def`` against ``eco_round.def``), so hold repair was not the
+  cause, or not the only one; setup repair's placing again is the next
+  candidate.
+
+Three causes remain open for the top, each with the fix that the reports
+point to:
+
+* The collector's eight flag registers stand beside their tiles, along
+  400 um of spine, behind one clock gate, so the gate's net is long and
+  their clock 99 ps late. They belong on the free clock, or behind a gate
+  for each column, which is a change of the RTL.
+* New flops on the ring clock and on the ring node's capture gate are
+  placed where their data pulls them, up to 50 um from their clock, in the
+  crowded south-west. Their clock's slew and the splits of the ring clock's
+  root follow. A trial (``top-eco-8``, unfinished at the close) places a
+  flop on a gated branch of 64 registers or fewer toward those registers.
+* One start flop moves in the routed repair's first round, which the
+  frozen placement does not allow.
 
 Port skew
 ~~~~~~~~~

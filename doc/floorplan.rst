@@ -998,6 +998,14 @@ every other pin.
 Spare cells
 ~~~~~~~~~~~
 
+.. figure:: images/zru_tile.png
+   :width: 500
+   :alt: routed tile after the ECO, spare clusters and patch cells marked
+
+   The routed tile after the ECO (release run of ``fad744e``,
+   ``tile-signoff-11``), north edge up. The ten spare clusters are yellow,
+   the reuse check's cells magenta, over the power straps.
+
 Each level carries clusters of spare cells, so that a later fix of a few
 gates can be made in the metal layers alone. There is one cluster for each
 unit, at the centre of the unit's registers, so that every unit has one

@@ -199,6 +199,31 @@ proc eco_targets {insts} {
         }
     }
 
+    # A new register on a gated branch of few registers also leans to them,
+    # so that its clock gate reaches it
+    global eco_clocks eco_gated_siblings
+    if {[info exists eco_gated_siblings]} {
+        set block [ord::get_db_block]
+        foreach clock $eco_clocks {
+            lassign $clock name siblings
+            if {[llength $siblings] > $eco_gated_siblings || ![dict exists $nets_of $name]} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach sibling $siblings {
+                lassign [eco_iterm_xy [[$block findInst $sibling] findITerm CLK]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            dict set fixed "clock $name" [list $xs $ys]
+            dict set members "clock $name" {}
+            foreach copy {1 2 3} {
+                dict lappend nets_of $name "clock $name"
+            }
+        }
+    }
+
     # start every new cell at the middle of the core
     set core [[ord::get_db_block] getCoreArea]
     set start [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]

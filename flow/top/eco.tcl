@@ -210,9 +210,18 @@ set repair_options {}
 set start {}
 set frozen [expr {$::env(FLOW_ECO_INPUT) ne "drt"}]
 set hold_options {}
+set locked {}
 if {$frozen} {
     set repair_options {-sequence {size buffer}}
     set hold_options {-skip_cell_moves -skip_placing_again}
+    # Lock the start's cells for the whole stage, since the repairs make
+    # room by moving placed cells, whether held or not
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
 }
 
 # Repair only a routed layout that misses, and route what changed. Hold is
@@ -347,6 +356,9 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
     puts "eco: nothing to repair"
 }
 
-# Save
+# Save, with the start's cells placed again as they were
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 write_db $results/eco.odb
 write_def $results/eco.def

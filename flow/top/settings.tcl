@@ -148,6 +148,7 @@ set eco_bin 10.0
 set eco_bin_share 0.5
 set eco_route_passes 4
 set eco_clock_reach 15
+set eco_gated_siblings 64
 
 # Spare cells: one cluster a unit, named by the prefix of its registers. The
 # kit has no multiplexer, so AO22 with an inverter stands in for one.

@@ -170,20 +170,24 @@ abstract of the tile trials above.
   cause, or not the only one; setup repair's placing again is the next
   candidate.
 
-Three causes remain open for the top, each with the fix that the reports
-point to:
+* ``top-eco-8``. A new register on a gated branch of 64 registers or fewer
+  is placed toward them as well, and the routed repair locks every start
+  cell for the whole stage, since its repairs had moved held cells to make
+  room (a second one, ``rebuffer11149``, beside the first, in a trial
+  without the lock). Flow setup +8.4 ps and hold +6.1 ps. Sign-off's
+  frozen placement, electrical and slack checks passed::
 
-* The collector's eight flag registers stand beside their tiles, along
-  400 um of spine, behind one clock gate, so the gate's net is long and
-  their clock 99 ps late. They belong on the free clock, or behind a gate
-  for each column, which is a change of the RTL.
-* New flops on the ring clock and on the ring node's capture gate are
-  placed where their data pulls them, up to 50 um from their clock, in the
-  crowded south-west. Their clock's slew and the splits of the ring clock's
-  root follow. A trial (``top-eco-8``, unfinished at the close) places a
-  flop on a gated branch of 64 registers or fewer toward those registers.
-* One start flop moves in the routed repair's first round, which the
-  frozen placement does not allow.
+    PASS  frozen       3 of 3 items passed, 120 s
+    PASS  electrical   13 of 13 items passed, 179 s
+    PASS  slack        42 of 42 items passed, 180 s
+    figures: period_ns=0.888 setup_slack_ns=0.00851 hold_slack_ns=0.005444
+
+One cause remains open for the top, with the fix that the reports point to.
+The collector's eight flag registers stand beside their tiles, along 400 um
+of spine, behind one clock gate, so the gate's net is long and their clock
+99 ps late against the port registers' skew bound of 44.4 ps
+(``top-eco-7``). They belong on the free clock, or behind a gate for each
+column, which is a change of the RTL.
 
 Port skew
 ~~~~~~~~~

@@ -137,3 +137,5 @@ top-eco-4,signoff-partial,9.4,0.0,6.1,,0,
 top-eco-5,final,9.7,0.0,5.7,,0,
 top-eco-6,signoff,10.3,0.0,5.6,,0,
 tile-signoff-11,signoff,27.1,0.0,9.5,,0,4554
+top-eco-7,eco,10.8,,5.1,,0,
+top-eco-8,signoff-partial,8.5,0.0,5.4,,0,

@@ -182,11 +182,18 @@ abstract of the tile trials above.
     PASS  slack        42 of 42 items passed, 180 s
     figures: period_ns=0.888 setup_slack_ns=0.00851 hold_slack_ns=0.005444
 
+  Its clock check then failed on port skew alone, at nine registers, the
+  clock slews of ``top-eco-7`` gone::
+
+    FAIL  clocks       13 of 16 items passed, 719 s
+          fail port_skew/func/SS/clk: 0.091549 ns (at most 0.0444), u_reuse_collect.flag[2]$_SDFF_PP0_/CLK at 0.562, mean 0.4704; 9 of 8485 port registers over
+
 One cause remains open for the top, with the fix that the reports point to.
 The collector's eight flag registers stand beside their tiles, along 400 um
 of spine, behind one clock gate, so the gate's net is long and their clock
-99 ps late against the port registers' skew bound of 44.4 ps
-(``top-eco-7``). They belong on the free clock, or behind a gate for each
+92 ps late in ``top-eco-8`` against the port registers' skew bound of
+44.4 ps. The checks of ``top-eco-8`` not run are the ones that ``top-eco-7``
+passed on the same patch. They belong on the free clock, or behind a gate for each
 column, which is a change of the RTL.
 
 Port skew

@@ -797,9 +797,9 @@ that verification could read two ways. Testbench runs are named by their
      - risk
      - The check's registers, the tile's flag among them, run behind a clock
        gate of their own that opens from a record's first compare until its
-       flag has gone, and the top's collector behind another that opens
-       while a flag is on its way, so that only the report handshake and its
-       synchronizers stay on the free clocks. The next power run measures
+       flag has gone, so that at the top only the collector's nine
+       registers (P14), the report handshake and its synchronizers stay on
+       the free clocks. The next power run measures
        the unit with the check off.
      - ``make power-figures``, ``make power-unit`` (record Unit power)
    * - P9
@@ -884,3 +884,17 @@ that verification could read two ways. Testbench runs are named by their
        1,037 cells against 2,595.
      - bound assertion ``zru_operand_check`` in every assertion run, and its
        fault copy ``operand_load``; the tile's sign-off slack
+   * - P14
+     - Found in layout, after the rows above. The top's collector first ran
+       its eight flag registers and ``mismatch`` behind one clock gate. The
+       flag registers stand beside their tiles along 400 um of the spine, so
+       the gate's net was long, and in the trial ECO layout ``top-eco-8``
+       their clock came 92 ps after the mean of the port registers, against
+       sign-off's port skew bound of 44.4 ps.
+     - high
+     - The nine registers run on the free ``clk``, each hung on the nearest
+       leaf of free-clock registers, which the tree already balanced. With
+       legal traffic their inputs stay 0, so their power is that of their
+       clock pins.
+     - sign-off's clock check on the top; ``+test=reuse`` and the fault copy
+       ``enable_ignored`` (``make reuse-faults``)

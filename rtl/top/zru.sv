@@ -151,7 +151,6 @@ module zru
   zru_reuse_collect u_reuse_collect (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .tile_flag (reuse_flag),
     .enable    (check_enable),
     .mismatch  (reuse_mismatch)

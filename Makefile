@@ -405,8 +405,9 @@ $(FLAT_DIR)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TILE_DIR)/final.v 
 	$(PNR) -log $(FLAT_DIR)/$*.log scripts/flat_timing.tcl > /dev/null \
 		|| { tail -30 $(FLAT_DIR)/$*.log; exit 1; }
 
-# Whole sign-off of the top, on the routed tile's views
-signoff-top: $(TOP_DIR)/final.def $(TOP_GDS) $(TOP_NETLIST)
+# Whole sign-off of the top, on the routed tile's views of every corner
+signoff-top: $(TOP_DIR)/final.def $(TOP_GDS) $(TOP_NETLIST) \
+		$(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/zru_tile_$(corner).lib) $(TILE_VIEW_FILES)
 	signoff run signoff/zru.toml $(SIGNOFF_FLAGS) --out build/signoff/zru
 
 # Floorplan picture of the routed top: tiles, RAMs, keep-out, halos and the

@@ -193,8 +193,10 @@ The collector's eight flag registers stand beside their tiles, along 400 um
 of spine, behind one clock gate, so the gate's net is long and their clock
 92 ps late in ``top-eco-8`` against the port registers' skew bound of
 44.4 ps. The checks of ``top-eco-8`` not run are the ones that ``top-eco-7``
-passed on the same patch. They belong on the free clock, or behind a gate for each
-column, which is a change of the RTL.
+passed on the same patch. Commit ``8e690a8`` moves the nine registers to
+the free clock (review row P14): the patch hangs each on the leaf of the
+nearest free-clock register, which the tree had already balanced. The
+release run of that commit shows whether the clock check then passes.
 
 Port skew
 ~~~~~~~~~

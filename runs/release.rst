@@ -14,8 +14,8 @@ Release 1.5, not released
 -------------------------
 
 Release 1.5 adds the plane-ID reuse check and spare cells as an ECO on
-release 1.4's routed layouts (record Reuse check ECO). Four release runs
-started from fresh clones with empty build folders. Three were stopped by
+release 1.4's routed layouts (record Reuse check ECO). Five release runs
+started from fresh clones with empty build folders, and the last ran twice. Three were stopped by
 hand once a trial of the same flow showed a fault in the top's ECO that the
 run would meet later: ``ac94e41`` (a held clock gate resized and split
 leaves moved in the top's slow-clock repair), ``3c7654c`` (a split leaf's
@@ -33,9 +33,41 @@ for the tile's fast view::
   [ERROR STA-1000] build/zru_tile/views/zru_tile_FF.lib can't be read: No such file or directory
 
 The tile's figures from that run (``tile-signoff-11``) went to
-``runs/signoff.csv``. Its flow has not changed since, so they stand for
-release 1.5's tile. The top has no release run yet, and its trials are in
-the record Reuse check ECO.
+``runs/signoff.csv``.
+
+Two more runs followed in a fresh clone with an empty build folder. The
+fifth, of ``8e690a8`` (the collector on the free clock), signed off the
+tile again (``tile-signoff-12``), built and checked release 1.4's top,
+laid out the top's ECO and passed flat timing and the own checks, but its
+top sign-off (``top-signoff-13``) started before the tile's TT view existed,
+since ``signoff-top`` did not list it::
+
+  ERROR slack        0 of 1 items passed, 6 s
+          error run: corner TT: there is no file build/zru_tile/views/zru_tile_TT.lib
+
+``50f3795`` adds the prerequisite, and ``make signoff SIGNOFF_FLAGS=--record``
+ran again in the same clone, which rebuilt the TT view and ran both
+sign-offs and the own checks on the same layouts (``tile-signoff-13``,
+``top-signoff-14``)::
+
+  SIGNOFF PASS zru_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  PASS  frozen       3 of 3 items passed, 165 s
+  PASS  slack        42 of 42 items passed, 149 s
+  FAIL  clocks       15 of 16 items passed, 438 s
+          fail port_skew/func/SS/clk: 0.053909 ns (at most 0.0444), u_reuse_collect.flag[4]$_SDFF_PP0_/CLK at 0.5248, mean 0.4709; 3 of 8485 port registers over
+  OPEN  goals        1 of 2 items passed, 0 s
+  SIGNOFF FAIL zru (not signed off): 28 passed; failed: clocks; open: goals; not applicable: antenna, rebuilt, faults, record
+  figures: setup_slack_ns=0.011065 hold_slack_ns=0.00555 (top), cells_added=461 cells_moved=0 cells_removed=0 nets_rerouted=3666
+  own checks: all passed
+
+``make views`` and ``make -k check-views`` then passed on that build (Liberty
+within 0.42 ps at the tile and 1.49 ps at the top, at SS), and
+``make power-unit-check`` gave the full-load power with the check enabled.
+``.ci/run`` passed in fresh clones with an empty HOME on ``8e690a8``
+(1,020 s) and ``50f3795`` (1,298 s).
+The tile's figures equal ``tile-signoff-11``'s, so the tile's flow gives the
+same layout. The top's three failing registers are the collector's; the
+cause is in the record Reuse check ECO.
 
 .. list-table::
    :header-rows: 1

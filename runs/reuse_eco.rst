@@ -195,8 +195,15 @@ of spine, behind one clock gate, so the gate's net is long and their clock
 44.4 ps. The checks of ``top-eco-8`` not run are the ones that ``top-eco-7``
 passed on the same patch. Commit ``8e690a8`` moves the nine registers to
 the free clock (review row P14): the patch hangs each on the leaf of the
-nearest free-clock register, which the tree had already balanced. The
-release run of that commit shows whether the clock check then passes.
+nearest free-clock register. In the release run of ``50f3795``
+(``top-signoff-14``) the skew at the collector fell from 91.5 to 53.9 ps,
+three registers over the 44.4 ps bound. Five of the nine were hung on
+``clknet_leaf_20_clk_tap_0_net`` beside ``u_core_reset_sync.meta``, 17 to
+46 um away: the nearest free-clock register was the core reset
+synchronizer, whose leaf the tree does not balance with the port
+registers. The patch's choice of sibling should be limited to port
+registers, or to leaves whose arrival lies within the bound; that change
+has not been written or run.
 
 Port skew
 ~~~~~~~~~

@@ -139,3 +139,7 @@ top-eco-6,signoff,10.3,0.0,5.6,,0,
 tile-signoff-11,signoff,27.1,0.0,9.5,,0,4554
 top-eco-7,eco,10.8,,5.1,,0,
 top-eco-8,signoff-partial,8.5,0.0,5.4,,0,
+tile-signoff-12,signoff,27.1,0.0,9.5,,0,4554
+top-signoff-13,signoff-error,,,,,,
+tile-signoff-13,signoff,27.1,0.0,9.5,,0,4554
+top-signoff-14,signoff,11.1,0.0,5.6,,0,5369

@@ -892,6 +892,30 @@ $(POWER_DIR)/%.activity: $(POWER_DEPS)
 		python3 scripts/vcd_activity.py $(@D)/$*.vcd --scope power_activity.bench.dut.u_tile_0 \
 			--from-ns $$from --to-ns $$to --period-ns $(CLK_PERIOD_NS) --output $@
 
+# Where the reuse check's power goes: release 1.4's routed tile and the
+# ECO's, each with its own bench activity over the full-load window, cell by
+# cell, and the capacitance of their nets. Release 1.4's activity comes from
+# its own checkout, as make base built it.
+POWER_DELTA_DIR := $(CHECK_DIR)/power_delta
+$(BASE_SRC)/build/checks/power/workload.activity: $(BASE_TILE)/final.odb
+	$(MAKE) -C $(BASE_SRC) build/checks/power/workload.activity
+$(POWER_DELTA_DIR)/%.dump: $(TILE_DIR)/final.v scripts/power_tile_dump.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; POWER_LIBS="$(TT_LIBS)" POWER_SDC=constraints/zru_tile.func.sdc \
+		POWER_NETLIST=$(if $(filter base,$*),$(BASE_TILE),$(TILE_DIR))/final.v \
+		POWER_SPEF=$(if $(filter base,$*),$(BASE_TILE),$(TILE_DIR))/final.spef \
+		POWER_ACTIVITY=$(if $(filter base,$*),$(BASE_SRC)/build/checks/power,$(POWER_DIR))/workload.activity \
+		POWER_DUMP=$@ timeout $(CHECK_TIMEOUT) $(STA) scripts/power_tile_dump.tcl 2>&1 | tee $(@D)/$*.log
+$(POWER_DELTA_DIR)/base.dump: $(BASE_TILE)/final.odb $(BASE_SRC)/build/checks/power/workload.activity
+$(POWER_DELTA_DIR)/eco.dump: $(TILE_DIR)/final.spef $(POWER_DIR)/workload.activity
+
+.PHONY: power-delta
+power-delta: $(POWER_DELTA_DIR)/base.dump $(POWER_DELTA_DIR)/eco.dump scripts/power_tile_delta.py
+	set -o pipefail; python3 scripts/power_tile_delta.py \
+		--base-dump $(POWER_DELTA_DIR)/base.dump --base-spef $(BASE_TILE)/final.spef \
+		--eco-dump $(POWER_DELTA_DIR)/eco.dump --eco-spef $(TILE_DIR)/final.spef \
+		--eco-netlist $(TILE_DIR)/final.v | tee $(POWER_DELTA_DIR)/delta.log
+
 # Power of the whole unit over the same windows. The bench drives the routed
 # top with the routed tile in every tile, so that the top's clock tree and
 # hold buffers switch too, and every net of the top and of each tile is

@@ -152,7 +152,7 @@ $(BASE_TOP)/final.odb: $(BASE_TILE)/final.odb
 $(BASE_TILE)/final.def $(BASE_TILE)/final.v $(BASE_TILE)/scan_chains.txt $(BASE_TILE)/pins.def \
 		$(BASE_TILE)/place.def: $(BASE_TILE)/final.odb
 	@test -f $@
-$(BASE_TOP)/final.def $(BASE_TOP)/final.v $(BASE_TOP)/scan_chains.txt $(BASE_TOP)/pins.def \
+$(BASE_TOP)/final.def $(BASE_TOP)/final.spef $(BASE_TOP)/final.v $(BASE_TOP)/scan_chains.txt $(BASE_TOP)/pins.def \
 		$(BASE_TOP)/place.def: $(BASE_TOP)/final.odb
 	@test -f $@
 
@@ -343,10 +343,15 @@ $(TOP_DIR)/reuse_patch.tcl: $(TOP_NETLIST) $(BASE_TOP)/final.v $(TOP_TILE_VIEWS)
 	python3 scripts/eco_patch.py --top zru --new $(TOP_NETLIST) --old $(BASE_TOP)/final.v \
 		--lef $(ECO_LEFS) $(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef --macro zru_tile $(MACROS) \
 		--merge $(TOP_MERGES) --out $@
+$(TOP_DIR)/start_arrivals.txt: export FLOW_ECO_START = $(BASE_TOP)/final.def
+$(TOP_DIR)/start_arrivals.txt: export FLOW_ARRIVALS_SPEF = $(BASE_TOP)/final.spef
+$(TOP_DIR)/start_arrivals.txt: $(BASE_TOP)/final.def $(BASE_TOP)/final.spef $(TOP_COMMON) flow/top/arrivals.tcl
+	$(call top_stage,arrivals)
 $(TOP_DIR)/reuse.odb: export FLOW_ECO_START = $(BASE_TOP)/final.def
 $(TOP_DIR)/reuse.odb: export FLOW_ECO_PATCH = $(TOP_DIR)/reuse_patch.tcl
 $(TOP_DIR)/reuse.odb: export FLOW_ECO_CHAINS = $(BASE_TOP)/scan_chains.txt
-$(TOP_DIR)/reuse.odb: $(BASE_TOP)/final.def $(TOP_DIR)/reuse_patch.tcl $(TOP_COMMON) flow/top/reuse.tcl \
+$(TOP_DIR)/reuse.odb: $(BASE_TOP)/final.def $(TOP_DIR)/reuse_patch.tcl $(TOP_DIR)/start_arrivals.txt \
+		$(TOP_COMMON) flow/top/reuse.tcl \
 		flow/eco/patch.tcl $(TOP_TILE_VIEWS)/zru_tile_FF.lib
 	$(call top_stage,reuse)
 

@@ -799,9 +799,18 @@ that verification could read two ways. Testbench runs are named by their
        gate of their own that opens from a record's first compare until its
        flag has gone, so that at the top only the collector's nine
        registers (P14), the report handshake and its synchronizers stay on
-       the free clocks. The next power run measures
-       the unit with the check off.
-     - ``make power-figures``, ``make power-unit`` (record Unit power)
+       the free clocks. Measured after the ECO (``make power-delta``): the
+       gated registers draw 3.4 uW a tile and the compare's 1,055 cells 18.7
+       uW, but the compare taps 1,819 nets of the slot store and the record,
+       whose capacitance grows from 1.8 to 7.6 pF, and the new wires raise
+       the clock nets beside them from 2.51 to 2.89 pF. A tile draws 129.3
+       uW more at full load, so the unit's cells miss the full-load target
+       by about 1 mW whether the check is on or off. Keeping the taps still
+       while the check is off needs the enable in each tile and a gate beside
+       every tapped register, which the tile's one new output pin does not
+       allow; this stays open.
+     - ``make power-figures``, ``make power-unit``, ``make power-delta``
+       (record Unit power)
    * - P9
      - No fault in the tile's compare. Worked: two records of one ID to one
        block with a setup again in the first one's cycle (only the second
@@ -895,6 +904,12 @@ that verification could read two ways. Testbench runs are named by their
      - The nine registers run on the free ``clk``, each hung on the nearest
        leaf of free-clock registers, which the tree already balanced. With
        legal traffic their inputs stay 0, so their power is that of their
-       clock pins.
+       clock pins. The release run of ``50f3795`` still read 53.9 ps: the
+       nearest free-clock register of five flag registers was the core reset
+       synchronizer, whose leaf the tree did not balance with the port
+       registers. The ECO now reads the clock arrival of every register of
+       its start at the slow corner (``flow/top/arrivals.tcl``) and hangs
+       each new register beside a register near the mean, spreading them
+       over leaves (``flow/eco/patch.tcl``, ``eco_clocks``).
      - sign-off's clock check on the top; ``+test=reuse`` and the fault copy
        ``enable_ignored`` (``make reuse-faults``)

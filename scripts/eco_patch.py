@@ -111,6 +111,72 @@ def is_sequential(master):
     return re.match(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)", master) is not None
 
 
+# Registers on port paths: those whose D input the combinational logic
+# reaches from an input port or a macro output, or whose output reaches an
+# output port or a macro input. Scan ports and clocks are left out, since
+# scan_en reaches every register's scan multiplexer and a clock is no data.
+def port_registers(ports, instances, outputs, macros):
+    def outside(port):
+        return not re.match(r"^(scan_|clk$|ring_clk$)", port)
+
+    driver = {}
+    loads = defaultdict(list)
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in outputs[master]:
+                driver[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 100000))
+    from_port = {}
+    to_port = {}
+
+    def reached_from(net):
+        if net in from_port:
+            return from_port[net]
+        from_port[net] = False
+        if net in ports:
+            result = ports[net] == "input" and outside(net)
+        elif net not in driver:
+            result = False
+        else:
+            name, _ = driver[net]
+            master, pins = instances[name]
+            if master in macros:
+                result = True
+            elif is_sequential(master):
+                result = False
+            else:
+                result = any(reached_from(n) for p, n in pins.items() if p not in outputs[master])
+        from_port[net] = result
+        return result
+
+    def reaches(net):
+        if net in to_port:
+            return to_port[net]
+        to_port[net] = False
+        result = net in ports and ports[net] == "output" and outside(net)
+        for name, pin in loads[net]:
+            if result:
+                break
+            master, pins = instances[name]
+            if master in macros:
+                result = True
+            elif not is_sequential(master):
+                result = any(reaches(n) for p, n in pins.items() if p in outputs[master])
+        to_port[net] = result
+        return result
+
+    found = set()
+    for name, (master, pins) in instances.items():
+        if not is_sequential(master) or master.startswith("ICG"):
+            continue
+        if ("D" in pins and reached_from(pins["D"])) or \
+                any(reaches(n) for p, n in pins.items() if p in outputs[master]):
+            found.add(name)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -128,6 +194,8 @@ def main():
     new_ports, new_instances = read_netlist(args.new, args.top)
     old_ports, old_instances = read_netlist(args.old, args.top)
     log(f"new netlist {len(new_instances)} instances, start netlist {len(old_instances)} instances")
+    macros = set(args.macro)
+    new_port_registers = port_registers(new_ports, new_instances, outputs, macros)
 
     # Drivers and loads of every net of the new netlist
     driver = {}
@@ -242,7 +310,13 @@ def main():
                             if load in old_instances and not old_instances[load][0].startswith("ICG")]
                 if not siblings:
                     fail(f"register {name}: no existing register shares its clock")
-                clocks.append((name, siblings))
+                # A register on a port path must take its clock near the
+                # mean arrival, which sign-off's port skew counts from; the
+                # layout chooses its leaf by the start's clock arrivals.
+                port = name in new_port_registers
+                if port:
+                    log(f"register {name} is on a port path, {len(siblings)} siblings")
+                clocks.append((name, siblings, port))
             elif pin in outputs[master]:
                 connections.append((name, pin, "new", new_net_for(net)))
             else:
@@ -295,8 +369,8 @@ def main():
         for inst, pin, kind, net in connections:
             out.write(f"  {{{quote(inst)} {pin} {kind} {quote(net)}}}\n")
         out.write("}\nset eco_clocks {\n")
-        for inst, siblings in clocks:
-            out.write(f"  {{{quote(inst)} {{{' '.join(quote(s) for s in siblings)}}}}}\n")
+        for inst, siblings, port in clocks:
+            out.write(f"  {{{quote(inst)} {{{' '.join(quote(s) for s in siblings)}}} {int(port)}}}\n")
         out.write("}\nset eco_ports {\n")
         for port, (kind, net) in ports:
             out.write(f"  {{{quote(port)} output {kind} {quote(net)}}}\n")

@@ -265,15 +265,50 @@ proc eco_targets {insts} {
     return $place
 }
 
-# Hang each new register on the clock net of its nearest sibling register
-proc eco_clocks {place} {
-    global eco_clocks
+# Hang each new register on the clock net of one of its siblings, the
+# registers that share its clock in the new netlist. Where the start's clock
+# arrivals are given, it takes the sibling that scores least: the sibling's
+# distance from the mean arrival of its clock's registers at the slow
+# corner, which sign-off's port skew counts from, plus eco_clock_ps_per_um
+# for each um from the new register, plus eco_clock_ps_per_load for each new
+# register already hung on that net, so that new registers spread over
+# leaves and no leaf takes a long net of them. Otherwise it takes the
+# nearest sibling. The arrivals come from a file of lines 'mean CLOCK PS'
+# and 'arrival CLOCK INSTANCE PS'. In the top's first ECO, five collector
+# registers took the core reset synchronizer's leaf, 18 ps after the mean,
+# and in the next one, six flag registers and three ring node registers
+# along 300 um of the spine took one feeder's leaf and, through
+# eco_clock_reach, one new buffer, which brought them 54 to 65 ps after the
+# mean against sign-off's bound of 44.4 ps (runs/reuse_eco.rst).
+set eco_clock_ps_per_um 0.3
+set eco_clock_ps_per_load 15.0
+proc eco_clocks {place {arrivals_file ""}} {
+    global eco_clocks eco_clock_ps_per_um eco_clock_ps_per_load
     set block [ord::get_db_block]
+    set means [dict create]
+    set arrivals [dict create]
+    if {$arrivals_file ne ""} {
+        set file [open $arrivals_file]
+        while {[gets $file line] >= 0} {
+            switch -- [lindex $line 0] {
+                mean {dict set means [lindex $line 1] [lindex $line 2]}
+                arrival {dict set arrivals [lindex $line 2] [list [lindex $line 1] [lindex $line 3]]}
+                default {error "eco: unread line of $arrivals_file: $line"}
+            }
+        }
+        close $file
+        if {[dict size $means] == 0 || [dict size $arrivals] == 0} {
+            error "eco: no mean or no arrivals in $arrivals_file"
+        }
+    }
+    set added [dict create]
     foreach clock $eco_clocks {
-        lassign $clock inst_name siblings
+        lassign $clock inst_name siblings port
         lassign [dict get $place $inst_name] x y
         set best ""
-        set best_distance 1e30
+        set best_score 1e30
+        set best_distance 0
+        set best_off ""
         foreach sibling $siblings {
             set sibling_inst [$block findInst $sibling]
             if {$sibling_inst eq "NULL"} {
@@ -281,16 +316,43 @@ proc eco_clocks {place} {
             }
             lassign [eco_iterm_xy [$sibling_inst findITerm CLK]] sx sy
             set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $sibling_inst
+            set off ""
+            if {[dict size $arrivals] > 0} {
+                if {![dict exists $arrivals $sibling]} {
+                    continue
+                }
+                lassign [dict get $arrivals $sibling] clock_name arrival
+                if {![dict exists $means $clock_name]} {
+                    error "eco: no mean arrival of $clock_name in $arrivals_file"
+                }
+                set off [expr {abs($arrival - [dict get $means $clock_name])}]
+                set net_name [[[$sibling_inst findITerm CLK] getNet] getName]
+                set loads [expr {[dict exists $added $net_name] ? [dict get $added $net_name] : 0}]
+                set score [expr {$off + $eco_clock_ps_per_um * $distance / 1000.0 + $eco_clock_ps_per_load * $loads}]
+            } else {
+                set score $distance
             }
+            if {$score < $best_score} {
+                set best_score $score
+                set best $sibling_inst
+                set best_distance $distance
+                set best_off $off
+            }
+        }
+        if {$best eq ""} {
+            error "eco: register $inst_name has no sibling with a known clock arrival"
         }
         set net [[$best findITerm CLK] getNet]
         eco_connect [[$block findInst $inst_name] findITerm CLK] $net
         dict set ::eco_touched [$net getName] 1
-        puts [format "eco: %s clocked from %s beside %s, %.1f um away" $inst_name [$net getName] [$best getName] \
-            [expr {$best_distance / 1000.0}]]
+        dict incr added [$net getName]
+        if {$best_off ne ""} {
+            puts [format "eco: %s clocked from %s beside %s, %.1f um away, its arrival %.1f ps from the mean" \
+                $inst_name [$net getName] [$best getName] [expr {$best_distance / 1000.0}] $best_off]
+        } else {
+            puts [format "eco: %s clocked from %s beside %s, %.1f um away" $inst_name [$net getName] [$best getName] \
+                [expr {$best_distance / 1000.0}]]
+        }
     }
 }
 

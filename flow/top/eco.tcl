@@ -319,16 +319,27 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
             break
         }
     }
-    # Time the new wires once more, and repair again what the first round
+    # Time the new wires once more, and repair again what the round before
     # left: the split leaves and the repaired nets were timed on estimates,
     # and once routed, hold at a register of a split leaf came 3 ps short
-    # of the margin (runs/top_area.rst)
-    extract_routed eco_round
-    set setup_slack [sta::worst_slack_cmd max]
-    set hold_slack [sta::worst_slack_cmd min]
-    puts [format "eco: after the first round, setup slack %.1f ps, hold slack %.1f ps" \
-        [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
-    if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_margin * 1e-12} {
+    # of the margin (runs/top_area.rst). A round's detailed route can also
+    # take a new path for a net that the repair touched: in the ECO of the
+    # reuse check, the second round rerouted the east tiles' scan enable,
+    # whose input then missed setup at u_tile_3 by 20 ps at sign-off, so
+    # every round is timed again on its own extracted wires.
+    for {set round 2} {$round <= $eco_rounds + 1} {incr round} {
+        extract_routed eco_round
+        set setup_slack [sta::worst_slack_cmd max]
+        set hold_slack [sta::worst_slack_cmd min]
+        puts [format "eco: after round %d, setup slack %.1f ps, hold slack %.1f ps" [expr {$round - 1}] \
+            [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+        if {$setup_slack >= $routed_setup_margin * 1e-12 && $hold_slack >= $routed_hold_margin * 1e-12} {
+            break
+        }
+        if {$round > $eco_rounds} {
+            puts "eco: $eco_rounds rounds left setup or hold under its margin"
+            break
+        }
         global_route -start_incremental
         if {$setup_slack < $routed_setup_margin * 1e-12} {
             repair_timing -setup -setup_margin $routed_setup_margin {*}$repair_options
@@ -346,7 +357,7 @@ if {$setup_slack < $routed_setup_margin * 1e-12 || $hold_slack < $routed_hold_ma
             set report [open $results/reports/eco_check.rpt]
             set markers [regexp -all {violation type} [read $report]]
             close $report
-            puts "eco: $markers routing markers after pass $pass of the second round"
+            puts "eco: $markers routing markers after pass $pass of round $round"
             if {$markers == 0} {
                 break
             }

@@ -39,7 +39,7 @@ eco_merge
 
 # Place the patch by its connections, clock it, and add the spares
 set place [eco_targets $::eco_insts]
-eco_clocks $place
+eco_clocks $place $results/start_arrivals.txt
 set spares [eco_spares $spare_units $spare_mix spare_]
 foreach inst $spares {
     dict set place [$inst getName] [dict get $::eco_spare_target [$inst getName]]

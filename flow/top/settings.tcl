@@ -100,6 +100,10 @@ set hold_margin 2
 set routed_setup_margin 6
 set routed_hold_margin 5
 
+# Rounds of routed repair in the ECO stage at most, each timed on its own
+# extracted wires; the last round's wires are timed and reported only
+set eco_rounds 3
+
 # Delay cells that hold repair may use besides the buffers
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 

@@ -266,8 +266,9 @@ proc eco_targets {insts} {
 }
 
 # Hang each new register on the clock net of one of its siblings, the
-# registers that share its clock in the new netlist. Where the start's clock
-# arrivals are given, it takes the sibling that scores least: the sibling's
+# registers that share its clock in the new netlist. On a clock named in
+# eco_clock_scored, with the start's clock arrivals given, it takes the
+# sibling that scores least: the sibling's
 # distance from the mean arrival of its clock's registers at the slow
 # corner, which sign-off's port skew counts from, plus eco_clock_ps_per_um
 # for each um from the new register, plus eco_clock_ps_per_load for each new
@@ -279,11 +280,17 @@ proc eco_targets {insts} {
 # and in the next one, six flag registers and three ring node registers
 # along 300 um of the spine took one feeder's leaf and, through
 # eco_clock_reach, one new buffer, which brought them 54 to 65 ps after the
-# mean against sign-off's bound of 44.4 ps (runs/reuse_eco.rst).
+# mean against sign-off's bound of 44.4 ps (runs/reuse_eco.rst). Scored on
+# the ring clock as well, whose bound is 250 ps, its new registers went up
+# to 222 um from their leaves, and the new buffers that they took slowed the
+# ring clock's root.
 set eco_clock_ps_per_um 0.3
 set eco_clock_ps_per_load 15.0
+if {![info exists eco_clock_scored]} {
+    set eco_clock_scored {}
+}
 proc eco_clocks {place {arrivals_file ""}} {
-    global eco_clocks eco_clock_ps_per_um eco_clock_ps_per_load
+    global eco_clocks eco_clock_ps_per_um eco_clock_ps_per_load eco_clock_scored
     set block [ord::get_db_block]
     set means [dict create]
     set arrivals [dict create]
@@ -305,6 +312,14 @@ proc eco_clocks {place {arrivals_file ""}} {
     foreach clock $eco_clocks {
         lassign $clock inst_name siblings port
         lassign [dict get $place $inst_name] x y
+        # score only on the clocks named in eco_clock_scored
+        set scored 0
+        foreach sibling $siblings {
+            if {[dict exists $arrivals $sibling]} {
+                set scored [expr {[lindex [dict get $arrivals $sibling] 0] in $::eco_clock_scored}]
+                break
+            }
+        }
         set best ""
         set best_score 1e30
         set best_distance 0
@@ -317,7 +332,7 @@ proc eco_clocks {place {arrivals_file ""}} {
             lassign [eco_iterm_xy [$sibling_inst findITerm CLK]] sx sy
             set distance [expr {abs($sx - $x) + abs($sy - $y)}]
             set off ""
-            if {[dict size $arrivals] > 0} {
+            if {$scored} {
                 if {![dict exists $arrivals $sibling]} {
                     continue
                 }

@@ -152,6 +152,11 @@ set eco_bin 10.0
 set eco_bin_share 0.5
 set eco_route_passes 4
 set eco_clock_reach 15
+# Clocks whose new registers take their leaf by the start's clock arrivals
+# (eco_clocks): the core clock, whose port skew bound is 44.4 ps. The ring
+# clock's is 250 ps, and its thin tree takes new registers at the nearest
+# leaf.
+set eco_clock_scored {clk}
 set eco_gated_siblings 64
 
 # Spare cells: one cluster a unit, named by the prefix of its registers. The

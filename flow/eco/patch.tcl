@@ -284,14 +284,17 @@ proc eco_targets {insts} {
 # the ring clock as well, whose bound is 250 ps, its new registers went up
 # to 222 um from their leaves, and the new buffers that they took slowed the
 # ring clock's root.
-set eco_clock_ps_per_um 0.3
+set eco_clock_ps_per_um 0.5
 set eco_clock_ps_per_load 15.0
+set eco_clock_scored_insts [dict create]
+set eco_clock_max_um 60
 if {![info exists eco_clock_scored]} {
     set eco_clock_scored {}
 }
 proc eco_clocks {place {arrivals_file ""}} {
-    global eco_clocks eco_clock_ps_per_um eco_clock_ps_per_load eco_clock_scored
+    global eco_clocks eco_clock_ps_per_um eco_clock_ps_per_load eco_clock_scored eco_clock_max_um
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set means [dict create]
     set arrivals [dict create]
     if {$arrivals_file ne ""} {
@@ -309,6 +312,7 @@ proc eco_clocks {place {arrivals_file ""}} {
         }
     }
     set added [dict create]
+    set ::eco_clock_scored_insts [dict create]
     foreach clock $eco_clocks {
         lassign $clock inst_name siblings port
         lassign [dict get $place $inst_name] x y
@@ -324,6 +328,18 @@ proc eco_clocks {place {arrivals_file ""}} {
         set best_score 1e30
         set best_distance 0
         set best_off ""
+        # a scored register takes a sibling within eco_clock_max_um where
+        # one has an arrival, since it hangs on that leaf without a buffer
+        set near 0
+        if {$scored} {
+            foreach sibling $siblings {
+                lassign [eco_iterm_xy [[$block findInst $sibling] findITerm CLK]] sx sy
+                if {[dict exists $arrivals $sibling] && abs($sx - $x) + abs($sy - $y) <= $eco_clock_max_um * $dbu} {
+                    set near 1
+                    break
+                }
+            }
+        }
         foreach sibling $siblings {
             set sibling_inst [$block findInst $sibling]
             if {$sibling_inst eq "NULL"} {
@@ -333,7 +349,7 @@ proc eco_clocks {place {arrivals_file ""}} {
             set distance [expr {abs($sx - $x) + abs($sy - $y)}]
             set off ""
             if {$scored} {
-                if {![dict exists $arrivals $sibling]} {
+                if {![dict exists $arrivals $sibling] || ($distance > $eco_clock_max_um * $dbu && $near)} {
                     continue
                 }
                 lassign [dict get $arrivals $sibling] clock_name arrival
@@ -361,6 +377,9 @@ proc eco_clocks {place {arrivals_file ""}} {
         eco_connect [[$block findInst $inst_name] findITerm CLK] $net
         dict set ::eco_touched [$net getName] 1
         dict incr added [$net getName]
+        if {$scored} {
+            dict set ::eco_clock_scored_insts $inst_name 1
+        }
         if {$best_off ne ""} {
             puts [format "eco: %s clocked from %s beside %s, %.1f um away, its arrival %.1f ps from the mean" \
                 $inst_name [$net getName] [$best getName] [expr {$best_distance / 1000.0}] $best_off]
@@ -912,7 +931,12 @@ proc eco_gate_enables {} {
 # Give the new registers that legalization left farther than reach_um from
 # their clock leaf's buffer a buffer of their own, of the leaf's size, on the
 # leaf's input net and beside the leaf, so that neither the leaf nor the net
-# ahead of it stretches: the new buffer drives the long wire
+# ahead of it stretches: the new buffer drives the long wire. Registers that
+# took their leaf by clock arrival (eco_clocks) stay on it: each new buffer
+# loads the tap net ahead of the leaf, and in the top's trial with eleven of
+# them, the port registers behind the detoured lane root of release 1.4,
+# already 44.0 ps after the mean, came 47.7 ps after it, with the ring
+# clock's root input at 0.3228 ns against 0.32.
 proc eco_clock_reach {reach_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -920,6 +944,9 @@ proc eco_clock_reach {reach_um} {
     foreach inst $::eco_insts {
         set clock [$inst findITerm CLK]
         if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        if {[dict exists $::eco_clock_scored_insts [$inst getName]]} {
             continue
         }
         set driver ""

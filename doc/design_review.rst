@@ -906,10 +906,11 @@ that verification could read two ways. Testbench runs are named by their
        legal traffic their inputs stay 0, so their power is that of their
        clock pins. The release run of ``50f3795`` still read 53.9 ps: the
        nearest free-clock register of five flag registers was the core reset
-       synchronizer, whose leaf the tree did not balance with the port
-       registers. The ECO now reads the clock arrival of every register of
-       its start at the slow corner (``flow/top/arrivals.tcl``) and hangs
-       each new register beside a register near the mean, spreading them
-       over leaves (``flow/eco/patch.tcl``, ``eco_clocks``).
+       synchronizer, 18.8 ps after the mean, and the five took one new
+       buffer of their own on its leaf's input, over a long net. The ECO now reads the clock arrival of
+       every register of its start at the slow corner
+       (``flow/top/arrivals.tcl``) and hangs each new core-clock register,
+       within 60 um, beside a register near the mean, spread over leaves and
+       with no buffer of its own (``flow/eco/patch.tcl``, ``eco_clocks``).
      - sign-off's clock check on the top; ``+test=reuse`` and the fault copy
        ``enable_ignored`` (``make reuse-faults``)

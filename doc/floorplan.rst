@@ -977,8 +977,17 @@ since synthesis sized them without wires, and at the top also the nets that
 gained pins, among them the scan inputs of the new flops. A new cell that
 reads an input port takes the port's input buffer, as the rest of the level
 does. A new register takes the
-clock net of the nearest register that shares its clock in the new netlist,
-a leaf of the tree that release 1.4 built. A new clock gate takes the size
+clock net of a register that shares its clock in the new netlist, a leaf of
+the tree that release 1.4 built. In the tile, and on the top's ring clock,
+that is the nearest such register, and a new register more than 15 um from
+its leaf's buffer gets a buffer of its own beside the leaf. On the top's
+core clock, whose registers at ports must stay within 44.4 ps of the mean
+arrival, a new stage first reads every register's clock arrival on release
+1.4's extracted top at the slow corner, and each new register takes, within
+60 um, the register whose arrival lies nearest the mean, counting 0.5 ps a
+um and 15 ps for each new register already on that leaf, and hangs on that
+leaf with no buffer of its own, so that the tap nets ahead of the leaves
+keep their load (record Reuse check ECO). A new clock gate takes the size
 and the test enable of the nearest existing gate.
 
 New registers are scan flops. Each is rebuilt on its scan twin, takes the

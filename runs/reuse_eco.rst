@@ -205,6 +205,88 @@ registers. The patch's choice of sibling should be limited to port
 registers, or to leaves whose arrival lies within the bound; that change
 has not been written or run.
 
+* ``top-eco-9``, on a new machine with ``make base`` rebuilt (both routed
+  DEFs matched ``flow/eco/base.sha256``). The patch limited each new
+  register on a port path to siblings on port paths. On the free clock only
+  33 such registers were left, the feeders' valid flags among them, and six
+  flag registers and three ring node registers, along 300 um of the spine,
+  took the leaf of ``u_feeder_2.south_valid``; ``eco_clock_reach`` then
+  gave the nine one buffer of their own. Sign-off's slack and clock checks
+  (``--only clocks,slack``) got worse::
+
+    FAIL  slack        41 of 42 items passed, 279 s
+          fail setup/func/SS: -0.020371 ns (at least 0), scan_en to u_tile_3/scan_en; 5 of 29501 endpoints miss, by 0.05023 ns in all
+    FAIL  clocks       13 of 16 items passed, 760 s
+          fail port_skew/func/SS/clk: 0.063943 ns (at most 0.0444), u_reuse_collect.flag[7]$_SDFF_PP0_/CLK at 0.5354, mean 0.4714; 6 of 8485 port registers over
+
+  The start's arrivals, read on release 1.4's extracted top
+  (``flow/top/arrivals.tcl``), put that leaf 0.6 ps from the mean of
+  470.0 ps and the core reset synchronizer's 18.8 ps after it, so the leaf
+  was never the cause: a long net of several new registers behind one new
+  buffer was, in ``top-signoff-14`` too. Hold fell to +1.3 ps at FF, at
+  ``flag[5]``'s scan input. The setup miss is the east tiles' scan
+  enable, ``scan_en_tiles_east_net``, whose capacitance rose from 34.2 to
+  40.3 fF when the second round of the routed repair rerouted it after the
+  setup repair had tried the path into a flag register's scan enable and
+  taken its change back; nothing timed that round's wires.
+  The ECO now hangs each new register beside the sibling that scores
+  least: its arrival's distance from the mean, plus 0.3 ps a um, plus
+  15 ps for each new register already on that net, so that new registers
+  spread over leaves (``eco_clocks``). The routed repair times every round
+  on its own extracted wires, up to three rounds.
+* ``top-eco-10`` (``8724de7``). The collector's registers spread over
+  seven leaves, each within 19 ps of the mean, and the routed repair
+  converged in two rounds. Port skew and slack (+8.0 and +5.7 ps) passed,
+  and frozen placement, but the scoring also took the ring clock's new
+  registers up to 222 um from their leaves::
+
+    FAIL  electrical   11 of 13 items passed, 187 s
+          fail slew/func/SS: 6 pins over; worst clkbuf_0_ring_clk_split_split_split_split/A 0.3685 ns (at most 0.32)
+    FAIL  clocks       14 of 16 items passed, 615 s
+          fail slew/func/TT: 130.94 ps (at most 60), u_ring_node.u_report_sync.q$_DFF_P_/CLK; 1 of 8585 pins over
+
+  The ring clock's bound is 250 ps, so its registers went back to the
+  nearest leaf.
+* ``top-eco-11`` (``15cdf01``). The flow read +7.1 and +5.9 ps. Sign-off::
+
+    FAIL  electrical   11 of 13 items passed, 208 s
+          fail slew/func/SS: 1 pins over; worst clkbuf_0_ring_clk_split_split_split_split/A 0.3228 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed, 209 s
+    FAIL  clocks       14 of 16 items passed, 644 s
+          fail port_skew/func/SS/clk: 0.04772 ns (at most 0.0444), u_wb_stage_0.u_north_buffer.g_slot[0].g_lane[2].lane_data[41]$_DFF_P_/CLK at 0.5199, mean 0.4722; 20 of 8485 port registers over
+    figures: period_ns=0.888 setup_slack_ns=0.005357 hold_slack_ns=0.005977
+
+  The collector now met the bound, but the lane behind release 1.4's
+  detoured root (section Port skew below), 44.0 ps after the mean at the
+  start, came 47.7 ps after it: eleven new clock buffers, one for each
+  group of new registers more than 15 um from its leaf, hung on the tap
+  nets ahead of the leaves, ``clk_tap_wb_0``'s among them. The core
+  clock's new registers now stay on the leaves that their arrivals chose,
+  within 60 um, with no buffer of their own. Setup came to +5.4 ps, under
+  the target of +8.0 ps, at ``scan_en`` into ``u_tile_3``: the tile's new
+  clock gate takes the scan enable, and the tile's view asks 63 to 68 ps
+  of setup at that pin where release 1.4's asked 59 to 63.
+* ``top-eco-12`` (``ae71304``, the release run's code). The routed
+  repair converged in two rounds, and the flow read +10.8 and +5.9 ps.
+  Sign-off::
+
+    FAIL  electrical   11 of 13 items passed, 253 s
+          fail slew/func/SS: 1 pins over; worst clkbuf_0_ring_clk_split_split_split_split/A 0.3259 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed, 254 s
+    FAIL  clocks       15 of 16 items passed, 755 s
+          fail port_skew/func/SS/clk: 0.051825 ns (at most 0.0444), u_reuse_collect.flag[4]$_SDFF_PP0_/CLK at 0.5237, mean 0.4719; 2 of 8485 port registers over
+    figures: period_ns=0.888 setup_slack_ns=0.010551 hold_slack_ns=0.005831
+
+  The lane is back under the bound. ``flag[4]`` hung with no buffer 56.6 um
+  from the leaf beside ``u_wb_stage_1.east_valid``, whose arrival sat
+  0.5 ps from the mean at the start, and ``report_request`` took the same
+  leaf at 59.9 um, so that leaf's two new long wires brought ``flag[4]``
+  52 ps late: 0.5 ps a um and 15 ps a register undercount a direct
+  branch. The ring root's input slew, 0.3259 ns against 0.32, comes from
+  the routed repair's splits of the ring clock's root, as in ``top-eco-7``;
+  the ring clock's new registers took the nearest leaf and one buffer
+  there, as in ``top-signoff-14``, whose electrical check passed.
+
 Port skew
 ~~~~~~~~~
 

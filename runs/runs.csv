@@ -143,3 +143,7 @@ tile-signoff-12,signoff,27.1,0.0,9.5,,0,4554
 top-signoff-13,signoff-error,,,,,,
 tile-signoff-13,signoff,27.1,0.0,9.5,,0,4554
 top-signoff-14,signoff,11.1,0.0,5.6,,0,5369
+top-eco-9,signoff-partial,-20.4,-50.2,1.3,,0,
+top-eco-10,signoff-partial,8.0,0.0,5.7,,0,
+top-eco-11,signoff-partial,5.4,0.0,6.0,,0,
+top-eco-12,signoff-partial,10.6,0.0,5.8,,0,

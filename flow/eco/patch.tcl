@@ -284,10 +284,10 @@ proc eco_targets {insts} {
 # the ring clock as well, whose bound is 250 ps, its new registers went up
 # to 222 um from their leaves, and the new buffers that they took slowed the
 # ring clock's root.
-set eco_clock_ps_per_um 0.5
-set eco_clock_ps_per_load 15.0
+set eco_clock_ps_per_um 1.0
+set eco_clock_ps_per_load 25.0
 set eco_clock_scored_insts [dict create]
-set eco_clock_max_um 60
+set eco_clock_max_um 45
 if {![info exists eco_clock_scored]} {
     set eco_clock_scored {}
 }
@@ -320,7 +320,7 @@ proc eco_clocks {place {arrivals_file ""}} {
         set scored 0
         foreach sibling $siblings {
             if {[dict exists $arrivals $sibling]} {
-                set scored [expr {[lindex [dict get $arrivals $sibling] 0] in $::eco_clock_scored}]
+                set scored [expr {$port && [lindex [dict get $arrivals $sibling] 0] in $::eco_clock_scored}]
                 break
             }
         }

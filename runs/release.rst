@@ -69,6 +69,41 @@ The tile's figures equal ``tile-signoff-11``'s, so the tile's flow gives the
 same layout. The top's three failing registers are the collector's; the
 cause is in the record Reuse check ECO.
 
+On a new machine, a sixth run, of ``8724de7``, and a seventh, of
+``15cdf01``, were stopped by hand once a trial of the top's ECO on the
+same code (``top-eco-10``, ``top-eco-11``) failed sign-off's clock or
+electrical check. The eighth, of ``ae71304``, ran to the end in a fresh
+clone with an empty build folder (``tile-signoff-14``,
+``top-signoff-15``)::
+
+  SIGNOFF PASS zru_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  FAIL  electrical   11 of 13 items passed, 303 s
+          fail slew/func/SS: 1 pins over; worst clkbuf_0_ring_clk_split_split_split_split/A 0.3259 ns (at most 0.32)
+  PASS  slack        42 of 42 items passed, 313 s
+  PASS  frozen       3 of 3 items passed, 370 s
+  FAIL  clocks       15 of 16 items passed, 1116 s
+          fail port_skew/func/SS/clk: 0.051825 ns (at most 0.0444), u_reuse_collect.flag[4]$_SDFF_PP0_/CLK at 0.5237, mean 0.4719; 2 of 8485 port registers over
+  OPEN  goals        1 of 2 items passed, 0 s
+  SIGNOFF FAIL zru (not signed off): 27 passed; failed: clocks, electrical; open: goals; not applicable: antenna, rebuilt, faults, record
+  figures: setup_slack_ns=0.010551 hold_slack_ns=0.005831 (top)
+  own checks: all passed
+  signoff: failed: signoff-top flat-timing own-checks
+
+The last line names the whole third step, which ``make -k`` ran as one;
+flat timing and the own checks passed in it, and only the top's sign-off
+failed. Standard cells at full load read 66.39 mW with the check disabled
+(**miss** against 65.33), and the whole unit 40.1% at quarter coverage and
+7.8% idle. ``make views``, ``make -k check-views`` and ``make
+power-unit-check`` were not run on this build: the session ended first.
+A later trial, ``top-eco-13``, which scores only the collector's port
+registers, at 1.0 ps a um, 25 ps a register and within 45 um, passed the
+clock check (16 of 16) with slack +9.1 and +5.8 ps and frozen placement,
+and failed electrical on the ring root's input alone, 0.3225 ns against
+0.32 (record Reuse check ECO).
+
+Flat timing met all four runs (SS setup +10.8 ps, FF hold +5.7 ps), and
+the top's routed DEF and flow reports equal the trial ``top-eco-12``'s.
+
 .. list-table::
    :header-rows: 1
 

@@ -286,6 +286,23 @@ has not been written or run.
   the routed repair's splits of the ring clock's root, as in ``top-eco-7``;
   the ring clock's new registers took the nearest leaf and one buffer
   there, as in ``top-signoff-14``, whose electrical check passed.
+* ``top-eco-13``. Only new registers on port paths, the collector's
+  flags, are scored, at 1.0 ps a um and 25 ps for each new register on the
+  leaf, within 45 um; the other new registers take the nearest leaf and,
+  where far, a buffer of their own. Sign-off (``--only
+  clocks,slack,electrical,frozen``)::
+
+    PASS  frozen       3 of 3 items passed, 194 s
+    FAIL  electrical   11 of 13 items passed, 382 s
+          fail slew/func/SS: 1 pins over; worst clkbuf_0_ring_clk_split_split_split_split/A 0.3225 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed, 385 s
+    PASS  clocks       16 of 16 items passed, 1234 s
+    figures: period_ns=0.888 setup_slack_ns=0.009145 hold_slack_ns=0.00579
+
+  What is left is the ring clock's root input, which the routed repair's
+  splits leave 2.5 ps over the bound. The next step is to find which of
+  the ring clock's new buffers or splits slows that net, and repair it in
+  the ECO's clock step; it has not been run.
 
 Port skew
 ~~~~~~~~~

@@ -147,3 +147,6 @@ top-eco-9,signoff-partial,-20.4,-50.2,1.3,,0,
 top-eco-10,signoff-partial,8.0,0.0,5.7,,0,
 top-eco-11,signoff-partial,5.4,0.0,6.0,,0,
 top-eco-12,signoff-partial,10.6,0.0,5.8,,0,
+tile-signoff-14,signoff,27.1,0.0,9.5,,0,4554
+top-eco-13,signoff-partial,9.1,0.0,5.8,,0,
+top-signoff-15,signoff,10.6,0.0,5.8,,0,5368

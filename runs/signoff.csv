@@ -7,19 +7,19 @@ zru,bench_quarter_end_ns,1720.94
 zru,bench_quarter_start_ns,527.472
 zru,bench_sparse_tile_cycles,48
 zru,bench_throughput_pct,100
-zru,cell_area_um2,5368.56
+zru,cell_area_um2,5368.05
 zru,core_area_um2,73555.1
 zru,die_area_um2,74208.8
 zru,excepted_endpoints,404
 zru,exceptions,14
-zru,hold_slack_ns,0.00555
+zru,hold_slack_ns,0.005831
 zru,max_delays_ns,5.888
 zru,period_ns,0.888
-zru,power_mw,83.2533
-zru,setup_slack_ns,0.011065
+zru,power_mw,83.2642
+zru,setup_slack_ns,0.010551
 zru,synth_cells,17588
 zru,timed_endpoints,51297
-zru,wire_length_um,684089
+zru,wire_length_um,683805
 zru_tile,bench_full_end_ns,2914.42
 zru_tile,bench_full_start_ns,527.472
 zru_tile,bench_idle_end_ns,1168.61

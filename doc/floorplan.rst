@@ -983,11 +983,13 @@ that is the nearest such register, and a new register more than 15 um from
 its leaf's buffer gets a buffer of its own beside the leaf. On the top's
 core clock, whose registers at ports must stay within 44.4 ps of the mean
 arrival, a new stage first reads every register's clock arrival on release
-1.4's extracted top at the slow corner, and each new register takes, within
-60 um, the register whose arrival lies nearest the mean, counting 0.5 ps a
-um and 15 ps for each new register already on that leaf, and hangs on that
-leaf with no buffer of its own, so that the tap nets ahead of the leaves
-keep their load (record Reuse check ECO). A new clock gate takes the size
+1.4's extracted top at the slow corner, and each new register on a port
+path takes, within 45 um, the register whose arrival lies nearest the mean,
+counting 1.0 ps a um and 25 ps for each new register already on that leaf,
+and hangs on that leaf with no buffer of its own, so that the tap nets
+ahead of the leaves keep their load (record Reuse check ECO). The release
+run of ``ae71304`` used 0.5 ps, 15 ps and 60 um, on every new core-clock
+register. A new clock gate takes the size
 and the test enable of the nearest existing gate.
 
 New registers are scan flops. Each is rebuilt on its scan twin, takes the

@@ -1,7 +1,7 @@
 # Potosi-ZRU top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 32000                      # twice the planned 16,000 top-level cells
+cells = 16000                      # planned top-level cells
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of the 3% per rail; the tile has the other 1%

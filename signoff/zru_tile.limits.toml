@@ -1,7 +1,7 @@
 # Potosi-ZRU tile partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 52000                      # twice the planned 26,000 cells of one tile
+cells = 26000                      # planned cells of one tile
 
 [limits]
 ir_drop_pct = 1.0                  # the tile's share of the 3% per rail; the top has the other 2%

@@ -609,7 +609,8 @@ x-reset-tile: $(CELL_MODELS) $(TILE_DIR)/final.v scripts/x_reset_tb.sv
 # of the cycles in which its enable is high, and that each register behind a
 # transfer gate matches a shadow on the free clock and holds while its enable
 # is low. Four mutated copies of the RTL must each fail an assertion while the
-# bench passes them.
+# bench passes them. The scan_shift run shifts for 300 cycles after traffic
+# and then applies the power-on resets, since no check may fire in shift.
 ASSERT_DIR := $(CHECK_DIR)/assertions
 ASSERT_SOURCES := tests/assertions/zru_gate_check.sv tests/assertions/zru_feeder_check.sv \
 	tests/assertions/zru_ram_clock_check.sv tests/assertions/zru_hold_check.sv tests/assertions/zru_request_check.sv \
@@ -619,7 +620,7 @@ ASSERT_BENCH := $(RAM_MODELS) sim/models/ICGx1_ASAP7_75t_R.v model/zru_model.sv 
 ASSERT_DEPS := $(TOP_RTL) $(ASSERT_BENCH) $(wildcard model/*.svh tb/*.svh) tests/cases/hazards.txt tests/cases/carries.txt \
 	scripts/assertion_runs.py
 ASSERT_RUNS := workload quarter idle core_reset ring_reset backpressure share hazards carries random-1 random-2 rounding \
-	reuse
+	reuse scan_shift
 DRAIN_BUSY_RUNS := idle backpressure
 FEEDER_EAST_RUNS := workload hazards
 RAM_STUCK_RUNS := idle hazards

@@ -85,7 +85,11 @@
       "+test=carries",
       "+test=random +seed=1 +seeds=2",
       "+test=rounding",
-      "+test=reuse"
+      "+test=reuse",
+      "+test=close_resets",
+      "+test=reset_write_sweep",
+      "+test=reset_gap_sweep",
+      "+test=reset_fall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,10 +52,19 @@ if {[info exists ::budget_scene]} {
 }
 
 # Resets are asserted asynchronously and released through a synchronizer in
-# their own domain. Bound the wire to the synchronizer to one core cycle and
-# leave hold to the synchronizer.
+# their own domain. Time the assertion on through each synchronizer's clear,
+# which the timer skips by default, and bound it to one core cycle from the
+# pin to the synchronizer and to every flop behind it. Leave hold to the
+# synchronizer.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The core reset also gates rs_pl_ready, rs_cv_ready and wb_valid, so that no
+# link transfers once rst_n has fallen. The timer takes their 444 ps output
+# delay off this bound, so the three fall within 444 ps of rst_n, pin to pin.
+set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {rs_pl_ready rs_cv_ready wb_valid}]
+set_false_path -hold -from [get_ports rst_n] -to [get_ports {rs_pl_ready rs_cv_ready wb_valid}]
 
 # Rasterizer links on the west edge
 set raster_in [get_ports -filter "direction == input" {rs_pl_* rs_cv_*}]

@@ -493,9 +493,11 @@ that verification could read two ways. Testbench runs are named by their
        ``rst_n`` falls, while the core is in reset, which the requirements
        do not allow. It predates release 1.2 (row F13).
      - low
-     - None in this release, which keeps the ports' behaviour. The
-       interface states that such a transfer is lost. Listed as open.
-     - ``+test=core_reset`` (``rst_n`` falling with valid held)
+     - The core reset synchronizer's output gates ``rs_pl_ready``,
+       ``rs_cv_ready`` and ``wb_valid``, and the constraints bound the path
+       from ``rst_n`` through its clear to the three ports to 444 ps.
+     - ``+test=reset_fall`` (``rst_n`` falling 20 to 700 ps before an edge
+       with a setup, a record and a beat held); link test case j
    * - K1
      - The text did not name the link input's screen-tile start flag, which
        is reset to 1 and loads only on an accepted record. Gated on the

@@ -233,9 +233,36 @@ The review IDs are those of :doc:`design_review`.
        random screen tiles with their own re-setups end the run, with
        clears and enable changes at random.
      - P2, P3, P4, P5, P9, P10, P11
+   * - ``+test=close_resets``
+     - With ``ZCFG`` at function 3 and clear 0xD3E9 and the unit idle,
+       ``rst_n`` is low for 4 cycles and, 30 cycles after it rises, for 3.
+       ``ZCFG`` is written to function 0 and clear 0x3D97 at the ``ring_clk``
+       edge nearest 11 cycles after the second rise, before the core is
+       ready. From two cycles after the second fall a setup of ID 3 and
+       sixteen end-of-tile records of ID 3 wait on the links.
+       ``rs_cv_ready`` must stay low until 35 cycles after the reset has left
+       its synchronizer, and every block must leave under function 0 with
+       clear 0x3D97.
+     - G9 (window), Clocks, resets and settings
+   * - ``+test=reset_write_sweep``
+     - Core resets of 2 to 5 cycles, each with a ``ZCFG`` write taken at the
+       first, second or third ``ring_clk`` edge after ``rst_n`` falls (12
+       cases), each followed by a screen tile. The window of ``rs_cv_ready``
+       and the pair of the first screen tile are checked each time.
+     - Clocks, resets and settings
+   * - ``+test=reset_gap_sweep``
+     - Two core resets with no ring traffic, the second 22 to 45 cycles after
+       the first rises (24 cases), with a new ``ZCFG`` value settled before
+       each. The window and the first screen tile's pair are checked.
+     - Clocks, resets and settings
+   * - ``+test=reset_fall``
+     - A setup, a record and a beat (``wb_ready`` high) wait on the links
+       while ``rst_n`` falls 20, 100, 184, 300, 500 and 700 ps before a
+       ``clk`` edge. No ready or valid may be high at any edge from the fall
+       until two edges after ``rst_n`` rises.
+     - G9
 
-The bench's run list holds at most twelve entries, so the two random runs
-of earlier releases became one to make room for ``+test=reuse``. Its seed-2
+The two random runs of earlier releases are one run. Its seed-2
 half reproduces the former run of ``+test=random +seed=2`` exactly: 770
 setups, 924 records and 192 blocks (31 raw) in 607 beats, as that run gave
 alone.
@@ -723,8 +750,8 @@ stops at the first failing check. Their outputs go to ``build/checks``.
      - no control output and no RAM clock is unknown after the release, and
        the copy fails on its two RAM clocks alone
    * - ``bound-assertions``
-     - Runs the bench tests on the RTL top at a 0.888 ns clock, thirteen
-       runs with the random test run once for each seed, with checkers bound
+     - Runs the bench tests on the RTL top at a 0.888 ns clock, fourteen
+       runs with the random test run once for each seed, the last one ``scan_shift``, with checkers bound
        into every ``zru_tile`` and every feeder stage. A tile
        checker counts records (``rec_valid`` against ``rec_credit``), drain
        words (``dr_valid`` against ``dr_credit``) and ended blocks
@@ -1078,7 +1105,7 @@ after that fails. Each wrapper prints one line, which the script reads:
 
    ASSERT ram SCOPE read_cycles N read_edges N write_cycles N write_edges N failed N
 
-Every run must report all ten wrappers, and over the thirteen runs each of the
+Every run must report all ten wrappers, and over the fourteen runs each of the
 20 clocks must have run at least once. The mutated copy enables the read
 gate of ``u_raw_ram_2`` alone in every cycle. It is made from a copy of the
 wrapper with a parameter ``READ_GATE_STUCK`` and a copy of ``zru.sv`` that
@@ -1127,16 +1154,22 @@ gating gives, and with the value that the transfer writes:
      - captured function, clear value and acknowledgement
      - a capture (the node's ``capture``)
 
-From the first cycle in which the shadow is known, the register must equal
-it at every rising edge of ``clk``. After each cycle with the enable low and
-``scan_en`` low, the register must also be unchanged. Each checker prints one
+Outside shift, from the first cycle in which the shadow is known, the
+register must equal it at every rising edge of ``clk``. After each cycle
+with the enable low and ``scan_en`` low, the register must also be
+unchanged. Shift is a legal mode in which ``scan_en`` opens every gate, so
+the shadow is unknown while ``scan_en`` is 1 and nothing is compared then. A
+register without reset is compared again from its next load after shift.
+The run ``scan_shift`` sends two screen tiles, shifts for 300 cycles with both
+clocks at 10 ns and random ``scan_in``, applies the power-on resets and sends
+two more. Each checker prints one
 line, which the script reads:
 
 .. code-block:: text
 
    ASSERT hold SCOPE width N compared N loads N holds N failed N
 
-Every run must report all 36 checkers, and over the thirteen runs each one must
+Every run must report all 36 checkers, and over the fourteen runs each one must
 have been compared, loaded and held at least once. The first mutated copy
 opens the tag gate of each drain buffer's write slot also when a beat
 leaves. The beat's last word writes the tags again, so the bench passes the
@@ -1153,7 +1186,7 @@ into the ring node. The node may raise a request only for a cause: its own
 reset, a ``ZCFG`` write, or the core becoming ready. Writes that arrive
 while a request is in flight share the next one. The checker counts the
 causes since the last request and fails on a request with none. It prints
-``ASSERT request SCOPE causes N requests N failed N``, and the thirteen runs
+``ASSERT request SCOPE causes N requests N failed N``, and the fourteen runs
 must raise at least one request. The mutated copy raises a request whenever
 the node is idle. The core then takes the same settings again, so the bench
 passes it, and the request check must fail.

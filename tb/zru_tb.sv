@@ -22,6 +22,12 @@ module zru_tb;
   localparam logic [31:0] PROBE_ZERO = 32'h7e57_0000;
   localparam logic [31:0] PROBE_ONE = 32'h7e57_0001;
   localparam logic [31:0] STREAM_READ = 32'h7e57_0002;
+  localparam real SHIFT_HALF_NS = 5.0;
+  localparam int SHIFT_CYCLES = 300;
+  localparam int SYNC_STAGES = 2;
+  localparam int CORE_READY_CYCLES = 16;
+  localparam int SETTINGS_FIRST = 35;
+  localparam int SETTINGS_LAST = 45;
 
   // clocks and resets
   real period_ns = 0.888;
@@ -29,16 +35,17 @@ module zru_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  bit shift_clocks = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(shift_clocks ? SHIFT_HALF_NS : period_ns / 2.0) clk = ~clk;
   end
 
   // The ring clock starts out of phase with clk, since the two are asynchronous.
   initial begin
     #1.3;
-    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+    forever #(shift_clocks ? SHIFT_HALF_NS : RING_HALF_NS) ring_clk = ~ring_clk;
   end
 
   // ports
@@ -150,6 +157,9 @@ module zru_tb;
   int tiles_reported = 0;
   bit share_counting = 1'b0;
   int share_order[$];
+  bit monitors_off = 1'b0;
+  bit ready_window = 1'b0;
+  int settings_ready = -1;
 
   typedef enum {WB_ON, WB_OFF, WB_RANDOM, WB_EVERY} wb_mode_t;
   wb_mode_t wb_mode = WB_ON;
@@ -248,6 +258,24 @@ module zru_tb;
       fail($sformatf("cycle %0d: unknown wb_block, wb_raw or wb_last with wb_valid", cycle));
   endtask
 
+  // Count from the edge at which the core reset leaves its synchronizer, the second after rst_n rises. A ready
+  // sampled high here rose at the edge that opened this cycle.
+  task automatic check_settings_window();
+    int after;
+
+    after = since_release - SYNC_STAGES;
+    if (settings_ready < 0 && rs_cv_ready === 1'b1) begin
+      settings_ready = after;
+      $display("[%.3f ns] rs_cv_ready rose %0d cycles after the core reset left its synchronizer", $realtime, after);
+      if (after < SETTINGS_FIRST)
+        fail($sformatf("cycle %0d: rs_cv_ready rose %0d cycles after the core reset left its synchronizer, before the settings can be valid (%0d)",
+                       cycle, after, SETTINGS_FIRST));
+    end else if (settings_ready < 0 && after == SETTINGS_LAST) begin
+      fail($sformatf("cycle %0d: rs_cv_ready still low %0d cycles after the core reset left its synchronizer",
+                     cycle, after));
+    end
+  endtask
+
   // valid held until ready and payload stable while stalled
   task automatic check_held();
     logic [261:0] wb_now;
@@ -289,6 +317,9 @@ module zru_tb;
     string text;
     int screen_tile;
 
+    if (monitors_off)
+      return;
+
     // lose everything in reset; outputs are low once an edge has passed
     if (!rst_n) begin
       if (!in_reset) begin
@@ -306,6 +337,7 @@ module zru_tb;
     if (in_reset) begin
       in_reset = 1'b0;
       since_release = 0;
+      settings_ready = -1;
 
       // the core takes the ring's values before it accepts a record
       ring_model.settle();
@@ -319,6 +351,8 @@ module zru_tb;
       check_quiet("in the first three cycles after rst_n rises");
     else if (since_release == 3 && rs_pl_ready !== 1'b1)
       fail($sformatf("cycle %0d: rs_pl_ready still low in the fourth cycle after rst_n rises", cycle));
+    if (ready_window)
+      check_settings_window();
     check_known();
     check_held();
 
@@ -500,6 +534,10 @@ module zru_tb;
   task automatic ring_monitor();
     bit dropped;
 
+    if (monitors_off) begin
+      ring_checking = 1'b0;
+      return;
+    end
     check_ring_out();
     ring_checking = 1'b1;
 
@@ -1243,6 +1281,8 @@ module zru_tb;
 
   `include "zru_case_reader.svh"
   `include "zru_reuse_run.svh"
+  `include "zru_reset_runs.svh"
+  `include "zru_scan_run.svh"
 
   initial begin : main
     void'($value$plusargs("test=%s", test));
@@ -1277,6 +1317,11 @@ module zru_tb;
       "random": run_random();
       "rounding": run_rounding();
       "reuse": run_reuse();
+      "close_resets": run_close_resets();
+      "reset_write_sweep": run_reset_write_sweep();
+      "reset_gap_sweep": run_reset_gap_sweep();
+      "reset_fall": run_reset_fall();
+      "scan_shift": run_scan_shift();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end

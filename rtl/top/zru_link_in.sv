@@ -39,6 +39,8 @@ module zru_link_in
   output logic [31:0] rec_dzdy
 );
 
+  logic        registered_rs_pl_ready;
+  logic        registered_rs_cv_ready;
   logic        setup_accept;
   logic        setup_write;
   logic        setup_clk;
@@ -89,6 +91,13 @@ module zru_link_in
     return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
   endfunction
 
+  // The registered readies would stay high for the first edge after rst_n
+  // falls, while the core is already in reset. Gate both with the reset,
+  // which the synchronizer asserts as soon as rst_n falls, so that neither
+  // link transfers from that moment.
+  assign rs_pl_ready = registered_rs_pl_ready & rst_n;
+  assign rs_cv_ready = registered_rs_cv_ready & rst_n;
+
   // Setups pass two stages: the first registers the port, the second writes
   // the plane-table macros, so that the macros' write enable and its clock
   // gate's enable are one register output.
@@ -96,11 +105,11 @@ module zru_link_in
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rs_pl_ready <= 1'b0;
+      registered_rs_pl_ready <= 1'b0;
       setup_write <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      rs_pl_ready <= 1'b1;
+      registered_rs_pl_ready <= 1'b1;
       setup_write <= setup_accept;
       write_valid <= setup_write;
     end
@@ -229,7 +238,7 @@ module zru_link_in
       read_entry <= 2'd0;
       head_tile <= 3'd0;
       dispatch <= 1'b0;
-      rs_cv_ready <= 1'b0;
+      registered_rs_cv_ready <= 1'b0;
       coeff_on_ram <= 3'b000;
     end else begin
       entry_count <= next_count;
@@ -241,7 +250,7 @@ module zru_link_in
       end
       head_tile <= next_tile;
       dispatch <= next_dispatch;
-      rs_cv_ready <= settings_valid & (next_count != 2'd3);
+      registered_rs_cv_ready <= settings_valid & (next_count != 2'd3);
       for (int entry = 0; entry < 3; entry++) begin
         coeff_on_ram[entry] <= read_ren & (read_target == 2'(entry));
       end

@@ -69,7 +69,11 @@ module zru_ring_node
   // the acknowledgement match too early and clear busy before the core has the
   // value. The offered pair changes only with the request, so the core never
   // samples it while it moves.
-  assign idle = core_ready & (request == ack_sync);
+  //
+  // Wait one more ring_clk cycle after ready rises, so that a request that
+  // waited through a core reset leaves at the same edge as the one that the
+  // rise itself raises, and the settings window after a reset is the same.
+  assign idle = core_ready & ready_seen & (request == ack_sync);
   assign toggle = idle & (repost | write_zcfg);
 
   // Raise a request each time the core becomes ready, because a write that
@@ -196,7 +200,10 @@ module zru_ring_node
   end
 
   // Qualify the settings only after a request that the node raised once
-  // this core was ready, so that they hold the latest write.
+  // this core was ready, so that they hold the latest write. A capture counts
+  // only once awake is set, because a request that the node raised before it
+  // saw ready fall can still arrive after a short reset. Such a request lands
+  // within 15 cycles of the edge that cleared awake, ahead of the wake count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= 2'b00;
@@ -207,7 +214,7 @@ module zru_ring_node
       filled <= {filled[0], 1'b1};
       if (capture) begin
         quiet <= 2'd0;
-        refreshed <= refreshed | filled[1];
+        refreshed <= refreshed | awake;
         settings_valid <= 1'b0;
       end else if (refreshed & ~settings_valid) begin
         if (quiet == 2'd2) begin

@@ -19,6 +19,7 @@ module zru_wb_out (
 );
 
   logic [255:0] beat_data;
+  logic         head_valid;
   logic         take;
   logic         send;
   logic         head_load;
@@ -39,23 +40,27 @@ module zru_wb_out (
     assign beat_data[64*lane +: 64] = (in_words >= lane[1:0]) ? in_data[64*lane +: 64] : 64'd0;
   end
 
+  // Gate the valid with the reset, which the synchronizer asserts as soon as
+  // rst_n falls, so that no beat leaves at the edge that resets the head.
+  assign wb_valid = head_valid & rst_n;
+
   // The port registers hold the head, and a skid entry takes a beat that
   // arrives while the head waits, so wb_ready reaches flop enables only.
   assign in_ready = ~skid_valid;
   assign take = in_valid & ~skid_valid;
   assign send = wb_valid & wb_ready;
-  assign head_load = (send | ~wb_valid) & (skid_valid | take);
-  assign skid_load = take & wb_valid & ~send;
+  assign head_load = (send | ~head_valid) & (skid_valid | take);
+  assign skid_load = take & head_valid & ~send;
 
   // A copy of skid_valid steers the wide head mux, so that the ready sent
   // west never waits for the buffers of that fanout.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wb_valid <= 1'b0;
+      head_valid <= 1'b0;
       skid_valid <= 1'b0;
       skid_select <= 1'b0;
     end else begin
-      wb_valid <= (wb_valid & ~send) | skid_valid | take;
+      head_valid <= (head_valid & ~send) | skid_valid | take;
       skid_valid <= skid_valid ? ~send : skid_load;
       skid_select <= skid_valid ? ~send : skid_load;
     end

@@ -15,11 +15,16 @@ module zru_hold_check #(
   localparam int REPORT_LIMIT = 3;
 
   // Keep the shadow on the free clock. An unknown enable or reset makes the
-  // shadow unknown, which stops the compare until the next known load.
+  // shadow unknown, which stops the compare until the next known load. Shift
+  // does the same, since scan_en opens the gate and the register loads in
+  // every shift cycle. A register without reset is then compared again only
+  // from its next load after the shift.
   logic [WIDTH-1:0] shadow = 'x;
 
   always_ff @(posedge clk) begin
-    if (HAS_RESET && rst_n !== 1'b1) begin
+    if (scan_en !== 1'b0) begin
+      shadow <= 'x;
+    end else if (HAS_RESET && rst_n !== 1'b1) begin
       shadow <= (rst_n === 1'b0) ? RESET_VALUE : 'x;
     end else if (enable === 1'b1) begin
       shadow <= load;
@@ -36,7 +41,7 @@ module zru_hold_check #(
   string scope = $sformatf("%m");
 
   always_ff @(posedge clk) begin
-    if (!$isunknown(shadow)) begin
+    if (scan_en === 1'b0 && !$isunknown(shadow)) begin
       compared <= compared + 1;
     end
     if (enable === 1'b1) begin
@@ -54,7 +59,7 @@ module zru_hold_check #(
     end
   endfunction
 
-  a_shadow: assert property (@(posedge clk) !$isunknown(shadow) |-> (value === shadow))
+  a_shadow: assert property (@(posedge clk) (scan_en === 1'b0 && !$isunknown(shadow)) |-> (value === shadow))
   else report("register differs from its shadow", $sampled(value), $sampled(shadow));
 
   a_hold: assert property (@(posedge clk) (enable === 1'b0 && scan_en === 1'b0) |=> (value === $past(value)))

@@ -663,15 +663,16 @@ module zru_link_tb;
       tick();
       taken(1, 1, $sformatf("j%0d setup to X and a record in its read cycle at the reset", pass));
 
-      // A record taken in the reset cycle opens the tile gate at the reset
-      // edge, so half of the passes leave the port idle then.
+      // Nothing is taken in the reset cycle. Half of the passes offer a
+      // record then, and half leave the port idle.
       rst_n = 1'b0;
       offer_setup(lost_id, plane(32'ha00 + lost_id));
       if (pass == 0 || pass == 3) begin
         offer_record(lost_id, 4'd5, plane(32'h900 + lost_id), 1'b1);
       end
       tick();
-      taken(1, pass == 0 || pass == 3, $sformatf("j%0d setup and record in the reset cycle", pass));
+      check(CASE_J, setup_taken != cycle - 1 && record_taken != cycle - 1,
+            $sformatf("j%0d: a transfer taken in the reset cycle", pass));
       idle(length - 1);
       rst_n = 1'b1;
       check(CASE_J, rs_cv_ready === 1'b0 && rs_pl_ready === 1'b0, $sformatf("j%0d: ready in reset", pass));

@@ -145,7 +145,8 @@ by the reference edge.
      - ``rst_n``, ``ring_rst_n``
      - south
      - none
-     - at most 888 ps to the synchronizer
+     - at most 888 ps to the synchronizer, and from ``rst_n`` to
+       ``rs_pl_ready``, ``rs_cv_ready`` and ``wb_valid`` 444 ps
      -
 
 These are the functional budgets. In scan shift every port but the clocks and
@@ -157,8 +158,13 @@ setup and 8 ps of hold uncertainty on both clocks and a 5% derate for on-chip
 variation.
 
 The resets are asserted asynchronously, so they have no input delay. The
-constraints bound the wire from each reset pin to its synchronizer to 888 ps
-and leave hold to the synchronizer, so you can drive them from any domain.
+constraints bound the wire from each reset pin to its synchronizer, and on
+through the synchronizer's clear to every flop behind it, to 888 ps, and
+leave hold to the synchronizer, so you can drive them from any domain. The
+core reset also gates three outputs, which it reaches within 444 ps, the
+888 ps bound less their output delay. A timer sees these paths only when it
+times through asynchronous clear pins, which OpenSTA leaves out unless
+``sta_preset_clear_arcs_enabled`` is set, as the unit's constraints do.
 ``scan_en`` changes only between shift and capture, with the clocks slowed,
 so its path into the ring node's scan flops is bounded by one ``ring_clk``
 period (5 ns) instead of a core cycle.
@@ -186,12 +192,16 @@ screen tiles can run with an arbitrary compare function. A power-on in which
 After ``rst_n`` rises, ``rs_pl_ready``, ``rs_cv_ready`` and ``wb_valid`` stay
 low for three cycles while the reset leaves the synchronizer, and
 ``rs_pl_ready`` rises in the fourth. ``rs_cv_ready`` stays low until the core
-has taken the compare function and clear value from the ring node, 35 to 45
-``clk`` cycles after the reset has left the synchronizer. After
+has taken the compare function and clear value from the ring node, for the
+window that the interface gives (Resets). After
 ``ring_rst_n`` rises, the node drops the next two packets and
 ``ring_out_valid`` stays low for them.
 
-Either domain can later be reset alone, also in mid-traffic.
+Either domain can later be reset alone, also in mid-traffic. Both can also
+be low together and be released in either order. The first screen tile
+after both then uses the reset values of ``ZCFG`` or a later write. Whenever
+a reset is asserted, at power-on or later, hold it low for at least two
+cycles of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +211,12 @@ Either domain can later be reset alone, also in mid-traffic.
    * - ``rst_n`` alone
      - Every queue, buffer and block of the core is emptied. Records and
        blocks in flight are lost, and a block that was leaving on ``wb_``
-       stops without ``wb_last``. A transfer at the first edge after
-       ``rst_n`` falls is lost too, since a ready may still be high at that
-       edge. The ring registers keep their values, and busy in ``ZSTAT`` may
-       read 1 while the core is in reset. Send the plane setups again
+       stops without ``wb_last``. From the fall of ``rst_n`` the unit
+       takes no transfer, since ``rs_pl_ready``, ``rs_cv_ready`` and
+       ``wb_valid`` are low within 444 ps of it. The ring registers keep
+       their values. Busy is set only by a ``ZCFG`` write. A write taken
+       while the core is in reset, or before it is ready again, keeps busy
+       set until the core has taken it. Send the plane setups again
        afterwards. The next record starts a screen tile.
    * - ``ring_rst_n`` alone
      - ``ZCFG`` and ``ZSTAT`` return to their reset values. The core finishes

@@ -171,10 +171,13 @@ below and passed on. Any other packet is passed on unchanged.
 
 A write packet (``ring_in_write`` 1) to ``ZCFG`` updates the register and sets
 busy. A read packet (``ring_in_write`` 0) to either register leaves with its
-data replaced by the register's value. A write to ``ZSTAT`` clears the reuse
-bit if its data has bit 1 set, and changes nothing else. Busy
-clears once the core has captured the new value and the acknowledgement has
-crossed back, which takes about three ``ring_clk`` cycles. A screen tile that
+data replaced by the register's value. A write packet to either register
+leaves unchanged. A write to ``ZSTAT`` clears the reuse bit if its data has
+bit 1 set, and changes nothing else. Busy clears once the core has captured
+the new value and the acknowledgement has crossed back. With the core out of
+reset and ready, a ``ZSTAT`` read taken four ``ring_clk`` cycles after a
+``ZCFG`` write reads busy 0. It takes six cycles when the write arrived while
+an earlier one was in flight. A screen tile that
 starts after busy clears uses the new values. One that starts while busy is
 set uses either the old pair or the new one, never a mix.
 
@@ -236,9 +239,10 @@ Where requests meet
    * - reuse check: the reported mismatch
      - ``ZSTAT`` bit 1 reads 1 from no later than 16 ``ring_clk`` cycles after
        the last beat of the record's block has left on ``wb_``
-   * - reuse check: a ``ZSTAT`` write with bit 1 set in the ``ring_clk``
-       cycle in which a report reaches the node
-     - the bit stays set
+   * - reuse check: a ``ZSTAT`` write with bit 1 set that the node takes at
+       the ``ring_clk`` edge at which a report sets the bit
+     - the write leaves the bit set. A read taken at that edge still returns
+       0, and one taken at the next edge returns 1
    * - reuse check: a report that reaches the node after a clear, for a
        mismatch found before it
      - the bit is set again
@@ -263,8 +267,8 @@ Where requests meet
    * - two ring writes in quick succession
      - the last value written is applied; an earlier one may be skipped
    * - transfer at the first edge after ``rst_n`` falls
-     - lost with everything else in flight, since a ready may still be high at
-       that edge
+     - not taken: ``rs_pl_ready``, ``rs_cv_ready`` and ``wb_valid`` are low
+       within 444 ps of the fall (Resets)
    * - transfer in the first cycle after ``rst_n`` rises
      - held: ``rs_pl_ready`` is low until the reset has left both synchronizer
        stages, and ``rs_cv_ready`` until the settings are valid. It is then
@@ -277,18 +281,29 @@ Resets
 ------
 
 A core reset (``rst_n`` low) empties every queue, buffer and block store of
-the core domain. Records and blocks in flight are lost, ``rs_pl_ready``,
-``rs_cv_ready`` and ``wb_valid`` are low from the first edge after ``rst_n``
-falls until the reset has left the synchronizer, two edges after ``rst_n``
-rises (``rs_cv_ready`` longer, until the settings are valid), and a beat in
-progress on ``wb_`` is dropped. The ring registers keep their values.
+the core domain. Records and blocks in flight are lost, and a beat in
+progress on ``wb_`` is dropped. The core reset gates ``rs_pl_ready``,
+``rs_cv_ready`` and ``wb_valid``, so they fall within 444 ps of ``rst_n``
+falling, pin to pin, and no link transfers from then until the reset has
+left the synchronizer. At a ``clk`` edge that comes less than 444 ps after
+the fall, with the far end's wire and setup added, the far end can still see
+a ready or valid high and count a transfer, which the unit drops with the
+rest of the traffic in flight. ``rs_pl_ready`` rises in the fourth cycle
+after ``rst_n`` rises. ``rs_cv_ready`` rises in the 37th to 48th cycle after
+``rst_n`` rises, counted as for ``rs_pl_ready``, once the settings are valid.
+The ring registers keep their values.
 After the reset the next record starts a screen tile, with the ring's values,
 and plane setups must be sent again.
 
 A ring reset (``ring_rst_n`` low) restores ``ZCFG`` and ``ZSTAT`` to their
-reset values, drops packets, and holds ``ring_out_valid`` low until it has
-left its synchronizer. The core keeps running with the settings it holds and
-takes the defaults from the next screen tile that starts after their capture.
+reset values and drops packets. It holds ``ring_out_valid`` low from the
+first ``ring_clk`` edge after ``ring_rst_n`` falls until the reset has left
+its synchronizer, so a packet that the node took before the fall still
+leaves. The core keeps running with the settings it holds and takes the
+defaults from the next screen tile that starts after their capture. A screen
+tile that starts five or more ``ring_clk`` cycles after ``ring_rst_n`` rises
+uses the reset values, or a later write. Busy does not show the request that
+carries them.
 A ring reset can lose a mismatch whose flag reaches the core's report
 logic from 16 ``ring_clk`` cycles before ``ring_rst_n`` falls until two
 ``ring_clk`` cycles after it. Later mismatches that the core finds while its

@@ -124,11 +124,10 @@ screen tile.
 Plane-ID reuse
 ~~~~~~~~~~~~~~
 
-Slots match by plane ID within a block, so a rasterizer must not set up an ID
-again while a block that a record with that ID has named is still in the same
-screen tile. IDs can be reused freely across blocks that are done, so a screen
-tile may use more than 128 planes. If the rule is broken, a later
-record with that ID still matches the slot allocated under the old setup. Its
+Slots match by plane ID within a block, so a rasterizer must keep the rule on
+setting up an ID again that the integration notes give (Rasterizer). If the
+rule is broken, a later record with that ID still matches the slot allocated
+under the old setup. Its
 own samples are tested with the new coefficients that it carries, but the
 samples that it wins point to the slot, whose coefficients stay the old ones,
 so they read back and leave the unit with the old plane's depth.
@@ -203,7 +202,8 @@ With ``LANES`` of 3, the two steps of one RAM word both read it before either
 writes it back, and their write masks do not overlap, so no sample is lost.
 
 Peak throughput is ``8*LANES`` samples per cycle over the unit. Cycles are lost
-only where a tile waits: for a fifth-plane decision (three cycles), for a bank
+only where a tile waits: for a fifth-plane decision (three cycles, or four
+when the fifth plane has won no sample before its last step), for a bank
 that is still draining, for a credit, or for input. The sustained workload of
 the testbench, with about one block in eight going raw, must reach 95% of peak.
 
@@ -392,9 +392,12 @@ The head record is flagged as a possible fifth plane when it issues if its ID
 matches no live slot and no slot is free. At its first compare the slots are
 checked again, with every earlier record to the block settled, and the rule
 above decides. A flagged record that then finds a match or a free slot carries
-on as an ordinary record. The next record to the same block issues only after
-a flagged record's last compare, when the block's form is known. Records to
-the other block of the tile are not held.
+on as an ordinary record. The next record to the same block is held until a
+flagged record's last compare, when the block's form is known. It issues in
+that cycle if the record turned out to be no fifth plane or has already won a
+sample, and in the next cycle otherwise, so it waits three cycles, or four
+when the fifth plane has won no sample before its last step. Records to the
+other block of the tile are not held.
 
 The queue issues records strictly in order. A record that waits holds every
 record behind it, so blocks end, and drain, in the order their end-of-tile
@@ -555,9 +558,25 @@ synchronizer has filled, and again whenever the synchronized request changes.
 The pair from the first capture is never used, because it can be older than
 ``ZCFG`` while a write waits. That capture serves to set the acknowledgement to
 the request. The settings count as valid after a capture caused by a request
-change, once the synchronized request has then been unchanged for three cycles.
-``rs_cv_ready`` stays low until they are valid, 35 to 45 ``clk`` cycles after
-the core reset leaves its synchronizer. The first screen tile after a core
+change once ready is set, when the synchronized request has then been
+unchanged for three cycles. ``rs_cv_ready`` stays low until they are valid
+(interface, Resets, gives the window).
+
+A request that the node raised before it saw ready fall can still reach the
+core after a short reset, and its pair can be older than ``ZCFG``, so it must
+not count. It never does at the rated clocks. The node sees ready fall within
+two ``ring_clk`` periods and one synchronizer aperture of the ``clk`` edge
+that clears ready (10 ns), so its last such request leaves by then. The
+capture that the request causes follows within three ``clk`` cycles, no later
+than 12.7 ns after that edge. After the shortest core reset of two cycles,
+the synchronizer releases no earlier than two cycles after the same edge, and
+ready rises 16 cycles later, so a capture counts at the earliest 19 cycles
+(16.9 ns) after it, more than three cycles after the last early request. The
+node also raises its first request one ``ring_clk`` cycle after it has seen
+ready rise, so that a write that waited through the reset and the rise itself
+leave at the same edge.
+
+The first screen tile after a core
 reset therefore uses the value in ``ZCFG`` when the core became ready, or a
 later one, and a capture that overlapped a ring write is always repeated before
 a record is accepted.

@@ -872,13 +872,21 @@ figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(2))
 power_args = +test=$* +period_ns=$(CLK_PERIOD_NS)
 dump_args = $(power_args) +activity_from_ns=$$from +activity_to_ns=$$to +activity_vcd=$(@D)/$*.vcd
 
+# The ratios are judged at SS, where the specification sets them, and shown
+# at TT beside them. ASAP7 has one RC corner, so both read the same SPEF.
+# $(1) corner, $(2) libraries, $(3) log
+define tile_power
+	@echo "power: zru_tile, $(TILE_DIR)/final.v with $(TILE_DIR)/final.spef, standard cells at $(1)"
+	set -o pipefail; POWER_CORNER=$(1) POWER_LIBS="$(2)" POWER_NETLIST=$(TILE_DIR)/final.v \
+		POWER_SPEF=$(TILE_DIR)/final.spef POWER_SDC=constraints/zru_tile.func.sdc POWER_PERIOD_NS=$(CLK_PERIOD_NS) \
+		POWER_ACTIVITY="full $(POWER_DIR)/workload.activity quarter $(POWER_DIR)/quarter.activity idle $(POWER_DIR)/idle.activity" \
+		timeout $(CHECK_TIMEOUT) $(STA) scripts/power_figures.tcl 2>&1 | tee $(3)
+endef
+
 power-figures: $(POWER_DIR)/workload.activity $(POWER_DIR)/quarter.activity $(POWER_DIR)/idle.activity \
 		$(TILE_DIR)/final.v $(TILE_DIR)/final.spef constraints/zru_tile.func.sdc scripts/power_figures.tcl
-	@echo "power: zru_tile, $(TILE_DIR)/final.v with $(TILE_DIR)/final.spef"
-	set -o pipefail; POWER_LIBS="$(TT_LIBS)" POWER_NETLIST=$(TILE_DIR)/final.v POWER_SPEF=$(TILE_DIR)/final.spef \
-		POWER_SDC=constraints/zru_tile.func.sdc POWER_PERIOD_NS=$(CLK_PERIOD_NS) \
-		POWER_ACTIVITY="full $(POWER_DIR)/workload.activity quarter $(POWER_DIR)/quarter.activity idle $(POWER_DIR)/idle.activity" \
-		timeout $(CHECK_TIMEOUT) $(STA) scripts/power_figures.tcl 2>&1 | tee $(POWER_DIR)/power.log
+	$(call tile_power,TT,$(TT_LIBS),$(POWER_DIR)/power_TT.log)
+	$(call tile_power,SS,$(SLOW_LIBS),$(POWER_DIR)/power.log)
 
 $(POWER_DIR)/%.activity: CHECK_INCLUDES := tb model
 $(POWER_DIR)/%.activity: $(POWER_DEPS)
@@ -941,11 +949,15 @@ UNIT_POWER_FIGURES := $(foreach window,full quarter idle,power_unit_$(window)_pi
 	power_unit_quarter_pct power_unit_idle_pct power_unit_quarter_unit_pct power_unit_idle_unit_pct \
 	power_unit_idle_rams_above_leakage_mw
 
+# Standard cells at SS, where the ratios are judged. The RAMs have typical
+# views only, so their figures stay estimates.
 # $(1) top's parasitics, $(2) log, $(3) windows and their activity, $(4) figures
 define unit_power
 	@echo "power: zru, $(TOP_DIR)/final.v with $(1), and $(TILE_DIR)/final.v with $(TILE_DIR)/final.spef in every tile"
-	set -o pipefail; POWER_LIBS="$(TT_LIBS)" POWER_RAM_LIBS="$(MACRO_LIBS)" POWER_TOP_NETLIST=$(TOP_DIR)/final.v \
-		POWER_TOP_SPEF=$(1) POWER_TILE_NETLIST=$(TILE_DIR)/final.v POWER_TILE_SPEF=$(TILE_DIR)/final.spef \
+	@echo "power: standard cells at SS, RAMs estimated from their typical-only views"
+	set -o pipefail; POWER_CORNER=SS POWER_LIBS="$(SLOW_LIBS)" POWER_RAM_LIBS="$(MACRO_LIBS)" \
+		POWER_TOP_NETLIST=$(TOP_DIR)/final.v POWER_TOP_SPEF=$(1) \
+		POWER_TILE_NETLIST=$(TILE_DIR)/final.v POWER_TILE_SPEF=$(TILE_DIR)/final.spef \
 		POWER_SDC=constraints/zru.func.sdc POWER_PERIOD_NS=$(CLK_PERIOD_NS) POWER_THREADS=$(THREADS) \
 		POWER_ACTIVITY="$(3)" timeout $(UNIT_POWER_TIMEOUT) $(STA) scripts/power_unit.tcl 2>&1 | tee $(2)
 	@for name in $(4); do \
@@ -1011,8 +1023,9 @@ power-unit-check: $(UNIT_POWER_CHECK_DIR)/workload.activity $(TOP_DIR)/final.spe
 		constraints/zru.func.sdc scripts/power_unit.tcl
 	$(call unit_power,$(TOP_DIR)/final.spef,$(UNIT_POWER_CHECK_DIR)/power.log,$(UNIT_POWER_CHECK_WINDOWS),$(UNIT_POWER_CHECK_FIGURES))
 	@echo "power: full load with the reuse check enabled," \
-		"$(call figure,power_unit_check_full_cells_total_mw,$(UNIT_POWER_CHECK_DIR)/power.log) mW in the standard cells," \
-		"$(call figure,power_unit_check_full_unit_total_mw,$(UNIT_POWER_CHECK_DIR)/power.log) mW in the whole unit"
+		"$(call figure,power_unit_check_full_cells_total_mw,$(UNIT_POWER_CHECK_DIR)/power.log) mW in the standard cells at SS," \
+		"$(call figure,power_unit_check_full_unit_total_mw,$(UNIT_POWER_CHECK_DIR)/power.log) mW in the whole unit" \
+		"with the RAMs' typical-only estimates"
 
 $(UNIT_POWER_CHECK_DIR)/%.activity: CHECK_INCLUDES := tb model
 $(UNIT_POWER_CHECK_DIR)/%.activity: power_args = +test=$* +period_ns=$(CLK_PERIOD_NS) +reuse_check
@@ -1028,8 +1041,9 @@ $(UNIT_POWER_CHECK_DIR)/%.activity: $(UNIT_POWER_DEPS)
 power-groups: $(UNIT_POWER_ACTIVITY) $(TOP_DIR)/final.spef $(TILE_DIR)/final.spef constraints/zru.func.sdc \
 		scripts/power_groups.tcl
 	@echo "power groups: zru, $(TOP_DIR)/final.v with $(TOP_DIR)/final.spef, against $(UNIT_POWER_DIR)/power.log"
-	set -o pipefail; POWER_LIBS="$(TT_LIBS)" POWER_RAM_LIBS="$(MACRO_LIBS)" POWER_TOP_NETLIST=$(TOP_DIR)/final.v \
-		POWER_TOP_SPEF=$(TOP_DIR)/final.spef POWER_TILE_NETLIST=$(TILE_DIR)/final.v POWER_TILE_SPEF=$(TILE_DIR)/final.spef \
+	set -o pipefail; POWER_CORNER=SS POWER_LIBS="$(SLOW_LIBS)" POWER_RAM_LIBS="$(MACRO_LIBS)" \
+		POWER_TOP_NETLIST=$(TOP_DIR)/final.v POWER_TOP_SPEF=$(TOP_DIR)/final.spef \
+		POWER_TILE_NETLIST=$(TILE_DIR)/final.v POWER_TILE_SPEF=$(TILE_DIR)/final.spef \
 		POWER_SDC=constraints/zru.func.sdc POWER_PERIOD_NS=$(CLK_PERIOD_NS) POWER_THREADS=$(THREADS) \
 		POWER_ACTIVITY="full $(UNIT_POWER_DIR)/workload.activity quarter $(UNIT_POWER_DIR)/quarter.activity idle $(UNIT_POWER_DIR)/idle.activity" \
 		POWER_UNIT_LOG=$(UNIT_POWER_DIR)/power.log \

@@ -1,14 +1,15 @@
 # Power of the routed tile over the bench's windows
 
-# Targets of the specification, as shares of full load
+# Targets of the specification, as shares of full load at the slow corner
 set idle_limit 0.15
 set quarter_limit 0.40
+set judged_corner SS
 
 # Share of pins that must take their activity from the simulation
 set pin_limit 95.0
 
 # Read the libraries, the routed netlist and its parasitics
-foreach variable {POWER_LIBS POWER_NETLIST POWER_SPEF POWER_SDC POWER_PERIOD_NS POWER_ACTIVITY} {
+foreach variable {POWER_CORNER POWER_LIBS POWER_NETLIST POWER_SPEF POWER_SDC POWER_PERIOD_NS POWER_ACTIVITY} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         error "power: $variable is not set"
     }
@@ -18,6 +19,15 @@ foreach file [concat $::env(POWER_NETLIST) $::env(POWER_SPEF) $::env(POWER_SDC)]
         error "power: $file is missing"
     }
 }
+
+# Fail on a library of another corner, since the kit names each by its corner
+set corner $::env(POWER_CORNER)
+foreach lib $::env(POWER_LIBS) {
+    if {![string match *_${corner}_* [file tail $lib]]} {
+        error "power: $lib is not a library of corner $corner"
+    }
+}
+puts "power: standard cells at $corner"
 suppress_msg 1212
 foreach lib $::env(POWER_LIBS) {
     read_liberty $lib
@@ -50,6 +60,10 @@ set clock_period [get_property [lindex [all_clocks] 0] period]
 if {abs($clock_period - 1000.0 * $::env(POWER_PERIOD_NS)) > 0.5} {
     error "power: the SDC's clock period $clock_period ps differs from the simulated $::env(POWER_PERIOD_NS) ns"
 }
+
+# Figures of the judged corner keep the plain names, and others carry their
+# corner
+set prefix [expr {$corner eq $judged_corner ? "power" : "power_[string tolower $corner]"}]
 
 # Give every pin of each simulated net the net's toggle rate and duty, and
 # take the total. Each window must list the same nets, so that it replaces
@@ -94,7 +108,7 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
     set share [expr {100.0 * [dict size $annotated] / $pin_count}]
     puts [format "power: %s activity on %d nets, %d of %d pins (%.1f%%)" $window $nets \
         [dict size $annotated] $pin_count $share]
-    puts [format "FIGURE power_%s_pins_pct %.1f" $window $share]
+    puts [format "FIGURE %s_%s_pins_pct %.1f" $prefix $window $share]
     if {$share < $pin_limit} {
         error [format "power: only %.1f%% of the pins have activity, %.0f%% needed" $share $pin_limit]
     }
@@ -104,10 +118,12 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
     }
     puts $table
     dict set figures $window [expr {$total * 1e3}]
-    puts [format "FIGURE power_%s_mw %.4f" $window [expr {$total * 1e3}]]
+    puts [format "power: %s window, standard cells at %s: %.4f mW, of which leakage %.4f mW" $window $corner \
+        [expr {$total * 1e3}] [expr {$leakage * 1e3}]]
+    puts [format "FIGURE %s_%s_mw %.4f" $prefix $window [expr {$total * 1e3}]]
 }
 
-# Judge the ratios against full load
+# Full load, which both ratios divide by
 foreach window {full quarter idle} {
     if {![dict exists $figures $window]} {
         error "power: no $window window"
@@ -117,18 +133,29 @@ set full [dict get $figures full]
 if {$full <= 0} {
     error "power: full load gives $full mW"
 }
+
+# Judge the ratios at the slow corner only, where the limits stand, and
+# report them at another corner for comparison
 set failures 0
 foreach {window limit} [list quarter $quarter_limit idle $idle_limit] {
     set ratio [expr {[dict get $figures $window] / $full}]
-    puts [format "FIGURE power_%s_pct %.1f" $window [expr {100 * $ratio}]]
-    if {$ratio > $limit} {
-        puts [format "FAIL %s power is %.1f%% of full load, limit %.0f%%" $window [expr {100 * $ratio}] [expr {100 * $limit}]]
+    puts [format "FIGURE %s_%s_pct %.1f" $prefix $window [expr {100 * $ratio}]]
+    set line [format "%s power is %.1f%% of full load (%.4f mW), standard cells at %s" $window [expr {100 * $ratio}] \
+        $full $corner]
+    if {$corner ne $judged_corner} {
+        puts [format "note %s, for comparison with the %.0f%% limit at %s" $line [expr {100 * $limit}] $judged_corner]
+    } elseif {$ratio > $limit} {
+        puts [format "FAIL %s, limit %.0f%%" $line [expr {100 * $limit}]]
         incr failures
     } else {
-        puts [format "ok   %s power is %.1f%% of full load, limit %.0f%%" $window [expr {100 * $ratio}] [expr {100 * $limit}]]
+        puts [format "ok   %s, limit %.0f%%" $line [expr {100 * $limit}]]
     }
 }
 if {$failures > 0} {
     exit 1
 }
-puts "power: both ratios met"
+if {$corner ne $judged_corner} {
+    puts "power: ratios at $corner reported, not judged"
+} else {
+    puts "power: both ratios met at $corner"
+}

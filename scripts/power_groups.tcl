@@ -8,8 +8,8 @@ set ram_clock_edge_pj 1.345
 set ram_pin_edge_pj 0.013
 
 # Check the inputs
-foreach variable {POWER_LIBS POWER_RAM_LIBS POWER_TOP_NETLIST POWER_TOP_SPEF POWER_TILE_NETLIST POWER_TILE_SPEF
-        POWER_SDC POWER_PERIOD_NS POWER_ACTIVITY POWER_THREADS POWER_UNIT_LOG} {
+foreach variable {POWER_CORNER POWER_LIBS POWER_RAM_LIBS POWER_TOP_NETLIST POWER_TOP_SPEF POWER_TILE_NETLIST
+        POWER_TILE_SPEF POWER_SDC POWER_PERIOD_NS POWER_ACTIVITY POWER_THREADS POWER_UNIT_LOG} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         error "power groups: $variable is not set"
     }
@@ -34,7 +34,17 @@ foreach window {full quarter idle} {
 }
 sta::set_thread_count $::env(POWER_THREADS)
 
-# Read the typical cells, the RAMs' views and both netlists
+# Fail on a cell library of another corner. The RAMs have a typical view
+# alone, so their rows are estimates at every corner.
+set corner $::env(POWER_CORNER)
+foreach lib $::env(POWER_LIBS) {
+    if {![string match *_${corner}_* [file tail $lib]]} {
+        error "power groups: $lib is not a library of corner $corner"
+    }
+}
+puts "power groups: standard cells at $corner, RAM rows from their typical-only views as estimates"
+
+# Read the cells at the corner, the RAMs' views and both netlists
 suppress_msg 1212
 foreach lib [concat $::env(POWER_LIBS) $::env(POWER_RAM_LIBS)] {
     read_liberty $lib
@@ -411,6 +421,7 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
     }
 
     # Print the table, with the top's units summed over registers and logic
+    puts "power groups: $window window, standard cells at $corner, RAM rows typical-only estimates"
     puts [format "power groups: %-8s %-24s %7s %10s %10s %10s %10s" $window group cells internal switching \
         leakage "total (mW)"]
     set sum {0.0 0.0 0.0 0.0}
@@ -447,13 +458,18 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
 # Hold the sums to the unit check's log, read last so that both checks
 # can run side by side
 set unit_figures {}
+set unit_corner ""
 set log [open $::env(POWER_UNIT_LOG)]
 while {[gets $log line] >= 0} {
     if {[regexp {^FIGURE power_unit_(\w+)_(cells|unit)_total_mw (\S+)$} $line -> window part value]} {
         dict set unit_figures $window $part $value
     }
+    regexp {^power: corner (\S+) for the standard cells} $line -> unit_corner
 }
 close $log
+if {$unit_corner ne $corner} {
+    error "power groups: $::env(POWER_UNIT_LOG) gives the standard cells at corner '$unit_corner', not $corner"
+}
 foreach window $windows {
     foreach part {cells unit} {
         if {![dict exists $unit_figures $window $part]} {

@@ -1,8 +1,9 @@
 # Power of the whole unit over the bench's windows
 
-# Targets of the specification, as shares of full load
+# Targets of the specification, as shares of full load at the slow corner
 set idle_limit 0.15
 set quarter_limit 0.40
+set judged_corner SS
 
 # Energy that the RAMs' typical views charge per edge, with no condition on
 # the enables: rclk and wclk, and every other input pin. The timer finds no
@@ -20,8 +21,8 @@ set ram_idle_margin 0.02
 set pin_limit 95.0
 
 # Check the inputs
-foreach variable {POWER_LIBS POWER_RAM_LIBS POWER_TOP_NETLIST POWER_TOP_SPEF POWER_TILE_NETLIST POWER_TILE_SPEF
-        POWER_SDC POWER_PERIOD_NS POWER_ACTIVITY POWER_THREADS} {
+foreach variable {POWER_CORNER POWER_LIBS POWER_RAM_LIBS POWER_TOP_NETLIST POWER_TOP_SPEF POWER_TILE_NETLIST
+        POWER_TILE_SPEF POWER_SDC POWER_PERIOD_NS POWER_ACTIVITY POWER_THREADS} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         error "power: $variable is not set"
     }
@@ -39,7 +40,19 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
 }
 sta::set_thread_count $::env(POWER_THREADS)
 
-# Read the typical cells, the RAMs' typical-only views and both netlists
+# Fail on a cell library of another corner, since the kit names each by its
+# corner. The RAMs have a typical view alone, so their power is an estimate
+# at every corner.
+set corner $::env(POWER_CORNER)
+foreach lib $::env(POWER_LIBS) {
+    if {![string match *_${corner}_* [file tail $lib]]} {
+        error "power: $lib is not a library of corner $corner"
+    }
+}
+puts "power: corner $corner for the standard cells, typical-only views for the RAMs"
+set prefix [expr {$corner eq $judged_corner ? "power_unit" : "power_unit_[string tolower $corner]"}]
+
+# Read the cells at the corner, the RAMs' typical-only views and both netlists
 suppress_msg 1212
 foreach lib [concat $::env(POWER_LIBS) $::env(POWER_RAM_LIBS)] {
     read_liberty $lib
@@ -282,7 +295,7 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
     set share [expr {100.0 * [dict size $annotated] / $pin_count}]
     puts [format "power: %s activity on %d nets (%d names match no net), %d of %d leaf pins (%.1f%%)" $window \
         $nets $unmatched [dict size $annotated] $pin_count $share]
-    puts [format "FIGURE power_unit_%s_pins_pct %.1f" $window $share]
+    puts [format "FIGURE %s_%s_pins_pct %.1f" $prefix $window $share]
     if {$share < $pin_limit} {
         error [format "power: only %.1f%% of the pins have activity, %.0f%% needed" $share $pin_limit]
     }
@@ -305,20 +318,20 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
     set cell_switching [expr {1e3 * $switching - $ram_switching}]
     set cell_leakage [expr {1e3 * $leakage - $ram_leakage}]
     set cell_total [expr {1e3 * $total - $ram_total}]
-    puts [format "power: %-8s %-16s %10s %10s %10s %10s" $window part internal switching leakage "total (mW)"]
-    puts [format "power: %-8s %-16s %10.4f %10.4f %10.4f %10.4f" $window "standard cells" $cell_internal \
+    puts [format "power: %-8s %-24s %10s %10s %10s %10s" $window part internal switching leakage "total (mW)"]
+    puts [format "power: %-8s %-24s %10.4f %10.4f %10.4f %10.4f" $window "standard cells at $corner" $cell_internal \
         $cell_switching $cell_leakage $cell_total]
-    puts [format "power: %-8s %-16s %10.4f %10.4f %10.4f %10.4f" $window "RAMs (estimate)" $ram_internal \
+    puts [format "power: %-8s %-24s %10.4f %10.4f %10.4f %10.4f" $window "RAMs, typical estimate" $ram_internal \
         $ram_switching $ram_leakage $ram_total]
     foreach {part values} [list cells [list $cell_internal $cell_switching $cell_leakage $cell_total] \
             rams [list $ram_internal $ram_switching $ram_leakage $ram_total]] {
         foreach kind {internal switching leakage total} value $values {
-            puts [format "FIGURE power_unit_%s_%s_%s_mw %.4f" $window $part $kind $value]
+            puts [format "FIGURE %s_%s_%s_%s_mw %.4f" $prefix $window $part $kind $value]
         }
     }
     foreach kind {internal switching leakage total} value [list [expr {1e3 * $internal}] [expr {1e3 * $switching}] \
             [expr {1e3 * $leakage}] [expr {1e3 * $total}]] {
-        puts [format "FIGURE power_unit_%s_unit_%s_mw %.4f" $window $kind $value]
+        puts [format "FIGURE %s_%s_unit_%s_mw %.4f" $prefix $window $kind $value]
     }
     dict set figures $window [list $cell_total $ram_total [expr {1e3 * $total}] $ram_leakage]
 
@@ -372,7 +385,7 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
         }
     }
     puts "power: $window activity of the RAM clock pins by origin: $origins"
-    puts [format "FIGURE power_unit_%s_rams_bus_pins_mw %.4f" $window $bus_total]
+    puts [format "FIGURE %s_%s_rams_bus_pins_mw %.4f" $prefix $window $bus_total]
 
     # Break the power down by class of cell, failing if the classes miss
     # part of the total
@@ -401,7 +414,7 @@ if {[dict size $figures] == 1} {
     exit 0
 }
 
-# Judge the ratios against full load
+# Full load, which the ratios divide by
 foreach window {full quarter idle} {
     if {![dict exists $figures $window]} {
         error "power: no $window window"
@@ -413,27 +426,36 @@ if {$cells_full <= 0 || $unit_full <= 0} {
 }
 set failures $ram_faults
 
+# Verdict on a ratio, which is judged at the slow corner only and noted for
+# comparison at another
+proc ratio_verdict {ratio limit miss} {
+    if {$::corner ne $::judged_corner} {
+        return note
+    }
+    return [expr {$ratio > $limit ? $miss : "ok  "}]
+}
+
 # Hold the standard cells to the specification's limits
 foreach {window limit} [list quarter $quarter_limit idle $idle_limit] {
     set ratio [expr {[lindex [dict get $figures $window] 0] / $cells_full}]
-    puts [format "FIGURE power_unit_%s_pct %.1f" $window [expr {100 * $ratio}]]
-    set verdict [expr {$ratio > $limit ? "FAIL" : "ok  "}]
-    puts [format "%s standard-cell %s power is %.1f%% of full load, limit %.0f%%" $verdict $window \
-        [expr {100 * $ratio}] [expr {100 * $limit}]]
-    if {$ratio > $limit} {
+    puts [format "FIGURE %s_%s_pct %.1f" $prefix $window [expr {100 * $ratio}]]
+    set verdict [ratio_verdict $ratio $limit FAIL]
+    puts [format "%s standard-cell %s power is %.1f%% of full load (%.4f mW), at %s, limit %.0f%% at %s" $verdict \
+        $window [expr {100 * $ratio}] $cells_full $corner [expr {100 * $limit}] $judged_corner]
+    if {$verdict eq "FAIL"} {
         incr failures
     }
 }
 
 # Hold the idle RAMs to their leakage
 lassign [dict get $figures idle] - ram_idle - ram_leakage
-puts [format "FIGURE power_unit_idle_rams_above_leakage_mw %.4f" [expr {$ram_idle - $ram_leakage}]]
+puts [format "FIGURE %s_idle_rams_above_leakage_mw %.4f" $prefix [expr {$ram_idle - $ram_leakage}]]
 if {$ram_idle > (1 + $ram_idle_margin) * $ram_leakage} {
-    puts [format "FAIL idle RAM power is %.4f mW, above its leakage of %.4f mW by more than %.0f%%" $ram_idle \
-        $ram_leakage [expr {100 * $ram_idle_margin}]]
+    puts [format "FAIL idle RAM power is %.4f mW, above its leakage of %.4f mW by more than %.0f%%, %s" $ram_idle \
+        $ram_leakage [expr {100 * $ram_idle_margin}] "typical-only estimates"]
     incr failures
 } else {
-    puts [format "ok   idle RAM power is %.4f mW, its leakage %.4f mW" $ram_idle $ram_leakage]
+    puts [format "ok   idle RAM power is %.4f mW, its leakage %.4f mW, typical-only estimates" $ram_idle $ram_leakage]
 }
 
 # Hold the whole unit at idle to the same 15%, since no RAM clock runs then.
@@ -443,22 +465,27 @@ if {$ram_idle > (1 + $ram_idle_margin) * $ram_leakage} {
 # so the plane RAMs draw as much at quarter coverage as at full load.
 foreach window {quarter idle} {
     set ratio [expr {[lindex [dict get $figures $window] 2] / $unit_full}]
-    puts [format "FIGURE power_unit_%s_unit_pct %.1f" $window [expr {100 * $ratio}]]
+    puts [format "FIGURE %s_%s_unit_pct %.1f" $prefix $window [expr {100 * $ratio}]]
 }
+set parts "standard cells at $corner, RAMs typical-only estimates"
 set idle_ratio [expr {[lindex [dict get $figures idle] 2] / $unit_full}]
-set verdict [expr {$idle_ratio > $idle_limit ? "FAIL" : "ok  "}]
-puts [format "%s unit idle power with the RAMs is %.1f%% of full load, limit %.0f%%" $verdict \
-    [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}]]
-if {$idle_ratio > $idle_limit} {
+set verdict [ratio_verdict $idle_ratio $idle_limit FAIL]
+puts [format "%s unit idle power with the RAMs is %.1f%% of full load (%.4f mW), %s, limit %.0f%% at %s" $verdict \
+    [expr {100 * $idle_ratio}] $unit_full $parts [expr {100 * $idle_limit}] $judged_corner]
+if {$verdict eq "FAIL"} {
     incr failures
 }
 set quarter_ratio [expr {[lindex [dict get $figures quarter] 2] / $unit_full}]
-set verdict [expr {$quarter_ratio > $quarter_limit ? "open" : "ok  "}]
-puts [format "%s unit quarter power with the RAMs is %.1f%% of full load, target %.0f%%" $verdict \
-    [expr {100 * $quarter_ratio}] [expr {100 * $quarter_limit}]]
+set verdict [ratio_verdict $quarter_ratio $quarter_limit open]
+puts [format "%s unit quarter power with the RAMs is %.1f%% of full load (%.4f mW), %s, target %.0f%% at %s" \
+    $verdict [expr {100 * $quarter_ratio}] $unit_full $parts [expr {100 * $quarter_limit}] $judged_corner]
 
 if {$failures > 0} {
     puts "power: $failures checks failed"
     exit 1
 }
-puts "power: every limit met"
+if {$corner ne $judged_corner} {
+    puts "power: RAM checks met, ratios at $corner reported, not judged"
+} else {
+    puts "power: every limit met at $corner"
+}

@@ -50,7 +50,8 @@ TILE_DIR := build/zru_tile
 
 .PHONY: all synth synth-tile synth-top lanes-trial tile-flow ci-flow equiv-tile \
 	check-floorplan early-tile early-top picture clean-tile tile-route tile-gds tile-views tile-picture signoff-tile \
-	top-views-placed top-flow top-cts top-route top-gds flat-timing signoff-top check-floorplan-top picture-top \
+	top-views-placed top-flow top-cts top-route top-gds flat-timing signoff-top check-floorplan-top \
+	check-floorplan-top-scan picture-top \
 	top-picture clean-top cell-classes repair-groups congestion-picture flow-vs-signoff
 
 all: tile-flow
@@ -471,6 +472,12 @@ check-floorplan-top: $(TOP_DIR)/place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(TOP_DIR)/pins.def CHECK_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
 		$(OPENROAD) scripts/check_floorplan_top.tcl
 	CHECK_STAGE=placed CHECK_DEF=$(TOP_DIR)/place.def CHECK_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
+		$(OPENROAD) scripts/check_floorplan_top.tcl
+
+# The same targets on the scan database, which CI builds: the grid and the
+# pins come later, and the chains are judged by the stitch's plan
+check-floorplan-top-scan: $(TOP_DIR)/scan.odb
+	CHECK_STAGE=scan CHECK_DEF=$(TOP_DIR)/scan.def CHECK_LEFS="$(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef" \
 		$(OPENROAD) scripts/check_floorplan_top.tcl
 
 # Picture of the placed top
@@ -1395,12 +1402,14 @@ check-sdc-zru: $(call handoff,zru,.v) $(call handoff_sdcs,zru) \
 # four-state reset check of the top's RTL, the tile through placement with its equivalence and floorplan
 # checks, and early sign-off of both levels. The top is judged on its floorplan after the scan
 # swap, with the tile's placement-grade views, since its exceptions on the
-# scan enable match paths only once the scan flops stand.
+# scan enable match paths only once the scan flops stand. Its floorplan
+# check runs on the same database.
 .PHONY: ci ci-function
 ci: ci-function ci-flow
 	$(MAKE) early-tile EARLY_TILE_DEF=$(TILE_DIR)/gplace.def
 	$(MAKE) top-views-placed
 	$(MAKE) $(TOP_DIR)/scan.def TOP_TILE_VIEWS=$(PLACED_VIEWS)
+	$(MAKE) check-floorplan-top-scan TOP_TILE_VIEWS=$(PLACED_VIEWS)
 	$(MAKE) early-top EARLY_TOP_DEF=$(TOP_DIR)/scan.def TOP_TILE_VIEWS=$(PLACED_VIEWS)
 
 ci-function:

@@ -35,6 +35,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(CHECK_LEFS)] {
 }
 read_def $::env(CHECK_DEF)
 set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan scan placed}} {
+    error "check: stage $stage is not floorplan, scan or placed"
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,6 +69,23 @@ if {[lrange $tile_rows 0 end] ne [lrange $target_rows 0 end]} {
     fail "settings: tile rows $tile_rows"
 } else {
     pass "settings: tile rows and orientations"
+}
+set before $failures
+foreach {name side} [list pin_west left pin_east right pin_south_ring bottom pin_south_centre bottom] {
+    foreach pattern [set $name] {
+        set target ""
+        foreach {target_pattern target_side} $target_edges {
+            if {[string match $target_pattern [string trimright $pattern *]]} {
+                set target $target_side
+            }
+        }
+        if {$target ne $side} {
+            fail "settings: $name puts $pattern on the $side edge, target [expr {$target eq "" ? "none" : $target}]"
+        }
+    }
+}
+if {$failures == $before} {
+    pass "settings: pin edges of the rasterizer links, writeback, ring, clock, reset and scan enable"
 }
 
 # Outline
@@ -212,7 +232,7 @@ foreach inst [$block getInsts] {
 set free_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $macro_area - $target_keepout_size * $target_keepout_size}]
 set used [expr {$cell_area / $free_area}]
 set figure [format "%.1f%% (%.0f um2 of cells in %.0f um2)" [expr {100 * $used}] $cell_area $free_area]
-if {$stage ne "floorplan"} {
+if {$stage eq "placed"} {
     puts "note utilization after placement: $figure"
 } elseif {$used >= $target_utilization} {
     pass "utilization: $figure"
@@ -235,93 +255,106 @@ if {$stage ne "floorplan"} {
 }
 
 # Pins on their edges and on layers up to the highest, the clock at the
-# centre of the south edge
-set misplaced {}
-set pins 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    incr pins
-    set edge ""
-    foreach {pattern side} $target_edges {
-        if {[string match $pattern [$bterm getName]]} {
-            set edge $side
+# centre of the south edge. The power grid and pins stages come after the
+# scan stage, so there the pins and the grid are left to the check on
+# pins.def.
+if {$stage eq "scan"} {
+    puts "skip pins and grid: placed by the power grid and pins stages, checked on pins.def"
+} else {
+    set misplaced {}
+    set unplaced {}
+    set pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
         }
-    }
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set on [dict create left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}] \
-                bottom [expr {[$box yMin] == [$die yMin]}] top [expr {[$box yMax] == [$die yMax]}]]
-            if {$edge eq "" || ![dict get $on $edge] || [[$box getTechLayer] getRoutingLevel] > $highest} {
-                lappend misplaced [$bterm getName]
+        incr pins
+        if {[llength [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]] == 0} {
+            lappend unplaced [$bterm getName]
+            continue
+        }
+        set edge ""
+        foreach {pattern side} $target_edges {
+            if {[string match $pattern [$bterm getName]]} {
+                set edge $side
             }
-            if {[$bterm getName] eq "clk"} {
-                set offset [expr {double(([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2) / $dbu}]
-                if {abs($offset) > 1.0} {
-                    fail [format "pins: clk %.3f um from the centre of the south edge" $offset]
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set on [dict create left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}] \
+                    bottom [expr {[$box yMin] == [$die yMin]}] top [expr {[$box yMax] == [$die yMax]}]]
+                if {$edge eq "" || ![dict get $on $edge] || [[$box getTechLayer] getRoutingLevel] > $highest} {
+                    lappend misplaced [$bterm getName]
+                }
+                if {[$bterm getName] eq "clk"} {
+                    set offset [expr {double(([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2) / $dbu}]
+                    if {abs($offset) > 1.0} {
+                        fail [format "pins: clk %.3f um from the centre of the south edge" $offset]
+                    }
                 }
             }
         }
     }
-}
-if {$pins == 0} {
-    fail "pins: none placed"
-} elseif {[llength $misplaced] > 0} {
-    fail "pins: [llength $misplaced] off their edge or above $highest_layer, such as [lrange $misplaced 0 4]"
-} else {
-    pass "pins: $pins on their edges"
-}
+    if {$pins == 0} {
+        fail "pins: none placed"
+    } elseif {[llength $unplaced] > 0} {
+        fail "pins: [llength $unplaced] not placed, such as [lrange $unplaced 0 4]"
+    } elseif {[llength $misplaced] > 0} {
+        fail "pins: [llength $misplaced] off their edge or above $highest_layer, such as [lrange $misplaced 0 4]"
+    } else {
+        pass "pins: $pins on their edges"
+    }
 
-# Pins clear of the supply straps on their layers, and the grid on M1 to M9
-set straps {}
-set grid_layers {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        continue
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia]} {
-                lappend straps $box
-                dict set grid_layers [[$box getTechLayer] getName] 1
-            }
+    # Pins clear of the supply straps on their layers, and the grid on M1 to M9
+    set straps {}
+    set grid_layers {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
         }
-    }
-}
-set shorted {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            foreach strap $straps {
-                if {[$strap getTechLayer] eq [$box getTechLayer] && [$box xMax] > [$strap xMin] && [$box xMin] < [$strap xMax]
-                        && [$box yMax] > [$strap yMin] && [$box yMin] < [$strap yMax]} {
-                    lappend shorted [$bterm getName]
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    lappend straps $box
+                    dict set grid_layers [[$box getTechLayer] getName] 1
                 }
             }
         }
     }
-}
-if {[llength $straps] == 0} {
-    fail "grid: no supply straps"
-} elseif {[llength $shorted] > 0} {
-    fail "pins: [llength $shorted] on supply straps, such as [lrange $shorted 0 4]"
-} else {
-    pass "pins: clear of [llength $straps] supply shapes"
-}
-set missing_layers {}
-foreach layer {M1 M2 M5 M6 M7 M8 M9} {
-    if {![dict exists $grid_layers $layer]} {
-        lappend missing_layers $layer
+    set shorted {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                foreach strap $straps {
+                    if {[$strap getTechLayer] eq [$box getTechLayer] && [$box xMax] > [$strap xMin] && [$box xMin] < [$strap xMax]
+                            && [$box yMax] > [$strap yMin] && [$box yMin] < [$strap yMax]} {
+                        lappend shorted [$bterm getName]
+                    }
+                }
+            }
+        }
     }
-}
-if {[llength $missing_layers] > 0} {
-    fail "grid: no straps on $missing_layers"
-} else {
-    pass "grid: rails and straps on [lsort [dict keys $grid_layers]]"
+    if {[llength $straps] == 0} {
+        fail "grid: no supply straps"
+    } elseif {[llength $shorted] > 0} {
+        fail "pins: [llength $shorted] on supply straps, such as [lrange $shorted 0 4]"
+    } else {
+        pass "pins: clear of [llength $straps] supply shapes"
+    }
+    set missing_layers {}
+    foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+        if {![dict exists $grid_layers $layer]} {
+            lappend missing_layers $layer
+        }
+    }
+    if {[llength $missing_layers] > 0} {
+        fail "grid: no straps on $missing_layers"
+    } else {
+        pass "grid: rails and straps on [lsort [dict keys $grid_layers]]"
+    }
 }
 
 # Signal wires up to the highest layer
@@ -414,12 +447,82 @@ proc scan_reach {net} {
     return [list $inputs $ports $blocks]
 }
 
+# The top's chains as the stitch will cut them after global placement. It
+# takes the scan_in ports that drive nothing yet, shares them among the
+# clock domains by size, the largest first, and cuts each domain into
+# chains of near-equal length, so the longest chain is known here.
+if {$stage eq "scan"} {
+    set plain {}
+    set domains {}
+    foreach inst [$block getInsts] {
+        foreach {plain_cell scan_cell} $scan_swap {
+            if {[string match ${plain_cell}* [[$inst getMaster] getName]]} {
+                lappend plain [$inst getName]
+            }
+        }
+        if {[$inst findITerm SI] ne "NULL"} {
+            dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+        }
+    }
+    if {[llength $plain] > 0} {
+        fail "scan: [llength $plain] flops with a scan twin not swapped, such as [lrange $plain 0 4]"
+    }
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[regexp {^scan_in\[\d+\]$} [$bterm getName]] && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+            incr ports
+        }
+    }
+    set total 0
+    dict for {domain flops} $domains {
+        incr total [llength $flops]
+    }
+    if {$total == 0} {
+        fail "scan: no scan flops of the top"
+    } elseif {[dict size $domains] > $ports} {
+        fail "scan: [dict size $domains] clock domains for $ports chains"
+    } else {
+        set left $ports
+        set remaining $total
+        set later [dict size $domains]
+        set by_size [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $domains]
+        set before $failures
+        foreach {domain flops} $by_size {
+            incr later -1
+            set count [expr {max(1, min($left - $later, round(double($left) * [llength $flops] / $remaining)))}]
+            set left [expr {$left - $count}]
+            set remaining [expr {$remaining - [llength $flops]}]
+            set longest [expr {([llength $flops] + $count - 1) / $count}]
+            set chains [expr {$count == 1 ? "1 chain" : "$count chains"}]
+            if {[string match "logic *" $domain] || $domain eq "none"} {
+                fail "chain plan: [llength $flops] scan flops clocked from $domain"
+            } elseif {$longest > $chain_limit} {
+                fail "chain plan: [llength $flops] flops on $domain in $chains of up to $longest, limit $chain_limit"
+            } else {
+                pass "chain plan: [llength $flops] flops on $domain in $chains of up to $longest"
+            }
+        }
+        if {$failures == $before} {
+            pass "scan: $total scan flops of the top for $ports chains"
+        }
+    }
+}
+
 # The top's own chains, traced from each scan_in port that does not feed a
 # tile to its scan_out port
 if {$stage eq "placed"} {
+    # Count the spare flops apart, since the placement adds them after the
+    # stitch and leaves them off the chains
     set scan_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SI] ne "NULL"} {
+        if {[$inst findITerm SI] eq "NULL"} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
             incr scan_flops
         }
     }
@@ -477,7 +580,7 @@ if {$stage eq "placed"} {
     } elseif {$chained != $scan_flops} {
         fail "scan: $chained of $scan_flops scan flops on chains"
     } else {
-        pass "scan: all $scan_flops scan flops of the top on $chains chains"
+        pass "scan: all $scan_flops scan flops of the top on $chains chains, $spare_flops spare flops apart"
     }
 }
 

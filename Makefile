@@ -125,15 +125,14 @@ $(TILE_DIR)/gplace.odb: $(TILE_DIR)/pins.odb $(TILE_COMMON) flow/tile/gplace.tcl
 $(TILE_DIR)/place.odb: $(TILE_DIR)/gplace.odb $(TILE_COMMON) flow/tile/place.tcl
 	$(call tile_stage,place)
 
-# Release 1.5 is laid out as an ECO on release 1.4's routed layouts, which
-# are built from that release's own commit in a folder of their own, with
-# the thread count of its release run, so that they come out the same. The
-# build checks them against the SHA-256 of that run's routed DEFs.
+# The tile is laid out as an ECO on release 1.4's routed tile, which is
+# built from that release's own commit in a folder of its own, with the
+# thread count of its release run, so that it comes out the same. The build
+# checks it against the SHA-256 of that run's routed DEF.
 BASE_COMMIT := 672f1034ec8e83d7b44ccc5b5f071e7bb84a3873
 BASE_THREADS := 8
 BASE_SRC := build/base/src
 BASE_TILE := $(BASE_SRC)/build/zru_tile
-BASE_TOP := $(BASE_SRC)/build/zru
 ECO_LEFS := $(CELL_LEFS)
 
 $(BASE_SRC)/Makefile:
@@ -146,19 +145,12 @@ $(BASE_TILE)/final.odb: | $(BASE_SRC)/Makefile
 	$(MAKE) -C $(BASE_SRC) tile-route THREADS=$(BASE_THREADS)
 	@cd $(BASE_TILE) && grep " zru_tile/final.def$$" $(CURDIR)/flow/eco/base.sha256 | sed 's| zru_tile/|  |' \
 		| sha256sum -c - || { echo "base: the routed tile differs from release 1.4's"; exit 1; }
-$(BASE_TOP)/final.odb: $(BASE_TILE)/final.odb
-	$(MAKE) -C $(BASE_SRC) top-route THREADS=$(BASE_THREADS)
-	@cd $(BASE_TOP) && grep " zru/final.def$$" $(CURDIR)/flow/eco/base.sha256 | sed 's| zru/|  |' \
-		| sha256sum -c - || { echo "base: the routed top differs from release 1.4's"; exit 1; }
 $(BASE_TILE)/final.def $(BASE_TILE)/final.v $(BASE_TILE)/scan_chains.txt $(BASE_TILE)/pins.def \
 		$(BASE_TILE)/place.def: $(BASE_TILE)/final.odb
 	@test -f $@
-$(BASE_TOP)/final.def $(BASE_TOP)/final.spef $(BASE_TOP)/final.v $(BASE_TOP)/scan_chains.txt $(BASE_TOP)/pins.def \
-		$(BASE_TOP)/place.def: $(BASE_TOP)/final.odb
-	@test -f $@
 
 .PHONY: base
-base: $(BASE_TOP)/final.odb
+base: $(BASE_TILE)/final.odb
 
 # The reuse-check ECO: the resynthesized tile's new registers and their
 # fan-in, copied into release 1.4's routed tile with spare cells, and routed
@@ -332,32 +324,8 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(TOP_COMMON) flow/top/grt.tcl
 	$(call top_stage,grt)
 $(TOP_DIR)/drt.odb: $(TOP_DIR)/grt.odb $(TOP_COMMON) flow/top/drt.tcl
 	$(call top_stage,drt)
-# The reuse-check ECO of the top, on release 1.4's routed top read from its
-# DEF with the new tile's abstract. TOP_ROUTED = $(TOP_DIR)/drt.odb lays
-# the top out again instead.
-TOP_ROUTED ?= $(TOP_DIR)/reuse.odb
-TOP_MERGES := 'ring_out_data[1]=u_ring_node.read_reuse$$_SDFF_PP0_' \
-	'ring_out_data[3]=u_ring_node.read_enable$$_SDFF_PP0_'
-
-$(TOP_DIR)/reuse_patch.tcl: $(TOP_NETLIST) $(BASE_TOP)/final.v $(TOP_TILE_VIEWS)/zru_tile.lef scripts/eco_patch.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_patch.py --top zru --new $(TOP_NETLIST) --old $(BASE_TOP)/final.v \
-		--lef $(ECO_LEFS) $(MACRO_LEFS) $(TOP_TILE_VIEWS)/zru_tile.lef --macro zru_tile $(MACROS) \
-		--merge $(TOP_MERGES) --out $@
-$(TOP_DIR)/start_arrivals.txt: export FLOW_ECO_START = $(BASE_TOP)/final.def
-$(TOP_DIR)/start_arrivals.txt: export FLOW_ARRIVALS_SPEF = $(BASE_TOP)/final.spef
-$(TOP_DIR)/start_arrivals.txt: $(BASE_TOP)/final.def $(BASE_TOP)/final.spef $(TOP_COMMON) flow/top/arrivals.tcl
-	$(call top_stage,arrivals)
-$(TOP_DIR)/reuse.odb: export FLOW_ECO_START = $(BASE_TOP)/final.def
-$(TOP_DIR)/reuse.odb: export FLOW_ECO_PATCH = $(TOP_DIR)/reuse_patch.tcl
-$(TOP_DIR)/reuse.odb: export FLOW_ECO_CHAINS = $(BASE_TOP)/scan_chains.txt
-$(TOP_DIR)/reuse.odb: $(BASE_TOP)/final.def $(TOP_DIR)/reuse_patch.tcl $(TOP_DIR)/start_arrivals.txt \
-		$(TOP_COMMON) flow/top/reuse.tcl \
-		flow/eco/patch.tcl $(TOP_TILE_VIEWS)/zru_tile_FF.lib
-	$(call top_stage,reuse)
-
-$(TOP_DIR)/eco.odb: export FLOW_ECO_INPUT = $(notdir $(basename $(TOP_ROUTED)))
-$(TOP_DIR)/eco.odb: $(TOP_ROUTED) $(TOP_COMMON) $(TOP_TILE_VIEWS)/zru_tile_FF.lib flow/top/eco.tcl
+$(TOP_DIR)/eco.odb: export FLOW_ECO_INPUT = drt
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/drt.odb $(TOP_COMMON) $(TOP_TILE_VIEWS)/zru_tile_FF.lib flow/top/eco.tcl
 	$(call top_stage,eco)
 # Routing markers that the finish accepts: none, but for a diagnostic run
 TOP_ACCEPTED_MARKERS ?= 0
@@ -1103,10 +1071,10 @@ slvt-share: $(TILE_DIR)/final.v $(TOP_DIR)/final.v scripts/check_slvt.tcl script
 
 # Outline, utilization, channels and cell counts of both levels: the
 # floorplan checks at the floorplan and after placement, and the cell report
-# of each level's last DEF. After the ECO, floorplan and placement are
-# release 1.4's, whose build holds their DEFs.
+# of each level's last DEF. After the tile's ECO, its floorplan and
+# placement are release 1.4's, whose build holds their DEFs.
 TILE_PLACED_DIR := $(if $(filter %/reuse.odb,$(TILE_ROUTED)),$(BASE_TILE),$(TILE_DIR))
-TOP_PLACED_DIR := $(if $(filter %/reuse.odb,$(TOP_ROUTED)),$(BASE_TOP),$(TOP_DIR))
+TOP_PLACED_DIR := $(TOP_DIR)
 size-report: $(TILE_PLACED_DIR)/pins.def $(TILE_PLACED_DIR)/place.def $(TILE_DIR)/final.def $(TOP_PLACED_DIR)/pins.def \
 		$(TOP_PLACED_DIR)/place.def scripts/check_floorplan.tcl scripts/check_floorplan_top.tcl scripts/cell_report.tcl
 	CHECK_STAGE=floorplan CHECK_DEF=$(TILE_PLACED_DIR)/pins.def $(OPENROAD) scripts/check_floorplan.tcl
@@ -1421,11 +1389,11 @@ ci-function:
 # each, and the own checks. Every step runs even when an earlier one fails,
 # so that each miss is reported, and the target fails if any step did.
 .PHONY: signoff
-# The tile's ECO and sign-off run beside the build of release 1.4's top, and
-# the top's sign-off beside flat timing and the own checks, two jobs at a time
+# The tile's sign-off runs beside the top's layout, and the top's sign-off
+# beside flat timing and the own checks, two jobs at a time
 signoff:
 	@failed=""; \
-	for step in "signoff-tile base" top-gds "signoff-top flat-timing own-checks"; do \
+	for step in "signoff-tile top-gds" "signoff-top flat-timing own-checks"; do \
 		echo "signoff: make $$step"; \
 		$(MAKE) -k -j2 $$step || failed="$$failed $$step"; \
 	done; \

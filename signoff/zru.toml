@@ -15,14 +15,6 @@ synth = "build/synth/zru/zru.v"
 def = "build/zru/final.def"
 gds = "build/zru/zru.gds"
 
-
-# Release 1.5 adds the plane-ID reuse check and spare cells as an ECO on
-# release 1.4's routed layout, which the build makes from that release's
-# commit (make base)
-[frozen]
-start = "build/base/src/build/zru/final.def"
-keep = ["placement", "pins", "outline"]
-reason = "a late functional change to a closed block: every cell of release 1.4 keeps its place, and the top keeps its ports and pins"
 [[mode]]
 name = "func"
 sdc = ["constraints/zru.func.sdc"]

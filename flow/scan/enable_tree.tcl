@@ -1,7 +1,8 @@
 # Scan enable tree by location
 
-# Collect the buffers and inverters below a net, except those named in keep,
-# and the pins that they reach, with the number of inversions on the way
+# Collect the buffers and inverters (clock inverters too) below a net,
+# except those named in keep, and the pins that they reach, with the number
+# of inversions on the way
 proc enable_cone {net keep} {
     set cells {}
     set leaves {}
@@ -18,11 +19,11 @@ proc enable_cone {net keep} {
             if {[$inst getName] in $keep} {
                 continue
             }
-            if {[regexp {^(BUF|INV)} $master]} {
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
                 lappend cells $inst
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
-                    lappend todo [list $output [expr {$parity ^ [string match INV* $master]}]]
+                    lappend todo [list $output [expr {$parity ^ [regexp {^(CK)?INV} $master]}]]
                 }
             } else {
                 lappend leaves [list $pin $parity]

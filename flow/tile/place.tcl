@@ -12,6 +12,20 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Add the spare clusters at their units' registers, held from repair
+source flow/eco/patch.tcl
+set spares [eco_spares $spare_units $spare_mix spare_]
+foreach inst $spares {
+    lassign [dict get $::eco_spare_target [$inst getName]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_*_low [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
 # Legalize
 detailed_placement
 check_placement -verbose

@@ -77,7 +77,7 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
-      "+test=core_reset",
+      "+test=core_reset +then=close_resets,reset_write_sweep,reset_gap_sweep,reset_fall",
       "+test=ring_reset",
       "+test=backpressure",
       "+test=share",
@@ -85,11 +85,7 @@
       "+test=carries",
       "+test=random +seed=1 +seeds=2",
       "+test=rounding",
-      "+test=reuse",
-      "+test=close_resets",
-      "+test=reset_write_sweep",
-      "+test=reset_gap_sweep",
-      "+test=reset_fall"
+      "+test=reuse"
     ]
   },
   "spec": "doc/specification.rst",

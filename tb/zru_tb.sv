@@ -124,6 +124,8 @@ module zru_tb;
   int max_errors = 1;
   int errors = 0;
   real limit_ns = 60000.0;
+  string then_list;
+  string then_tests[$];
   bit reuse_check = 1'b0;
 
   // models and stimulus
@@ -859,12 +861,28 @@ module zru_tb;
              board.tiles_checked, ring_packets_checked);
     $display("[%.3f ns] %s: %0d of %0d beats arrived while another block was half sent", $realtime, test,
              board.interleaved, board.beats_seen);
-    if (errors != 0) begin
-      $display("BENCH FAIL %s: %0d errors", test, errors);
+    if (then_tests.size() == 0) begin
+      if (errors != 0) begin
+        $display("BENCH FAIL %s: %0d errors", test, errors);
+        $finish;
+      end
+      $display("BENCH PASS");
       $finish;
     end
-    $display("BENCH PASS");
-    $finish;
+  endtask
+
+  // Tests that follow the first in the same run (+then=a,b), so that the
+  // reset cases share one entry of the bench's run list
+  task automatic split_tests(string list);
+    int from;
+    from = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (index > from)
+          then_tests.push_back(list.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
   endtask
 
   // rst_n alone, asserted between edges; a setup and a record wait for its release. A ZCFG write can go
@@ -1293,6 +1311,8 @@ module zru_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("limit_ns=%f", limit_ns));
     reuse_check = $test$plusargs("reuse_check");
+    if ($value$plusargs("then=%s", then_list))
+      split_tests(then_list);
     ring_model = new();
     model = new(ring_model);
     reuse = new(2.0 * RING_HALF_NS);
@@ -1304,7 +1324,16 @@ module zru_tb;
     pace = new(seed + 1000);
     $display("[%.3f ns] test %s, seed %0d, %0d lanes, clk %.3f ns", $realtime, test, seed, lanes, period_ns);
 
-    case (test)
+    run_test(test);
+    while (then_tests.size() != 0) begin
+      test = then_tests.pop_front();
+      $display("[%.3f ns] test %s follows", $realtime, test);
+      run_test(test);
+    end
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "quarter": run_quarter();
       "idle": run_idle();
@@ -1322,9 +1351,9 @@ module zru_tb;
       "reset_gap_sweep": run_reset_gap_sweep();
       "reset_fall": run_reset_fall();
       "scan_shift": run_scan_shift();
-      default: fail($sformatf("unknown test %s", test));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-  end
+  endtask
 
   // watchdog
   initial begin : watchdog

@@ -117,6 +117,7 @@ set_output_delay {*}$ring -max 444 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # scan_en is held low through functional operation and changes only between
-# shift and capture, with the clocks slowed, so its path into the ring
-# node's scan flops is bounded by one ring_clk period and not a core cycle.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+# shift and capture, with the clocks slowed to 10 ns, so its paths into the
+# scan flops and clock gates of both clocks, the tiles' among them, are
+# bounded by one ring_clk period, half a shift cycle, and not a core cycle.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk ring_clk}]

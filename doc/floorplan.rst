@@ -487,16 +487,19 @@ drives the two roots alone, since each load on its driver and wire costs the
 tiles some 3 ps.
 
 A tile's clock gates at the root of its tree take the enable about when its
-clock pin takes the clock, and the tile asks for the enable 59 ps before its
-clock pin at a sharp slew, and some 95 ps at a slew of 144 ps. The top has
-its 356 ps input budget from the mean clock arrival of its registers, and
-the tile's clock pin arrives some 240 ps before that, so the enable has
-about 195 ps from the port to an outer tile's pin at SS. The port and its
-70 um of wire take 35 ps, the root 54 ps, and the 160 um to the outer taps
-with the tap itself 100 ps, which leaves 5 ps (``top-route-16``). One root driving a half's tile pins
-directly left a 144 ps slew at the farthest tile, which costs more than the
-tap, and a chain of buffers along the spine took a buffer's delay more for
-each column (record Top closure).
+clock pin takes the clock, and the tile asks for the enable 63 to 68 ps
+before its clock pin at a sharp slew, and over 100 ps at a slew of 144 ps.
+The top has its 356 ps input budget from the mean clock arrival of its
+registers, and the tile's clock pin arrives some 240 to 280 ps before that,
+so within one core cycle the enable would have under 170 ps from the port to
+an outer tile's pin at SS, about what the port, the root and the tap take.
+``scan_en`` is held low through functional operation and changes only
+between shift and capture, with the clocks slowed to 10 ns, so the
+constraints bound its paths to one ``ring_clk`` period (5 ns) instead. The
+taps still keep the slew at the tile pins sharp. One root driving a half's
+tile pins directly left a 144 ps slew at the farthest tile, and a chain of
+buffers along the spine took a buffer's delay more for each column (record
+Top closure).
 
 Utilization
 ~~~~~~~~~~~

@@ -127,7 +127,7 @@ by the reference edge.
      - ``scan_en``
      - south
      - ``clk``
-     - 356 ps
+     - 356 ps, and at most 5 ns to the flops and gates
      -
    * - chains of the tiles and the top
      - ``scan_in`` and ``scan_out`` bits 0 to 189
@@ -166,8 +166,9 @@ core reset also gates three outputs, which it reaches within 444 ps, the
 times through asynchronous clear pins, which OpenSTA leaves out unless
 ``sta_preset_clear_arcs_enabled`` is set, as the unit's constraints do.
 ``scan_en`` changes only between shift and capture, with the clocks slowed,
-so its path into the ring node's scan flops is bounded by one ``ring_clk``
-period (5 ns) instead of a core cycle.
+so its paths into the scan flops and clock gates of both clocks, the
+tiles' pins among them, are bounded by one ``ring_clk`` period (5 ns)
+instead of a core cycle. Hold it low through functional operation.
 
 Resets
 ------
@@ -562,8 +563,8 @@ the 5% on-chip variation of those constraints. Clock uncertainty is in no
 view and the delays carry no derate, so your own constraints add both. The
 top's views rest on the tile's Liberty views and on the RAMs' typical-only
 views, so their figures are estimates. The timing model cannot carry the
-``set_max_delay`` bounds of ``rst_n``, ``ring_rst_n`` and of ``scan_en`` into
-``ring_clk``, and times these ports against the clock edge instead. Take
+``set_max_delay`` bounds of ``rst_n``, ``ring_rst_n`` and ``scan_en``, and
+times these ports against the clock edge instead. Take
 their budgets from the SDC.
 
 The SDC files read without any file of the project. The project's own

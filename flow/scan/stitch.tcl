@@ -189,16 +189,7 @@ proc scan_port_centre {block name} {
     return [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
 }
 
-# Distance from a port to a flop
-proc scan_reach {block port inst} {
-    lassign [scan_port_centre $block $port] port_x port_y
-    lassign [$inst getLocation] x y
-    return [expr {abs($x - $port_x) + abs($y - $port_y)}]
-}
-
-# Share the ports among the domains in chain order. Where the caller groups
-# the flops, each chain then takes the nearest pair of its domain's ports,
-# since its ends can lie anywhere along the core.
+# Share the ports among the domains in chain order
 set domain_ports {}
 set position 0
 foreach chain $chains {
@@ -213,16 +204,15 @@ foreach chain $chains {
     lassign $chain domain flops
     set free [dict get $domain_ports $domain]
     set index [lindex $free 0]
+    # Where the caller groups the flops, the chains come west to east, and
+    # so do their ports along the edge, so take the westmost free pair. The
+    # nearest pair can leave a far one to the last chain.
     if {[info exists scan_group_columns]} {
         set best ""
         foreach candidate $free {
-            set head [lindex $flops 0]
-            set tail [lindex $flops end]
-            set forward [expr {[scan_reach $block "scan_in\[$candidate\]" $head] + [scan_reach $block "scan_out\[$candidate\]" $tail]}]
-            set backward [expr {[scan_reach $block "scan_in\[$candidate\]" $tail] + [scan_reach $block "scan_out\[$candidate\]" $head]}]
-            set cost [expr {min($forward, $backward)}]
-            if {$best eq "" || $cost < $best} {
-                set best $cost
+            set x [lindex [scan_port_centre $block "scan_in\[$candidate\]"] 0]
+            if {$best eq "" || $x < $best} {
+                set best $x
                 set index $candidate
             }
         }

@@ -903,16 +903,10 @@ that verification could read two ways. Testbench runs are named by their
        their clock came 92 ps after the mean of the port registers, against
        sign-off's port skew bound of 44.4 ps.
      - high
-     - The nine registers run on the free ``clk``, each hung on the nearest
-       leaf of free-clock registers, which the tree already balanced. With
-       legal traffic their inputs stay 0, so their power is that of their
-       clock pins. The release run of ``50f3795`` still read 53.9 ps: the
-       nearest free-clock register of five flag registers was the core reset
-       synchronizer, 18.8 ps after the mean, and the five took one new
-       buffer of their own on its leaf's input, over a long net. The ECO now reads the clock arrival of
-       every register of its start at the slow corner
-       (``flow/top/arrivals.tcl``) and hangs each new core-clock register,
-       within 60 um, beside a register near the mean, spread over leaves and
-       with no buffer of its own (``flow/eco/patch.tcl``, ``eco_clocks``).
+     - The nine registers run on the free ``clk``. With legal traffic their
+       inputs stay 0, so their power is that of their clock pins. The top is
+       now laid out from the RTL, so the clock tree stage balances them with
+       the other port registers. The ECO rules that hung them on existing
+       leaves stay outside the build (:doc:`floorplan`, Functional ECO).
      - sign-off's clock check on the top; ``+test=reuse`` and the fault copy
        ``enable_ignored`` (``make reuse-faults``)

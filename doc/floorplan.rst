@@ -944,56 +944,44 @@ net driving more than 128 loads.
 Functional ECO
 --------------
 
-Release 1.5 adds the plane-ID reuse check (specification, Plane-ID reuse) to
-the routed layouts of release 1.4 and lays out neither level again. The top's
-placement moves widely when register names change (record Top area
-recovery), and an ECO keeps every closed path of release 1.4 where it is.
-The build makes release 1.4's routed tile and top from that release's own
-commit (``make base``), checks their DEFs against the SHA-256 of its release
-run (``flow/eco/base.sha256``), and then runs the ECO stage of each level
-(``flow/tile/reuse.tcl``, ``flow/top/reuse.tcl``) ahead of the usual routed
-repair and finish.
+The tile of release 1.5 adds the plane-ID reuse check (specification,
+Plane-ID reuse) to the routed tile of release 1.4, which it does not lay out
+again, so every closed path of that tile stays where it is. The build makes
+release 1.4's routed tile from that release's own commit (``make base``),
+checks its DEF against the SHA-256 of its release run
+(``flow/eco/base.sha256``), and then runs the tile's ECO stage
+(``flow/tile/reuse.tcl``) ahead of the usual routed repair and finish. Laid
+out from the RTL at the starting utilization of 58%, the tile would take a
+die of 7,224 um2, over its outline goal of 7,050 um2.
+
+The top is laid out from the RTL, because the mends of its core reset
+change the logic of existing registers, which the patch below cannot carry.
+The top's ECO scripts (``flow/top/reuse.tcl``, ``flow/top/arrivals.tcl``)
+stay in the tree, outside the build, and run at commit ``128996d``.
 
 The patch
 ~~~~~~~~~
 
 No tool computes a functional patch here. Synthesis runs on the new RTL,
-and ``scripts/eco_patch.py`` compares its netlist with the routed netlist of
-release 1.4. Registers keep their names through synthesis and layout, so the
-script takes every register that only the new netlist has, and each new
-output port, and copies the combinational fan-in of their inputs down to
-registers and ports. A leaf register is found in the routed database by its
-name, and the patch connects to the net on its output pin. Cells of the
-patch get new names (``eco_*``). Two of the top's outputs, ``ring_out_data``
-bits 1 and 3, now read their old value OR a new register, and the ECO puts
-an OR gate ahead of each port's output buffer. Every other port of the top
-keeps its driver.
+and ``scripts/eco_patch.py`` compares the tile's netlist with the routed
+netlist of release 1.4. Registers keep their names through synthesis and
+layout, so the script takes every register that only the new netlist has,
+and each new output port, and copies the combinational fan-in of their
+inputs down to registers and ports. A leaf register is found in the routed
+database by its name, and the patch connects to the net on its output pin.
+Cells of the patch get new names (``eco_*``).
 
 The stage holds every cell of release 1.4 with do-not-touch, so that nothing
 resizes, removes or moves it. Each new cell is placed at the mean of the
 pins that it connects to, by rounds of averaging over the nets, and then
-moved to the nearest square of the core (5 um in the tile, 10 um at the
-top) that still has room under a share of its area (72% in the tile, 50% at
-the top). Legalization moves only the new cells, with two free sites beside
-each in the tile. Repair of slew, load and fanout then buffers the new nets,
-since synthesis sized them without wires, and at the top also the nets that
-gained pins, among them the scan inputs of the new flops. A new cell that
-reads an input port takes the port's input buffer, as the rest of the level
-does. A new register takes the
-clock net of a register that shares its clock in the new netlist, a leaf of
-the tree that release 1.4 built. In the tile, and on the top's ring clock,
-that is the nearest such register, and a new register more than 15 um from
-its leaf's buffer gets a buffer of its own beside the leaf. On the top's
-core clock, whose registers at ports must stay within 44.4 ps of the mean
-arrival, a new stage first reads every register's clock arrival on release
-1.4's extracted top at the slow corner, and each new register on a port
-path takes, within 45 um, the register whose arrival lies nearest the mean,
-counting 1.0 ps a um and 25 ps for each new register already on that leaf,
-and hangs on that leaf with no buffer of its own, so that the tap nets
-ahead of the leaves keep their load (record Reuse check ECO). The release
-run of ``ae71304`` used 0.5 ps, 15 ps and 60 um, on every new core-clock
-register. A new clock gate takes the size
-and the test enable of the nearest existing gate.
+moved to the nearest 5 um square of the core that still has room under 72%
+of its area. Legalization moves only the new cells, with two free sites
+beside each. Repair of slew, load and fanout then buffers the new nets,
+since synthesis sized them without wires. A new register takes the clock
+net of the nearest register that shares its clock in the new netlist, a
+leaf of the tree that release 1.4 built, and one more than 15 um from its
+leaf's buffer gets a buffer of its own beside the leaf. A new clock gate
+takes the size and the test enable of the nearest existing gate.
 
 New registers are scan flops. Each is rebuilt on its scan twin, takes the
 scan enable of the nearest scan flop, and goes into a chain of its clock
@@ -1023,7 +1011,8 @@ Spare cells
 Each level carries clusters of spare cells, so that a later fix of a few
 gates can be made in the metal layers alone. There is one cluster for each
 unit, at the centre of the unit's registers, so that every unit has one
-within reach:
+within reach. The tile's ECO stage adds them, and the top's placement stage
+adds its own ahead of legalization, with their tie nets held from repair:
 
 .. list-table::
    :header-rows: 1
@@ -1053,7 +1042,8 @@ a cluster, the flops' clocks included, is tied low through the cluster's
 own TIELOx1, and every output is open. The cells carry do-not-touch, so no
 repair uses them, and their names begin with ``spare_``. Neither sign-off
 check that lists exceptions needs them listed: ``structure`` passes their
-tied inputs and open outputs, and ``frozen`` counts them as added cells.
+tied inputs and open outputs, and the tile's ``frozen`` counts them as added
+cells.
 
 The spare flops stand on no chain. A spare that a fix takes into use gets
 its clock and data by metal, and joins a chain then if it needs to. On a

@@ -806,8 +806,10 @@ that verification could read two ways. Testbench runs are named by their
        uW, but the compare taps 1,819 nets of the slot store and the record,
        whose capacitance grows from 1.8 to 7.6 pF, and the new wires raise
        the clock nets beside them from 2.51 to 2.89 pF. A tile draws 129.3
-       uW more at full load, so the unit's cells miss the full-load target
-       by about 1 mW whether the check is on or off. Keeping the taps still
+       uW more at full load at TT, so the unit's cells missed release 1.4's
+       full-load figure by about 1 mW at TT whether the check is on or off.
+       At SS a tile's cells take 42.3% at quarter coverage, a miss listed in
+       ``signoff/pending``. Keeping the taps still
        while the check is off needs the enable in each tile and a gate beside
        every tapped register, which the tile's one new output pin does not
        allow; this stays open.

@@ -449,45 +449,50 @@ document, Power grid). The unit's own power figures are under Power.
 Power
 -----
 
-The unit's power was measured at the typical corner (0.7 V, 25 C) over the
-windows of the testbench, on the routed top with the routed tile in every
-tile, each with its own parasitics (``make power-unit``, record Unit power).
-The specification holds the standard cells at idle to 15% of full load and
-at quarter coverage to 40%. Each RAM clock runs only in the cycles in which
-its RAM reads or writes (specification, Clock gating), and the RAM figures
-follow the simulated edges of each RAM's own clock pins.
+The unit's power was measured with the standard cells at SS (0.63 V, 100 C),
+where the specification sets its ratios, over the windows of the testbench,
+on the routed top with the routed tile in every tile, each with its own
+parasitics (``make power-unit``, release run of ``fbaaa1d``, record Unit
+power). The specification holds the standard cells at idle to 15% of full
+load and at quarter coverage to 40%. Each RAM clock runs only in the cycles
+in which its RAM reads or writes (specification, Clock gating), and the RAM
+figures follow the simulated edges of each RAM's own clock pins. The RAMs
+have typical-only views, so their figures are estimates at TT whatever the
+corner of the cells.
 
 .. list-table::
    :header-rows: 1
 
    * - window
-     - standard cells
-     - RAMs, estimate
+     - standard cells at SS
+     - RAMs, typical estimate
      - whole unit
      - unit's share of full load
    * - full coverage (``+test=workload``)
-     - 65.58 mW
+     - 56.15 mW
      - 8.50 mW
-     - 74.07 mW
+     - 64.65 mW
      -
    * - quarter coverage (``+test=quarter``)
-     - 22.50 mW
-     - 7.49 mW
-     - 29.99 mW
-     - 40.5%
+     - 21.08 mW
+     - 7.50 mW
+     - 28.58 mW
+     - 44.2%
    * - idle (``+test=idle``)
-     - 4.84 mW
+     - 7.04 mW
      - 1.29 mW
-     - 6.13 mW
-     - 8.3%
+     - 8.33 mW
+     - 12.9%
 
-The standard cells take 34.3% of their full-load power at quarter coverage
-and 7.4% idle. Idle, the RAMs draw their leakage alone. At quarter coverage
-the plane RAMs still draw 5.18 mW, since each record reads the plane table
-and each setup writes it whatever the coverage, so the whole unit's share is
-40.5% against a target of 40%, which stays open in ``signoff/pending``. The
-RAM figures come from the kit's typical-only views, which charge 1.345 pJ on
-each clock edge. Take them as placeholders for your own RAMs' figures.
+The standard cells take 37.5% of their full-load power at quarter coverage
+and 12.5% idle. Leakage is the same in every window and several times larger
+at SS than at TT, so both shares are higher than at TT. Idle, the RAMs draw
+their leakage alone. At quarter coverage the RAMs still draw 7.50 of their
+8.50 mW, since each record reads the plane table and each setup writes it
+whatever the coverage, so the whole unit's share is 44.2% against a target
+of 40%, which stays open in ``signoff/pending``. The RAM figures come from
+the kit's typical-only views, which charge 1.345 pJ on each clock edge. Take
+them as placeholders for your own RAMs' figures.
 
 Monitor keep-out
 ----------------
@@ -634,8 +639,8 @@ opens the repository.
 Open items
 ----------
 
-Two items stay open in ``signoff/pending``, both about the outline, and the
-others below are what the RAMs' views and the checks leave for you to know.
+The items below stay open in ``signoff/pending`` or are what the RAMs'
+views and the checks leave for you to know.
 
 .. list-table::
    :header-rows: 1
@@ -645,17 +650,21 @@ others below are what the RAMs' views and the checks leave for you to know.
      - figure
      - what it means for you
    * - outline (``zru_floorplan_utilization``, goal ``die_area_um2``)
-     - The top's logic fills 27.1% of the free core at the floorplan against
+     - The top's logic fills 26.9% of the free core at the floorplan against
        the specification's 53%, and the die is 74,209 um2 against the goal
        of at most 66,600 um2. Upright raw RAMs set the spine's height, and
        two other floorplans routed worse (record Top floorplan attempts).
      - The outline stays 436.266 x 170.100 um.
+   * - tile power at quarter coverage (``zru_tile_power_quarter``)
+     - A tile's standard cells draw 42.3% of their full-load power at
+       quarter coverage at SS, against 40%, and 38.6% at TT. The whole
+       unit's standard cells take 37.5% at SS.
+     - Budget a tile's quarter-coverage power at 42% of its full load.
    * - unit power at quarter coverage (``zru_unit_power_quarter``)
-     - With its RAMs, the unit draws 40.5% of its full-load power at quarter
-       coverage, against a target of 40%. The plane RAMs draw 5.18 mW at
-       every coverage, because each record reads the plane table and each
-       setup writes it. The standard cells alone take 34.3%, within their
-       limit of 40% (Power).
+     - With its RAMs, the unit draws 44.2% of its full-load power at quarter
+       coverage, against a target of 40%. The RAMs draw 7.50 of their 8.50
+       mW at quarter coverage, because each record reads the plane table and
+       each setup writes it (Power).
      - Budget the plane table by your record and setup rates, not by the
        coverage.
    * - abstract of the plane-table RAM

@@ -262,8 +262,10 @@ The review IDs are those of :doc:`design_review`.
        until two edges after ``rst_n`` rises.
      - G9
 
-The two random runs of earlier releases are one run. Its seed-2
-half reproduces the former run of ``+test=random +seed=2`` exactly: 770
+Sign-off's run list holds at most twelve entries, so the four reset runs
+follow ``+test=core_reset`` in its entry (``+then=close_resets,...``), and
+each can also run alone by its name. The two random runs of earlier
+releases are one run. Its seed-2 half reproduces the former run of ``+test=random +seed=2`` exactly: 770
 setups, 924 records and 192 blocks (31 raw) in 607 beats, as that run gave
 alone.
 
@@ -802,16 +804,17 @@ stops at the first failing check. Their outputs go to ``build/checks``.
    * - ``power-figures``
      - Takes the standard-cell power of the routed tile over the windows of
        ``+test=workload`` (full load), ``+test=quarter`` and ``+test=idle``,
-       with the typical libraries, the functional SDC and the tile's
-       extracted parasitics.
+       with the SS libraries, the functional SDC and the tile's extracted
+       parasitics. The same figures at TT are reported, not judged.
      - idle at most 15% and quarter coverage at most 40% of full load, with
        activity on at least 95% of the pins
    * - ``power-unit``
      - Takes the power of the whole unit over the same windows: the bench
        runs on the routed top's netlist with the routed tile's netlist in
        every tile, every net of the top and of each tile is dumped, and each
-       netlist takes its own extracted parasitics. Standard cells and RAMs
-       are reported apart.
+       netlist takes its own extracted parasitics. Standard cells, at SS,
+       and RAMs, estimates from their typical-only views, are reported
+       apart.
      - the same ratios on the standard cells of the unit, with activity on
        at least 95% of the leaf pins
    * - ``slvt-share``

@@ -10,6 +10,51 @@ Each release is checked by one run of a fresh clone of its commit::
 From release 1.1 on, ``build`` was linked to an empty folder and the runs
 used ``THREADS=8``.
 
+Release 1.6, not released
+-------------------------
+
+Release 1.6 mends the settings after close core resets, the link handshakes
+as ``rst_n`` falls and the bound hold checks in shift (record Reset repairs
+and their layout). The tile stays release 1.5's ECO on release 1.4's tile,
+and the top is laid out from the RTL.
+
+The first release run, of ``b8dc482``, signed off the tile
+(``tile-signoff-15``) and failed the top (``top-signoff-16``) on slack
+(-37.3 ps, a far scan port pair and ``scan_en`` into the west tiles) and on
+port skew (45.2 ps at the core reset synchronizer). Its top sign-off was
+first started with sixteen runs in the bench's list, which the design check
+refuses (twelve at most), so the run was stopped, ``628d36b`` was pulled
+into the clone, and the third step ran on the same layouts. The second run,
+of ``fbaaa1d``, ran to the end in a fresh clone with an empty build folder
+(``tile-signoff-16``, ``top-route-36``, ``top-signoff-17``), in 41
+minutes::
+
+  SIGNOFF PASS zru_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  PASS  slack        42 of 42 items passed, 117 s
+  PASS  clocks       16 of 16 items passed, 405 s
+  OPEN  goals        1 of 2 items passed, 0 s
+          fail die_area_um2: 74209 (at most 66600) [open: 74,209 um2 against at most 66,600; ...]
+  SIGNOFF OPEN zru (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: setup_slack_ns=0.073378 hold_slack_ns=0.005024 port_skew_ns=0.0327 ir_drop_pct=1.601 placed_cells=26722 (top)
+  flat: func SS worst setup slack 18.7 ps, worst hold slack 13.3 ps
+  flat: func FF worst setup slack 177.5 ps, worst hold slack 4.8 ps
+  FAIL quarter power is 42.3% of full load (6.2056 mW), standard cells at SS, limit 40%
+  signoff: failed: signoff-top flat-timing own-checks
+
+Every own check but the tile's power figures passed: 20 of 20 tile chains
+and 191 of 191 top chains flushed, no control output unknown after reset,
+every bound assertion run clean and every fault copy caught. The unit's
+standard cells take 37.5% at quarter coverage and 12.5% idle at SS, and
+the unit with its RAMs 44.2% and 12.9%. The top's layout, routed DEF and
+chains equal the trial ``top-route-35``'s. On the same build, ``make
+cell-classes`` counted 5,802 setup and 654 hold buffers at the top,
+``make views`` and ``make -k check-views`` passed (Liberty within 0.42 ps
+at the tile and 1.35 ps at the top, at SS), and ``make power-unit-check``
+gave 56.12 mW in the standard cells at SS and 64.62 mW with the RAMs at
+full load with the check enabled. ``.ci/run`` passed with an empty HOME on
+``628d36b`` in 960 s, the top's floorplan check on its scan database among
+its steps.
+
 Release 1.5, not released
 -------------------------
 

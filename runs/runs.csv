@@ -150,3 +150,16 @@ top-eco-12,signoff-partial,10.6,0.0,5.8,,0,
 tile-signoff-14,signoff,27.1,0.0,9.5,,0,4554
 top-eco-13,signoff-partial,9.1,0.0,5.8,,0,
 top-signoff-15,signoff,10.6,0.0,5.8,,0,5368
+tile-route-9,signoff-partial,27.7,0.0,8.1,,0,4504
+top-route-33,grt,,,,137707,,
+top-route-33,final,9.4,0.0,5.2,0,0,
+tile-signoff-15,signoff,27.1,0.0,9.5,,0,4554
+top-route-34,grt,,,,133878,,
+top-route-34,final,-38.2,,5.3,0,0,
+top-signoff-16,signoff,-37.3,-266.6,5.4,,0,5381
+top-route-35,grt,,,,139418,,
+top-route-35,signoff-partial,73.4,0.0,5.0,0,0,
+tile-signoff-16,signoff,27.1,0.0,9.5,,0,4554
+top-route-36,grt,,,,139418,,
+top-route-36,final,73.6,0.0,5.0,0,0,
+top-signoff-17,signoff,73.4,0.0,5.0,,0,5152

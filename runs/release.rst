@@ -52,8 +52,8 @@ cell-classes`` counted 5,802 setup and 654 hold buffers at the top,
 at the tile and 1.35 ps at the top, at SS), and ``make power-unit-check``
 gave 56.12 mW in the standard cells at SS and 64.62 mW with the RAMs at
 full load with the check enabled. ``.ci/run`` passed with an empty HOME on
-``628d36b`` in 960 s, the top's floorplan check on its scan database among
-its steps.
+``628d36b`` (960 s) and ``3ec22d6`` (651 s), the top's floorplan check on
+its scan database among its steps.
 
 Release 1.5, not released
 -------------------------

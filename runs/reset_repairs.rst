@@ -120,8 +120,10 @@ from which the input budget counts, came out at 507 ps against 450 in
 changes only between shift and capture with the clocks slowed, so its
 paths into both clocks are now bounded by one ``ring_clk`` period, as its
 ``ring_clk`` paths already were. The core reset synchronizer's output flop
-now drives three ports, so it is a port register for the skew check; in
-``top-route-35`` the worst port register lies 32.7 ps from the mean.
+now drives three ports, so it is a port register for the skew check. No
+change aims at its leaf. In ``top-route-35`` the worst port register lies
+32.7 ps from the mean, so the synchronizer's place in the tree stays a risk
+for the next layout of the top.
 
 The first global route of each top had 133,878 to 139,418 tracks over
 capacity, against 21,683 in release 1.4's ``top-route-32``; each routed

@@ -357,9 +357,8 @@ that verification could read two ways. Testbench runs are named by their
        where the registered ready is still high and a record is transferred
        and then dropped by the reset.
      - low
-     - The interface gives one release rule for each ready, and states that a
-       transfer at the first edge after ``rst_n`` falls is lost with the rest
-       of the traffic in flight.
+     - The interface gives one release rule for each ready. Row G9 holds the
+       mend for the first edge after ``rst_n`` falls.
      - ``+test=core_reset`` (``rst_n`` falling mid-cycle with valid held)
    * - F14
      - A ``ZCFG`` write reaches the ring node while the core is in reset. The

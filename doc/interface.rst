@@ -175,9 +175,11 @@ data replaced by the register's value. A write packet to either register
 leaves unchanged. A write to ``ZSTAT`` clears the reuse bit if its data has
 bit 1 set, and changes nothing else. Busy clears once the core has captured
 the new value and the acknowledgement has crossed back. With the core out of
-reset and ready, a ``ZSTAT`` read taken four ``ring_clk`` cycles after a
-``ZCFG`` write reads busy 0. It takes six cycles when the write arrived while
-an earlier one was in flight. A screen tile that
+reset and ready, a ``ZSTAT`` read taken six ``ring_clk`` cycles after a
+``ZCFG`` write reads busy 0. One taken four cycles after it reads 0 too,
+unless the write came within four ``ring_clk`` cycles after an earlier one,
+at the third to sixth ``ring_clk`` edge after ``ring_rst_n`` rises, or at the
+first ``ring_clk`` edge after ``rs_cv_ready`` rises. A screen tile that
 starts after busy clears uses the new values. One that starts while busy is
 set uses either the old pair or the new one, never a mix.
 
